@@ -1,0 +1,13 @@
+// Clock buffer
+
+module clock_buffer (
+  input  logic clk,
+  output logic buffered_clk
+);
+
+  BUFx4f_ASAP7_75t_R u_cell (
+    .A (clk),
+    .Y (buffered_clk)
+  );
+
+endmodule
