@@ -1,0 +1,246 @@
+// Report buffer and csi_ output
+
+module report_buffer (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             port_rst_n,
+
+  // Slot of the report being assembled
+  output logic             slot_free,
+  input  logic             open,
+  input  logic [7:0]       header_errors,
+  input  logic [3:0]       header_group,
+  input  logic             header_rank,
+  input  logic [3:0][7:0]  header_beams,
+  input  logic [15:0]      header_occasion,
+  output logic             done,
+
+  // Layer fields from the quantizer
+  input  logic             field_valid,
+  input  logic [3:0]       field_subband,
+  input  logic             field_layer,
+  input  logic [63:0]      field_data,
+
+  // Output port
+  output logic             csi_valid,
+  output logic [127:0]     csi_data,
+  output logic             csi_last,
+  input  logic             csi_ready
+);
+
+  localparam int SLOTS      = 7;
+  localparam int SLOT_WORDS = 34;
+
+  logic              filling;
+  logic              header_pending;
+  logic [63:0]       header_word;
+  logic [5:0]        fields_left;
+  logic [2:0]        write_slot;
+  logic [2:0]        read_slot;
+  logic [2:0]        stored;
+  logic [7:0]        write_base;
+  logic [7:0]        read_base;
+  logic              header_write;
+  logic              read;
+  logic [7:0]        read_address;
+  logic              read_pending;
+  logic              read_high;
+  logic [4:0]        beat;
+  logic              high_half;
+  logic              beat_ready;
+  logic              report_rank;
+  logic              csi_valid_q;
+  logic              sent;
+  logic              finished;
+  logic              sram_ce;
+  logic              sram_we;
+  logic [7:0]        sram_address;
+  logic [63:0]       sram_wdata;
+  logic [63:0]       sram_rdata;
+
+  function automatic logic [7:0] slot_base(input logic [2:0] slot);
+    return 8'(slot) * 8'(SLOT_WORDS);
+  endfunction
+
+  assign write_base = slot_base(write_slot);
+  assign read_base  = slot_base(read_slot);
+
+  // Open a slot and hold its header until the port is free
+  assign slot_free = 4'(stored) + 4'(filling) < 4'(SLOTS);
+
+  always_ff @(posedge clk) begin
+    if (open) begin
+      header_word <= {header_occasion, header_beams, 3'd0, header_rank, header_group,
+                      header_errors};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_pending <= 1'b0;
+    end else if (open) begin
+      header_pending <= 1'b1;
+    end else if (header_write) begin
+      header_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open) begin
+      fields_left <= header_rank ? 6'd32 : 6'd16;
+    end else if (field_valid) begin
+      fields_left <= fields_left - 6'd1;
+    end
+  end
+
+  // Close the slot when every field and the header are in
+  assign finished = filling && fields_left == 6'd0 && !header_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filling <= 1'b0;
+    end else if (open) begin
+      filling <= 1'b1;
+    end else if (finished) begin
+      filling <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= finished;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= 3'd0;
+    end else if (finished) begin
+      write_slot <= (write_slot == 3'(SLOTS - 1)) ? 3'd0 : write_slot + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored <= 3'd0;
+    end else if (finished && !(sent && csi_last)) begin
+      stored <= stored + 3'd1;
+    end else if (!finished && sent && csi_last) begin
+      stored <= stored - 3'd1;
+    end
+  end
+
+  // Share the single port: fields first, then the header, then reads
+  // A field has no ready, so it always takes the port.
+  assign header_write = header_pending && !field_valid;
+  assign read         = !field_valid && !header_write && stored != 3'd0
+                        && !csi_valid_q && !read_pending && !beat_ready;
+
+  assign sram_ce      = field_valid || header_write || read;
+  assign sram_we      = field_valid || header_write;
+  assign sram_wdata   = field_valid ? field_data : header_word;
+
+  always_comb begin
+    if (field_valid) begin
+      sram_address = write_base + {2'd0, field_subband, field_layer} + 8'd2;
+    end else if (header_write) begin
+      sram_address = write_base;
+    end else begin
+      sram_address = read_address;
+    end
+  end
+
+  sram_256x64 u_sram (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_address),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata)
+  );
+
+  // Read beat b as word 2b and, with two layers, word 2b+1
+  // Word 1 and, with one layer, every odd word are never written, and
+  // their half of the beat is sent as zero.
+  assign read_address = read_base + {2'd0, beat, high_half};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_high <= high_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending && !read_high && beat == 5'd0) begin
+      report_rank <= sram_rdata[12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending && !read_high) begin
+      csi_data[63:0]   <= sram_rdata;
+      csi_data[127:64] <= 64'd0;
+    end else if (read_pending) begin
+      csi_data[127:64] <= sram_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_half <= 1'b0;
+    end else if (read_pending) begin
+      high_half <= !read_high && beat != 5'd0 && report_rank;
+    end
+  end
+
+  // Mark the beat complete after its last read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_ready <= 1'b0;
+    end else begin
+      beat_ready <= read_pending && (read_high || beat == 5'd0 || !report_rank);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      csi_valid_q <= 1'b0;
+    end else if (beat_ready) begin
+      csi_valid_q <= 1'b1;
+    end else if (csi_ready) begin
+      csi_valid_q <= 1'b0;
+    end
+  end
+
+  assign sent      = csi_valid_q && csi_ready;
+  assign csi_valid = csi_valid_q && port_rst_n;
+  assign csi_last  = beat == 5'd16;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat      <= 5'd0;
+      read_slot <= 3'd0;
+    end else if (sent && csi_last) begin
+      beat      <= 5'd0;
+      read_slot <= (read_slot == 3'(SLOTS - 1)) ? 3'd0 : read_slot + 3'd1;
+    end else if (sent) begin
+      beat <= beat + 5'd1;
+    end
+  end
+
+  // Check that a field never lands outside an open slot
+  field_in_slot : assert property (
+    @(posedge clk) disable iff (!rst_n) field_valid |-> filling && fields_left != 6'd0
+  );
+
+endmodule
