@@ -1,0 +1,68 @@
+# Partition constraints
+
+# Core clock
+create_clock -name core_clk -period 813.8 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Memory derates
+# The SRAM and register-file views are typical only, so their arcs take 10%
+# each way at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+# Count budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Channel link
+set chan_in [get_ports {chan_valid chan_last chan_error chan_data[*] chan_subband[*]}]
+set_input_delay {*}$core -max 150 $chan_in
+set_input_delay {*}$core -min 10 $chan_in
+set_output_delay {*}$core -max 100 [get_ports chan_ready]
+set_output_delay {*}$core -min -30 [get_ports chan_ready]
+
+# Beam link
+set beam_in [get_ports {beam_valid beam_selected beam_index[*] beam_data[*]}]
+set_input_delay {*}$core -max 150 $beam_in
+set_input_delay {*}$core -min 10 $beam_in
+set_output_delay {*}$core -max 100 [get_ports beam_ready]
+set_output_delay {*}$core -min -30 [get_ports beam_ready]
+
+# Power results
+set power_out [get_ports {power_valid power_index[*] power_pol0[*] power_pol1[*]}]
+set_output_delay {*}$core -max 100 $power_out
+set_output_delay {*}$core -min -30 $power_out
+
+# Coefficient link
+set coef_out [get_ports {coef_valid coef_layer coef_last coef_zero coef_data[*] coef_exponent[*] coef_subband[*]}]
+set_output_delay {*}$core -max 100 $coef_out
+set_output_delay {*}$core -min -30 $coef_out
+set_input_delay {*}$core -max 150 [get_ports coef_ready]
+set_input_delay {*}$core -min 10 [get_ports coef_ready]
+
+# Control and status
+set ctrl_in [get_ports {ctrl_valid ctrl_rank ctrl_command[*] ctrl_groups[*]}]
+set_input_delay {*}$core -max 150 $ctrl_in
+set_input_delay {*}$core -min 10 $ctrl_in
+set status_out [get_ports {ctrl_ready status_busy status_done}]
+set_output_delay {*}$core -max 100 $status_out
+set_output_delay {*}$core -min -30 $status_out
+
+# Core reset
+set_input_delay {*}$core -max 350 [get_ports rst_n]
+set_input_delay {*}$core -min 10 [get_ports rst_n]
+
+# Scan chains
+set_input_delay {*}$core -max 370 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

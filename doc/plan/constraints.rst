@@ -1,0 +1,362 @@
+Constraints
+-----------
+
+Each level is timed in two modes, functional (``func``) and scan shift (``shift``). The constraints are in ps and fF, as the ASAP7 libraries are. Every budget counts from the mean clock arrival at the port registers, which the sign-off helper ``at_mean_arrival`` supplies once the clock tree is built. Before the tree it gives the bare clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - File
+     - Read by
+     - Contents
+   * - ``constraints/fils_csi.sdc``
+     - layout flow, ``func`` mode
+     - clocks, drivers and loads, derates, port budgets, crossings
+   * - ``constraints/fils_csi.func.sdc``
+     - ``func`` mode, ahead of ``fils_csi.sdc``
+     - test pins held low
+   * - ``constraints/fils_csi.shift.sdc``
+     - ``shift`` mode
+     - the whole shift mode
+   * - ``constraints/csi_partition.sdc``
+     - layout flow, ``func`` mode
+     - as for the top
+   * - ``constraints/csi_partition.func.sdc``
+     - ``func`` mode, ahead of ``csi_partition.sdc``
+     - test pins held low
+   * - ``constraints/csi_partition.shift.sdc``
+     - ``shift`` mode
+     - the whole shift mode
+
+The layout flow reads the functional file alone, with ``test_mode`` and ``scan_en`` free, so that the shift paths get hold repair in the same runs. The sign-off modes then hold both pins by case analysis. The modes are listed in ``signoff/fils_csi.toml`` and ``signoff/csi_partition.toml``.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 13 13 14 14
+
+   * - Clock
+     - Source in ``func`` (``shift``)
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - pin ``u_pll/clk_out`` (port ``test_clk``)
+     - 813.8 ps
+     - 5000 ps
+     - 25 ps (30 ps)
+     - 8 ps
+   * - ``fe_clk``
+     - port ``fe_clk``
+     - 1017.2 ps
+     - 5000 ps
+     - 30 ps
+     - 8 ps
+   * - ``ref_clk``
+     - port ``ref_clk``
+     - 26041 ps
+     - 5000 ps
+     - 25 ps (30 ps)
+     - 8 ps
+   * - ``clk_out_north``, ``clk_out_east``
+     - generated on their ports from ``core_clk``, divided by 1
+     - 813.8 ps
+     - 5000 ps
+     -
+     -
+   * - partition ``core_clk``
+     - port ``core_clk``
+     - 813.8 ps
+     - 5000 ps
+     - 25 ps
+     - 8 ps
+
+``core_clk`` is created on the PLL's output pin rather than derived from ``ref_clk``, because the PLL view has no arc from ``ref_clk`` to ``clk_out``. The timer therefore treats the three clocks as unrelated, which they are, and carries no latency of the reference tree into the core tree. The clock mux in ``clock_reset`` is set by case analysis on ``test_mode``, so each mode sees one source. No data is timed against the forwarded clocks. The channel estimator and the uplink encoder budgets count from ``core_clk``'s mean arrival, as the locked limits state.
+
+Drivers, loads and variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input, clock ports included, is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF, at both levels. Cells and nets are derated by 5% early and late. The SRAM and register-file views (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_64x64``) are typical only, so their cell delays are derated by 10% each way. The PLL and the partition have views at every corner and take the 5% alone.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - Pin
+     - ``func``
+     - ``shift``
+     - Reason
+   * - ``test_mode``
+     - 0
+     - 1
+     - selects ``test_clk``, forces the PLL bypass and opens every clock gate through its test pin
+   * - ``scan_en``
+     - 0
+     - 1
+     - selects the scan inputs of every scan flop
+   * - ``core_rst_n``, ``ref_rst_n``
+     - free
+     - 1
+     - the tester holds both resets released while it shifts, and ``func`` times them
+
+The partition has the same ``test_mode`` and ``scan_en`` settings.
+
+Top budgets
+~~~~~~~~~~~
+
+The interface budgets are the locked limits. You can find the ports that the limits leave open at the end of the table. Each of those ports has 20% of its clock's period on the far side, in every mode. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 16 14
+
+   * - Ports
+     - Clock
+     - Input max
+     - Output max
+     - Mode
+   * - ``chest_valid``, ``chest_first``, ``chest_last``, ``chest_data``, ``chest_ready``
+     - ``core_clk``
+     - 370 ps
+     - 330 ps
+     - ``func``
+   * - ``csi_ready``, ``csi_valid``, ``csi_last``, ``csi_data``
+     - ``core_clk``
+     - 300 ps
+     - 330 ps
+     - ``func``
+   * - ``sample_in_*``, ``fe_rst_n``, ``sample_out_*``
+     - ``fe_clk``
+     - 460 ps
+     - 510 ps
+     - ``func``
+   * - ``pll_cfg_data``, ``pll_cfg_shift``, ``pll_cfg_load``, ``pll_lock``
+     - ``ref_clk``
+     - 5208.2 ps
+     - 5208.2 ps
+     - ``func``
+   * - ``scan_in``, ``scan_out`` 0 to 37
+     - ``core_clk``
+     - 162.8 ps
+     - 162.8 ps
+     - ``func``
+   * - ``scan_in``, ``scan_out`` 38
+     - ``fe_clk``
+     - 203.5 ps
+     - 203.5 ps
+     - ``func``
+   * - ``scan_in``, ``scan_out`` 39
+     - ``ref_clk``
+     - 5208.2 ps
+     - 5208.2 ps
+     - ``func``
+   * - every port, on its own clock
+     - all three
+     - 1000 ps
+     - 1000 ps
+     - ``shift``
+
+``core_rst_n`` and ``ref_rst_n`` have no budget. They are bounded as asynchronous inputs (see Exceptions).
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and the top end of each link is a register placed at the partition's pins. A link is therefore one register-to-register path across the boundary, and the budget gives the top's share of it. The top's registers at the pins are balanced to the partition's mean clock arrival, so a residual skew of up to 30 ps is allowed, which is the spread that sign-off accepts at port registers in ASAP7.
+
+The figures below are for ``SDFHx1_ASAP7_75t_R`` in RVT at SS (0.63 V, 100 C), with 30 ps of clock slew and 4 fF of load, as measured with the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - SS
+     - FF
+   * - Clock to output
+     - 101 ps
+     - 46 ps
+   * - Setup
+     - 60 ps
+     - 27 ps
+   * - Hold
+     - -12 ps
+     - -3 ps
+
+A link wire is at most 20 um, because each group's registers stand in a bank beside the group's own pins. The largest group, ``beam_``, has 395 pins. At two tracks a pin on M4 and M6 they span about 22 um of the edge, and the bank of 395 flops is about 9 um deep. At 32 ohm/um and 0.17 fF/um such a wire adds about 1 ps, and its 3.5 fF is part of the 4 fF above. The budgets allow 10 ps for it.
+
+The budgets follow from these figures, with the 5% derate on the clock-to-output.
+
+- The input maximum is the clock-to-output, the wire and the skew, 106 + 10 + 30 = 146 ps, rounded up to 150 ps.
+- The output maximum is the wire, the setup and the skew, 10 + 60 + 30 = 100 ps.
+- The input minimum is the fast clock-to-output less the skew, 44 - 30 = 14 ps, rounded down to 10 ps.
+- The output minimum is the hold and the skew with the sign turned, -(0 + 30) = -30 ps. The data must then leave the partition at least 30 ps after the mean edge.
+
+The partition keeps 813.8 - 25 - 150 = 638.8 ps from an input pin to its register, setup included, and 813.8 - 25 - 100 = 688.8 ps from a register to an output pin. The forced-low handshake gate sits in the latter.
+
+``rst_n`` comes from the core reset synchronizer in ``clock_reset``, through the test-mode bypass mux and a tree to all four partitions. The synchronizer's ``DFFASRHQNx1_ASAP7_75t_R`` takes 108 ps and the mux 83 ps at SS, which is 200 ps with the derate. The tree from the south half to the pins near the die centre is up to 150 um with its buffers, and is given 120 ps. With the skew this is 350 ps, which leaves the partition 438.8 ps to its first reset register.
+
+The scan links have no register at the top. Chains 0 to 31 run from the south edge to the partition pins, up to 300 um, which is given 200 ps with its repeaters. The partition's scan budget is the top's port budget and that wire: 162.8 + 200 = 370 ps in ``func`` (rounded up) and 1000 + 200 = 1200 ps in ``shift``. In ``shift`` the link groups keep their ``func`` budgets, because the same register stations launch and capture them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 10 11 11 11 11
+
+   * - Group
+     - Top end
+     - Pins
+     - Wire
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - ``chan_``
+     - ``partition_link``
+     - 134
+     - 20 um
+     - 150 ps
+     - 10 ps
+     - 100 ps
+     - -30 ps
+   * - ``beam_``
+     - ``beam_broadcast`` station
+     - 395
+     - 20 um
+     - 150 ps
+     - 10 ps
+     - 100 ps
+     - -30 ps
+   * - ``power_``
+     - ``partition_link``
+     - 105
+     - 20 um
+     -
+     -
+     - 100 ps
+     - -30 ps
+   * - ``coef_``
+     - ``partition_link``
+     - 143
+     - 20 um
+     - 150 ps
+     - 10 ps
+     - 100 ps
+     - -30 ps
+   * - ``ctrl_``
+     - ``partition_link``
+     - 10
+     - 5 um
+     - 150 ps
+     - 10 ps
+     - 100 ps
+     - -30 ps
+   * - ``status_``
+     - ``partition_link``
+     - 2
+     - 5 um
+     -
+     -
+     - 100 ps
+     - -30 ps
+   * - ``rst_n``
+     - core reset synchronizer
+     - 1
+     - 150 um
+     - 350 ps
+     - 10 ps
+     -
+     -
+   * - ``scan_in``, ``scan_out`` (``func``)
+     - top ports
+     - 16
+     - 300 um
+     - 370 ps
+     - 0 ps
+     - 370 ps
+     - 0 ps
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - top ports
+     - 16
+     - 300 um
+     - 1200 ps
+     - 0 ps
+     - 1200 ps
+     - 0 ps
+
+The narrow groups come out the same after rounding, since the wire is a small part of each budget. The partition's sign-off configuration holds the same figures as its limits.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Level, mode
+     - Exception
+     - Reason
+   * - top, all
+     - ``create_clock`` on ``u_pll/clk_out``
+     - the PLL output is the clock source, and it has no arc from ``ref_clk``
+   * - both, all
+     - case analysis on ``test_mode``, ``scan_en``, and in ``shift`` on both reset pins
+     - see Modes
+   * - top, ``func``
+     - ``set_max_delay -ignore_clock_latency 813.8`` and ``set_false_path -hold`` from ``core_rst_n`` and ``ref_rst_n``
+     - both pins clear their synchronizers without a clock, and the synchronizers retime the release
+   * - top, ``func``
+     - the same pair from ``ref_clk`` to ``core_clk``, bound 813.8 ps
+     - ``lock_stable`` enters the clock gate synchronizer, and ``lock_stable`` and the synchronized reference reset clear the core reset and clock gate synchronizers
+   * - top, ``shift``
+     - the same pair from ``ref_clk`` to ``core_clk``, bound 5000 ps
+     - ``lock_stable`` still enters the synchronizers while shifting
+
+Each bound is one period of the faster clock of the mode, so a synchronizer's first stage sees its input within one of its own cycles. There is no crossing between ``fe_clk`` and the other clocks, because ``fe_rst_n`` is timed with the bus. No exception is set inside the partition other than the case analysis.
+
+The sign-off crossing check takes the schemes from ``signoff/fils_csi.toml``. The reset pins are ``reset`` schemes into their synchronizers. The core reset synchronizer's output forces the link handshakes and ``chest_ready`` low without a clock, and ``pll_control`` uses the synchronized reference reset as a synchronous reset. Both are listed as ``other``, because sign-off can't verify an asynchronous assertion that goes on into logic. The entries name the instances ``u_clock_reset`` and ``u_pll_control`` of the top.
+
+PLL view
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Size
+     - 40 x 40 um, ``CLASS BLOCK``, orientations R0, MY, MX and R180
+   * - Signal pins
+     - M5, 0.024 x 0.384 um, on the north edge at x = 8.64 um plus 1.92 um steps, from west to east: ``ref_clk``, ``enable``, ``reset``, ``bypass``, ``divider[0]`` to ``divider[6]``, ``lock``, ``clk_out``
+   * - Supply pins
+     - M8 stripes 1.6 um wide from x = 0.4 to 39.6 um, ``VDDPLL`` centred at y = 2.4, 12.0, 21.6 and 31.2 um, ``VSS`` at 7.2, 16.8, 26.4 and 36.0 um
+   * - Obstructions
+     - M1 to M7 over the whole macro, with the 8 um ring left to the floorplan
+   * - Corners
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C), with ``VDDPLL`` at the core supply's corner voltage
+   * - Inputs
+     - ``enable``, ``reset``, ``bypass``, ``divider``: 0.6 fF, 120 ps setup and 40 ps hold to the rise of ``ref_clk`` at every corner
+   * - ``ref_clk``
+     - clock input, 1.2 fF
+   * - ``clk_out``
+     - output with no arc and 15 fF at most, the source of ``core_clk``
+   * - ``lock``
+     - output, 15 fF at most, no arc from ``ref_clk``, and combinational arcs from ``enable`` and ``reset`` of 200 ps (SS), 150 ps (TT) and 110 ps (FF)
+   * - Area
+     - 1600 um2
+
+``lock`` rises asynchronously, and the synchronizer in ``pll_control`` takes it. It falls at once when ``enable`` falls or ``reset`` rises, as in the behavioural model, and the arcs for this fall also make ``lock`` a start point. Without them the timer starts no path at ``lock``, and the synchronizer's first stage is an unconstrained endpoint that no exception can mend. Because the slew at ``clk_out`` is not modelled, the first clock buffer must stand at the pin, and the 15 fF limit holds it there.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+- The timer does not follow clear and preset arcs, so the asynchronous forcing of the handshake outputs is not timed. Its structure is listed for the crossing check only.
+- ``scan_en``'s own transition is timed in neither mode, because both modes hold it.
+- The phase of ``clk_out_north`` and ``clk_out_east`` against the data of their interfaces is not bounded by any budget.
+- The partition budgets rest on the register banks standing beside their pins. The top's flat timing, with both levels' parasitics, is the check that the split holds.

@@ -1,0 +1,60 @@
+# csi_partition sign-off
+
+include = "signoff/csi_partition.limits.toml"
+design = "designs/csi_partition.json"
+
+# Flow outputs, written to these paths by the partition's layout flow
+[files]
+synth = "build/csi_partition/synth/csi_partition.v"
+def = "build/csi_partition/final/csi_partition.def"
+gds = "build/csi_partition/final/csi_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csi_partition.func.sdc", "constraints/csi_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csi_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Port budgets, derived in the plan's constraints section from the top's
+# register stations at the partition pins
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["chan_*", "beam_*", "power_*", "coef_*", "ctrl_*", "status_*"]
+input_ns = [0.010, 0.150]
+output_ns = [-0.030, 0.100]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.010, 0.350]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.200]
+output_ns = [0.0, 1.200]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
