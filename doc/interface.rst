@@ -245,10 +245,10 @@ Where requests meet
 
 - **Grid load against projection.** A grid-load header waits (``chest_ready`` low) while projection or selection runs, and is taken as soon as they end. It never waits on anything else. A grid load that arrives before an end of occasion is used by that occasion's projection.
 - **Configuration against the shadow registers.** Subband-map and rank packets write shadow registers when they are taken. The shadow values become active when an end-of-occasion packet is taken, so the RBs of an occasion are all routed with one map. Of two packets of one kind in one occasion, the later wins.
-- **RBs against the engine.** RBs are taken while the engine is idle or solving. From the end of occasion until the covariance banks have been cleared after the reduction, an RB header waits.
+- **RBs against the engine.** RBs are taken while the engine is idle or sending a report. From the end of occasion until the covariance banks have been cleared after the solve, an RB header waits.
 - **Covariance read-modify-write.** The bank schedule never gives one bank two accesses in one cycle, and a word's write always ends before any later read of it. The order of RBs in one subband has no effect on the result, apart from where the saturation acts.
 - **End of occasion against a report in progress.** An end-of-occasion header waits while the previous occasion is still being processed, which ends by itself unless ``csi_ready`` stays low.
-- **Output backpressure.** The report buffer holds up to seven reports. While it can't take the next one, the solve stalls and the next end of occasion waits. RBs of the next occasion are still taken once the banks are cleared. No report is ever dropped or cut, except by a core reset.
+- **Output backpressure.** The report buffer holds up to seven reports. While it can't take the next one, the solve stalls and the next end of occasion waits. RBs of the next occasion are still taken once the banks are cleared, until the next end of occasion. No report is ever dropped or cut, except by a core reset.
 
 Resets
 ------

@@ -140,7 +140,7 @@ Occasion sequence
      - Waits for the report
      - The report slot is closed
 
-After the solve state the engine goes through clear and clear wait again. The partition takes the CLEAR command when its reduction is over, and RBs of the next occasion flow from then on while the eigensolver and the report still run. The engine returns to idle only when the report is complete, so a new end of occasion waits for it. After a reset the engine starts in the clear state, so the banks are cleared before the first RB.
+After the solve state the engine goes through clear and clear wait again. The partition takes the CLEAR command when its solve is over, because the eigensolver uses the lanes, and RBs of the next occasion flow from then on while the report still runs. The engine returns to idle only when the report is complete, so a new end of occasion waits for it. After a reset the engine starts in the clear state, so the banks are cleared before the first RB.
 
 The header of a report holds the error count and rank taken with the end of occasion, the group and beams from ``beam_select``, and the occasion number. Occasions are numbered from 0 after a reset and the number wraps at 16 bits.
 

@@ -1,0 +1,330 @@
+Partition
+=========
+
+The partition ``csi_partition`` holds the covariance of four subbands and does all the work on it: it accumulates RBs, projects the covariance onto the beam grid, reduces it to the 8 x 8 beam-space matrix and runs the eigensolver. ``LANES`` complex MAC lanes do every multiplication of these phases, one phase at a time. The parameter ``LANES`` (3 to 9, 8 by default) is the only one, and the top instantiates the partition without overriding it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_samples``
+     - ``sample_buffer``
+     - 4,096-bit RB buffer and the operand feed of the accumulation
+   * - ``u_store``
+     - ``covariance_store``
+     - ``sram_256x128`` banks ``u_bank0`` to ``u_bank7``, read-modify-write adders, clear, streamed reads
+   * - ``u_lane[n].u_mac``
+     - ``mac_lane``
+     - One complex multiplier, the sum of a row or an entry, the closing multiplier and eight closing sums
+   * - ``u_projection``
+     - ``projection_control``
+     - Beam loading, entry stream, power results, reduction passes, eigensolver sequencing
+   * - ``u_lanczos``
+     - ``lanczos``
+     - Eigensolver with its ``regfile_64x64`` basis memory (see the eigensolver section)
+   * - ``u_control``
+     - ``partition_control``
+     - Command handshake, RB admission, status
+   * - (top of ``csi_partition``)
+     -
+     - Pin registers, skid buffers of ``chan_`` and ``beam_``, output register of ``coef_``
+
+The partition runs on ``core_clk``. ``rst_n`` is the top's synchronized core reset. It is used synchronously everywhere, and it also gates the handshake outputs directly (see Port registers). The arithmetic of every phase is the one in Number formats and arithmetic, and the reference model (``model/partition.py``) gives the same bits.
+
+Lane
+----
+
+A lane has one complex multiplier of a 32-bit by a 16-bit operand, which gives the exact 48-bit product. It serves four modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Operand a
+     - Operand b
+     - Result
+   * - Accumulate
+     - Sample ``h[a][r]`` from ``u_samples``
+     - Sample ``h[a][c]``, conjugated
+     - ``d`` of one entry after four products, rounded to 27 bits
+   * - Project
+     - Streamed entry ``R[r][c]``
+     - Own beam weight ``b[j]``
+     - ``y'`` after 16 products, then ``P[p] += Re(conj(b[i]) y')``
+   * - Reduce
+     - Streamed entry ``R[i][16q+j]``
+     - Own beam weight ``b[j]``
+     - ``z'`` after 16 products, then four complex ``A`` sums
+   * - Solver
+     - ``mul_a``
+     - ``mul_b``, conjugated with ``mul_conj``
+     - ``mul_product``, nothing summed
+
+The beam register holds the lane's 16 weights with weight 0 at its head and turns by one weight on every streamed entry, so the head always holds ``b[j]`` and a row leaves it where it started. ``mul_valid`` has priority over both other operand sources, which the solver relies on while it owns the lanes.
+
+Pipeline. An operand pair that reaches the lane in cycle ``t`` is registered at the end of ``t``. The multiplier takes three more stages: both bytes of ``b`` times ``a`` for each of the four real products, then the four real products, then the complex product, which you can read in cycle ``t+4`` (``MUL_LATENCY``). The sum stage adds it in cycle ``t+4``. The cycle after the last product of a sum rounds it, to 27 bits for an accumulation entry and to ``saturate(round_shift(y, 16), 32)`` for a row.
+
+Closing. When a row is rounded, the lane issues its closing products, one a cycle: one in projection (the real part for ``P[p]``) and eight in reduction (real and imaginary part for each of the four selected beams, the imaginary part as ``Re(conj(j w) z')``). Each product passes an operand register, the two real 32 x 13 multipliers in two halves, their sum, and the closing sum. The weights of a row are latched with its last entry, because the next row's entries already turn the beam register: in projection this is ``b[i]``, picked from the head when ``j = i``, and in reduction the four weights ``s_k[i mod 16]`` broadcast by ``u_projection``. The eight closing sums are 51 bits. In projection sums 0 and 1 are ``P[0]`` and ``P[1]``, in reduction sums ``2k`` and ``2k+1`` are the real and imaginary parts of ``A[4h+k][l]``. ``unload_select`` picks one pair of them for the output.
+
+.. list-table:: Lane latencies, from the cycle in which an operand pair or the last entry of a row reaches the lane
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Result
+     - Cycle
+   * - Solver product readable
+     - ``t + 4``
+   * - Accumulation update of a word readable, and its read request
+     - ``t + 13`` after the word's first operand pair
+   * - ``P[0]`` and ``P[1]`` readable after the last entry of a projection
+     - ``t + 10``
+   * - All ``A`` sums readable after the last entry of a reduction pass
+     - ``t + 17``
+
+The complex product is exact unless both components of ``a`` are ``-2^31`` and ``b`` is at ``-2^15`` as well. Only the solver could present such operands, and the saturated values it works with never reach those codes.
+
+Sample buffer
+-------------
+
+The buffer takes the 32 ``chan_`` beats of an RB into 32 registers of 128 bits, beat ``k`` into register ``k``. With the chan beat order of the interface, sample ``(a, r)`` lands in beat ``8a + r div 4``, so the 1,024 bits of one antenna are four adjacent registers' worth of a straight port order. The subband is taken from the first beat. An RB is kept only if ``chan_last`` comes with beat 31 and without ``chan_error``. Any other ending, early or late, empties the buffer, and beats after the 32nd are dropped until ``chan_last``.
+
+The buffer takes no beat while it holds a good RB or feeds the lanes from it. It is free again once the last round's operands have left, and it reports itself idle 12 cycles later, when the last write-back of the RB is in the banks.
+
+Accumulation schedule
+---------------------
+
+The 512 words of the covariance (row ``r``, column pair ``m``) are numbered ``w = 16r + m``, so word ``w`` lies in bank ``w mod 8`` at address ``64s + w div 8``. Every lane spends a round of 8 cycles on one word. In round ``j``, lane ``n`` takes word ``w = j x LANES + n`` (if ``w < 512``), and the RB takes ``ceil(512 / LANES)`` rounds. In step ``k`` of the round the lane multiplies ``h[k mod 4][r]`` by ``conj(h[k mod 4][2m + k div 4])``. All lanes of a round share the antenna and the column parity of the step, so the buffer selects one antenna's 16 columns of one parity and rotates them by ``w0 mod 16`` (``w0`` being the round's first word), after which lane ``n`` finds its column at position ``n``. The row operand is one of two broadcast rows, ``w0 div 16`` and the next one.
+
+Lane ``n`` runs ``delay(n) = n div 8`` cycles behind the others. It starts round ``j`` in cycle ``8j + delay(n)``, reads its word in cycle ``8j + delay(n) + 13`` and writes it back in cycle ``8j + delay(n) + 15``. The bank adds the two updates to the word it read, saturates each of its four components and writes it, so the add takes the cycle between read and write.
+
+Proof that no bank is accessed twice in a cycle.
+
+#. For ``LANES`` up to 8, every lane has delay 0. Reads happen only in cycles ``= 5 (mod 8)`` and writes only in cycles ``= 7 (mod 8)``, so no cycle holds both. The reads (or writes) of one cycle all belong to one round, whose words are at most 8 consecutive numbers and therefore lie in different banks.
+#. For ``LANES = 9``, lanes 0 to 7 read in cycles ``= 5`` and write in cycles ``= 7 (mod 8)``, and lane 8 reads in cycles ``= 6`` and writes in cycles ``= 0 (mod 8)``. The four residues differ, so a cycle holds either the accesses of lanes 0 to 7 of one round (8 consecutive words, 8 banks) or the single access of lane 8.
+#. A word is read once and written two cycles later in each RB. The next RB's first round starts at least 40 cycles after the last round of this one (one round, and 32 beats to load), while this RB's last write comes 16 cycles after its last round starts, so every write ends before any later read of the same word.
+
+``tests/check_bank_schedule.py`` enumerates the schedule of two back-to-back RBs from the model's own schedule function (``bank_schedule`` in ``model/accumulate.py``) and checks all three statements for ``LANES`` 3 to 9. The model replays every RB through the same schedule. The bank's own assertion checks the rule in every simulation.
+
+.. list-table:: Accumulation by ``LANES``
+   :header-rows: 1
+   :widths: 12 14 18 20 36
+
+   * - ``LANES``
+     - Rounds
+     - Cycles per RB
+     - Accesses in a cycle
+     - Cycles with an access (of 8 in a round)
+   * - 3
+     - 171
+     - 1,368
+     - 3
+     - 2
+   * - 4
+     - 128
+     - 1,024
+     - 4
+     - 2
+   * - 5
+     - 103
+     - 824
+     - 5
+     - 2
+   * - 6
+     - 86
+     - 688
+     - 6
+     - 2
+   * - 7
+     - 74
+     - 592
+     - 7
+     - 2
+   * - 8
+     - 64
+     - 512
+     - 8
+     - 2
+   * - 9
+     - 57
+     - 456
+     - 8
+     - 4
+
+The write-back adds 16 cycles after the last round, and the next RB's 32 beats are taken only once the rounds have ended.
+
+Projection schedule
+-------------------
+
+A project command takes ``16 x groups`` beams in index order and handles them in lane groups of ``LANES`` beams, the last group holding the rest. For each group:
+
+#. The group's beams enter lanes 0, 1, ... one a cycle, straight from the ``beam_`` skid buffer.
+#. ``u_projection`` issues 2,048 stream positions, one a cycle, in the order subband ``s``, polarization ``p``, row ``i``, column ``j``. An even position reads bank ``j div 2`` at address ``64s + 2(16p + i) + p``, and both entries of the word follow, the even column first. The entry reaches every lane 3 cycles after its position is issued.
+#. Three cycles after the last position the lanes are free, and the next group's beams are loaded while the last rows are still being closed.
+#. The group's powers are read from the lanes 13 cycles after its last position, one lane a cycle, while the next group streams. Each is rounded (``round_shift(P, 3)``, clamped at zero) on its way into the ``power_`` registers.
+
+With ``n_g`` beams in group ``g`` and ``G`` groups, the count from the cycle of the project handshake at ``ctrl_`` to the cycle of the last ``power_valid``, with beams offered whenever ``beam_ready`` is high, is
+
+.. code-block:: text
+
+   cycles = 4 + sum over g < G-1 of (n_g + 2051) + 2 n_(G-1) + 2060
+
+The 4 cycles are the command's and the first beam's pin registers and the ``beam_ready`` register. The overhead of a group is ``n_g + 3`` cycles. ``projection_cycles`` in ``model/projection.py`` computes the same count from the pipeline depths, and the partition bench checks the measured count against it.
+
+.. list-table:: Projection of a 256-beam grid
+   :header-rows: 1
+   :widths: 14 14 18 24 30
+
+   * - ``LANES``
+     - Groups
+     - Last group
+     - Cycles
+     - Lane-cycles
+   * - 3
+     - 86
+     - 1
+     - 176,656
+     - 529,968
+   * - 4
+     - 64
+     - 4
+     - 131,537
+     - 526,148
+   * - 5
+     - 52
+     - 1
+     - 106,922
+     - 534,610
+   * - 6
+     - 43
+     - 4
+     - 88,466
+     - 530,796
+   * - 7
+     - 37
+     - 4
+     - 76,160
+     - 533,120
+   * - 8
+     - 32
+     - 8
+     - 65,909
+     - 527,272
+   * - 9
+     - 29
+     - 4
+     - 59,752
+     - 537,768
+
+Every value of ``LANES`` stays below the bound of 550,000 lane-cycles.
+
+Reduction schedule
+------------------
+
+A solve command first takes the four selected beams into a 1,536-bit selection register. It then handles the local subbands in order, each in four passes, ``(q, h)`` = (0, 0), (0, 1), (1, 0), (1, 1), where ``q`` is the column block (the polarization of the columns) and ``h`` the row block.
+
+#. Lanes 0 to 3 are loaded with ``s0`` to ``s3`` from the selection register, one a cycle. Lane ``n`` computes column ``l = 4q + n``.
+#. 256 positions stream rows ``16h`` to ``16h + 15`` of column block ``q``: an even position reads bank ``j div 2`` at address ``64s + 2i + q``. With every row ``u_projection`` broadcasts ``s0[i mod 16]`` to ``s3[i mod 16]``, which the lanes latch for the row's closing products.
+#. 19 cycles after the last position, the 16 entries ``A[4h + k][4q + n]`` leave the lanes one a cycle on ``a_valid``, ``a_row``, ``a_col`` and ``a_data`` (I in 47:0, Q in 95:48).
+
+With fewer than four lanes, each ``(q, h)`` takes ``ceil(4 / LANES)`` passes, the first with ``LANES`` beams and the next with the rest (``pass_plan`` in ``model/reduction.py``). A pass takes ``5n + 275`` cycles for ``n`` beams, so a subband's reduction takes about 1,200 cycles at 4 lanes or more. When the 64 entries are loaded, ``u_projection`` pulses ``start`` with the subband and the rank and waits until ``busy`` has risen and fallen again. ``busy`` is expected high from the cycle after ``start``, and it falls only after the subband's last ``coef_`` beat has been taken. The solver owns the lanes from ``start`` until ``busy`` falls, and nothing else drives them meanwhile. The next subband's reduction starts after that.
+
+Commands
+--------
+
+``u_control`` takes one command at a time and only when the partition is quiet: no RB open at the pins, no beat waiting in the skid buffer, an empty sample buffer and the last write-back done. A command waiting in the ``ctrl_`` pin register stops new RBs. The partition finishes an RB that is already open, taking its beats one at a time so that it sees ``chan_last`` before it could take another beat, and then raises ``ctrl_ready``. The command is then taken in the next cycle, because the top holds ``ctrl_valid``, and it starts in the cycle after its handshake. ``chan_ready`` stays low until the command has ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Command
+     - Work
+     - Ends
+   * - 0 clear
+     - Writes zero to the 256 addresses of all eight banks at once
+     - After 256 cycles
+   * - 1 project
+     - Projects ``16 x groups`` beams, as above. ``ctrl_groups`` above 16 counts as 16, and 0 ends the command at once.
+     - ``status_done`` two cycles after the last ``power_valid``
+   * - 2 solve
+     - Reduces and solves the four subbands, as above
+     - When the solver has finished subband 3
+   * - 3
+     - Nothing
+     - At once, with ``status_done`` but without ``status_busy``
+
+``status_busy`` is high from the cycle after the command starts until it ends, and ``status_done`` is high for one cycle at the end. A clear is taken only after the solve command has ended. The reduction is over somewhat earlier, before the last subband's solve, but the lanes and the pin rules do not let RBs in while the solver runs, so taking the clear earlier would only hide its 256 cycles.
+
+Port registers
+--------------
+
+Every input is registered at the pins, and every output comes from a register. The handshake outputs are ANDed with ``rst_n``, so they fall when the top asserts the core reset, without waiting for an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Link
+     - Registers
+   * - ``chan_``
+     - Pin register of valid and a 132-bit word, then a two-entry skid buffer. ``chan_ready`` is a register that rises only while the buffer has room for the beat in flight and the one after it.
+   * - ``beam_``
+     - Pin register of valid and the 384 weights, then a two-entry skid buffer. ``beam_ready`` also counts the beams that the running command still needs, so no beam beyond them is ever taken. Once high, it stays high until a beam is taken, which needs ``beam_valid`` from the pins to tell whether a beam is in flight.
+   * - ``ctrl_``
+     - Pin register of valid and the 8-bit command only. ``ctrl_ready`` rises when the partition can start the command at once (see Commands).
+   * - ``power_``
+     - Output registers, loaded from the lanes one beam a cycle. There is no ready.
+   * - ``coef_``
+     - Output register with a skid register behind it. The solver sees a registered ready (the skid register is empty). ``coef_ready`` from the pins decides whether the output register takes the next beat. It is the one input that meets logic before a register, because a source must know in the same cycle whether its beat was taken.
+   * - ``status_``
+     - Registers of ``u_control``.
+
+``beam_index`` and ``beam_selected`` are not needed, because beams arrive in index order and the running command tells grid beams from selected ones. ``power_index`` counts the beams of the command. ``scan_in``, ``scan_en`` and ``test_mode`` are connected by the flow: it stitches the scan chains and ties the test enable of every clock gate it infers to ``test_mode``. ``scan_out`` is tied low in the RTL.
+
+Size
+----
+
+The table gives the first synthesis of the partition's own units at 8 lanes, at the slow corner with regular-threshold cells only and without clock gating, so that every enable still costs a multiplexer. The eigensolver is not included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - Unit
+     - Instances
+     - Cells each
+     - Registers each
+   * - ``mac_lane``
+     - 8
+     - 19,300
+     - 2,180
+   * - ``sample_buffer``
+     - 1
+     - 18,700
+     - 5,320
+   * - ``covariance_store``
+     - 1
+     - 16,500
+     - 2,170
+   * - ``projection_control``
+     - 1
+     - 8,000
+     - 2,030
+   * - ``partition_control``
+     - 1
+     - 50
+     - 7
+   * - Pin registers, skid buffers, ``coef_`` output
+     - 1
+     - about 11,000, by difference
+     - 1,840
+   * - ``csi_partition`` without ``lanczos``
+     -
+     - 195,000
+     - 28,600
+
+The lanes are about three quarters of the total and scale with ``LANES``. At 3 lanes the same units come to about 110,000 cells, so no value of ``LANES`` reaches the planned 72,000 with this lane. Most of a lane is its two multipliers and the 2,180 registers of its pipeline and sums, and these are where the area has to come from.

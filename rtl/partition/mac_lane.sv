@@ -1,0 +1,461 @@
+// Multiply-accumulate lane
+
+module mac_lane (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         cov_valid,
+  input  logic [31:0]  cov_a,
+  input  logic [31:0]  cov_b,
+  input  logic         cov_first,
+  input  logic         cov_last,
+  input  logic         cov_entry,
+  input  logic [10:0]  cov_tag,
+
+  input  logic         stream_valid,
+  input  logic [63:0]  stream_entry,
+  input  logic         stream_first,
+  input  logic         stream_last,
+  input  logic         stream_pick,
+  input  logic         stream_reduce,
+  input  logic         stream_polarization,
+  input  logic         stream_close_first,
+  input  logic [95:0]  stream_weights,
+
+  input  logic         beam_load,
+  input  logic [383:0] beam_data,
+
+  input  logic         mul_valid,
+  input  logic [63:0]  mul_a,
+  input  logic [31:0]  mul_b,
+  input  logic         mul_conj,
+  output logic [95:0]  mul_product,
+
+  output logic         update_valid,
+  output logic [10:0]  update_tag,
+  output logic [107:0] update_data,
+
+  input  logic [1:0]   unload_select,
+  output logic [101:0] unload_pair
+);
+
+  // Beam register, weight 0 at the head
+  logic [383:0] beam;
+  logic [23:0]  picked;
+  logic         stream_op;
+
+  assign stream_op = stream_valid && !mul_valid;
+
+  always_ff @(posedge clk) begin
+    if (beam_load) begin
+      beam <= beam_data;
+    end else if (stream_op) begin
+      beam <= {beam[23:0], beam[383:24]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_op && stream_pick) begin
+      picked <= beam[23:0];
+    end
+  end
+
+  // Select the operands
+  logic               operand_any;
+  logic signed [31:0] next_a_real;
+  logic signed [31:0] next_a_imag;
+  logic signed [15:0] next_b_real;
+  logic signed [15:0] next_b_imag;
+  logic               next_conj;
+
+  assign operand_any = mul_valid || stream_valid || cov_valid;
+
+  always_comb begin
+    if (mul_valid) begin
+      next_a_real = mul_a[31:0];
+      next_a_imag = mul_a[63:32];
+      next_b_real = mul_b[15:0];
+      next_b_imag = mul_b[31:16];
+      next_conj = mul_conj;
+    end else if (stream_valid) begin
+      next_a_real = stream_entry[31:0];
+      next_a_imag = stream_entry[63:32];
+      next_b_real = {{4{beam[11]}}, beam[11:0]};
+      next_b_imag = {{4{beam[23]}}, beam[23:12]};
+      next_conj = 1'b0;
+    end else begin
+      next_a_real = {{16{cov_a[15]}}, cov_a[15:0]};
+      next_a_imag = {{16{cov_a[31]}}, cov_a[31:16]};
+      next_b_real = cov_b[15:0];
+      next_b_imag = cov_b[31:16];
+      next_conj = 1'b1;
+    end
+  end
+
+  // Operand stage
+  logic               s0_any;
+  logic               s0_valid;
+  logic               s0_stream;
+  logic               s0_first;
+  logic               s0_last;
+  logic               s0_entry;
+  logic               s0_conj;
+  logic signed [31:0] s0_a_real;
+  logic signed [31:0] s0_a_imag;
+  logic signed [15:0] s0_b_real;
+  logic signed [15:0] s0_b_imag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_any <= 1'b0;
+      s0_valid <= 1'b0;
+    end else begin
+      s0_any <= operand_any;
+      s0_valid <= !mul_valid && (stream_valid || cov_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_any) begin
+      s0_stream <= stream_valid;
+      s0_first <= stream_valid ? stream_first : cov_first;
+      s0_last <= stream_valid ? stream_last : cov_last;
+      s0_entry <= cov_entry;
+      s0_conj <= next_conj;
+      s0_a_real <= next_a_real;
+      s0_a_imag <= next_a_imag;
+      s0_b_real <= next_b_real;
+      s0_b_imag <= next_b_imag;
+    end
+  end
+
+  // Latch the closing weights with the last entry of a row
+  logic [95:0] close_weights;
+  logic        close_reduce;
+  logic        close_polarization;
+  logic        close_first;
+
+  always_ff @(posedge clk) begin
+    if (stream_op && stream_last) begin
+      close_reduce <= stream_reduce;
+      close_polarization <= stream_polarization;
+      close_first <= stream_close_first;
+      if (stream_reduce) begin
+        close_weights <= stream_weights;
+      end else begin
+        close_weights <= {72'd0, stream_pick ? beam[23:0] : picked};
+      end
+    end
+  end
+
+  // Keep the word tag until the lane asks for its read-modify-write
+  always_ff @(posedge clk) begin
+    if (!mul_valid && !stream_valid && cov_valid && cov_last && cov_entry) begin
+      update_tag <= cov_tag;
+    end
+  end
+
+  // Multiply, first stage: both bytes of every real product
+  logic signed [40:0] s1_low [4];
+  logic signed [39:0] s1_high [4];
+  logic               s1_any;
+  logic               s1_valid;
+  logic               s1_stream;
+  logic               s1_first;
+  logic               s1_last;
+  logic               s1_entry;
+  logic               s1_conj;
+  logic signed [31:0] factor_a [4];
+  logic signed [15:0] factor_b [4];
+
+  assign factor_a[0] = s0_a_real;
+  assign factor_b[0] = s0_b_real;
+  assign factor_a[1] = s0_a_imag;
+  assign factor_b[1] = s0_b_imag;
+  assign factor_a[2] = s0_a_imag;
+  assign factor_b[2] = s0_b_real;
+  assign factor_a[3] = s0_a_real;
+  assign factor_b[3] = s0_b_imag;
+
+  always_ff @(posedge clk) begin
+    if (s0_any) begin
+      for (int index = 0; index < 4; index++) begin
+        s1_low[index] <= factor_a[index] * signed'({1'b0, factor_b[index][7:0]});
+        s1_high[index] <= factor_a[index] * signed'(factor_b[index][15:8]);
+      end
+      s1_stream <= s0_stream;
+      s1_first <= s0_first;
+      s1_last <= s0_last;
+      s1_entry <= s0_entry;
+      s1_conj <= s0_conj;
+    end
+  end
+
+  // Multiply, second stage: the four real products
+  logic signed [47:0] s2_product [4];
+  logic               s2_any;
+  logic               s2_valid;
+  logic               s2_stream;
+  logic               s2_first;
+  logic               s2_last;
+  logic               s2_entry;
+  logic               s2_conj;
+
+  always_ff @(posedge clk) begin
+    if (s1_any) begin
+      for (int index = 0; index < 4; index++) begin
+        s2_product[index] <= (48'(s1_high[index]) <<< 8) + 48'(s1_low[index]);
+      end
+      s2_stream <= s1_stream;
+      s2_first <= s1_first;
+      s2_last <= s1_last;
+      s2_entry <= s1_entry;
+      s2_conj <= s1_conj;
+    end
+  end
+
+  // Multiply, third stage: the complex product
+  logic signed [47:0] s3_real;
+  logic signed [47:0] s3_imag;
+  logic               s3_valid;
+  logic               s3_stream;
+  logic               s3_first;
+  logic               s3_last;
+  logic               s3_entry;
+
+  always_ff @(posedge clk) begin
+    if (s2_any) begin
+      if (s2_conj) begin
+        s3_real <= s2_product[0] + s2_product[1];
+        s3_imag <= s2_product[2] - s2_product[3];
+      end else begin
+        s3_real <= s2_product[0] - s2_product[1];
+        s3_imag <= s2_product[2] + s2_product[3];
+      end
+      s3_stream <= s2_stream;
+      s3_first <= s2_first;
+      s3_last <= s2_last;
+      s3_entry <= s2_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_any <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_any <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s1_any <= s0_any;
+      s1_valid <= s0_valid;
+      s2_any <= s1_any;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+    end
+  end
+
+  assign mul_product = {s3_imag, s3_real};
+
+  // Accumulate the products of one sum
+  logic signed [49:0] sum_real;
+  logic signed [49:0] sum_imag;
+  logic               sum_done;
+  logic               sum_stream;
+  logic               sum_entry;
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      if (s3_first) begin
+        sum_real <= 50'(s3_real);
+        sum_imag <= 50'(s3_imag);
+      end else begin
+        sum_real <= sum_real + 50'(s3_real);
+        sum_imag <= sum_imag + 50'(s3_imag);
+      end
+      sum_stream <= s3_stream;
+      sum_entry <= s3_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_done <= 1'b0;
+    end else begin
+      sum_done <= s3_valid && s3_last;
+    end
+  end
+
+  // Round the sum: covariance updates keep 27 bits, stream rows 32
+  function automatic logic signed [26:0] round_shift_8(input logic signed [34:0] value);
+    logic signed [34:0] biased;
+    biased = value + 35'sd128 - 35'(value[34]);
+    return 27'(biased >>> 8);
+  endfunction
+
+  function automatic logic signed [31:0] round_saturate_16(input logic signed [49:0] value);
+    logic signed [49:0] biased;
+    logic signed [33:0] shifted;
+    biased = value + 50'sd32768 - 50'(value[49]);
+    shifted = 34'(biased >>> 16);
+    if (shifted > 34'sd2147483647) begin
+      return 32'sd2147483647;
+    end else if (shifted < -34'sd2147483647) begin
+      return -32'sd2147483647;
+    end
+    return shifted[31:0];
+  endfunction
+
+  logic signed [26:0] update_real;
+  logic signed [26:0] update_imag;
+  logic [53:0]        update_entry [2];
+  logic signed [31:0] row_real;
+  logic signed [31:0] row_imag;
+  logic               close_start;
+
+  assign update_real = round_shift_8(sum_real[34:0]);
+  assign update_imag = round_shift_8(sum_imag[34:0]);
+
+  always_ff @(posedge clk) begin
+    if (sum_done && !sum_stream) begin
+      update_entry[sum_entry] <= {update_imag, update_real};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_done && sum_stream) begin
+      row_real <= round_saturate_16(sum_real);
+      row_imag <= round_saturate_16(sum_imag);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      close_start <= 1'b0;
+    end else begin
+      update_valid <= sum_done && !sum_stream && sum_entry;
+      close_start <= sum_done && sum_stream;
+    end
+  end
+
+  assign update_data = {update_entry[1], update_entry[0]};
+
+  // Sequence the closing products of a row: one in projection, eight in reduction
+  logic       close_active;
+  logic [2:0] close_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_active <= 1'b0;
+      close_step <= 3'd0;
+    end else if (close_start) begin
+      close_active <= close_reduce;
+      close_step <= close_reduce ? 3'd1 : 3'd0;
+    end else if (close_active) begin
+      close_step <= close_step + 3'd1;
+      close_active <= close_step != 3'd7;
+    end
+  end
+
+  logic               close_issue;
+  logic [2:0]         close_index;
+  logic [2:0]         close_target;
+  logic [23:0]        weight;
+  logic signed [12:0] weight_real;
+  logic signed [12:0] weight_imag;
+
+  assign close_issue = close_start || close_active;
+  assign close_index = close_start ? 3'd0 : close_step;
+  assign close_target = close_reduce ? close_index : {2'd0, close_polarization};
+  assign weight = close_weights[24 * close_index[2:1] +: 24];
+
+  // Use j*w for the imaginary part: Im(conj(w) z) = Re(conj(j w) z)
+  always_comb begin
+    if (close_index[0]) begin
+      weight_real = -13'(signed'(weight[23:12]));
+      weight_imag = 13'(signed'(weight[11:0]));
+    end else begin
+      weight_real = 13'(signed'(weight[11:0]));
+      weight_imag = 13'(signed'(weight[23:12]));
+    end
+  end
+
+  // Register the closing operand
+  logic               c0_valid;
+  logic signed [12:0] c0_weight_real;
+  logic signed [12:0] c0_weight_imag;
+  logic [2:0]         c0_target;
+  logic               c0_first;
+
+  always_ff @(posedge clk) begin
+    if (close_issue) begin
+      c0_weight_real <= weight_real;
+      c0_weight_imag <= weight_imag;
+      c0_target <= close_target;
+      c0_first <= close_first;
+    end
+  end
+
+  // Closing multiply, first stage
+  logic signed [38:0] c1_real_low;
+  logic signed [37:0] c1_real_high;
+  logic signed [38:0] c1_imag_low;
+  logic signed [37:0] c1_imag_high;
+  logic               c1_valid;
+  logic [2:0]         c1_target;
+  logic               c1_first;
+
+  always_ff @(posedge clk) begin
+    if (c0_valid) begin
+      c1_real_low <= row_real * signed'({1'b0, c0_weight_real[6:0]});
+      c1_real_high <= row_real * signed'(c0_weight_real[12:7]);
+      c1_imag_low <= row_imag * signed'({1'b0, c0_weight_imag[6:0]});
+      c1_imag_high <= row_imag * signed'(c0_weight_imag[12:7]);
+      c1_target <= c0_target;
+      c1_first <= c0_first;
+    end
+  end
+
+  // Closing multiply, second stage
+  logic signed [45:0] c2_term;
+  logic               c2_valid;
+  logic [2:0]         c2_target;
+  logic               c2_first;
+
+  always_ff @(posedge clk) begin
+    if (c1_valid) begin
+      c2_term <= (46'(c1_real_high) <<< 7) + 46'(c1_real_low) + (46'(c1_imag_high) <<< 7) + 46'(c1_imag_low);
+      c2_target <= c1_target;
+      c2_first <= c1_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c0_valid <= 1'b0;
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+    end else begin
+      c0_valid <= close_issue;
+      c1_valid <= c0_valid;
+      c2_valid <= c1_valid;
+    end
+  end
+
+  // Closing sums: P0 and P1 in projection, A entries in reduction
+  logic signed [50:0] total [8];
+
+  always_ff @(posedge clk) begin
+    if (c2_valid) begin
+      if (c2_first) begin
+        total[c2_target] <= 51'(c2_term);
+      end else begin
+        total[c2_target] <= total[c2_target] + 51'(c2_term);
+      end
+    end
+  end
+
+  assign unload_pair = {total[{unload_select, 1'b1}], total[{unload_select, 1'b0}]};
+
+endmodule
