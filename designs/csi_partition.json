@@ -8,6 +8,8 @@
     "rtl/partition/sample_buffer.sv",
     "rtl/partition/covariance_store.sv",
     "rtl/partition/projection_control.sv",
+    "rtl/partition/float_unit.sv",
+    "rtl/partition/scalar_multiplier.sv",
     "rtl/partition/lanczos.sv",
     "rtl/partition/tridiagonal_solve.sv",
     "rtl/partition/partition_control.sv",
