@@ -73,10 +73,21 @@
       "tb/fils_csi_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/fils_csi"
+    ],
     "seconds": 30,
     "plusargs": [
-      "+test=smoke"
+      "+test=short_occasion",
+      "+test=workload",
+      "+test=beam_select",
+      "+test=config_mid",
+      "+test=malformed",
+      "+test=core_reset",
+      "+test=ref_reset",
+      "+test=fe_reset",
+      "+test=backpressure",
+      "+test=stalls +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

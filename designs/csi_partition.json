@@ -34,10 +34,22 @@
       "tb/csi_partition_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/csi_partition"
+    ],
     "seconds": 30,
     "plusargs": [
-      "+test=smoke"
+      "+test=accumulate",
+      "+test=projection",
+      "+test=rb_errors",
+      "+test=reset_rb",
+      "+test=reset_project",
+      "+test=reset_solve",
+      "+test=zero_layers",
+      "+test=repeated_eigen",
+      "+test=strong_path",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

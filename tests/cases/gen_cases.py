@@ -1,0 +1,830 @@
+#!/usr/bin/env python3
+# Bench case generator
+
+import argparse
+import cmath
+import importlib
+import math
+import random
+import re
+import sys
+import zlib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT))
+
+BEAM_AMPLITUDE = 2000
+SAMPLE_AMPLITUDE = 6000
+
+# Partition bench operations
+P_END = 0x00
+P_INFO = 0x01
+P_CHAN = 0x02
+P_CTRL = 0x03
+P_BEAMS = 0x04
+P_WAIT_DONE = 0x05
+P_RESET = 0x07
+P_WAIT_COEF = 0x08
+P_ORTHO = 0x09
+P_LAYER = 0x0A
+
+# Top bench operations
+T_END = 0x00
+T_CHEST = 0x01
+T_IDLE = 0x02
+T_WAIT_CSI = 0x03
+T_CORE_RESET = 0x04
+T_REF_RESET = 0x05
+T_PLL_LOAD = 0x06
+T_CSI_MODE = 0x07
+T_FE_RESET = 0x08
+T_SELECT = 0x09
+T_PERIOD = 0x0A
+T_MARK = 0x0B
+T_INFO = 0x0D
+
+INFO_CSI_BEATS = 1
+
+CSI_HIGH = 0
+CSI_LOW = 1
+CSI_RANDOM = 2
+
+# Operation flags
+STALL = 0x01
+PARTIAL = 0x02
+MEASURE = 0x04
+BACKGROUND = 0x08
+REFUSED = 0x02
+
+INFO_LANES = 1
+INFO_PROJECTION_BOUND = 2
+
+CLEAR = 0
+PROJECT = 1
+SOLVE = 2
+
+
+def load(name):
+    """Imports model/NAME.py, which may not exist yet."""
+    try:
+        return importlib.import_module("model." + name)
+    except ImportError:
+        pass
+    try:
+        return importlib.import_module(name)
+    except ImportError as error:
+        raise SystemExit("model/%s.py is not usable yet: %s" % (name, error))
+
+
+def read_lanes():
+    text = (ROOT / "rtl" / "partition" / "csi_partition.sv").read_text()
+    match = re.search(r"parameter\s+(?:int\s+(?:unsigned\s+)?)?LANES\s*=\s*(\d+)", text)
+    if not match:
+        raise SystemExit("no LANES default in rtl/partition/csi_partition.sv")
+    return int(match.group(1))
+
+
+def op_word(op, flags=0, count=0, value=0):
+    return (op & 0xFF) | ((flags & 0xFF) << 8) | ((count & 0xFFFF) << 16) | ((value & 0xFFFFFFFF) << 32)
+
+
+def write_hex(path, words, bits):
+    digits = (bits + 3) // 4
+    mask = (1 << bits) - 1
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write("%0*x\n" % (digits, word & mask))
+
+
+# Beam grid and channels
+
+def grid_shape(groups):
+    """Oversampling of the 4 x 4 port array in each dimension."""
+    return {4: (2, 2), 8: (4, 2), 16: (4, 4)}[groups]
+
+
+def steering(groups, beam, fraction=(0.0, 0.0)):
+    """Unit-modulus weights of grid beam `beam`, shifted by a fraction of a beam."""
+    over1, over2 = grid_shape(groups)
+    group, member = divmod(beam, 16)
+    rotation1, rotation2 = group % over1, group // over1
+    angle1 = (member % 4 + rotation1 / over1 + fraction[0]) / 4
+    angle2 = (member // 4 + rotation2 / over2 + fraction[1]) / 4
+    return [cmath.exp(2j * math.pi * ((port % 4) * angle1 + (port // 4) * angle2)) for port in range(16)]
+
+
+def make_grid(groups):
+    grid = []
+    for beam in range(16 * groups):
+        weights = steering(groups, beam)
+        grid.append([(round(BEAM_AMPLITUDE * w.real), round(BEAM_AMPLITUDE * w.imag)) for w in weights])
+    return grid
+
+
+def clip16(value):
+    return max(-32767, min(32767, round(value)))
+
+
+def make_samples(rng, paths, noise=0.0, amplitude=SAMPLE_AMPLITUDE):
+    """samples[a][r] for antenna a and port r = 16p + j.
+
+    Each path is a dict: groups, beam, fraction, power (linear, relative),
+    pol (two complex polarization gains for each of the four antennas).
+    """
+    field = [[0j] * 32 for _ in range(4)]
+    for path in paths:
+        weights = steering(path["groups"], path["beam"], path.get("fraction", (0.0, 0.0)))
+        scale = amplitude * math.sqrt(path.get("power", 1.0))
+        fading = cmath.exp(2j * math.pi * rng.random()) if path.get("fading", True) else 1.0
+        for antenna in range(4):
+            for pol in range(2):
+                gain = path["pol"][antenna][pol] * fading * scale
+                for port in range(16):
+                    field[antenna][16 * pol + port] += gain * weights[port]
+    samples = []
+    for antenna in range(4):
+        row = []
+        for port in range(32):
+            value = field[antenna][port]
+            if noise:
+                value += complex(rng.gauss(0.0, noise), rng.gauss(0.0, noise))
+            row.append((clip16(value.real), clip16(value.imag)))
+        samples.append(row)
+    return samples
+
+
+def random_pol(rng):
+    return [[cmath.exp(2j * math.pi * rng.random()) * rng.uniform(0.5, 1.0) for _ in range(2)] for _ in range(4)]
+
+
+def path(rng, groups, beam, power=1.0, pol=None, fraction=(0.0, 0.0)):
+    return dict(groups=groups, beam=beam, power=power, fraction=fraction,
+                pol=pol if pol is not None else random_pol(rng))
+
+
+# One polarization only: a rank-1 channel
+SINGLE_POL = [[1.0, 0.0], [1j, 0.0], [-1.0, 0.0], [-1j, 0.0]]
+
+# Equal power on both polarizations and no correlation between them over the antennas
+CROSS_POL = [[1.0, 1.0], [1.0, -1.0], [1.0, 1j], [1.0, -1j]]
+
+
+def select_beams(powers, groups):
+    """Beam selection of the top: four strongest of each group, best group by sum."""
+    total = {index: pol0 + pol1 for index, pol0, pol1 in powers}
+    best_group, best_score, best_beams = None, -1, None
+    for group in range(groups):
+        members = sorted(range(16 * group, 16 * group + 16), key=lambda k: (-total[k], k))[:4]
+        score = sum(total[k] for k in members)
+        if score > best_score:
+            best_group, best_score, best_beams = group, score, members
+    return best_beams
+
+
+# Partition cases
+
+class PartitionCase:
+    def __init__(self, name, lanes, partition_module, packets_module):
+        self.name = name
+        self.lanes = lanes
+        self.partition = partition_module
+        self.packets = packets_module
+        self.model = partition_module.PartitionModel(lanes)
+        self.rng = random.Random(zlib.crc32(name.encode()))
+        self.ops = [op_word(P_INFO, count=INFO_LANES, value=lanes)]
+        self.chan = []
+        self.beams = []
+        self.power = []
+        self.coef = []
+        self.grid = None
+        self.groups = None
+
+    def clear(self):
+        self.ops.append(op_word(P_CTRL, value=CLEAR))
+        self.model.clear()
+
+    def rb(self, subband, samples, tail="good", stall=False, background=False, cut=None):
+        """Sends one RB; tail is good, error, early or late; cut stops after that many beats."""
+        beats = self.partition.chan_beats(samples)
+        words = []
+        if tail == "early":
+            length = self.rng.randrange(1, 31)
+            beats = beats[:length]
+        if tail == "late":
+            beats = beats + [self.rng.getrandbits(128) for _ in range(self.rng.randrange(1, 4))]
+        for index, data in enumerate(beats):
+            last = index == len(beats) - 1
+            error = last and tail == "error"
+            words.append(data | (subband << 128) | (int(last) << 130) | (int(error) << 131))
+        if cut is not None:
+            words = words[:cut]
+        flags = (STALL if stall else 0) | (BACKGROUND if background else 0)
+        self.ops.append(op_word(P_CHAN, flags=flags, count=len(words)))
+        self.chan.extend(words)
+        if cut is None:
+            self.model.rb(subband, samples, good=(tail == "good"))
+
+    def load_grid(self, groups):
+        self.groups = groups
+        self.grid = make_grid(groups)
+
+    def project(self, groups, stall=False, measure=False, cut=None):
+        if self.grid is None or len(self.grid) < 16 * groups:
+            self.load_grid(groups)
+        beams = self.grid[:16 * groups]
+        count = 16 * groups
+        flags = (PARTIAL if cut is not None else 0) | (MEASURE if measure else 0)
+        self.ops.append(op_word(P_CTRL, flags=flags, count=count, value=PROJECT | (groups << 8)))
+        self.ops.append(op_word(P_BEAMS, flags=STALL if stall else 0, count=count if cut is None else cut))
+        for index, beam in enumerate(beams[:count if cut is None else cut]):
+            self.beams.append(self.packets.beam_to_int(beam) | (index << 384))
+        results = sorted(self.model.project(beams, groups), key=lambda item: item[0])
+        if [item[0] for item in results] != list(range(count)):
+            raise SystemExit("%s: the model's projection does not give one result per beam" % self.name)
+        for index, pol0, pol1 in results:
+            self.power.append(pol0 | (pol1 << 48) | (index << 96))
+        if measure:
+            bound = max(self.model.projection_cycles(groups), 0)
+            self.ops.append(op_word(P_INFO, count=INFO_PROJECTION_BOUND, value=bound))
+        if cut is None:
+            self.ops.append(op_word(P_WAIT_DONE))
+        return results
+
+    def solve(self, selection, rank, stall=False, cut=None):
+        """selection: four beam indices of the loaded grid; rank 0 one layer, 1 two."""
+        selected = [self.grid[index] for index in selection]
+        layers = self.model.solve(selected, rank)
+        words = []
+        for layer in layers:
+            beats = self.partition.coef_beats(layer)
+            for half, data in enumerate(beats):
+                words.append(data
+                             | ((layer["exponent"] & 0xFF) << 128)
+                             | ((layer["subband"] & 3) << 136)
+                             | (int(layer["layer"]) << 138)
+                             | (int(half == 1) << 139)
+                             | (int(bool(layer["zero"])) << 140))
+        if cut is not None:
+            words = words[:cut]
+        flags = PARTIAL if cut is not None else 0
+        self.ops.append(op_word(P_CTRL, flags=flags, count=len(words), value=SOLVE | (rank << 16)))
+        self.ops.append(op_word(P_BEAMS, flags=STALL if stall else 0, count=4))
+        for index in selection:
+            self.beams.append(self.packets.beam_to_int(self.grid[index]) | (index << 384) | (1 << 392))
+        self.coef.extend(words)
+        if cut is None:
+            self.ops.append(op_word(P_WAIT_DONE))
+        else:
+            self.ops.append(op_word(P_WAIT_COEF, value=cut))
+        return layers
+
+    def occasion(self, groups, rank, stall=False):
+        results = self.project(groups, stall=stall)
+        selection = select_beams(results, groups)
+        layers = self.solve(selection, rank, stall=stall)
+        self.clear()
+        return selection, layers
+
+    def ortho(self, subband):
+        self.ops.append(op_word(P_ORTHO, value=subband))
+
+    def expect_layers(self, kinds):
+        """kinds: for each subband, 'uu', 'uz' or 'zz' for usable or zero layers 0 and 1."""
+        for subband, kind in enumerate(kinds):
+            for layer, letter in enumerate(kind):
+                self.ops.append(op_word(P_LAYER, value=subband | (layer << 2) | (int(letter == "z") << 3)))
+
+    def wait_done(self):
+        self.ops.append(op_word(P_WAIT_DONE))
+
+    def reset(self, cycles=5):
+        self.ops.append(op_word(P_RESET, count=cycles))
+        self.model = self.partition.PartitionModel(self.lanes)
+
+    def write(self, root):
+        folder = root / "csi_partition" / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        self.ops.append(op_word(P_END))
+        write_hex(folder / "ops.hex", self.ops, 64)
+        write_hex(folder / "chan.hex", self.chan, 132)
+        write_hex(folder / "beam.hex", self.beams, 393)
+        write_hex(folder / "power.hex", self.power, 104)
+        write_hex(folder / "coef.hex", self.coef, 141)
+        return folder
+
+
+def two_path_channel(case, groups, beams, powers):
+    return [path(case.rng, groups, beam, power) for beam, power in zip(beams, powers)]
+
+
+def partition_accumulate(case):
+    # Back-to-back RBs of one subband, with a clear and a project that meet RBs in flight
+    channel = two_path_channel(case, 4, [5, 22], [1.0, 0.25])
+    other = two_path_channel(case, 4, [40, 41], [0.5, 0.5])
+    case.clear()
+    case.rb(1, make_samples(case.rng, channel, noise=20.0))
+    case.wait_done()
+    for _ in range(5):
+        case.rb(1, make_samples(case.rng, channel, noise=20.0))
+    case.rb(0, make_samples(case.rng, other, noise=20.0))
+    case.rb(3, make_samples(case.rng, other, noise=20.0))
+    case.rb(1, make_samples(case.rng, channel, noise=20.0), background=True)
+    results = case.project(4)
+    selection = select_beams(results, 4)
+    case.solve(selection, 1)
+    case.clear()
+    case.rb(2, make_samples(case.rng, channel, noise=20.0), background=True)
+    case.wait_done()
+    case.rb(2, make_samples(case.rng, other, noise=20.0))
+    case.occasion(4, 0)
+
+
+def partition_projection(case):
+    # Full grid, measured
+    channel = two_path_channel(case, 16, [37, 200], [1.0, 0.5])
+    case.clear()
+    for subband in range(4):
+        case.rb(subband, make_samples(case.rng, channel, noise=20.0))
+    results = case.project(16, measure=True)
+    case.solve(select_beams(results, 16), 0)
+
+
+def partition_rb_errors(case):
+    channel = two_path_channel(case, 4, [9, 30], [1.0, 0.3])
+    case.clear()
+    case.rb(2, make_samples(case.rng, channel, noise=20.0), stall=True)
+    for tail in ("error", "early", "late", "early", "error"):
+        case.rb(2, make_samples(case.rng, channel, noise=20.0), tail=tail, stall=True)
+        case.rb(2, make_samples(case.rng, channel, noise=20.0), stall=True)
+    case.rb(0, make_samples(case.rng, channel, noise=20.0), tail="late", stall=True)
+    case.rb(0, make_samples(case.rng, channel, noise=20.0), stall=True)
+    case.occasion(4, 1, stall=True)
+
+
+def partition_reset_rb(case):
+    channel = two_path_channel(case, 4, [3, 50], [1.0, 0.5])
+    case.clear()
+    case.rb(0, make_samples(case.rng, channel, noise=20.0))
+    case.rb(1, make_samples(case.rng, channel, noise=20.0), cut=17)
+    case.reset(4)
+    case.clear()
+    case.rb(1, make_samples(case.rng, channel, noise=20.0))
+    case.rb(3, make_samples(case.rng, channel, noise=20.0))
+    case.occasion(4, 1)
+
+
+def partition_reset_project(case):
+    channel = two_path_channel(case, 8, [20, 100], [1.0, 0.5])
+    case.clear()
+    case.rb(0, make_samples(case.rng, channel, noise=20.0))
+    case.rb(2, make_samples(case.rng, channel, noise=20.0))
+    case.project(8, cut=40)
+    case.reset(3)
+    case.clear()
+    case.rb(2, make_samples(case.rng, channel, noise=20.0))
+    case.occasion(4, 1)
+
+
+def partition_reset_solve(case):
+    channel = two_path_channel(case, 4, [12, 60], [1.0, 0.5])
+    case.clear()
+    case.rb(0, make_samples(case.rng, channel, noise=20.0))
+    case.rb(1, make_samples(case.rng, channel, noise=20.0))
+    results = case.project(4)
+    case.solve(select_beams(results, 4), 1, cut=3)
+    case.reset(6)
+    case.clear()
+    case.rb(1, make_samples(case.rng, channel, noise=20.0))
+    case.occasion(4, 1)
+
+
+def partition_zero_layers(case):
+    # Empty subbands and rank 2 on a rank-1 channel, first occasion after reset and again
+    single = [path(case.rng, 4, 26, pol=SINGLE_POL)]
+    double = two_path_channel(case, 4, [26, 28], [1.0, 0.5])
+    case.clear()
+    case.rb(0, make_samples(case.rng, single))
+    case.rb(0, make_samples(case.rng, single))
+    case.rb(2, make_samples(case.rng, double, noise=20.0))
+    occasion_checked(case, ["uz", "zz", "uu", "zz"])
+    case.reset(4)
+    case.clear()
+    case.rb(3, make_samples(case.rng, single))
+    occasion_checked(case, ["zz", "zz", "zz", "uz"])
+
+
+def occasion_checked(case, kinds):
+    """An occasion at rank 2 whose layers are checked before the clear."""
+    results = case.project(4)
+    case.solve(select_beams(results, 4), 1)
+    case.expect_layers(kinds)
+    case.clear()
+
+
+def partition_repeated_eigen(case):
+    channel = [path(case.rng, 4, 45, pol=CROSS_POL)]
+    case.clear()
+    for subband in (0, 1):
+        for _ in range(2):
+            case.rb(subband, make_samples(case.rng, channel))
+    occasion_checked(case, ["uu", "uu", "zz", "zz"])
+    case.ortho(0)
+    case.ortho(1)
+
+
+def partition_strong_path(case):
+    strong = path(case.rng, 4, 18, 1.0)
+    weak = [path(case.rng, 4, beam, 0.001) for beam in (21, 27, 52)]
+    case.clear()
+    for subband in range(4):
+        for _ in range(2):
+            case.rb(subband, make_samples(case.rng, [strong] + weak, noise=2.0))
+    occasion_checked(case, ["uu", "uu", "uu", "uu"])
+    for subband in range(4):
+        case.ortho(subband)
+
+
+def partition_stalls(case):
+    rng = case.rng
+    case.clear()
+    for _ in range(2):
+        channel = [path(rng, 4, rng.randrange(64), rng.uniform(0.2, 1.0)) for _ in range(3)]
+        for _ in range(6):
+            case.rb(rng.randrange(4), make_samples(rng, channel, noise=30.0), stall=True)
+        case.occasion(4, rng.randrange(2), stall=True)
+
+
+PARTITION_RUNS = {
+    "accumulate": partition_accumulate,
+    "projection": partition_projection,
+    "rb_errors": partition_rb_errors,
+    "reset_rb": partition_reset_rb,
+    "reset_project": partition_reset_project,
+    "reset_solve": partition_reset_solve,
+    "zero_layers": partition_zero_layers,
+    "repeated_eigen": partition_repeated_eigen,
+    "strong_path": partition_strong_path,
+    "stalls": partition_stalls,
+}
+
+
+# Top cases
+
+class TopCase:
+    def __init__(self, name, lanes, top_module, packets_module):
+        self.name = name
+        self.lanes = lanes
+        self.top = top_module
+        self.packets = packets_module
+        self.model = top_module.FilsCsiModel(lanes)
+        self.rng = random.Random(zlib.crc32(name.encode()))
+        self.ops = []
+        self.chest = []
+        self.csi = []
+        self.reports_seen = 0
+        self.grid = make_grid(4)
+
+    def send(self, beats, stall=False):
+        if not beats:
+            return
+        for data, first, last in beats:
+            self.model.beat(data, bool(first), bool(last))
+            self.chest.append(data | (int(bool(first)) << 512) | (int(bool(last)) << 513))
+        self.ops.append(op_word(T_CHEST, flags=STALL if stall else 0, count=len(beats)))
+        self.collect()
+
+    def collect(self):
+        reports = self.model.reports()
+        for report in reports[self.reports_seen:]:
+            for index, word in enumerate(report):
+                self.csi.append(word | (int(index == 16) << 128))
+        self.reports_seen = len(reports)
+
+    def grid_load(self, groups=4, first=0, count=None, stall=False):
+        self.grid = make_grid(groups)
+        count = 16 * groups - first if count is None else count
+        self.send(self.packets.grid_load_packet(first, groups, self.grid[first:first + count]), stall=stall)
+
+    def rb(self, index, samples, stall=False):
+        self.send(self.packets.rb_packet(index, samples), stall=stall)
+
+    def subband_map(self, start, code, mask, stall=False):
+        self.send(self.packets.subband_map_packet(start, code, mask), stall=stall)
+
+    def rank(self, rank, stall=False):
+        self.send(self.packets.rank_packet(rank), stall=stall)
+
+    def end(self, stall=False):
+        self.send(self.packets.end_packet(), stall=stall)
+
+    def wait_reports(self):
+        self.ops.append(op_word(T_WAIT_CSI, value=len(self.csi)))
+
+    def reset_model(self):
+        self.model.core_reset()
+        self.reports_seen = len(self.model.reports())
+
+    def core_reset(self, nanoseconds=12):
+        self.ops.append(op_word(T_CORE_RESET, count=nanoseconds))
+        self.reset_model()
+
+    def ref_reset(self, nanoseconds=100):
+        self.ops.append(op_word(T_REF_RESET, count=nanoseconds))
+        self.reset_model()
+
+    def cut_report(self, beats, nanoseconds=12):
+        """Ends the last report after `beats` beats with a core reset."""
+        del self.csi[len(self.csi) - 17 + beats:]
+        self.ops.append(op_word(T_WAIT_CSI, value=len(self.csi)))
+        self.core_reset(nanoseconds)
+
+    def idle(self, cycles):
+        self.ops.append(op_word(T_IDLE, count=cycles))
+
+    def csi_mode(self, mode):
+        self.ops.append(op_word(T_CSI_MODE, value=mode))
+
+    def write(self, root):
+        folder = root / "fils_csi" / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        self.ops.insert(0, op_word(T_INFO, count=INFO_CSI_BEATS, value=len(self.csi)))
+        self.ops.append(op_word(T_WAIT_CSI, value=len(self.csi)))
+        self.ops.append(op_word(T_END))
+        write_hex(folder / "ops.hex", self.ops, 64)
+        write_hex(folder / "chest.hex", self.chest, 514)
+        write_hex(folder / "csi.hex", self.csi, 129)
+        return folder
+
+
+def rb_index(subband, number=0):
+    """RB index under the reset map: 16 RBs a subband from RB 0."""
+    return 16 * subband + number
+
+
+def top_channel(case, beams, powers, groups=4):
+    return [path(case.rng, groups, beam, power) for beam, power in zip(beams, powers)]
+
+
+def top_short_occasion(case):
+    case.grid_load(4)
+    channel = top_channel(case, [6, 35], [1.0, 0.4])
+    for subband in (0, 1, 5, 9, 14):
+        case.rb(rb_index(subband), make_samples(case.rng, channel, noise=20.0))
+    case.rb(rb_index(5, 3), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    case.wait_reports()
+
+
+def top_workload(case):
+    case.grid_load(4)
+    case.wait_reports()
+    case.ops.append(op_word(T_MARK, value=0))
+    for occasion in range(3):
+        channel = top_channel(case, [case.rng.randrange(64) for _ in range(2)], [1.0, 0.3])
+        for subband in range(16):
+            case.rb(rb_index(subband, occasion), make_samples(case.rng, channel, noise=20.0))
+        case.end()
+    case.wait_reports()
+    case.ops.append(op_word(T_MARK, value=1))
+
+
+def top_beam_select(case):
+    # The strong path leaks into the neighbouring beams of every other group
+    case.grid_load(4)
+    channel = top_channel(case, [37, 42], [1.0, 0.3])
+    for subband in range(0, 16, 3):
+        case.rb(rb_index(subband), make_samples(case.rng, channel, noise=10.0))
+    case.end()
+    case.wait_reports()
+    case.ops.append(op_word(T_SELECT, value=42))
+
+
+def top_config_mid(case):
+    case.grid_load(4)
+    channel = top_channel(case, [20, 50], [1.0, 0.5])
+    case.rb(rb_index(2), make_samples(case.rng, channel, noise=20.0))
+    case.subband_map(0, 2, 0x7FFF)
+    case.rb(rb_index(7), make_samples(case.rng, channel, noise=20.0))
+    case.rank(0)
+    case.rb(rb_index(11), make_samples(case.rng, channel, noise=20.0))
+    case.grid_load(4, first=16, count=8)
+    case.rb(rb_index(2, 5), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    # The new map routes RB 4n+k to subband n, and subband 15 is off
+    for index in (1, 9, 30, 61):
+        case.rb(index, make_samples(case.rng, channel, noise=20.0))
+    case.rank(1)
+    case.end()
+    case.wait_reports()
+
+
+def top_malformed(case):
+    case.grid_load(4)
+    channel = top_channel(case, [10, 60], [1.0, 0.5])
+    packets = case.packets
+
+    def rb_beats(subband):
+        return packets.rb_packet(rb_index(subband), make_samples(case.rng, channel, noise=20.0))
+
+    # Unknown kind
+    case.send(packets.frame(packets.raw_header(7, 0)))
+    case.rb(rb_index(1), make_samples(case.rng, channel, noise=20.0))
+    # Short RB: chest_last on data beat 5
+    beats = rb_beats(3)[:6]
+    beats[-1] = (beats[-1][0], False, True)
+    case.send(beats)
+    case.rb(rb_index(3, 1), make_samples(case.rng, channel, noise=20.0))
+    # Long RB: no chest_last on data beat 8, two more beats
+    beats = [(data, first, False) for data, first, _ in rb_beats(4)]
+    beats += [(case.rng.getrandbits(512), False, False), (case.rng.getrandbits(512), False, True)]
+    case.send(beats)
+    case.rb(rb_index(4, 1), make_samples(case.rng, channel, noise=20.0))
+    # chest_first inside a packet: the new header is taken
+    beats = rb_beats(6)[:4] + rb_beats(6)
+    case.send(beats)
+    # Field errors
+    beams = [packets.beam_to_int(beam) for beam in case.grid[0:8]]
+    case.send(packets.frame(packets.raw_header(2, 8, first_beam=250, groups=4), beams))
+    case.send(packets.frame(packets.raw_header(2, 2, first_beam=0, groups=5), beams[:2]))
+    case.send(packets.subband_map_packet(0, 7, 0xFFFF))
+    case.rb(rb_index(7), make_samples(case.rng, channel, noise=20.0))
+    # A data beat outside a packet, and a zero-length header without chest_last
+    case.send([(case.rng.getrandbits(512), False, False)])
+    case.send(packets.frame(packets.raw_header(4, 0, rank=1), [case.rng.getrandbits(512)]))
+    case.rb(rb_index(8), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    case.rb(rb_index(9), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    case.wait_reports()
+
+
+def top_core_reset(case):
+    channel = top_channel(case, [30, 33], [1.0, 0.5])
+
+    def rb_beats(subband, number=0):
+        return case.packets.rb_packet(rb_index(subband, number), make_samples(case.rng, channel, noise=20.0))
+
+    case.grid_load(4)
+    case.rb(rb_index(0), make_samples(case.rng, channel, noise=20.0))
+    for position in (1, 4, 9):
+        beats = rb_beats(position % 16)
+        case.send(beats[:position])
+        case.core_reset()
+        case.send(beats[position:])
+        case.grid_load(4, count=1)
+        case.rb(rb_index(12), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    case.wait_reports()
+    case.rb(rb_index(5), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    case.cut_report(7)
+    case.grid_load(4, count=1)
+    case.rb(rb_index(13), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    case.wait_reports()
+
+
+def pll_word(divider, enable=1, reset=0, bypass=0):
+    return enable | (reset << 1) | (bypass << 2) | (divider << 3)
+
+
+def top_ref_reset(case):
+    channel = top_channel(case, [3, 19], [1.0, 0.5])
+
+    def rb_beats(subband):
+        return case.packets.rb_packet(rb_index(subband), make_samples(case.rng, channel, noise=20.0))
+
+    def pll_load(divider, refused=False):
+        case.ops.append(op_word(T_PLL_LOAD, flags=REFUSED if refused else 0, count=10, value=pll_word(divider)))
+        if not refused:
+            case.reset_model()
+
+    # Reference reset in the middle of an RB
+    case.grid_load(4)
+    case.ops.append(op_word(T_PERIOD, value=814))
+    case.rb(rb_index(1), make_samples(case.rng, channel, noise=20.0))
+    beats = rb_beats(2)
+    case.send(beats[:5])
+    case.ref_reset()
+    case.send(beats[5:])
+    case.grid_load(4, count=1)
+    case.rb(rb_index(6), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    case.wait_reports()
+
+    # A taken load in the middle of an RB: x30, then a refused x40
+    beats = rb_beats(9)
+    case.send(beats[:3])
+    pll_load(30)
+    case.send(beats[3:])
+    case.ops.append(op_word(T_PERIOD, value=868))
+    case.grid_load(4, count=1)
+    beats = rb_beats(10)
+    case.send(beats[:6])
+    pll_load(40, refused=True)
+    case.send(beats[6:])
+    case.ops.append(op_word(T_PERIOD, value=868))
+    case.end()
+    case.wait_reports()
+
+    # Back to the default x32
+    pll_load(32)
+    case.ops.append(op_word(T_PERIOD, value=814))
+    case.grid_load(4, count=1)
+    case.rb(rb_index(14), make_samples(case.rng, channel, noise=20.0))
+    case.end()
+    case.wait_reports()
+
+
+def top_fe_reset(case):
+    case.grid_load(4)
+    channel = top_channel(case, [44, 47], [1.0, 0.5])
+    case.rb(rb_index(4), make_samples(case.rng, channel, noise=20.0))
+    for cycles in (1, 3, 12):
+        case.ops.append(op_word(T_FE_RESET, count=cycles))
+        case.idle(40)
+    case.end()
+    case.wait_reports()
+
+
+def top_backpressure(case):
+    case.grid_load(4)
+    case.csi_mode(CSI_LOW)
+    for occasion in range(3):
+        channel = top_channel(case, [case.rng.randrange(64), case.rng.randrange(64)], [1.0, 0.5])
+        case.rb(rb_index(occasion * 5), make_samples(case.rng, channel, noise=20.0))
+        case.rb(rb_index(occasion * 5 + 1), make_samples(case.rng, channel, noise=20.0))
+        case.end()
+    case.rb(rb_index(15), make_samples(case.rng, channel, noise=20.0))
+    case.idle(30000)
+    case.csi_mode(CSI_HIGH)
+    case.wait_reports()
+
+
+def top_stalls(case):
+    case.grid_load(4, stall=True)
+    case.csi_mode(CSI_RANDOM)
+    for occasion in range(2):
+        channel = top_channel(case, [case.rng.randrange(64) for _ in range(3)], [1.0, 0.5, 0.2])
+        for _ in range(6):
+            case.rb(rb_index(case.rng.randrange(16), case.rng.randrange(16)),
+                    make_samples(case.rng, channel, noise=20.0), stall=True)
+        case.end(stall=True)
+    case.wait_reports()
+
+
+TOP_RUNS = {
+    "short_occasion": top_short_occasion,
+    "workload": top_workload,
+    "beam_select": top_beam_select,
+    "config_mid": top_config_mid,
+    "malformed": top_malformed,
+    "core_reset": top_core_reset,
+    "ref_reset": top_ref_reset,
+    "fe_reset": top_fe_reset,
+    "backpressure": top_backpressure,
+    "stalls": top_stalls,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the bench cases into tests/cases.")
+    parser.add_argument("bench", nargs="?", choices=["csi_partition", "fils_csi", "all"], default="all")
+    parser.add_argument("--run", action="append", help="only this run (repeatable)")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the cases (default tests/cases)")
+    args = parser.parse_args()
+
+    lanes = read_lanes()
+    print("LANES = %d (from rtl/partition/csi_partition.sv)" % lanes)
+
+    if args.bench in ("csi_partition", "all"):
+        packets = load("packets")
+        partition = load("partition")
+        for name, build in PARTITION_RUNS.items():
+            if args.run and name not in args.run:
+                continue
+            case = PartitionCase(name, lanes, partition, packets)
+            build(case)
+            folder = case.write(args.out)
+            print("csi_partition %-16s %4d ops %5d chan %4d beams %4d powers %3d coef  %s"
+                  % (name, len(case.ops), len(case.chan), len(case.beams), len(case.power),
+                     len(case.coef), folder))
+
+    if args.bench in ("fils_csi", "all"):
+        packets = load("packets")
+        top = load("top")
+        for name, build in TOP_RUNS.items():
+            if args.run and name not in args.run:
+                continue
+            case = TopCase(name, lanes, top, packets)
+            build(case)
+            folder = case.write(args.out)
+            print("fils_csi      %-16s %4d ops %5d chest %4d csi  %s"
+                  % (name, len(case.ops), len(case.chest), len(case.csi), folder))
+
+
+if __name__ == "__main__":
+    main()
