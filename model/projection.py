@@ -8,8 +8,8 @@ STREAM_ENTRIES = 2048
 # Pipeline depths of the RTL, in core_clk cycles
 COMMAND_TO_LOAD = 4      # project handshake at ctrl_ to the first beam entering a lane
 READ_TO_LANE = 3         # bank read issued to its entry at the lane inputs
-LANE_TO_POWER = 10       # last entry at the lanes to the lane's power sum
-POWER_TO_PORT = 1        # power sum to power_valid at the pins
+LANE_TO_POWER = 8        # last entry at the lanes to the lane's power sum
+POWER_TO_PORT = 2        # power sum to power_valid at the pins, through its pair register
 
 
 def beam_to_int(beam):

@@ -66,9 +66,9 @@ A lane has one complex multiplier of a 32-bit by a 16-bit operand, which gives t
 
 The beam register holds the lane's 16 weights with weight 0 at its head and turns by one weight on every streamed entry, so the head always holds ``b[j]`` and a row leaves it where it started. ``mul_valid`` has priority over both other operand sources, which the solver relies on while it owns the lanes.
 
-Pipeline. An operand pair that reaches the lane in cycle ``t`` is registered at the end of ``t``. The multiplier takes three more stages: both bytes of ``b`` times ``a`` for each of the four real products, then the four real products, then the complex product, which you can read in cycle ``t+4`` (``MUL_LATENCY``). The sum stage adds it in cycle ``t+4``. The cycle after the last product of a sum rounds it, to 27 bits for an accumulation entry and to ``saturate(round_shift(y, 16), 32)`` for a row.
+Pipeline. An operand pair that reaches the lane in cycle ``t`` is registered at the end of ``t``. The first multiplier stage forms ``b`` times each 16-bit half of ``a`` for the four real products, and the second adds the eight halves into the complex product. The sum stage adds it in cycle ``t+3``. A solver product starts a sum of its own, so the sum register also holds ``mul_product``, which you can read in cycle ``t+4`` (``MUL_LATENCY``). The cycle after the last product of a sum rounds it, to 27 bits for an accumulation entry and to ``saturate(round_shift(y, 16), 32)`` for a row.
 
-Closing. When a row is rounded, the lane issues its closing products, one a cycle: one in projection (the real part for ``P[p]``) and eight in reduction (real and imaginary part for each of the four selected beams, the imaginary part as ``Re(conj(j w) z')``). Each product passes an operand register, the two real 32 x 13 multipliers in two halves, their sum, and the closing sum. The weights of a row are latched with its last entry, because the next row's entries already turn the beam register: in projection this is ``b[i]``, picked from the head when ``j = i``, and in reduction the four weights ``s_k[i mod 16]`` broadcast by ``u_projection``. The eight closing sums are 51 bits. In projection sums 0 and 1 are ``P[0]`` and ``P[1]``, in reduction sums ``2k`` and ``2k+1`` are the real and imaginary parts of ``A[4h+k][l]``. ``unload_select`` picks one pair of them for the output.
+Closing. When a row is rounded, the lane issues its closing products, one a cycle: one in projection (the real part for ``P[p]``) and eight in reduction (real and imaginary part for each of the four selected beams, the imaginary part as ``Re(conj(j w) z')``). Each product passes an operand register, then the two real 32 x 13 multipliers and their sum in one stage, and then the closing sum. In projection the lane latches its own ``b[i]`` with the last entry of the row, because the next row's entries already turn the beam register. In reduction all lanes close with the same four weights ``s_k[i mod 16]``, so ``u_projection`` holds them once for all lanes (``close_weights``), from the last entry of row ``i`` until the last entry of the next row. Closing sums 0 and 1 are 51 bits, and in projection they are ``P[0]`` and ``P[1]``. In reduction sums ``2k`` and ``2k+1`` are the real and imaginary parts of ``A[4h+k][l]``, which never need more than 48 bits, so sums 2 to 7 are kept at 48 bits and sign-extended on the output. ``unload_select`` picks one pair of them.
 
 .. list-table:: Lane latencies, from the cycle in which an operand pair or the last entry of a row reaches the lane
    :header-rows: 1
@@ -78,12 +78,12 @@ Closing. When a row is rounded, the lane issues its closing products, one a cycl
      - Cycle
    * - Solver product readable
      - ``t + 4``
-   * - Accumulation update of a word readable, and its read request
-     - ``t + 13`` after the word's first operand pair
+   * - Accumulation update of a word, with its read request
+     - ``t + 12`` after the word's first operand pair
    * - ``P[0]`` and ``P[1]`` readable after the last entry of a projection
-     - ``t + 10``
+     - ``t + 8``
    * - All ``A`` sums readable after the last entry of a reduction pass
-     - ``t + 17``
+     - ``t + 15``
 
 The complex product is exact unless both components of ``a`` are ``-2^31`` and ``b`` is at ``-2^15`` as well. Only the solver could present such operands, and the saturated values it works with never reach those codes.
 
@@ -99,7 +99,9 @@ Accumulation schedule
 
 The 512 words of the covariance (row ``r``, column pair ``m``) are numbered ``w = 16r + m``, so word ``w`` lies in bank ``w mod 8`` at address ``64s + w div 8``. Every lane spends a round of 8 cycles on one word. In round ``j``, lane ``n`` takes word ``w = j x LANES + n`` (if ``w < 512``), and the RB takes ``ceil(512 / LANES)`` rounds. In step ``k`` of the round the lane multiplies ``h[k mod 4][r]`` by ``conj(h[k mod 4][2m + k div 4])``. All lanes of a round share the antenna and the column parity of the step, so the buffer selects one antenna's 16 columns of one parity and rotates them by ``w0 mod 16`` (``w0`` being the round's first word), after which lane ``n`` finds its column at position ``n``. The row operand is one of two broadcast rows, ``w0 div 16`` and the next one.
 
-Lane ``n`` runs ``delay(n) = n div 8`` cycles behind the others. It starts round ``j`` in cycle ``8j + delay(n)``, reads its word in cycle ``8j + delay(n) + 13`` and writes it back in cycle ``8j + delay(n) + 15``. The bank adds the two updates to the word it read, saturates each of its four components and writes it, so the add takes the cycle between read and write.
+Lane ``n`` runs ``delay(n) = n div 8`` cycles behind the others. It starts round ``j`` in cycle ``8j + delay(n)``, reads its word in cycle ``8j + delay(n) + 13`` and writes it back in cycle ``8j + delay(n) + 15``. The store registers the lane's request (bank, address) in the cycle after ``update_valid`` and reads from that register, so no lane output reaches a bank pin through logic. The lane holds its update data and tag for at least four more cycles, and the store takes the data one cycle after the request. The bank adds the two updates to the word it read, saturates each of its four components and writes it, so the add takes the cycle between read and write.
+
+The round's first word is a multiple of ``LANES``, so its column offset (mod 16) in the sample buffer and its bank (mod 8) can only be multiples of ``gcd(LANES, 16)`` and ``gcd(LANES, 8)``. The rotators of both units are built for these values alone. At 8 lanes the store needs no rotator and the buffer's is a two-way choice.
 
 Proof that no bank is accessed twice in a cycle.
 
@@ -164,13 +166,13 @@ A project command takes ``16 x groups`` beams in index order and handles them in
 #. The group's beams enter lanes 0, 1, ... one a cycle, straight from the ``beam_`` skid buffer.
 #. ``u_projection`` issues 2,048 stream positions, one a cycle, in the order subband ``s``, polarization ``p``, row ``i``, column ``j``. An even position reads bank ``j div 2`` at address ``64s + 2(16p + i) + p``, and both entries of the word follow, the even column first. The entry reaches every lane 3 cycles after its position is issued.
 #. Three cycles after the last position the lanes are free, and the next group's beams are loaded while the last rows are still being closed.
-#. The group's powers are read from the lanes 13 cycles after its last position, one lane a cycle, while the next group streams. Each is rounded (``round_shift(P, 3)``, clamped at zero) on its way into the ``power_`` registers.
+#. The group's powers are read from the lanes 11 cycles after its last position, one lane a cycle, while the next group streams. Each passes a pair register and is then rounded (``round_shift(P, 3)``, clamped at zero) on its way into the ``power_`` registers.
 
 With ``n_g`` beams in group ``g`` and ``G`` groups, the count from the cycle of the project handshake at ``ctrl_`` to the cycle of the last ``power_valid``, with beams offered whenever ``beam_ready`` is high, is
 
 .. code-block:: text
 
-   cycles = 4 + sum over g < G-1 of (n_g + 2051) + 2 n_(G-1) + 2060
+   cycles = 4 + sum over g < G-1 of (n_g + 2051) + 2 n_(G-1) + 2059
 
 The 4 cycles are the command's and the first beam's pin registers and the ``beam_ready`` register. The overhead of a group is ``n_g + 3`` cycles. ``projection_cycles`` in ``model/projection.py`` computes the same count from the pipeline depths, and the partition bench checks the measured count against it.
 
@@ -186,38 +188,38 @@ The 4 cycles are the command's and the first beam's pin registers and the ``beam
    * - 3
      - 86
      - 1
-     - 176,656
-     - 529,968
+     - 176,655
+     - 529,965
    * - 4
      - 64
      - 4
-     - 131,537
-     - 526,148
+     - 131,536
+     - 526,144
    * - 5
      - 52
      - 1
-     - 106,922
-     - 534,610
+     - 106,921
+     - 534,605
    * - 6
      - 43
      - 4
-     - 88,466
-     - 530,796
+     - 88,465
+     - 530,790
    * - 7
      - 37
      - 4
-     - 76,160
-     - 533,120
+     - 76,159
+     - 533,113
    * - 8
      - 32
      - 8
-     - 65,909
-     - 527,272
+     - 65,908
+     - 527,264
    * - 9
      - 29
      - 4
-     - 59,752
-     - 537,768
+     - 59,751
+     - 537,759
 
 Every value of ``LANES`` stays below the bound of 550,000 lane-cycles.
 
@@ -227,10 +229,10 @@ Reduction schedule
 A solve command first takes the four selected beams into a 1,536-bit selection register. It then handles the local subbands in order, each in four passes, ``(q, h)`` = (0, 0), (0, 1), (1, 0), (1, 1), where ``q`` is the column block (the polarization of the columns) and ``h`` the row block.
 
 #. Lanes 0 to 3 are loaded with ``s0`` to ``s3`` from the selection register, one a cycle. Lane ``n`` computes column ``l = 4q + n``.
-#. 256 positions stream rows ``16h`` to ``16h + 15`` of column block ``q``: an even position reads bank ``j div 2`` at address ``64s + 2i + q``. With every row ``u_projection`` broadcasts ``s0[i mod 16]`` to ``s3[i mod 16]``, which the lanes latch for the row's closing products.
-#. 19 cycles after the last position, the 16 entries ``A[4h + k][4q + n]`` leave the lanes one a cycle on ``a_valid``, ``a_row``, ``a_col`` and ``a_data`` (I in 47:0, Q in 95:48).
+#. 256 positions stream rows ``16h`` to ``16h + 15`` of column block ``q``: an even position reads bank ``j div 2`` at address ``64s + 2i + q``. With the last entry of row ``i``, ``u_projection`` loads ``s0[i mod 16]`` to ``s3[i mod 16]`` into ``close_weights``, which every lane reads for the row's closing products.
+#. 17 cycles after the last position, the 16 entries ``A[4h + k][4q + n]`` leave the lanes one a cycle on ``a_valid``, ``a_row``, ``a_col`` and ``a_data`` (I in 47:0, Q in 95:48).
 
-With fewer than four lanes, each ``(q, h)`` takes ``ceil(4 / LANES)`` passes, the first with ``LANES`` beams and the next with the rest (``pass_plan`` in ``model/reduction.py``). A pass takes ``5n + 275`` cycles for ``n`` beams, so a subband's reduction takes about 1,200 cycles at 4 lanes or more. When the 64 entries are loaded, ``u_projection`` pulses ``start`` with the subband and the rank and waits until ``busy`` has risen and fallen again. ``busy`` is expected high from the cycle after ``start``, and it falls only after the subband's last ``coef_`` beat has been taken. The solver owns the lanes from ``start`` until ``busy`` falls, and nothing else drives them meanwhile. The next subband's reduction starts after that.
+With fewer than four lanes, each ``(q, h)`` takes ``ceil(4 / LANES)`` passes, the first with ``LANES`` beams and the next with the rest (``pass_plan`` in ``model/reduction.py``). A pass takes ``5n + 273`` cycles for ``n`` beams, so a subband's reduction takes about 1,200 cycles at 4 lanes or more. When the 64 entries are loaded, ``u_projection`` pulses ``start`` with the subband and the rank and waits until ``busy`` has risen and fallen again. ``busy`` is expected high from the cycle after ``start``, and it falls only after the subband's last ``coef_`` beat has been taken. The solver owns the lanes from ``start`` until ``busy`` falls, and nothing else drives them meanwhile. The next subband's reduction starts after that.
 
 Commands
 --------
@@ -288,43 +290,51 @@ Every input is registered at the pins, and every output comes from a register. T
 Size
 ----
 
-The table gives the first synthesis of the partition's own units at 8 lanes, at the slow corner with regular-threshold cells only and without clock gating, so that every enable still costs a multiplexer. The eigensolver is not included.
+The table gives unit syntheses at the slow corner, with the flow's three threshold flavours and its register rules, without clock gating, so that every enable still costs a multiplexer. Slacks are the synthesis estimate before any repair, against the 813.8 ps clock with its uncertainty and derate, and with 100 ps at the unit's ports. The eigensolver is not included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 22 28
+   :widths: 28 12 20 20 20
 
    * - Unit
-     - Instances
-     - Cells each
-     - Registers each
-   * - ``mac_lane``
-     - 8
-     - 19,300
-     - 2,180
+     - ``LANES``
+     - Cells
+     - Registers
+     - Worst slack (ps)
+   * - ``mac_lane`` (each)
+     - any
+     - 13,250
+     - 1,667
+     - -52
    * - ``sample_buffer``
-     - 1
-     - 18,700
-     - 5,320
+     - 3
+     - 19,870
+     - 4,944
+     - +36
+   * - ``sample_buffer``
+     - 8
+     - 19,780
+     - 5,292
+     - +25
    * - ``covariance_store``
-     - 1
-     - 16,500
-     - 2,170
+     - 3
+     - 13,210
+     - 2,248
+     - -37
+   * - ``covariance_store``
+     - 8
+     - 14,280
+     - 2,248
+     - -60
    * - ``projection_control``
-     - 1
-     - 8,000
-     - 2,030
-   * - ``partition_control``
-     - 1
-     - 50
-     - 7
-   * - Pin registers, skid buffers, ``coef_`` output
-     - 1
-     - about 11,000, by difference
-     - 1,840
-   * - ``csi_partition`` without ``lanczos``
-     -
-     - 195,000
-     - 28,600
+     - 3
+     - 9,340
+     - 2,139
+     - -39
+   * - ``projection_control``
+     - 8
+     - 9,650
+     - 2,139
+     - -11
 
-The lanes are about three quarters of the total and scale with ``LANES``. At 3 lanes the same units come to about 110,000 cells, so no value of ``LANES`` reaches the planned 72,000 with this lane. Most of a lane is its two multipliers and the 2,180 registers of its pipeline and sums, and these are where the area has to come from.
+At 8 lanes the partition's own units come to about 161,000 cells with the pin registers, and at 3 lanes to about 93,000. The lanes are still the largest share. Their first multiplier stage (16 x 16-bit halves) and the store's saturating add behind the bank read are the paths that miss the clock, both through nets of high fan-out that synthesis leaves unbuffered.

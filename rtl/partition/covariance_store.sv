@@ -24,38 +24,102 @@ module covariance_store #(
   // Fold lanes 8 and up onto the positions of lanes 0 and up; they run a cycle later
   logic         position_valid [BANKS];
   logic [10:0]  position_tag [BANKS];
-  logic [107:0] position_data [BANKS];
 
   always_comb begin
     for (int position = 0; position < BANKS; position++) begin
       position_valid[position] = 1'b0;
       position_tag[position] = '0;
-      position_data[position] = '0;
       for (int lane = position; lane < LANES; lane += BANKS) begin
         if (update_valid[lane]) begin
           position_valid[position] = 1'b1;
           position_tag[position] = update_tag[11 * lane +: 11];
-          position_data[position] = update_data[108 * lane +: 108];
         end
       end
     end
   end
 
-  // Rotate positions onto banks; position 0 always holds the lowest word
+  // Rotate positions onto banks; position 0 always holds the lowest word.
+  // The lowest word of a round is a multiple of LANES, so its bank can only be a multiple of
+  // gcd(LANES, 8), and the rotation keeps just the bits that can vary (none at 8 lanes).
+  function automatic int gcd(input int first, input int second);
+    int left = first;
+    int right = second;
+    int rest;
+    for (int step = 0; step < 32 && right != 0; step++) begin
+      rest = left % right;
+      left = right;
+      right = rest;
+    end
+    return left;
+  endfunction
+
+  localparam logic [2:0] ROTATION_MASK = 3'(~(gcd(LANES, BANKS) - 1));
+
   logic [2:0]   rotation;
   logic [2:0]   source [BANKS];
   logic         request_valid [BANKS];
   logic [7:0]   request_address [BANKS];
-  logic [107:0] request_data [BANKS];
 
-  assign rotation = position_tag[0][2:0];
+  assign rotation = position_tag[0][2:0] & ROTATION_MASK;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       source[bank] = 3'(unsigned'(bank)) - rotation;
       request_valid[bank] = position_valid[source[bank]];
       request_address[bank] = {position_tag[source[bank]][10:9], position_tag[source[bank]][8:3]};
-      request_data[bank] = position_data[source[bank]];
+    end
+  end
+
+  // Register the read requests. The lanes hold their tags and data for several cycles after
+  // update_valid, so the data is rotated a cycle later with the registered rotation.
+  logic             held_valid [BANKS];
+  logic [7:0]       held_address [BANKS];
+  logic [2:0]       held_rotation;
+  logic [BANKS-1:0] held_late;
+  logic [107:0]     held_data [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        held_valid[bank] <= 1'b0;
+      end
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        held_valid[bank] <= request_valid[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      held_address[bank] <= request_address[bank];
+    end
+    held_rotation <= rotation;
+  end
+
+  // Note which positions were taken by a lane from 8 on
+  for (genvar position = 0; position < BANKS; position++) begin : gen_late
+    if (position + BANKS < LANES) begin : gen_held
+      always_ff @(posedge clk) begin
+        held_late[position] <= update_valid[position + BANKS];
+      end
+    end else begin : gen_none
+      assign held_late[position] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    logic [107:0] data [BANKS];
+    for (int position = 0; position < BANKS; position++) begin
+      data[position] = '0;
+      for (int lane = position; lane < LANES; lane += BANKS) begin
+        if (lane < BANKS || held_late[position]) begin
+          data[position] = update_data[108 * lane +: 108];
+        end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      held_data[bank] = data[3'(unsigned'(bank)) - held_rotation];
     end
   end
 
@@ -110,21 +174,22 @@ module covariance_store #(
         fetch_valid <= 1'b0;
         store_valid <= 1'b0;
       end else begin
-        fetch_valid <= request_valid[bank];
+        fetch_valid <= held_valid[bank];
         store_valid <= fetch_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (request_valid[bank]) begin
-        fetch_address <= request_address[bank];
-        fetch_data <= request_data[bank];
-      end
+      fetch_address <= held_address[bank];
+      fetch_data <= held_data[bank];
     end
 
+    // Zero the write data for a clear, so that the bank port needs no data multiplexer
     always_ff @(posedge clk) begin
-      if (fetch_valid) begin
-        store_address <= fetch_address;
+      store_address <= fetch_address;
+      if (clear_start || clear_busy) begin
+        store_data <= '0;
+      end else begin
         store_data <= {add_saturate(bank_rdata[bank][127:96], fetch_data[107:81]),
                        add_saturate(bank_rdata[bank][95:64], fetch_data[80:54]),
                        add_saturate(bank_rdata[bank][63:32], fetch_data[53:27]),
@@ -134,15 +199,15 @@ module covariance_store #(
 
     // Drive the port: clear, then write-back, then read
     always_comb begin
-      bank_ce[bank] = clear_busy || store_valid || request_valid[bank] || stream_hit[bank];
+      bank_ce[bank] = clear_busy || store_valid || held_valid[bank] || stream_hit[bank];
       bank_we[bank] = clear_busy || store_valid;
-      bank_wdata[bank] = clear_busy ? 128'd0 : store_data;
+      bank_wdata[bank] = store_data;
       if (clear_busy) begin
         bank_address[bank] = clear_address;
       end else if (store_valid) begin
         bank_address[bank] = store_address;
-      end else if (request_valid[bank]) begin
-        bank_address[bank] = request_address[bank];
+      end else if (held_valid[bank]) begin
+        bank_address[bank] = held_address[bank];
       end else begin
         bank_address[bank] = read_address;
       end
@@ -150,7 +215,7 @@ module covariance_store #(
 
     // Check that the schedule gives the bank one access a cycle
     single_access: assert property (@(posedge clk) disable iff (!rst_n)
-      int'(clear_busy) + int'(store_valid) + int'(request_valid[bank]) + int'(stream_hit[bank]) <= 1);
+      int'(clear_busy) + int'(store_valid) + int'(held_valid[bank]) + int'(stream_hit[bank]) <= 1);
   end
 
   sram_256x128 u_bank0 (.clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_address[0]), .wdata(bank_wdata[0]), .rdata(bank_rdata[0]));

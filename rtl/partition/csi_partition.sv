@@ -288,7 +288,7 @@ module csi_partition #(
   logic                 stream_reduce;
   logic                 stream_polarization;
   logic                 stream_close_first;
-  logic [95:0]          stream_weights;
+  logic [95:0]          close_weights;
   logic [1:0]           unload_select;
   logic [LANES*102-1:0] unload_pairs;
   logic                 power_valid_q;
@@ -327,7 +327,7 @@ module csi_partition #(
     .stream_reduce       (stream_reduce),
     .stream_polarization (stream_polarization),
     .stream_close_first  (stream_close_first),
-    .stream_weights      (stream_weights),
+    .close_weights       (close_weights),
     .unload_select       (unload_select),
     .unload_pairs        (unload_pairs),
     .power_valid         (power_valid_q),
@@ -389,7 +389,7 @@ module csi_partition #(
       .stream_reduce       (stream_reduce),
       .stream_polarization (stream_polarization),
       .stream_close_first  (stream_close_first),
-      .stream_weights      (stream_weights),
+      .close_weights       (close_weights),
       .beam_load           (lane_load[lane]),
       .beam_data           (lane_beam),
       .mul_valid           (mul_valid),

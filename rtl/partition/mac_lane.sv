@@ -20,7 +20,7 @@ module mac_lane (
   input  logic         stream_reduce,
   input  logic         stream_polarization,
   input  logic         stream_close_first,
-  input  logic [95:0]  stream_weights,
+  input  logic [95:0]  close_weights,
 
   input  logic         beam_load,
   input  logic [383:0] beam_data,
@@ -115,22 +115,21 @@ module mac_lane (
     end
   end
 
+  // A solver product starts a sum of its own, so the sum register can hold it for mul_product
   always_ff @(posedge clk) begin
-    if (operand_any) begin
-      s0_stream <= stream_valid;
-      s0_first <= stream_valid ? stream_first : cov_first;
-      s0_last <= stream_valid ? stream_last : cov_last;
-      s0_entry <= cov_entry;
-      s0_conj <= next_conj;
-      s0_a_real <= next_a_real;
-      s0_a_imag <= next_a_imag;
-      s0_b_real <= next_b_real;
-      s0_b_imag <= next_b_imag;
-    end
+    s0_stream <= stream_valid;
+    s0_first <= mul_valid || (stream_valid ? stream_first : cov_first);
+    s0_last <= stream_valid ? stream_last : cov_last;
+    s0_entry <= cov_entry;
+    s0_conj <= next_conj;
+    s0_a_real <= next_a_real;
+    s0_a_imag <= next_a_imag;
+    s0_b_real <= next_b_real;
+    s0_b_imag <= next_b_imag;
   end
 
-  // Latch the closing weights with the last entry of a row
-  logic [95:0] close_weights;
+  // Latch the closing state with the last entry of a row
+  logic [23:0] close_own;
   logic        close_reduce;
   logic        close_polarization;
   logic        close_first;
@@ -140,11 +139,7 @@ module mac_lane (
       close_reduce <= stream_reduce;
       close_polarization <= stream_polarization;
       close_first <= stream_close_first;
-      if (stream_reduce) begin
-        close_weights <= stream_weights;
-      end else begin
-        close_weights <= {72'd0, stream_pick ? beam[23:0] : picked};
-      end
+      close_own <= stream_pick ? beam[23:0] : picked;
     end
   end
 
@@ -155,9 +150,9 @@ module mac_lane (
     end
   end
 
-  // Multiply, first stage: both bytes of every real product
-  logic signed [40:0] s1_low [4];
-  logic signed [39:0] s1_high [4];
+  // Multiply, first stage: both halves of a for every real product
+  logic signed [31:0] s1_low [4];
+  logic signed [31:0] s1_high [4];
   logic               s1_any;
   logic               s1_valid;
   logic               s1_stream;
@@ -178,65 +173,46 @@ module mac_lane (
   assign factor_b[3] = s0_b_imag;
 
   always_ff @(posedge clk) begin
-    if (s0_any) begin
-      for (int index = 0; index < 4; index++) begin
-        s1_low[index] <= factor_a[index] * signed'({1'b0, factor_b[index][7:0]});
-        s1_high[index] <= factor_a[index] * signed'(factor_b[index][15:8]);
-      end
-      s1_stream <= s0_stream;
-      s1_first <= s0_first;
-      s1_last <= s0_last;
-      s1_entry <= s0_entry;
-      s1_conj <= s0_conj;
+    for (int index = 0; index < 4; index++) begin
+      s1_low[index] <= 32'(signed'({1'b0, factor_a[index][15:0]}) * factor_b[index]);
+      s1_high[index] <= signed'(factor_a[index][31:16]) * factor_b[index];
     end
+    s1_stream <= s0_stream;
+    s1_first <= s0_first;
+    s1_last <= s0_last;
+    s1_entry <= s0_entry;
+    s1_conj <= s0_conj;
   end
 
-  // Multiply, second stage: the four real products
-  logic signed [47:0] s2_product [4];
+  // Multiply, second stage: the complex product
+  logic signed [47:0] product [4];
+  logic signed [47:0] s2_real;
+  logic signed [47:0] s2_imag;
   logic               s2_any;
   logic               s2_valid;
   logic               s2_stream;
   logic               s2_first;
   logic               s2_last;
   logic               s2_entry;
-  logic               s2_conj;
 
-  always_ff @(posedge clk) begin
-    if (s1_any) begin
-      for (int index = 0; index < 4; index++) begin
-        s2_product[index] <= (48'(s1_high[index]) <<< 8) + 48'(s1_low[index]);
-      end
-      s2_stream <= s1_stream;
-      s2_first <= s1_first;
-      s2_last <= s1_last;
-      s2_entry <= s1_entry;
-      s2_conj <= s1_conj;
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      product[index] = (48'(s1_high[index]) <<< 16) + 48'(s1_low[index]);
     end
   end
 
-  // Multiply, third stage: the complex product
-  logic signed [47:0] s3_real;
-  logic signed [47:0] s3_imag;
-  logic               s3_valid;
-  logic               s3_stream;
-  logic               s3_first;
-  logic               s3_last;
-  logic               s3_entry;
-
   always_ff @(posedge clk) begin
-    if (s2_any) begin
-      if (s2_conj) begin
-        s3_real <= s2_product[0] + s2_product[1];
-        s3_imag <= s2_product[2] - s2_product[3];
-      end else begin
-        s3_real <= s2_product[0] - s2_product[1];
-        s3_imag <= s2_product[2] + s2_product[3];
-      end
-      s3_stream <= s2_stream;
-      s3_first <= s2_first;
-      s3_last <= s2_last;
-      s3_entry <= s2_entry;
+    if (s1_conj) begin
+      s2_real <= product[0] + product[1];
+      s2_imag <= product[2] - product[3];
+    end else begin
+      s2_real <= product[0] - product[1];
+      s2_imag <= product[2] + product[3];
     end
+    s2_stream <= s1_stream;
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_entry <= s1_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -245,17 +221,13 @@ module mac_lane (
       s1_valid <= 1'b0;
       s2_any <= 1'b0;
       s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
     end else begin
       s1_any <= s0_any;
       s1_valid <= s0_valid;
       s2_any <= s1_any;
       s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
     end
   end
-
-  assign mul_product = {s3_imag, s3_real};
 
   // Accumulate the products of one sum
   logic signed [49:0] sum_real;
@@ -265,26 +237,31 @@ module mac_lane (
   logic               sum_entry;
 
   always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      if (s3_first) begin
-        sum_real <= 50'(s3_real);
-        sum_imag <= 50'(s3_imag);
+    if (s2_any) begin
+      if (s2_first) begin
+        sum_real <= 50'(s2_real);
+        sum_imag <= 50'(s2_imag);
       end else begin
-        sum_real <= sum_real + 50'(s3_real);
-        sum_imag <= sum_imag + 50'(s3_imag);
+        sum_real <= sum_real + 50'(s2_real);
+        sum_imag <= sum_imag + 50'(s2_imag);
       end
-      sum_stream <= s3_stream;
-      sum_entry <= s3_entry;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_stream <= s2_stream;
+    sum_entry <= s2_entry;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_done <= 1'b0;
     end else begin
-      sum_done <= s3_valid && s3_last;
+      sum_done <= s2_valid && s2_last;
     end
   end
+
+  assign mul_product = {sum_imag[47:0], sum_real[47:0]};
 
   // Round the sum: covariance updates keep 27 bits, stream rows 32
   function automatic logic signed [26:0] round_shift_8(input logic signed [34:0] value);
@@ -368,7 +345,7 @@ module mac_lane (
   assign close_issue = close_start || close_active;
   assign close_index = close_start ? 3'd0 : close_step;
   assign close_target = close_reduce ? close_index : {2'd0, close_polarization};
-  assign weight = close_weights[24 * close_index[2:1] +: 24];
+  assign weight = close_reduce ? close_weights[24 * close_index[2:1] +: 24] : close_own;
 
   // Use j*w for the imaginary part: Im(conj(w) z) = Re(conj(j w) z)
   always_comb begin
@@ -389,70 +366,55 @@ module mac_lane (
   logic               c0_first;
 
   always_ff @(posedge clk) begin
-    if (close_issue) begin
-      c0_weight_real <= weight_real;
-      c0_weight_imag <= weight_imag;
-      c0_target <= close_target;
-      c0_first <= close_first;
-    end
+    c0_weight_real <= weight_real;
+    c0_weight_imag <= weight_imag;
+    c0_target <= close_target;
+    c0_first <= close_first;
   end
 
-  // Closing multiply, first stage
-  logic signed [38:0] c1_real_low;
-  logic signed [37:0] c1_real_high;
-  logic signed [38:0] c1_imag_low;
-  logic signed [37:0] c1_imag_high;
+  // Closing multiply
+  logic signed [45:0] c1_term;
   logic               c1_valid;
   logic [2:0]         c1_target;
   logic               c1_first;
 
   always_ff @(posedge clk) begin
-    if (c0_valid) begin
-      c1_real_low <= row_real * signed'({1'b0, c0_weight_real[6:0]});
-      c1_real_high <= row_real * signed'(c0_weight_real[12:7]);
-      c1_imag_low <= row_imag * signed'({1'b0, c0_weight_imag[6:0]});
-      c1_imag_high <= row_imag * signed'(c0_weight_imag[12:7]);
-      c1_target <= c0_target;
-      c1_first <= c0_first;
-    end
-  end
-
-  // Closing multiply, second stage
-  logic signed [45:0] c2_term;
-  logic               c2_valid;
-  logic [2:0]         c2_target;
-  logic               c2_first;
-
-  always_ff @(posedge clk) begin
-    if (c1_valid) begin
-      c2_term <= (46'(c1_real_high) <<< 7) + 46'(c1_real_low) + (46'(c1_imag_high) <<< 7) + 46'(c1_imag_low);
-      c2_target <= c1_target;
-      c2_first <= c1_first;
-    end
+    c1_term <= 46'(row_real * c0_weight_real) + 46'(row_imag * c0_weight_imag);
+    c1_target <= c0_target;
+    c1_first <= c0_first;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_valid <= 1'b0;
       c1_valid <= 1'b0;
-      c2_valid <= 1'b0;
     end else begin
       c0_valid <= close_issue;
       c1_valid <= c0_valid;
-      c2_valid <= c1_valid;
     end
   end
 
   // Closing sums: P0 and P1 in projection, A entries in reduction
+  // Sums 2 to 7 only ever hold A entries, which fit 48 bits, so they are kept at that width.
+  logic signed [50:0] power_total [2];
+  logic signed [47:0] entry_total [2:7];
   logic signed [50:0] total [8];
 
   always_ff @(posedge clk) begin
-    if (c2_valid) begin
-      if (c2_first) begin
-        total[c2_target] <= 51'(c2_term);
+    if (c1_valid) begin
+      if (c1_target[2:1] == 2'd0) begin
+        power_total[c1_target[0]] <= (c1_first ? 51'sd0 : power_total[c1_target[0]]) + 51'(c1_term);
       end else begin
-        total[c2_target] <= total[c2_target] + 51'(c2_term);
+        entry_total[c1_target] <= (c1_first ? 48'sd0 : entry_total[c1_target]) + 48'(c1_term);
       end
+    end
+  end
+
+  always_comb begin
+    total[0] = power_total[0];
+    total[1] = power_total[1];
+    for (int index = 2; index < 8; index++) begin
+      total[index] = 51'(entry_total[index]);
     end
   end
 

@@ -33,7 +33,7 @@ module projection_control #(
   output logic                 stream_reduce,
   output logic                 stream_polarization,
   output logic                 stream_close_first,
-  output logic [95:0]          stream_weights,
+  output logic [95:0]          close_weights,
 
   output logic [1:0]           unload_select,
   input  logic [LANES*102-1:0] unload_pairs,
@@ -53,9 +53,9 @@ module projection_control #(
   input  logic                 solver_busy
 );
 
-  // Last entry at the lanes to its closing sums: 10 cycles in projection, 17 in reduction
-  localparam int POWER_WAIT = 12;
-  localparam int REDUCE_WAIT = 19;
+  // Last entry at the lanes to its closing sums: 8 cycles in projection, 15 in reduction
+  localparam int POWER_WAIT = 10;
+  localparam int REDUCE_WAIT = 17;
   localparam int OP_DELAY = 3;
 
   typedef enum logic [3:0] {
@@ -341,8 +341,14 @@ module projection_control #(
       stream_reduce <= reduce;
       stream_polarization <= issue_polarization[1];
       stream_close_first <= issue_first_row[1];
+    end
+  end
+
+  // Hold the selected weights of a row from its last entry until the next row ends
+  always_ff @(posedge clk) begin
+    if (issue_valid[1] && issue_column[1] == 4'd15) begin
       for (int beam = 0; beam < 4; beam++) begin
-        stream_weights[24 * beam +: 24] <= selected[beam][24 * issue_row[1] +: 24];
+        close_weights[24 * beam +: 24] <= selected[beam][24 * issue_row[1] +: 24];
       end
     end
   end
@@ -393,19 +399,31 @@ module projection_control #(
     return biased[50] ? 48'd0 : 48'(biased >>> 3);
   endfunction
 
+  // Register the lane's sums before scaling them
+  logic         power_read;
+  logic [3:0]   power_read_lane;
+  logic [101:0] power_pair;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      power_read <= 1'b0;
       power_valid <= 1'b0;
     end else begin
-      power_valid <= power_active;
+      power_read <= power_active;
+      power_valid <= power_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (power_active) begin
-      power_index <= power_base + 8'(power_lane);
-      power_pol0 <= power_code(pair[50:0]);
-      power_pol1 <= power_code(pair[101:51]);
+    power_read_lane <= power_lane;
+    power_pair <= pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_read) begin
+      power_index <= power_base + 8'(power_read_lane);
+      power_pol0 <= power_code(power_pair[50:0]);
+      power_pol1 <= power_code(power_pair[101:51]);
     end
   end
 

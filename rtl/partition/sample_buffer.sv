@@ -143,12 +143,31 @@ module sample_buffer #(
     end
   end
 
-  // Rotate the column pairs so that lane n finds pair (first word + n) mod 16 at position n
+  // Rotate the column pairs so that lane n finds pair (first word + n) mod 16 at position n.
+  // The first word is a multiple of LANES, so only the offsets that are multiples of
+  // gcd(LANES, 16) occur, and the rotator is built for those alone.
+  function automatic int gcd(input int first, input int second);
+    int left = first;
+    int right = second;
+    int rest;
+    for (int step = 0; step < 32 && right != 0; step++) begin
+      rest = left % right;
+      left = right;
+      right = rest;
+    end
+    return left;
+  endfunction
+
+  localparam logic [3:0] OFFSET_MASK = 4'(~(gcd(LANES, 16) - 1));
+
+  logic [3:0]   offset;
   logic [511:0] rotated;
+
+  assign offset = pick_word[3:0] & OFFSET_MASK;
 
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      rotated[32 * position +: 32] = pick_columns[32 * 4'(unsigned'(position) + 32'(pick_word[3:0])) +: 32];
+      rotated[32 * position +: 32] = pick_columns[32 * 4'(unsigned'(position) + 32'(offset)) +: 32];
     end
   end
 
@@ -174,7 +193,7 @@ module sample_buffer #(
   always_ff @(posedge clk) begin
     if (pick_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_a[32 * lane +: 32] <= int'(pick_word[3:0]) + lane >= 16 ? pick_next_row : pick_row;
+        lane_a[32 * lane +: 32] <= int'(offset) + lane >= 16 ? pick_next_row : pick_row;
         lane_b[32 * lane +: 32] <= rotated[32 * lane +: 32];
         lane_tag[11 * lane +: 11] <= {pick_subband, 9'(pick_word + 9'(lane))};
       end

@@ -11,9 +11,9 @@ module mac_lane_tb;
   localparam int SOLVER_CASES = 64;
 
   // Cycles from an operand at the lane inputs to its result
-  localparam int UPDATE_DELAY = 13;
-  localparam int POWER_DELAY = 10;
-  localparam int REDUCE_DELAY = 17;
+  localparam int UPDATE_DELAY = 12;
+  localparam int POWER_DELAY = 8;
+  localparam int REDUCE_DELAY = 15;
   localparam int PRODUCT_DELAY = 4;
 
   logic clk;
@@ -34,7 +34,7 @@ module mac_lane_tb;
   logic         stream_reduce = 1'b0;
   logic         stream_polarization = 1'b0;
   logic         stream_close_first = 1'b0;
-  logic [95:0]  stream_weights = '0;
+  logic [95:0]  close_weights = '0;
   logic         beam_load = 1'b0;
   logic [383:0] beam_data = '0;
   logic         mul_valid = 1'b0;
@@ -145,6 +145,12 @@ module mac_lane_tb;
   // Reduction passes of one column
   logic [1919:0] reduction_mem [REDUCTION_PASSES * 258];
 
+  function automatic logic [95:0] row_weights(input logic [1535:0] selected, input int row);
+    for (int beam = 0; beam < 4; beam++) begin
+      row_weights[24 * beam +: 24] = selected[384 * beam + 24 * row +: 24];
+    end
+  endfunction
+
   task automatic run_reduction();
     int line;
     logic [1535:0] selected;
@@ -165,12 +171,14 @@ module mac_lane_tb;
         stream_pick = 1'b0;
         stream_reduce = 1'b1;
         stream_close_first = position < 16;
-        for (int beam = 0; beam < 4; beam++) begin
-          stream_weights[24 * beam +: 24] = selected[384 * beam + 24 * (position / 16) +: 24];
+        // Hold the weights of the row being closed, from the cycle after its last entry
+        if (position % 16 == 0 && position > 0) begin
+          close_weights = row_weights(selected, position / 16 - 1);
         end
       end
       @(negedge clk);
       idle_inputs();
+      close_weights = row_weights(selected, 15);
       repeat (REDUCE_DELAY - 1) @(negedge clk);
       for (int entry = 0; entry < 4; entry++) begin
         unload_select = 2'(entry);
