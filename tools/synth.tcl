@@ -1,0 +1,45 @@
+# Synthesis for one level
+
+proc env_or { name { default "" } } {
+  if { [info exists ::env($name)] && [string trim $::env($name)] ne "" } {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
+
+set design $::env(DESIGN_NAME)
+set netlist $::env(SYNTH_OUTPUT)
+set reports [file dirname $netlist]
+file mkdir $reports
+puts "synth: $design -> $netlist"
+
+set_thread_count [env_or NUM_CORES 8]
+
+# Read the slow corner, macros last
+read_liberty -dont_use [env_or DONT_USE_CELLS] {*}[env_or SYNTH_LIB_FILES]
+set_tie_cells -high [env_or TIEHI_CELL_AND_PORT] -low [env_or TIELO_CELL_AND_PORT]
+
+# Price leakage so that SLVT stays a minority
+set_layout_estimate -figures [list leak_price [env_or SYNTH_LEAK_PRICE 0.04]]
+
+# Keep every register of the RTL and its polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the sources
+set rtl_options {}
+foreach dir [env_or VERILOG_INCLUDE_DIRS] { lappend rtl_options -include $dir }
+foreach module [env_or SYNTH_BLACKBOXES] { lappend rtl_options -blackbox $module }
+read_rtl -top $design {*}$rtl_options {*}[env_or VERILOG_FILES]
+
+# The constraints may source the sign-off helper
+read_sdc -read_dir [env_or SDC_HELPER_DIR /opt/signoff] $::env(SDC_FILE)
+
+synthesize -effort [env_or SYNTH_EFFORT medium]
+
+report_results > $reports/$design.results.txt
+report_cell_usage > $reports/$design.cells.txt
+report_checks -path_count 20 > $reports/$design.timing.txt
+write_netlist $netlist
+puts "synth: wrote $netlist"

@@ -1,0 +1,29 @@
+# Tool command lines
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# Versions go into the stage stamps, so a new tool restarts the flow
+SYNTH_VERSION := $(shell $(SYNTH_EXE) --version 2>&1 | head -n 1)
+PNR_VERSION := $(shell $(PNR_EXE) --version 2>&1 | head -n 1)
+
+# Synthesis of one level, with the level's settings in the environment
+SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
+
+# The ORFS stages of one level, run by laypnr: $(1) config, $(2) work folder
+ORFS_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# One script on a stage's database: $(1) config, $(2) work folder, $(3) script, $(4) log name
+ORFS_SCRIPT = $(call ORFS_RUN,$(1),$(2)) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4)
+
+# Warnings of laypnr and gatesyn for a constraint that names nothing
+UNMATCHED_CONSTRAINT = \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)|\[SDC-002\]
+
+# Simulation
+SIM_RUN = poppy sim
