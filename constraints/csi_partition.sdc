@@ -66,3 +66,11 @@ set_input_delay {*}$core -max 370 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 370 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Test controls
+# The layout flow reads this file with scan_en and test_mode free, so that
+# shift paths get repaired too. Both come from the top's south pins like the
+# scan inputs and take their budget.
+set test_in [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 370 $test_in
+set_input_delay {*}$core -min 0 $test_in

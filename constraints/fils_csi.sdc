@@ -91,6 +91,21 @@ set_input_delay {*}$reference -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$reference -max 5208.2 [get_ports {scan_out[39]}]
 set_output_delay {*}$reference -min 0 [get_ports {scan_out[39]}]
 
+# Test controls
+# The layout flow reads this file with scan_en and test_mode free, so that
+# shift paths get repaired too. They take the budget of the core scan pins.
+set test_in [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 162.8 $test_in
+set_input_delay {*}$core -min 0 $test_in
+
+# Forwarded clocks
+# Each forwarded clock leaves through its own buffer after the lock gate.
+# Timing its pin as a core_clk output holds its insertion delay to the
+# period, as for the data of the same edge.
+set clock_out [get_ports {clk_out_north clk_out_east}]
+set_output_delay {*}$core -max 0 $clock_out
+set_output_delay {*}$core -min 0 $clock_out
+
 # Asynchronous resets
 # Both pins clear their synchronizers in clock_reset without a clock. Bound the
 # path to one core_clk period and drop the removal check, because the

@@ -1,0 +1,59 @@
+# csi_partition
+
+ifndef FLOW_REPO
+export FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+endif
+FLOW_SCRIPTS = $(FLOW_REPO)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = csi_partition
+export DESIGN_NICKNAME = csi_partition
+
+# Sources and constraints
+DESIGN_JSON = $(FLOW_REPO)/designs/csi_partition.json
+export VERILOG_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE ?= $(FLOW_REPO)/constraints/csi_partition.sdc
+
+# Libraries: slow corner for synthesis, slow and fast for layout, all three for the views
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export VIEW_CORNERS = slow typical fast
+export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_LEAK_PRICE = 0.04
+
+# Floorplan
+export CORE_UTILIZATION = 63
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/partition_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keep_cells.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:0-7
+export SCAN_CLOCK_SOURCES = core_clk=core_clk
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,63 @@
+# fils_csi
+
+ifndef FLOW_REPO
+export FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+endif
+FLOW_SCRIPTS = $(FLOW_REPO)/flow/scripts
+PARTITION_VIEWS ?= $(or $(BUILD_DIR),$(FLOW_REPO)/build)/csi_partition/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = fils_csi
+export DESIGN_NICKNAME = fils_csi
+
+# Sources and constraints, the partitions come in as hard macros
+DESIGN_JSON = $(FLOW_REPO)/design.json
+export VERILOG_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE ?= $(FLOW_REPO)/constraints/fils_csi.sdc
+export SYNTH_BLACKBOXES = csi_partition
+
+# Libraries: slow corner for synthesis, slow and fast for layout
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(FLOW_REPO)/views/core_pll.lef \
+                         $(PARTITION_VIEWS)/csi_partition.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                        $(FLOW_REPO)/views/core_pll_ss.lib $(PARTITION_VIEWS)/csi_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                        $(FLOW_REPO)/views/core_pll_ff.lib $(PARTITION_VIEWS)/csi_partition_fast.lib
+export SYNTH_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FLOW_REPO)/views/core_pll_ss.lib
+export SYNTH_LEAK_PRICE = 0.04
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keep_cells.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export CORE_MARGIN = 2.16
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_bumps.tcl
+
+# Routing layers, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:32-37 fe_clk:38 ref_clk:39
+export SCAN_CLOCK_SOURCES = core_clk=u_pll/clk_out fe_clk=fe_clk ref_clk=ref_clk
+export SCAN_ASYNC_SOURCES = u_pll/lock
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
