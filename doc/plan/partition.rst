@@ -66,7 +66,7 @@ A lane has one complex multiplier of a 32-bit by a 16-bit operand, which gives t
 
 The beam register holds the lane's 16 weights with weight 0 at its head and turns by one weight on every streamed entry, so the head always holds ``b[j]`` and a row leaves it where it started. ``mul_valid`` has priority over both other operand sources, which the solver relies on while it owns the lanes.
 
-Pipeline. An operand pair that reaches the lane in cycle ``t`` is registered at the end of ``t``. The first multiplier stage forms ``b`` times each 16-bit half of ``a`` for the four real products, and the second adds the eight halves into the complex product. The sum stage adds it in cycle ``t+3``. A solver product starts a sum of its own, so the sum register also holds ``mul_product``, which you can read in cycle ``t+4`` (``MUL_LATENCY``). The cycle after the last product of a sum rounds it, to 27 bits for an accumulation entry and to ``saturate(round_shift(y, 16), 32)`` for a row.
+Pipeline. An operand pair that reaches the lane in cycle ``t`` is registered at the end of ``t``, together with ``br + bi`` of the conjugated or plain ``b`` as the mode asks. The complex product takes three real products, ``m1 = ar br``, ``m2 = ai bi`` and ``m3 = (ar + ai)(br + bi)``, the last one 33 x 17 bits. The first multiplier stage adds the radix-4 Booth partial products of each into a carry-save pair of 48-bit rows, and the second stage adds the six rows into ``Re = m1 - m2`` and ``Im = m3 - m1 - m2``. Every row is kept modulo 2^48, which holds the complex product whole, so the result is the same as that of four exact real products. The sum stage adds it in cycle ``t+3``. A solver product starts a sum of its own, so the sum register also holds ``mul_product``, which you can read in cycle ``t+4`` (``MUL_LATENCY``). The cycle after the last product of a sum rounds it, to 27 bits for an accumulation entry and to ``saturate(round_shift(y, 16), 32)`` for a row.
 
 Closing. When a row is rounded, the lane issues its closing products, one a cycle: one in projection (the real part for ``P[p]``) and eight in reduction (real and imaginary part for each of the four selected beams, the imaginary part as ``Re(conj(j w) z')``). Each product passes an operand register, then the two real 32 x 13 multipliers and their sum in one stage, and then the closing sum. In projection the lane latches its own ``b[i]`` with the last entry of the row, because the next row's entries already turn the beam register. In reduction all lanes close with the same four weights ``s_k[i mod 16]``, so ``u_projection`` holds them once for all lanes (``close_weights``), from the last entry of row ``i`` until the last entry of the next row. Closing sums 0 and 1 are 51 bits, and in projection they are ``P[0]`` and ``P[1]``. In reduction sums ``2k`` and ``2k+1`` are the real and imaginary parts of ``A[4h+k][l]``, which never need more than 48 bits, so sums 2 to 7 are kept at 48 bits and sign-extended on the output. ``unload_select`` picks one pair of them.
 
@@ -303,9 +303,9 @@ The table gives unit syntheses at the slow corner, with the flow's three thresho
      - Worst slack (ps)
    * - ``mac_lane`` (each)
      - any
-     - 13,250
-     - 1,667
-     - -52
+     - 12,410
+     - 1,698
+     - -44
    * - ``sample_buffer``
      - 3
      - 19,870
@@ -328,13 +328,15 @@ The table gives unit syntheses at the slow corner, with the flow's three thresho
      - -60
    * - ``projection_control``
      - 3
-     - 9,340
-     - 2,139
-     - -39
+     - 9,330
+     - 2,135
+     - -15
    * - ``projection_control``
      - 8
-     - 9,650
-     - 2,139
-     - -11
+     - 9,660
+     - 2,135
+     - -14
 
-At 8 lanes the partition's own units come to about 161,000 cells with the pin registers, and at 3 lanes to about 93,000. The lanes are still the largest share. Their first multiplier stage (16 x 16-bit halves) and the store's saturating add behind the bank read are the paths that miss the clock, both through nets of high fan-out that synthesis leaves unbuffered.
+At 8 lanes the partition's own units come to about 154,000 cells with the pin registers, and at 3 lanes to about 90,600. The lanes are still the largest share, and about half of a lane's cells are its registers with their enables and output inverters.
+
+Synthesis meets the clock in every unit by its own estimate of the layout, which counts the buffers that layout will add to nets of high fan-out. The slacks in the table are taken before these buffers, so a unit that is short of the clock there is short by the delay of such nets. You should compare them only between builds of the same unit. The remaining negative paths are the store's saturating add behind the bank read, the third real product of the lanes behind its 33-bit pre-add, and the lanes' closing product.

@@ -150,42 +150,131 @@ module mac_lane (
     end
   end
 
-  // Multiply, first stage: both halves of a for every real product
-  logic signed [31:0] s1_low [4];
-  logic signed [31:0] s1_high [4];
-  logic               s1_any;
-  logic               s1_valid;
-  logic               s1_stream;
-  logic               s1_first;
-  logic               s1_last;
-  logic               s1_entry;
-  logic               s1_conj;
-  logic signed [31:0] factor_a [4];
-  logic signed [15:0] factor_b [4];
+  // Multiply with three real products: m1 = ar br, m2 = ai bi, m3 = (ar + ai)(br + bi).
+  // Re = m1 - m2 and Im = m3 - m1 - m2, and for a conjugated b the signs of bi and so of m2 turn.
+  // Every row is kept modulo 2^48, which holds the complex product whole.
+  localparam int WIDTH = 48;
+  localparam int ROWS = 10;
 
-  assign factor_a[0] = s0_a_real;
-  assign factor_b[0] = s0_b_real;
-  assign factor_a[1] = s0_a_imag;
-  assign factor_b[1] = s0_b_imag;
-  assign factor_a[2] = s0_a_imag;
-  assign factor_b[2] = s0_b_real;
-  assign factor_a[3] = s0_a_real;
-  assign factor_b[3] = s0_b_imag;
+  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
+  typedef logic [1:0][WIDTH-1:0]      pair_t;
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      s1_low[index] <= 32'(signed'({1'b0, factor_a[index][15:0]}) * factor_b[index]);
-      s1_high[index] <= signed'(factor_a[index][31:16]) * factor_b[index];
+  // Form the radix-4 Booth partial products of a x b as rows to be summed.
+  // Each row's sign bit is inverted and the constant that this takes away is added in
+  // the last row, so no row is sign-extended.
+  function automatic rows_t booth_rows(input logic [32:0] a, input int a_width,
+                                       input logic [17:0] b, input int digits,
+                                       input logic negate, input logic [WIDTH-1:0] offset);
+    rows_t              rows;
+    logic [WIDTH-1:0]   correction;
+    logic [2:0]         window;
+    logic               one;
+    logic               two;
+    logic               negative;
+    logic               bit_value;
+    logic               lower_bit;
+
+    rows = '0;
+    correction = offset;
+    for (int digit = 0; digit < ROWS - 1; digit++) begin
+      if (digit < digits) begin
+        window = {b[2 * digit + 1], b[2 * digit], digit == 0 ? 1'b0 : b[2 * digit - 1]};
+        one = window[1] ^ window[0];
+        two = window == 3'b100 || window == 3'b011;
+        negative = window[2] ^ negate;
+        for (int position = 0; position <= a_width; position++) begin
+          bit_value = position < a_width ? a[position] : a[a_width - 1];
+          lower_bit = position == 0 ? 1'b0 : a[position - 1];
+          bit_value = ((one && bit_value) || (two && lower_bit)) ^ negative;
+          if (position == a_width) begin
+            bit_value = !bit_value;
+          end
+          if (2 * digit + position < WIDTH) begin
+            rows[digit][2 * digit + position] = bit_value;
+          end
+        end
+        correction = correction - (WIDTH'(1) << (2 * digit + a_width));
+        if (digit + 1 < digits) begin
+          rows[digit + 1][2 * digit] = negative;
+        end else begin
+          correction[2 * digit] = negative;
+        end
+      end
     end
+    rows[digits] = correction;
+    return rows;
+  endfunction
+
+  // Reduce rows to a carry-save pair with layers of 3:2 compressors
+  function automatic pair_t compress(input rows_t rows, input int count);
+    rows_t layer;
+    rows_t next;
+    int    size;
+    int    used;
+    int    index;
+
+    layer = rows;
+    size = count;
+    for (int level = 0; level < 6; level++) begin
+      if (size > 2) begin
+        next = '0;
+        used = 0;
+        index = 0;
+        for (int group = 0; group < ROWS / 3; group++) begin
+          if (index + 3 <= size) begin
+            next[used] = layer[index] ^ layer[index + 1] ^ layer[index + 2];
+            next[used + 1] = ((layer[index] & layer[index + 1]) | (layer[index] & layer[index + 2])
+                              | (layer[index + 1] & layer[index + 2])) << 1;
+            used += 2;
+            index += 3;
+          end
+        end
+        for (int rest = 0; rest < 2; rest++) begin
+          if (index < size) begin
+            next[used] = layer[index];
+            used++;
+            index++;
+          end
+        end
+        layer = next;
+        size = used;
+      end
+    end
+    return {layer[1], layer[0]};
+  endfunction
+
+  // Multiply, first stage: each real product as a carry-save pair
+  logic [32:0] a_sum;
+  logic [16:0] b_sum;
+  pair_t       s1_first_product;
+  pair_t       s1_second_product;
+  pair_t       s1_middle_product;
+  logic        s1_any;
+  logic        s1_valid;
+  logic        s1_stream;
+  logic        s1_first;
+  logic        s1_last;
+  logic        s1_entry;
+
+  assign a_sum = 33'(s0_a_real) + 33'(s0_a_imag);
+  assign b_sum = s0_conj ? 17'(s0_b_real) - 17'(s0_b_imag) : 17'(s0_b_real) + 17'(s0_b_imag);
+
+  // Add 2 to m3, because the second stage negates m1 as the sum of its inverted rows
+  always_ff @(posedge clk) begin
+    s1_first_product <= compress(booth_rows(33'(s0_a_real), 32, 18'(s0_b_real), 8, 1'b0, '0), 9);
+    s1_second_product <= compress(booth_rows(33'(s0_a_imag), 32, 18'(s0_b_imag), 8, !s0_conj, '0), 9);
+    s1_middle_product <= compress(booth_rows(a_sum, 33, 18'(signed'(b_sum)), 9, 1'b0, WIDTH'(2)), 10);
     s1_stream <= s0_stream;
     s1_first <= s0_first;
     s1_last <= s0_last;
     s1_entry <= s0_entry;
-    s1_conj <= s0_conj;
   end
 
   // Multiply, second stage: the complex product
-  logic signed [47:0] product [4];
+  rows_t              real_rows;
+  rows_t              imag_rows;
+  pair_t              real_pair;
+  pair_t              imag_pair;
   logic signed [47:0] s2_real;
   logic signed [47:0] s2_imag;
   logic               s2_any;
@@ -196,19 +285,25 @@ module mac_lane (
   logic               s2_entry;
 
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      product[index] = (48'(s1_high[index]) <<< 16) + 48'(s1_low[index]);
-    end
+    real_rows = '0;
+    real_rows[0] = s1_first_product[0];
+    real_rows[1] = s1_first_product[1];
+    real_rows[2] = s1_second_product[0];
+    real_rows[3] = s1_second_product[1];
+    imag_rows = '0;
+    imag_rows[0] = s1_middle_product[0];
+    imag_rows[1] = s1_middle_product[1];
+    imag_rows[2] = ~s1_first_product[0];
+    imag_rows[3] = ~s1_first_product[1];
+    imag_rows[4] = s1_second_product[0];
+    imag_rows[5] = s1_second_product[1];
+    real_pair = compress(real_rows, 4);
+    imag_pair = compress(imag_rows, 6);
   end
 
   always_ff @(posedge clk) begin
-    if (s1_conj) begin
-      s2_real <= product[0] + product[1];
-      s2_imag <= product[2] - product[3];
-    end else begin
-      s2_real <= product[0] - product[1];
-      s2_imag <= product[2] + product[3];
-    end
+    s2_real <= real_pair[0] + real_pair[1];
+    s2_imag <= imag_pair[0] + imag_pair[1];
     s2_stream <= s1_stream;
     s2_first <= s1_first;
     s2_last <= s1_last;

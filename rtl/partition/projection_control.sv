@@ -392,11 +392,13 @@ module projection_control #(
     end
   end
 
-  // Scale a power: round off three bits and clamp at zero
+  // Scale a power: round off three bits and clamp at zero.
+  // Every negative sum rounds to zero or below, so its sign bit alone picks the clamp,
+  // which keeps the 51-bit carry out of the select.
   function automatic logic [47:0] power_code(input logic signed [50:0] total_power);
-    logic signed [50:0] biased;
-    biased = total_power + 51'sd4 - 51'(total_power[50]);
-    return biased[50] ? 48'd0 : 48'(biased >>> 3);
+    logic [50:0] biased;
+    biased = total_power + 51'sd4;
+    return total_power[50] ? 48'd0 : biased[50:3];
   endfunction
 
   // Register the lane's sums before scaling them

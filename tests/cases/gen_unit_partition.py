@@ -13,6 +13,19 @@ from model.fixed import to_unsigned  # noqa: E402
 
 LANE_CASES = 24
 SOLVER_CASES = 64
+
+# Solver operands at the ends of their ranges; the sums that the lane forms from them carry
+# into their top bit (an exact product needs only one component of a at -2^31)
+EDGE_OPERANDS = [
+    ((-(1 << 31), (1 << 31) - 1), (-32768, -32768)),
+    (((1 << 31) - 1, -(1 << 31)), (-32768, 32767)),
+    ((-(1 << 31), 0), (-32768, -32768)),
+    ((-1, -(1 << 31)), (32767, -32768)),
+    (((1 << 31) - 1, (1 << 31) - 1), (32767, 32767)),
+    ((-1, -1), (-1, -32768)),
+    ((0, -(1 << 31)), (-32768, -1)),
+    ((-(1 << 31), -1), (0, -32768)),
+]
 STORE_LANES = (3, 8, 9)
 
 
@@ -139,6 +152,8 @@ def lane_solver(rng):
         if case < 4:
             a = (rng.choice([-limit, limit]), rng.choice([-limit, limit]))
             b = (rng.choice([-32767, 32767]), rng.choice([-32767, 32767]))
+        elif case < 4 + len(EDGE_OPERANDS):
+            a, b = EDGE_OPERANDS[case - 4]
         conjugate = rng.randrange(2)
         product = accumulate.cmul_conj(a, b) if conjugate else accumulate.cmul(a, b)
         lines.append(hex_line([(a[0], 32), (a[1], 32), (b[0], 16), (b[1], 16), (conjugate, 1),
