@@ -243,9 +243,10 @@ With rank 1 the layer-1 field is all zero. Coefficients 0 to 3 are the beams ``s
 Where requests meet
 -------------------
 
-- **Grid load against projection.** A grid-load header waits (``chest_ready`` low) while projection or selection runs, and is taken as soon as they end. It never waits on anything else. A grid load that arrives before an end of occasion is used by that occasion's projection.
+- **Grid load against projection.** A grid-load header waits (``chest_ready`` low) from the end of occasion until the four selected beams have been broadcast, and is taken as soon as they have. The selection broadcast itself waits for a free report slot, so with seven reports queued a grid load waits on ``csi_ready``. A grid load that arrives before an end of occasion is used by that occasion's projection.
 - **Configuration against the shadow registers.** Subband-map and rank packets write shadow registers when they are taken. The shadow values become active when an end-of-occasion packet is taken, so the RBs of an occasion are all routed with one map. Of two packets of one kind in one occasion, the later wins.
-- **RBs against the engine.** RBs are taken while the engine is idle or sending a report. From the end of occasion until the covariance banks have been cleared after the solve, an RB header waits.
+- **RBs against the engine.** RBs are taken while the engine is idle or sending a report. From the end of occasion until all four partitions have taken the clear command after the solve, an RB header waits. Its data beats can then still wait, with ``chest_ready`` low, while the clear runs (256 cycles).
+- **Packets behind a held header.** The ingress holds one header at a time, so every later packet waits behind a header that waits.
 - **Covariance read-modify-write.** The bank schedule never gives one bank two accesses in one cycle, and a word's write always ends before any later read of it. The order of RBs in one subband has no effect on the result, apart from where the saturation acts.
 - **End of occasion against a report in progress.** An end-of-occasion header waits while the previous occasion is still being processed, which ends by itself unless ``csi_ready`` stays low.
 - **Output backpressure.** The report buffer holds up to seven reports. While it can't take the next one, the solve stalls and the next end of occasion waits. RBs of the next occasion are still taken once the banks are cleared, until the next end of occasion. No report is ever dropped or cut, except by a core reset.
@@ -253,9 +254,11 @@ Where requests meet
 Resets
 ------
 
-- **Core reset alone** (``core_rst_n``). Clears every register of the core domain and both partitions' state, forces ``chest_ready`` and ``csi_valid`` and the handshake outputs of every partition link low at once without a clock, and returns the configuration to its reset values. A report in progress ends without ``csi_last``. The covariance banks are cleared by the engine after the reset ends, and RBs wait until then. The grid contents are kept. The sample bus and the PLL are not affected.
+- **Core reset alone** (``core_rst_n``). Clears every register of the core domain and both partitions' state, forces ``chest_ready`` and ``csi_valid`` and the handshake outputs of every partition link low at once without a clock, and returns the configuration to its reset values. A report in progress ends without ``csi_last``. The engine has the covariance banks cleared after the reset ends, and RB headers wait until all four partitions have taken the clear command. The grid contents are kept. The sample bus and the PLL are not affected.
 - **Sample-bus reset alone** (``fe_rst_n``). Clears the valid bit of all three stations in the cycle after it is sampled low. A sample presented in the first cycle after ``fe_rst_n`` is sampled high is carried. The core and the PLL are not affected.
 - **Reference reset alone** (``ref_rst_n``). Returns the PLL settings to their defaults and restarts the PLL. The core domain is reset at once, as by ``core_rst_n``, and stays in reset until the PLL has relocked and lock has been stable. The sample bus is not affected.
+
+A reference reset, a taken PLL settings load and a loss of lock close the gate on ``core_clk``, so ``clk_out_north`` and ``clk_out_east`` stop low until lock has been stable again, about 44 ``ref_clk`` cycles (1.15 us) after the PLL restarts.
 
 No port accepts a transfer while the logic behind it is in reset. The first transfer after a reset ends may come in the first cycle after the reset is released inside the block.
 

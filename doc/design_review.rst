@@ -1,0 +1,190 @@
+Fils-CSI design review
+======================
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it and worked concrete cases through it. A second review of the plan followed, and its cases are in the second table. Each row gives the failing case, its severity, what was changed, and the test or run that covers it. Bench runs are named as ``bench:run`` (the partition bench is ``csi_partition_tb`` and the top bench ``fils_csi_tb``, described in the verification plan). Whether each test or run has passed on the current design is in the README, with the run it comes from.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - One path on beam (0,0) at power 1.0 and one on (8,0) at 0.5: the neighbours of (0,0) outrank the second path, so a plain top four takes one main lobe four times, from different rotation groups.
+     - high
+     - The selector keeps the top four of each rotation group and selects the group with the largest sum, so the four beams are orthogonal.
+     - ``fils_csi_tb:beam_select``
+   * - O2
+     - ``v1`` and a vector from each of 8 steps is 72 entries for a 64-word basis memory; ``v9`` would overwrite ``v1``.
+     - medium
+     - Steps 1 to 7 write ``v2`` to ``v8``, and step 8 ends after ``alpha8``.
+     - ``csi_partition_tb:repeated_eigen``, ``csi_partition_tb:strong_path``, the Lanczos unit bench
+   * - O3
+     - A read-modify-write for each antenna's outer product costs ``LANES`` bank accesses a cycle, more than eight single-port banks give at 9 lanes.
+     - medium
+     - Each lane sums the four antennas of both entries of a word and writes the word once, ``LANES / 4`` accesses a cycle. The bank schedule is enumerated for ``LANES`` 3 to 9.
+     - ``csi_partition_tb:accumulate``, ``tests/check_bank_schedule.py``
+   * - O4
+     - The closing product ``Re(conj(b_i) y_i)`` is a 17th product per row, so one MAC makes a group 2,176 cycles instead of 2,048.
+     - low
+     - Each lane has a small closing multiplier that runs beside the MAC.
+     - ``csi_partition_tb:projection`` (``projection_cycles``) and the goal ``projection_lane_cycles``
+   * - O5
+     - A plain right shift floors +100 to 0 and -100 to -1, so ``R`` stops being Hermitian and ``alpha`` gets an imaginary part.
+     - low
+     - Rounding is half away from zero and saturation is symmetric, both odd functions, so ``R`` stays exactly Hermitian.
+     - The model checks ``R`` for exact symmetry after every RB, in every case that the generator writes
+   * - L1
+     - A ``ref_rst_n`` or a new divider stops or disturbs ``core_clk`` while the synchronously reset core keeps ``chest_ready`` and ``csi_valid`` high.
+     - high
+     - Asynchronously asserted reset synchronizers, handshake outputs forced low without a clock, a glitch-free gate that opens after stable lock, a settings load that restarts the PLL under the core reset, and no divider above 32.
+     - ``fils_csi_tb:ref_reset``, the clocking unit benches
+   * - L2
+     - A configuration packet that waits for the engine to be idle blocks the end-of-occasion packet behind it.
+     - high
+     - ``chest_ready`` never waits on a later packet. Grid loads wait only during projection and selection, and the map and rank go to shadow registers.
+     - ``fils_csi_tb:config_mid``
+   * - L3
+     - An empty subband gives ``beta1 = 0``, a singular inverse iteration and a Ritz vector built from unwritten basis vectors, and a division by zero in the quantizer.
+     - high
+     - The breakdown test comes before the reciprocal square root, a breakdown restarts from a vector orthogonal to the written ones (second review, S2), a layer without a usable eigenvalue is sent as a flagged zero layer, and the quantizer divides nothing.
+     - ``csi_partition_tb:zero_layers``, ``csi_partition_tb:reset_solve``
+   * - L4
+     - A synchronized reset lags the pin by 2 or 3 cycles, so ports keep accepting transfers, and a sample in the first cycle after ``fe_rst_n`` is lost or kept by chance.
+     - medium
+     - ``fe_rst_n`` is a synchronous input timed with the bus. The core and ``ref_clk`` resets force the handshake outputs low at once.
+     - ``fils_csi_tb:core_reset``, ``fils_csi_tb:fe_reset``, ``fils_csi_tb:ref_reset``, ``csi_partition_tb:reset_rb``, ``reset_project``, ``reset_solve``
+   * - L5
+     - After a core reset at beat 4 of an RB, beat 5 is decoded as a header and can load the grid or the map with samples.
+     - medium
+     - ``chest_first`` frames packets, and after a reset or an error the ingress drops beats up to the next ``chest_first`` and counts the error. A report cut by a core reset ends without ``csi_last``.
+     - ``fils_csi_tb:core_reset``, ``fils_csi_tb:malformed``
+   * - B1
+     - At 72 um the north half of the vertical strip can't hold the three grid banks, two pin-register columns and the 532 ``chan_`` wires.
+     - high
+     - Banks against the north edge, pin registers in the lower 43 um, and a wider cross (B2).
+     - The first placed top and its congestion map (run records)
+   * - B2
+     - 580 east-edge pins on M4 and M6 fill 94% of a 36 um strip.
+     - medium
+     - A 44 um horizontal strip (800 places) and, from the 2:1 outline, an 88 um vertical strip.
+     - The top's pin placement, held by the floorplan check
+   * - B3
+     - ``LANES`` matched to synthesized cells gives about 80,000 placed cells and more than 63% utilization.
+     - medium
+     - ``LANES`` is chosen by the placed count. The request to keep 8 lanes whenever the partition fits is not taken, because ``LANES`` is the requirements' sizing parameter. The Lanczos unit bench measures the step at 8 lanes.
+     - First synthesis and placement of the partition (run records)
+   * - B4
+     - The plan put the PLL about 120 um from the bus strip.
+     - low
+     - About 70 um from the ring to the strip; the keep-out check reads the floorplan's real coordinates.
+     - The floorplan check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - ``core_clk`` is made inside the top, and no port gives it to the neighbours whose data is timed against it. An estimator with its own 1.2288 GHz clock of arbitrary phase can land its data 770 ps into an 813.8 ps cycle.
+     - high
+     - ``clk_out_north`` and ``clk_out_east`` forward ``core_clk`` from after the lock gate, beside ``chest_`` and ``csi_``. The interfaces are timed against them.
+     - Ports in the RTL; the top bench clocks ``chest_`` and ``csi_`` from them. Timing of the forwarded clocks against the port registers is part of the flat timing run.
+   * - S2
+     - ``A = diag(a,0,0,0,a,0,0,0)`` from ``v1 = (1,...,1)/sqrt(8)`` breaks down at step 2, and a recursion that ends there reports the second layer as zero although its eigenvalue is ``a``.
+     - high
+     - On a breakdown ``beta`` is set to zero and the recursion restarts from a unit vector orthogonalized against all written vectors, so all eight vectors are written and both directions of a repeated eigenvalue are found.
+     - ``csi_partition_tb:repeated_eigen``, the Lanczos unit bench
+   * - S3
+     - One eigenvalue 30 dB above the other seven: rounding error along ``u1`` grows by ``1/beta`` a step until ``v5`` holds it again, and layer 2 becomes a copy of layer 1.
+     - high
+     - Every new vector is orthogonalized against all written vectors, from register copies, within the step.
+     - ``csi_partition_tb:strong_path`` (orthogonality checked without the model), the Lanczos unit bench at 20, 30 and 40 dB
+   * - S4
+     - The top's drop analysis has loads for its own SRAMs and the PLL but none for the partitions, whose SRAMs alone draw 84 mW.
+     - medium
+     - Each partition is a load in the top's analysis: its 21 mW of SRAM power and its measured logic power, drawn at its M6 supply pins.
+     - The top's static drop in its sign-off run
+   * - S5
+     - ``chest_last`` on data beat 5 of an RB: part of the RB has already crossed ``chan_``, and the partition either completes it with the next RB's beats or overflows its buffer.
+     - medium
+     - The final ``chan_`` beat carries ``chan_error`` after the length check, an early end sends a final beat with ``chan_error`` at once, and the partition accumulates only a complete RB without the error.
+     - ``csi_partition_tb:rb_errors``, ``fils_csi_tb:malformed``
+
+Review of the changed plan
+--------------------------
+
+The fixes of S2 and S3 change the eigensolver of the plan: the breakdown no longer ends the recursion, and the step includes a full reorthogonalization. The banks are also cleared after the solve instead of after the reduction, because the solver holds the lanes. The changed plan was reviewed by a reviewer who had no part in it and got only the requirements and the plan. The reviewer worked the cases with an independent model written from the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - ``A = 2^37 v v^T`` with ``v = (8,1,8,2,0,0,0,0)``: after four breakdowns the restart with ``e_3``, which lies in the span, leaves a 16-bit residual that passes the restart test, and layer 0 becomes a phantom at sine 0.87. About 70% of single-polarization rank-1 channels fail.
+     - high
+     - A restart vector is taken only when its residual keeps at least 22 bits.
+     - Lanczos unit bench case ``v = (8,1,8,2,0,0,0,0)``; ``csi_partition_tb:zero_layers``
+   * - C2
+     - Two equal eigenvalues, ``2^39 (b1 b1^T + b2 b2^T)``: at step 2 the residual is pure Gram-Schmidt noise 16 bits below ``y`` and passes the breakdown test, the basis collapses and layer 0 is a phantom. 2 to 6% of equal-eigenvalue channels fail.
+     - high
+     - A second Gram-Schmidt pass when the residual has lost more than 8 bits against ``y``, also for a taken restart vector.
+     - ``csi_partition_tb:repeated_eigen``; the unit bench's equal-eigenvalue case
+   * - C3
+     - The forwarded clocks can reach the east pins 150 ps after the ``csi_`` registers' clock, a hold failure at the encoder that a budget against the mean ``core_clk`` arrival can't see.
+     - medium
+     - The forwarded clock ports become sinks of the core tree balanced to the port registers, with their skew checked.
+     - Clock tree and flat timing (not built yet)
+   * - C4
+     - The lane section says a solver product is never summed, while the eigensolver keeps its update and Ritz sums in the lane.
+     - medium
+     - The eigensolver section states where the sums are held.
+     - Document
+   * - C5
+     - A grid-load header behind a held RB header, or with seven reports queued, waits far longer than the interface promised.
+     - medium
+     - The interface states when a grid load waits, and that every packet waits behind a held header.
+     - Document
+   * - C6
+     - A 40 dB second layer with a coupling below the absolute breakdown floor is dropped, sine 0.08.
+     - low
+     - The absolute floor is lowered by 4 bits.
+     - The accuracy table at 40 dB
+   * - C7
+     - A zero ``beta`` reaches the reciprocal square root, whose seed is undefined at zero.
+     - low
+     - A zero ``beta^2`` gives a zero ``beta`` without the square root.
+     - Lanczos unit bench, equal-eigenvalue case
+   * - C8
+     - The normalization can produce -32768 and the unit-norm weights +32768, which the number formats exclude.
+     - low
+     - Saturate both to 16 bits.
+     - Lanczos unit bench
+   * - C9
+     - The interface did not say that the forwarded clocks stop during a reference reset, a settings load or a loss of lock.
+     - low
+     - Stated, with the duration.
+     - Document; ``fils_csi_tb:ref_reset``
+   * - C10
+     - The interface said an RB header waits until the banks are cleared, while the top releases it when the clear is taken.
+     - low
+     - The interface states the release as it is built.
+     - Document
