@@ -143,6 +143,14 @@ $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/views/inputs.sha256
 	  CORNERS=$(corner) VIEWS_DIR=$(LEVEL_DIR)/views VIEWS_LEF=$(if $(filter $(corner),$(firstword $(VIEW_CORNERS))),1,0) \
 	  > $(LOGS)/views_$(corner).log 2>&1 && grep 'views:' $(LOGS)/views_$(corner).log &&) true
 
+# Worst paths of the placed level, for reading by hand
+.PHONY: paths
+paths: $(LEVEL_DIR)/place/$(LEVEL).odb
+	@$(call ORFS_SCRIPT,$(DESIGN_CONFIG),$(WORK),$(FLOW_REPO)/flow/scripts/report_paths.tcl,paths) \
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_DIR=$(LEVEL_DIR)/reports \
+	  > $(LOGS)/paths.log 2>&1 || { tail -n 20 $(LOGS)/paths.log; false; }
+	@grep 'report:' $(LOGS)/paths.log
+
 FORCE:
 
 endif
