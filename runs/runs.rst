@@ -1,0 +1,59 @@
+Fils-CSI runs
+=============
+
+Every run of the layout flow that decided something is listed here, failed ones too. Slacks are at the SS corner with 5% derates and the specified uncertainty, by the flow's own timing at the stage reached (ideal clocks before the clock tree, wires estimated from placement). Hold, overflow and DRC counts are given from the stages that produce them. Each record names its commit; ``+`` marks a change on top of that commit that the record states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 12 12 14 8 8 8 16
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+   * - R1
+     - 6ca0f9c
+     - partition, 8 lanes
+     - synthesis
+     - -1,052 (estimate)
+     - -7,337,991
+     - -
+     - -
+     - -
+     - 252,126 cells, 45,404 um2
+   * - R2
+     - 6ca0f9c +
+     - partition, 3 lanes
+     - synthesis
+     - -1,108 (estimate)
+     - -6,739,963
+     - -
+     - -
+     - -
+     - 189,293 cells, 37,160 um2
+   * - R3
+     - 6ca0f9c +
+     - partition, 3 lanes
+     - placement
+     - -785.6
+     - -3,887,663
+     - -6.9
+     - -
+     - -
+     - 220,018 cells, die 354.2 x 181.4 um
+   * - R4
+     - 6ca0f9c +
+     - top
+     - placement
+     - -380.3
+     - -629,404
+     - -318.4
+     - -
+     - -
+     - 37,229 cells, die 800.9 x 412.6 um
