@@ -11,13 +11,20 @@ ROUND_CYCLES = 8
 # Cycle offsets in a lane's round, counted from the cycle in which its first
 # operand pair reaches the lane
 READ_OFFSET = 13
-WRITE_OFFSET = 15
+WRITE_OFFSET = 16
+
+# Lanes 0 to 7 share one read-modify-write path, a ninth lane has a second one
+PATH_LANES = 8
 
 
 def lane_delay(lane):
-    """Lanes from 8 on run one cycle behind, so that a ninth lane never meets
-    lane 0 at the bank they share."""
-    return lane // BANKS
+    """Every lane runs one cycle behind the one before it, so that the lanes of a
+    path hand over their updates in different cycles."""
+    return lane
+
+
+def lane_path(lane):
+    return lane // PATH_LANES
 
 
 def word_location(word):
@@ -58,6 +65,13 @@ def bank_schedule(lanes, read_offset=READ_OFFSET, write_offset=WRITE_OFFSET,
             accesses.append((start + write_offset, bank, "write", word, lane))
     accesses.sort(key=lambda access: (access[0], access[2] == "read"))
     return accesses
+
+
+def last_operand_cycle(lanes, delay=lane_delay):
+    """Cycle of the RB's last operand pair, counted like the schedule."""
+    last_word = WORDS - 1
+    lane = last_word % lanes
+    return ROUND_CYCLES * (last_word // lanes) + delay(lane) + ROUND_CYCLES - 1
 
 
 def cmul(a, b):

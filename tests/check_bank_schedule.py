@@ -35,6 +35,15 @@ def check(lanes, read_offset, write_offset, delay):
         elif writes[word] <= reads[word]:
             faults.append(f"word {word} is written in cycle {writes[word]}, before its read")
 
+    # Check that a path takes at most one update a cycle
+    handed = defaultdict(list)
+    for cycle, bank, kind, word, lane in schedule:
+        if kind == "read":
+            handed[(cycle, accumulate.lane_path(lane))].append(lane)
+    for (cycle, path), lanes_here in sorted(handed.items()):
+        if len(lanes_here) > 1:
+            faults.append(f"cycle {cycle}, path {path}: updates of lanes {lanes_here}")
+
     # Lay two RBs back to back and count accesses per bank and cycle
     last_round = accumulate.ROUND_CYCLES * (accumulate.round_count(lanes) - 1)
     shift = last_round + NEXT_RB_GAP
@@ -67,8 +76,10 @@ def main():
     for lanes in options.lanes:
         schedule, faults = check(lanes, options.read_offset, options.write_offset, delay)
         cycles = schedule[-1][0] - schedule[0][0] + 1
-        peak = max(sum(1 for access in schedule if access[0] == cycle)
-                   for cycle in {access[0] for access in schedule})
+        per_cycle = defaultdict(int)
+        for access in schedule:
+            per_cycle[access[0]] += 1
+        peak = max(per_cycle.values())
         if faults:
             failed += 1
             print(f"LANES={lanes}: FAIL, {len(faults)} faults")

@@ -6,6 +6,10 @@ cd "$(dirname "$0")/.."
 
 work=build/part/unit
 mkdir -p "$work"
+
+# The simulator is started through the tools hook: source list, top, seed, then options
+sim_hook=${SIM_HOOK:-tools/hooks/simulate}
+sim_seed=${SEED:-1}
 passed=0
 failed=0
 
@@ -44,7 +48,7 @@ run_bench() {
   # Run it in the simulator
   printf '%s\n' "${sources[@]}" > "$work/$tag.f"
   echo "unit_partition: $tag in the simulator"
-  poppy sim -f "$work/$tag.f" --top "$top" --timescale 1ns/1ps "${params[@]}" > "$work/$tag.sim.log" 2>&1
+  "$sim_hook" "$work/$tag.f" "$top" "$sim_seed" "${params[@]}" > "$work/$tag.sim.log" 2>&1
   record "$tag (simulator)" $? "$work/$tag.sim.log"
 
   # Run it in Verilator

@@ -15,7 +15,7 @@ The partition ``csi_partition`` holds the covariance of four subbands and does a
      - 4,096-bit RB buffer and the operand feed of the accumulation
    * - ``u_store``
      - ``covariance_store``
-     - ``sram_256x128`` banks ``u_bank0`` to ``u_bank7``, read-modify-write adders, clear, streamed reads
+     - ``sram_256x128`` banks ``u_bank0`` to ``u_bank7``, one read-modify-write path for all banks (two at 9 lanes), clear, streamed reads
    * - ``u_lane[n].u_mac``
      - ``mac_lane``
      - One complex multiplier, the sum of a row or an entry, the closing multiplier and eight closing sums
@@ -92,24 +92,41 @@ Sample buffer
 
 The buffer takes the 32 ``chan_`` beats of an RB into 32 registers of 128 bits, beat ``k`` into register ``k``. With the chan beat order of the interface, sample ``(a, r)`` lands in beat ``8a + r div 4``, so the 1,024 bits of one antenna are four adjacent registers' worth of a straight port order. The subband is taken from the first beat. An RB is kept only if ``chan_last`` comes with beat 31 and without ``chan_error``. Any other ending, early or late, empties the buffer, and beats after the 32nd are dropped until ``chan_last``.
 
-The buffer takes no beat while it holds a good RB or feeds the lanes from it. It is free again once the last round's operands have left, and it reports itself idle 12 cycles later, when the last write-back of the RB is in the banks.
+The buffer takes no beat while it holds a good RB or feeds the lanes from it. It is free again once the last round's operands have left for lane 0, and it reports itself idle ``LANES + 11`` cycles later, when the last lane's last write-back is in the banks. Lane ``n`` takes its operands ``n`` cycles after lane 0 from a chain of ``n`` registers, so the next RB can be loaded while the later lanes finish.
 
 Accumulation schedule
 ---------------------
 
-The 512 words of the covariance (row ``r``, column pair ``m``) are numbered ``w = 16r + m``, so word ``w`` lies in bank ``w mod 8`` at address ``64s + w div 8``. Every lane spends a round of 8 cycles on one word. In round ``j``, lane ``n`` takes word ``w = j x LANES + n`` (if ``w < 512``), and the RB takes ``ceil(512 / LANES)`` rounds. In step ``k`` of the round the lane multiplies ``h[k mod 4][r]`` by ``conj(h[k mod 4][2m + k div 4])``. All lanes of a round share the antenna and the column parity of the step, so the buffer selects one antenna's 16 columns of one parity and rotates them by ``w0 mod 16`` (``w0`` being the round's first word), after which lane ``n`` finds its column at position ``n``. The row operand is one of two broadcast rows, ``w0 div 16`` and the next one.
+The 512 words of the covariance (row ``r``, column pair ``m``) are numbered ``w = 16r + m``, so word ``w`` lies in bank ``w mod 8`` at address ``64s + w div 8``. Every lane spends a round of 8 cycles on one word. In round ``j``, lane ``n`` takes word ``w = j x LANES + n`` (if ``w < 512``), and the RB takes ``ceil(512 / LANES)`` rounds. In step ``k`` of the round the lane multiplies ``h[k mod 4][r]`` by ``conj(h[k mod 4][2m + k div 4])``. All lanes of a round share the antenna and the column parity of the step, so the buffer selects one antenna's 16 columns of one parity and rotates them by ``w0 mod 16`` (``w0`` being the round's first word), after which lane ``n`` finds its column at position ``n`` and takes it ``n`` cycles later. The row operand is one of two broadcast rows, ``w0 div 16`` and the next one.
 
-Lane ``n`` runs ``delay(n) = n div 8`` cycles behind the others. It starts round ``j`` in cycle ``8j + delay(n)``, reads its word in cycle ``8j + delay(n) + 13`` and writes it back in cycle ``8j + delay(n) + 15``. The store registers the lane's request (bank, address) in the cycle after ``update_valid`` and reads from that register, so no lane output reaches a bank pin through logic. The lane holds its update data and tag for at least four more cycles, and the store takes the data one cycle after the request. The bank adds the two updates to the word it read, saturates each of its four components and writes it, so the add takes the cycle between read and write.
+Lane ``n`` runs ``delay(n) = n`` cycles behind lane 0. It starts round ``j`` in cycle ``8j + n``, hands its update over in cycle ``8j + n + 12``, its word is read in cycle ``8j + n + 13`` and written back in cycle ``8j + n + 16``. Because lanes 0 to 7 hand over their updates in different cycles, one read-modify-write path serves all eight banks. A ninth lane meets lane 0 of the next round, so at 9 lanes lane 8 has a second path of its own. A path runs one stage a cycle:
 
-The round's first word is a multiple of ``LANES``, so its column offset (mod 16) in the sample buffer and its bank (mod 8) can only be multiples of ``gcd(LANES, 16)`` and ``gcd(LANES, 8)``. The rotators of both units are built for these values alone. At 8 lanes the store needs no rotator and the buffer's is a two-way choice.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Stage
+   * - ``t + 12``
+     - The path registers the tag (bank, address) of the one lane that asserts ``update_valid``, and which lane it was.
+   * - ``t + 13``
+     - The registered request reads the bank, so no lane output reaches a bank pin through logic.
+   * - ``t + 14``
+     - The read word is registered. Path 0 uses the register of the streamed reads (``word``), which is idle during accumulation.
+   * - ``t + 15``
+     - The lane's update is added to the word and each of the four components is saturated. The lane still holds the update in this cycle, so the path keeps no copy of it.
+   * - ``t + 16``
+     - The sum is written back.
+
+The lane holds its update data and tag from ``t + 12`` to ``t + 15``, until its next word's first entry is rounded, and the store's unit bench garbles them after that. The write data register is zero in every cycle without a sum, so a clear writes it unchanged and the bank ports need no data multiplexer.
 
 Proof that no bank is accessed twice in a cycle.
 
-#. For ``LANES`` up to 8, every lane has delay 0. Reads happen only in cycles ``= 5 (mod 8)`` and writes only in cycles ``= 7 (mod 8)``, so no cycle holds both. The reads (or writes) of one cycle all belong to one round, whose words are at most 8 consecutive numbers and therefore lie in different banks.
-#. For ``LANES = 9``, lanes 0 to 7 read in cycles ``= 5`` and write in cycles ``= 7 (mod 8)``, and lane 8 reads in cycles ``= 6`` and writes in cycles ``= 0 (mod 8)``. The four residues differ, so a cycle holds either the accesses of lanes 0 to 7 of one round (8 consecutive words, 8 banks) or the single access of lane 8.
-#. A word is read once and written two cycles later in each RB. The next RB's first round starts at least 40 cycles after the last round of this one (one round, and 32 beats to load), while this RB's last write comes 16 cycles after its last round starts, so every write ends before any later read of the same word.
+#. For ``LANES`` up to 8, each cycle holds at most one read and one write. The read belongs to lane ``n`` and the write to the lane that started three cycles earlier, so their words differ by 3 (or, across a round boundary, by ``3 + LANES - 8`` with ``LANES`` at least 6), which puts them in different banks.
+#. For ``LANES = 9``, lane 8 of round ``j`` and lane 0 of round ``j + 1`` start together, and their words ``9j + 8`` and ``9j + 9`` lie in neighbouring banks. Every other pair of accesses in one cycle is as in the first case.
+#. A word is read once and written three cycles later in each RB. The next RB's first round starts at least 40 cycles after the last round of this one (one round, and 32 beats to load), while this RB's last write comes at most 24 cycles after its last round starts, so every write ends before any later read of the same word.
 
-``tests/check_bank_schedule.py`` enumerates the schedule of two back-to-back RBs from the model's own schedule function (``bank_schedule`` in ``model/accumulate.py``) and checks all three statements for ``LANES`` 3 to 9. The model replays every RB through the same schedule. The bank's own assertion checks the rule in every simulation.
+``tests/check_bank_schedule.py`` enumerates the schedule of two back-to-back RBs from the model's own schedule function (``bank_schedule`` in ``model/accumulate.py``) and checks all three statements for ``LANES`` 3 to 9, and that no path takes two updates in one cycle. With ``--no-delay`` it checks the schedule without the stagger, which fails. The model replays every RB through the same schedule. The bank's own assertion checks the rule in every simulation.
 
 .. list-table:: Accumulation by ``LANES``
    :header-rows: 1
@@ -123,40 +140,40 @@ Proof that no bank is accessed twice in a cycle.
    * - 3
      - 171
      - 1,368
-     - 3
-     - 2
+     - 1
+     - 6
    * - 4
      - 128
      - 1,024
-     - 4
      - 2
+     - 7
    * - 5
      - 103
      - 824
-     - 5
      - 2
+     - 8
    * - 6
      - 86
      - 688
-     - 6
      - 2
+     - 8
    * - 7
      - 74
      - 592
-     - 7
      - 2
+     - 8
    * - 8
      - 64
      - 512
-     - 8
      - 2
+     - 8
    * - 9
      - 57
      - 456
+     - 3
      - 8
-     - 4
 
-The write-back adds 16 cycles after the last round, and the next RB's 32 beats are taken only once the rounds have ended.
+The cycles per RB are those of lane 0, and the next RB's 32 beats are taken only once its rounds have ended. The stagger and the add stage make the last write-back land up to ``LANES`` cycles later than with all lanes in step, which only delays ``idle`` and so a command that waits for it.
 
 Projection schedule
 -------------------
@@ -308,24 +325,24 @@ The table gives unit syntheses at the slow corner, with the flow's three thresho
      - -44
    * - ``sample_buffer``
      - 3
-     - 19,870
-     - 4,944
-     - +36
+     - 20,280
+     - 5,181
+     - -4
    * - ``sample_buffer``
      - 8
-     - 19,780
-     - 5,292
-     - +25
+     - 23,670
+     - 7,505
+     - +69
    * - ``covariance_store``
      - 3
-     - 13,210
-     - 2,248
-     - -37
+     - 2,460
+     - 326
+     - +13
    * - ``covariance_store``
      - 8
-     - 14,280
-     - 2,248
-     - -60
+     - 2,990
+     - 341
+     - -24
    * - ``projection_control``
      - 3
      - 9,330
@@ -337,6 +354,6 @@ The table gives unit syntheses at the slow corner, with the flow's three thresho
      - 2,135
      - -14
 
-At 8 lanes the partition's own units come to about 154,000 cells with the pin registers, and at 3 lanes to about 90,600. The lanes are still the largest share, and about half of a lane's cells are its registers with their enables and output inverters.
+At 8 lanes the partition's own units come to about 146,600 cells with the pin registers, and at 3 lanes to about 80,300. The lanes are still the largest share, and about half of a lane's cells are its registers with their enables and output inverters.
 
-Synthesis meets the clock in every unit by its own estimate of the layout, which counts the buffers that layout will add to nets of high fan-out. The slacks in the table are taken before these buffers, so a unit that is short of the clock there is short by the delay of such nets. You should compare them only between builds of the same unit. The remaining negative paths are the store's saturating add behind the bank read, the third real product of the lanes behind its 33-bit pre-add, and the lanes' closing product.
+Synthesis meets the clock in every unit by its own estimate of the layout, which counts the buffers that layout will add to nets of high fan-out. The slacks in the table are taken before these buffers, so a unit that is short of the clock there is short by the delay of such nets. You should compare them only between builds of the same unit. The remaining negative paths are the store's bank addresses behind the clear flag, which drives all eight banks, the third real product of the lanes behind its 33-bit pre-add, and the lanes' closing product. The store's saturating add starts from registers and has 23 ps to spare.

@@ -20,108 +20,9 @@ module covariance_store #(
 );
 
   localparam int BANKS = 8;
-
-  // Fold lanes 8 and up onto the positions of lanes 0 and up; they run a cycle later
-  logic         position_valid [BANKS];
-  logic [10:0]  position_tag [BANKS];
-
-  always_comb begin
-    for (int position = 0; position < BANKS; position++) begin
-      position_valid[position] = 1'b0;
-      position_tag[position] = '0;
-      for (int lane = position; lane < LANES; lane += BANKS) begin
-        if (update_valid[lane]) begin
-          position_valid[position] = 1'b1;
-          position_tag[position] = update_tag[11 * lane +: 11];
-        end
-      end
-    end
-  end
-
-  // Rotate positions onto banks; position 0 always holds the lowest word.
-  // The lowest word of a round is a multiple of LANES, so its bank can only be a multiple of
-  // gcd(LANES, 8), and the rotation keeps just the bits that can vary (none at 8 lanes).
-  function automatic int gcd(input int first, input int second);
-    int left = first;
-    int right = second;
-    int rest;
-    for (int step = 0; step < 32 && right != 0; step++) begin
-      rest = left % right;
-      left = right;
-      right = rest;
-    end
-    return left;
-  endfunction
-
-  localparam logic [2:0] ROTATION_MASK = 3'(~(gcd(LANES, BANKS) - 1));
-
-  logic [2:0]   rotation;
-  logic [2:0]   source [BANKS];
-  logic         request_valid [BANKS];
-  logic [7:0]   request_address [BANKS];
-
-  assign rotation = position_tag[0][2:0] & ROTATION_MASK;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      source[bank] = 3'(unsigned'(bank)) - rotation;
-      request_valid[bank] = position_valid[source[bank]];
-      request_address[bank] = {position_tag[source[bank]][10:9], position_tag[source[bank]][8:3]};
-    end
-  end
-
-  // Register the read requests. The lanes hold their tags and data for several cycles after
-  // update_valid, so the data is rotated a cycle later with the registered rotation.
-  logic             held_valid [BANKS];
-  logic [7:0]       held_address [BANKS];
-  logic [2:0]       held_rotation;
-  logic [BANKS-1:0] held_late;
-  logic [107:0]     held_data [BANKS];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        held_valid[bank] <= 1'b0;
-      end
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        held_valid[bank] <= request_valid[bank];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      held_address[bank] <= request_address[bank];
-    end
-    held_rotation <= rotation;
-  end
-
-  // Note which positions were taken by a lane from 8 on
-  for (genvar position = 0; position < BANKS; position++) begin : gen_late
-    if (position + BANKS < LANES) begin : gen_held
-      always_ff @(posedge clk) begin
-        held_late[position] <= update_valid[position + BANKS];
-      end
-    end else begin : gen_none
-      assign held_late[position] = 1'b0;
-    end
-  end
-
-  always_comb begin
-    logic [107:0] data [BANKS];
-    for (int position = 0; position < BANKS; position++) begin
-      data[position] = '0;
-      for (int lane = position; lane < LANES; lane += BANKS) begin
-        if (lane < BANKS || held_late[position]) begin
-          data[position] = update_data[108 * lane +: 108];
-        end
-      end
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      held_data[bank] = data[3'(unsigned'(bank)) - held_rotation];
-    end
-  end
+  // Lanes 0 to 7 hand over their updates in different cycles and share path 0; a ninth
+  // lane meets lane 0 of the next round and has path 1
+  localparam int PATHS = (LANES + BANKS - 1) / BANKS;
 
   // Clear every address of every bank
   logic [7:0] clear_address;
@@ -151,71 +52,167 @@ module covariance_store #(
     return sum[31:0];
   endfunction
 
-  logic [BANKS-1:0] stream_hit;
-  logic             bank_ce [BANKS];
-  logic             bank_we [BANKS];
-  logic [7:0]       bank_address [BANKS];
-  logic [127:0]     bank_wdata [BANKS];
-  logic [127:0]     bank_rdata [BANKS];
+  logic [127:0] bank_rdata [BANKS];
 
-  assign stream_hit = read_valid ? 8'(1) << read_bank : 8'd0;
+  // Read-modify-write paths: request, read, fetch, add, write, one stage a cycle
+  logic         read_hit [PATHS];
+  logic [2:0]   read_target [PATHS];
+  logic [7:0]   read_at [PATHS];
+  logic         write_hit [PATHS];
+  logic [2:0]   write_target [PATHS];
+  logic [7:0]   write_at [PATHS];
+  logic [127:0] write_word [PATHS];
+  logic [127:0] fetched [PATHS];
 
-  // Read-modify-write pipeline of each bank
-  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
-    logic         fetch_valid;
-    logic [7:0]   fetch_address;
-    logic [107:0] fetch_data;
-    logic         store_valid;
-    logic [7:0]   store_address;
-    logic [127:0] store_data;
+  for (genvar path = 0; path < PATHS; path++) begin : gen_path
+    localparam int FIRST = BANKS * path;
+    localparam int COUNT = LANES - FIRST < BANKS ? LANES - FIRST : BANKS;
+
+    // Take the one lane of the path that hands over its update in this cycle
+    logic             request_valid;
+    logic [10:0]      request_tag;
+    logic [COUNT-1:0] request_lane;
+    logic [10:0]      tag;
+
+    always_comb begin
+      tag = '0;
+      for (int lane = 0; lane < COUNT; lane++) begin
+        tag |= update_valid[FIRST + lane] ? update_tag[11 * (FIRST + lane) +: 11] : 11'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_valid <= 1'b0;
+      end else begin
+        request_valid <= |update_valid[FIRST +: COUNT];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      request_tag <= tag;
+      request_lane <= update_valid[FIRST +: COUNT];
+    end
+
+    assign read_hit[path] = request_valid;
+    assign read_target[path] = request_tag[2:0];
+    assign read_at[path] = {request_tag[10:9], request_tag[8:3]};
+
+    // Follow the read until its word is fetched
+    logic             fetch_valid;
+    logic [2:0]       fetch_bank;
+    logic [7:0]       fetch_address;
+    logic [COUNT-1:0] fetch_lane;
+    logic             sum_valid;
+    logic [2:0]       sum_bank;
+    logic [7:0]       sum_address;
+    logic [COUNT-1:0] sum_lane;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fetch_valid <= 1'b0;
-        store_valid <= 1'b0;
+        sum_valid <= 1'b0;
+        write_hit[path] <= 1'b0;
       end else begin
-        fetch_valid <= held_valid[bank];
-        store_valid <= fetch_valid;
+        fetch_valid <= request_valid;
+        sum_valid <= fetch_valid;
+        write_hit[path] <= sum_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      fetch_address <= held_address[bank];
-      fetch_data <= held_data[bank];
+      fetch_bank <= request_tag[2:0];
+      fetch_address <= read_at[path];
+      fetch_lane <= request_lane;
+      sum_bank <= fetch_bank;
+      sum_address <= fetch_address;
+      sum_lane <= fetch_lane;
+      write_target[path] <= sum_bank;
+      write_at[path] <= sum_address;
     end
 
-    // Zero the write data for a clear, so that the bank port needs no data multiplexer
-    always_ff @(posedge clk) begin
-      store_address <= fetch_address;
-      if (clear_start || clear_busy) begin
-        store_data <= '0;
-      end else begin
-        store_data <= {add_saturate(bank_rdata[bank][127:96], fetch_data[107:81]),
-                       add_saturate(bank_rdata[bank][95:64], fetch_data[80:54]),
-                       add_saturate(bank_rdata[bank][63:32], fetch_data[53:27]),
-                       add_saturate(bank_rdata[bank][31:0], fetch_data[26:0])};
-      end
-    end
+    // Add the lane's update, which it still holds three cycles after handing it over.
+    // Zero the write data in every other cycle, so that a clear needs no data multiplexer
+    // at the bank ports.
+    logic [107:0] update;
 
-    // Drive the port: clear, then write-back, then read
     always_comb begin
-      bank_ce[bank] = clear_busy || store_valid || held_valid[bank] || stream_hit[bank];
-      bank_we[bank] = clear_busy || store_valid;
-      bank_wdata[bank] = store_data;
+      update = '0;
+      for (int lane = 0; lane < COUNT; lane++) begin
+        update |= sum_lane[lane] ? update_data[108 * (FIRST + lane) +: 108] : 108'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!sum_valid) begin
+        write_word[path] <= '0;
+      end else begin
+        write_word[path] <= {add_saturate(fetched[path][127:96], update[107:81]),
+                             add_saturate(fetched[path][95:64], update[80:54]),
+                             add_saturate(fetched[path][63:32], update[53:27]),
+                             add_saturate(fetched[path][31:0], update[26:0])};
+      end
+    end
+
+    // Path 0 fetches into the word register of the streamed reads
+    if (path == 0) begin : gen_stream_word
+      assign fetched[path] = word;
+    end else begin : gen_own_word
+      always_ff @(posedge clk) begin
+        fetched[path] <= bank_rdata[fetch_bank];
+      end
+    end
+  end
+
+  // Drive the ports: clear, then write-back, then read-modify-write read, then streamed read
+  logic             bank_ce [BANKS];
+  logic             bank_we [BANKS];
+  logic [7:0]       bank_address [BANKS];
+  logic [127:0]     bank_wdata [BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic writing;
+      logic reading;
+      writing = 1'b0;
+      reading = 1'b0;
+      bank_address[bank] = read_address;
+      bank_wdata[bank] = write_word[0];
+      for (int path = PATHS - 1; path >= 0; path--) begin
+        if (read_hit[path] && read_target[path] == 3'(bank)) begin
+          reading = 1'b1;
+          bank_address[bank] = read_at[path];
+        end
+      end
+      for (int path = PATHS - 1; path >= 0; path--) begin
+        if (write_hit[path] && write_target[path] == 3'(bank)) begin
+          writing = 1'b1;
+          bank_address[bank] = write_at[path];
+          bank_wdata[bank] = write_word[path];
+        end
+      end
       if (clear_busy) begin
         bank_address[bank] = clear_address;
-      end else if (store_valid) begin
-        bank_address[bank] = store_address;
-      end else if (held_valid[bank]) begin
-        bank_address[bank] = held_address[bank];
-      end else begin
-        bank_address[bank] = read_address;
+        bank_wdata[bank] = write_word[0];
+      end
+      bank_ce[bank] = clear_busy || writing || reading || (read_valid && read_bank == 3'(bank));
+      bank_we[bank] = clear_busy || writing;
+    end
+  end
+
+  // Check that the schedule gives every bank one access a cycle
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_check
+    logic [3:0] users;
+
+    always_comb begin
+      users = 4'(clear_busy) + 4'(read_valid && read_bank == 3'(bank));
+      for (int path = 0; path < PATHS; path++) begin
+        users += 4'(read_hit[path] && read_target[path] == 3'(bank));
+        users += 4'(write_hit[path] && write_target[path] == 3'(bank));
       end
     end
 
-    // Check that the schedule gives the bank one access a cycle
-    single_access: assert property (@(posedge clk) disable iff (!rst_n)
-      int'(clear_busy) + int'(store_valid) + int'(held_valid[bank]) + int'(stream_hit[bank]) <= 1);
+    single_access: assert property (@(posedge clk) disable iff (!rst_n) users <= 4'd1);
   end
 
   sram_256x128 u_bank0 (.clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_address[0]), .wdata(bank_wdata[0]), .rdata(bank_rdata[0]));
@@ -227,27 +224,25 @@ module covariance_store #(
   sram_256x128 u_bank6 (.clk(clk), .ce(bank_ce[6]), .we(bank_we[6]), .addr(bank_address[6]), .wdata(bank_wdata[6]), .rdata(bank_rdata[6]));
   sram_256x128 u_bank7 (.clk(clk), .ce(bank_ce[7]), .we(bank_we[7]), .addr(bank_address[7]), .wdata(bank_wdata[7]), .rdata(bank_rdata[7]));
 
-  // Hand the streamed word on, from the bank that was read
-  logic [2:0] stream_bank;
-  logic       stream_pending;
+  // Load the word register from the bank that path 0 or the stream read in the last cycle
+  logic [2:0] word_bank;
+  logic       word_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stream_pending <= 1'b0;
+      word_pending <= 1'b0;
     end else begin
-      stream_pending <= read_valid;
+      word_pending <= read_valid || read_hit[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      stream_bank <= read_bank;
-    end
+    word_bank <= read_hit[0] ? read_target[0] : read_bank;
   end
 
   always_ff @(posedge clk) begin
-    if (stream_pending) begin
-      word <= bank_rdata[stream_bank];
+    if (word_pending) begin
+      word <= bank_rdata[word_bank];
     end
   end
 

@@ -1,7 +1,7 @@
 // CSI partition
 
 module csi_partition #(
-  parameter int LANES = 8
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

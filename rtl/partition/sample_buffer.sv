@@ -27,15 +27,17 @@ module sample_buffer #(
 );
 
   localparam int WORDS = 512;
-  // Cycles from the last operand issue to the last write-back in the banks
-  localparam int DRAIN = 12;
+  // Cycles from the last operand issue to the last write-back in the banks, which the
+  // last lane makes LANES - 1 cycles after lane 0
+  localparam int DRAIN = 11 + LANES;
+  localparam int DRAIN_BITS = $clog2(DRAIN + 1);
 
   // Load beats; sample (a, r) lands in beat 8a + r/4
   logic [127:0] beats [32];
   logic [5:0]   count;
   logic [1:0]   subband;
   logic         running;
-  logic [3:0]   drain;
+  logic [DRAIN_BITS-1:0] drain;
   logic         last_round;
   logic         round_end;
 
@@ -81,7 +83,7 @@ module sample_buffer #(
       running <= 1'b0;
       step <= 3'd0;
       first_word <= 9'd0;
-      drain <= 4'd0;
+      drain <= '0;
     end else if (go) begin
       running <= 1'b1;
       step <= 3'd0;
@@ -92,15 +94,15 @@ module sample_buffer #(
         first_word <= first_word + 9'(LANES);
         running <= !last_round;
         if (last_round) begin
-          drain <= 4'(DRAIN);
+          drain <= DRAIN_BITS'(DRAIN);
         end
       end
-    end else if (drain != 4'd0) begin
-      drain <= drain - 4'd1;
+    end else if (drain != '0) begin
+      drain <= drain - 1'b1;
     end
   end
 
-  assign idle = count == 6'd0 && !full && !running && drain == 4'd0;
+  assign idle = count == 6'd0 && !full && !running && drain == '0;
 
   // Pick the antenna and column parity of this step, and the round's two rows
   logic [1023:0] antenna;
@@ -203,9 +205,9 @@ module sample_buffer #(
     end
   end
 
-  // Lanes from 8 on take their operands a cycle later
+  // Lane n takes its operands n cycles after lane 0
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    if (lane < 8) begin : gen_direct
+    if (lane == 0) begin : gen_direct
       assign cov_valid[lane] = lane_valid[lane];
       assign cov_a[32 * lane +: 32] = lane_a[32 * lane +: 32];
       assign cov_b[32 * lane +: 32] = lane_b[32 * lane +: 32];
@@ -214,40 +216,43 @@ module sample_buffer #(
       assign cov_last[lane] = lane_last;
       assign cov_entry[lane] = lane_entry;
     end else begin : gen_delayed
-      logic        delayed_valid;
-      logic [31:0] delayed_a;
-      logic [31:0] delayed_b;
-      logic [10:0] delayed_tag;
-      logic        delayed_first;
-      logic        delayed_last;
-      logic        delayed_entry;
+      logic        delayed_valid [lane];
+      logic [31:0] delayed_a [lane];
+      logic [31:0] delayed_b [lane];
+      logic [10:0] delayed_tag [lane];
+      logic [2:0]  delayed_flags [lane];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          delayed_valid <= 1'b0;
+          for (int stage = 0; stage < lane; stage++) begin
+            delayed_valid[stage] <= 1'b0;
+          end
         end else begin
-          delayed_valid <= lane_valid[lane];
+          delayed_valid[0] <= lane_valid[lane];
+          for (int stage = 1; stage < lane; stage++) begin
+            delayed_valid[stage] <= delayed_valid[stage - 1];
+          end
         end
       end
 
       always_ff @(posedge clk) begin
-        if (lane_valid[lane]) begin
-          delayed_a <= lane_a[32 * lane +: 32];
-          delayed_b <= lane_b[32 * lane +: 32];
-          delayed_tag <= lane_tag[11 * lane +: 11];
-          delayed_first <= lane_first;
-          delayed_last <= lane_last;
-          delayed_entry <= lane_entry;
+        delayed_a[0] <= lane_a[32 * lane +: 32];
+        delayed_b[0] <= lane_b[32 * lane +: 32];
+        delayed_tag[0] <= lane_tag[11 * lane +: 11];
+        delayed_flags[0] <= {lane_entry, lane_last, lane_first};
+        for (int stage = 1; stage < lane; stage++) begin
+          delayed_a[stage] <= delayed_a[stage - 1];
+          delayed_b[stage] <= delayed_b[stage - 1];
+          delayed_tag[stage] <= delayed_tag[stage - 1];
+          delayed_flags[stage] <= delayed_flags[stage - 1];
         end
       end
 
-      assign cov_valid[lane] = delayed_valid;
-      assign cov_a[32 * lane +: 32] = delayed_a;
-      assign cov_b[32 * lane +: 32] = delayed_b;
-      assign cov_tag[11 * lane +: 11] = delayed_tag;
-      assign cov_first[lane] = delayed_first;
-      assign cov_last[lane] = delayed_last;
-      assign cov_entry[lane] = delayed_entry;
+      assign cov_valid[lane] = delayed_valid[lane - 1];
+      assign cov_a[32 * lane +: 32] = delayed_a[lane - 1];
+      assign cov_b[32 * lane +: 32] = delayed_b[lane - 1];
+      assign cov_tag[11 * lane +: 11] = delayed_tag[lane - 1];
+      assign {cov_entry[lane], cov_last[lane], cov_first[lane]} = delayed_flags[lane - 1];
     end
   end
 

@@ -67,20 +67,33 @@ module covariance_store_tb;
     check(cycles == 256, $sformatf("clear took %0d cycles", cycles));
   endtask
 
-  // Replay the lanes' updates of one RB with the schedule's timing
+  // Replay the lanes' updates of one RB with the schedule's timing: lane n runs n cycles
+  // behind lane 0, and it holds an update's data and tag for three cycles after update_valid.
+  // Garble them after that, so that a late read of them fails.
+  localparam int HOLD = 4;
+
   task automatic send_rb(input int first_line, input logic [1:0] subband);
-    int last_cycle = 8 * (ROUNDS - 1) + (LANES - 1) / 8;
+    int last_cycle = 8 * (ROUNDS - 1) + LANES - 1 + HOLD;
+    int age [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      age[lane] = HOLD;
+    end
     for (int cycle = 0; cycle <= last_cycle; cycle++) begin
       @(negedge clk);
       update_valid = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        int start = cycle - lane / 8;
+        int start = cycle - lane;
         int round = start / 8;
         int word_index = round * LANES + lane;
+        age[lane]++;
         if (start >= 0 && start % 8 == 0 && word_index < WORDS) begin
           update_valid[lane] = 1'b1;
           update_tag[11 * lane +: 11] = {subband, 9'(word_index)};
           update_data[108 * lane +: 108] = case_mem[first_line + word_index][107:0];
+          age[lane] = 0;
+        end else if (age[lane] == HOLD) begin
+          update_tag[11 * lane +: 11] = 11'($urandom);
+          update_data[108 * lane +: 108] = {$urandom, $urandom, $urandom, $urandom};
         end
       end
     end
