@@ -103,7 +103,7 @@
   "flow": {
     "config": "flow/fils_csi/config.mk",
     "sdc": [
-      "constraints/fils_csi.sdc"
+      "constraints/fils_csi.flow.sdc"
     ]
   },
   "goal": null,

@@ -91,15 +91,6 @@ set_input_delay {*}$reference -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$reference -max 5208.2 [get_ports {scan_out[39]}]
 set_output_delay {*}$reference -min 0 [get_ports {scan_out[39]}]
 
-# Test controls
-# The layout flow reads this file alone. scan_en stays free there, so that
-# shift paths get hold repair too, and takes the budget of the core scan
-# pins. test_mode is held low, because with it free the flow times the
-# reset bypass muxes of clock_reset, which only the shift mode uses.
-set_case_analysis 0 [get_ports test_mode]
-set_input_delay {*}$core -max 162.8 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-
 # Forwarded clocks
 # Each forwarded clock leaves through its own buffer after the lock gate.
 # Timing its pin as a core_clk output holds its insertion delay to the

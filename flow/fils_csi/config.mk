@@ -14,7 +14,7 @@ export DESIGN_NICKNAME = fils_csi
 DESIGN_JSON = $(FLOW_REPO)/design.json
 export VERILOG_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
-export SDC_FILE ?= $(FLOW_REPO)/constraints/fils_csi.sdc
+export SDC_FILE ?= $(FLOW_REPO)/constraints/fils_csi.flow.sdc
 export SYNTH_BLACKBOXES = csi_partition
 
 # Libraries: slow corner for synthesis, slow and fast for layout

@@ -1,0 +1,26 @@
+# Top constraints for the layout flow
+
+source [file join [file dirname [info script]] fils_csi.sdc]
+
+# Test mode
+# Hold test_mode low. With it free the flow times the reset bypass muxes of
+# clock_reset, which only the shift mode uses.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan enable
+# scan_en stays free here, so that shift paths get hold repair too. It is
+# timed against each domain's own clock, at the functional period, which is
+# stricter than the shift period that it serves; the tester drives it at the
+# clock edge, so its tree across the die has the whole cycle. It changes only
+# while the tester holds every clock, so paths from one domain's launch to
+# another domain's registers are cut.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max 0 $scan_enable
+set_input_delay {*}$core -min 0 $scan_enable
+set_input_delay {*}$front -max 0 -add_delay $scan_enable
+set_input_delay {*}$front -min 0 -add_delay $scan_enable
+set_input_delay {*}$reference -max 5208.2 -add_delay $scan_enable
+set_input_delay {*}$reference -min 0 -add_delay $scan_enable
+set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks {fe_clk ref_clk}]
+set_false_path -from [get_clocks fe_clk] -through $scan_enable -to [get_clocks {core_clk ref_clk}]
+set_false_path -from [get_clocks ref_clk] -through $scan_enable -to [get_clocks {core_clk fe_clk}]
