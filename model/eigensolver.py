@@ -5,30 +5,29 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fixed import round_shift, saturate  # noqa: E402
-from lanczos import SIZE, bit_length_ones, lanczos_run, lanczos_steps  # noqa: E402,F401
-from tridiagonal import solve_tridiagonal  # noqa: E402
+from fixed import saturate  # noqa: E402
+from lanczos import SIZE, bit_length_ones, lanczos_run, lanczos_steps, round_up  # noqa: E402,F401
+from tridiagonal import WEIGHT_SHIFT, solve_tridiagonal  # noqa: E402
 
 COEF_BITS = 16
-UNIT_SHIFT = 46          # a unit-norm Ritz vector has norm 2^46 before scaling
 
 
 def zero_layer():
     return dict(coef=[(0, 0)] * SIZE, exponent=0, zero=True)
 
 
-def ritz(basis, s16):
-    """u = V s from the 32-bit written vectors and 16-bit real weights, scaled for the output."""
+def ritz(basis, weights):
+    """u = -sum of w_k x_k from the working vectors and the 32-bit weights, scaled for the output."""
     u = []
     for c in range(SIZE):
-        u.append((sum(basis[k][c][0] * s16[k] for k in range(SIZE)),
-                  sum(basis[k][c][1] * s16[k] for k in range(SIZE))))
+        u.append((-sum(weights[k] * basis[k][c][0] for k in range(SIZE)),
+                  -sum(weights[k] * basis[k][c][1] for k in range(SIZE))))
     length = max(bit_length_ones(part) for value in u for part in value)
     if length == 0:
         return zero_layer()
     shift = length - (COEF_BITS - 1)
-    coef = [(saturate(round_shift(i, shift), COEF_BITS), saturate(round_shift(q, shift), COEF_BITS)) for i, q in u]
-    return dict(coef=coef, exponent=shift - (UNIT_SHIFT - 15), zero=False)
+    coef = [(saturate(round_up(i, shift), COEF_BITS), saturate(round_up(q, shift), COEF_BITS)) for i, q in u]
+    return dict(coef=coef, exponent=shift - (WEIGHT_SHIFT - 15), zero=False)
 
 
 def solve_details(A, rank):
@@ -38,12 +37,10 @@ def solve_details(A, rank):
     if run is None:
         return [zero_layer() for _ in range(layers)], None
     records, basis, _, shift = run
-    alpha = [r['alpha'] for r in records]
-    square = [r['beta2'] for r in records[:SIZE - 1]]
-    pairs = solve_tridiagonal(alpha, square, layers)
+    pairs = solve_tridiagonal(records, layers)
     out = []
-    for value, usable, s16 in pairs:
-        out.append(ritz(basis, s16) if usable else zero_layer())
+    for value, usable, weights in pairs:
+        out.append(ritz(basis, weights) if usable else zero_layer())
     return out, dict(records=records, pairs=pairs, shift=shift)
 
 

@@ -1,12 +1,11 @@
 # Tridiagonal solve of the eigensolver
 
-from fixed import round_shift, saturate
 from lanczos import fnorm
 
 SIZE = 8
-MANTISSA = 24
 GUARD = 3
-EXPONENT_BITS = 12
+EXPONENT_BITS = 12          # registers of the solver
+STORED_EXPONENT_BITS = 8    # words of the register file: sign, exponent, 23 mantissa bits
 ZERO = (0, 0)
 ONE = (1 << 23, -23)
 
@@ -16,15 +15,27 @@ PIVOT_MIN = (1 << 23, -23)            # 1.0: pivots closer to zero are pushed to
 TINY_SHIFT = 40                       # a zero Sturm term becomes 2^-40 of the previous one
 INVERSE_STEPS = 3
 RSQRT_STEPS = 3
+SEED_BITS = 8
 START = [5, -7, 3, 8, -2, 6, -4, 1]   # inverse iteration start, irregular to meet every eigenvector
 USABLE_FIRST = (1 << 23, 4)           # 2^27: the first eigenvalue must reach this
 USABLE_RATIO_BITS = 14                # the second must reach 2^-14 of the first
+WEIGHT_SHIFT = 44                     # Ritz weights s_k / sqrt(n_k) at 2^44 per unit
 
 
 def check(value):
     m, e = value
     assert m == 0 or (1 << 23) <= abs(m) < (1 << 24)
     assert m == 0 or -(1 << (EXPONENT_BITS - 1)) <= e < (1 << (EXPONENT_BITS - 1)), value
+    return value
+
+
+def stored(value):
+    """A value after a trip through the register file: exponents below the stored range flush to zero."""
+    m, e = value
+    bias = 1 << (STORED_EXPONENT_BITS - 1)
+    if m == 0 or e + 23 < 1 - bias:
+        return ZERO
+    assert e + 23 < bias, value
     return value
 
 
@@ -40,11 +51,18 @@ def fhalf(a):
     return (a[0], a[1] - 1) if a[0] else ZERO
 
 
+def fscale(a, bits):
+    return (a[0], a[1] + bits) if a[0] else ZERO
+
+
 def falign(a, exponent):
     """Mantissa with GUARD extra bits at `exponent`, truncated toward zero."""
     if a[0] == 0:
         return 0
-    magnitude = (abs(a[0]) << GUARD) >> (exponent - a[1])
+    distance = exponent - a[1]
+    if distance > 26:
+        return 0
+    magnitude = (abs(a[0]) << GUARD) >> distance
     return magnitude if a[0] > 0 else -magnitude
 
 
@@ -85,6 +103,17 @@ def fless(a, b):
 
 def negative(a):
     return a[0] < 0
+
+
+def to_fixed(value, point):
+    """Integer value * 2^point, rounded half up."""
+    m, e = value
+    if m == 0:
+        return 0
+    shift = -(e + point)
+    if shift <= 0:
+        return m << (-shift)
+    return (m + (1 << (shift - 1))) >> shift
 
 
 def count_below(alpha, square, sigma):
@@ -145,42 +174,17 @@ def clamp_pivot(t):
     return t
 
 
-def inverse_iteration(alpha, beta, sigma, other):
-    z = [fnorm(v, -3) for v in START]
-    if other is not None:
-        z = orthogonalize(z, other)
-    for _ in range(INVERSE_STEPS):
-        pivots = []
-        ratios = []
-        forward = []
-        for k in range(SIZE):
-            t = fsub(alpha[k], sigma)
-            value = z[k]
-            if k > 0:
-                t = fsub(t, fmul(beta[k - 1], ratios[k - 1]))
-                value = fsub(value, fmul(ratios[k - 1], forward[k - 1]))
-            t = clamp_pivot(t)
-            pivots.append(t)
-            forward.append(value)
-            if k < SIZE - 1:
-                ratios.append(fdiv(beta[k], t))
-        result = [ZERO] * SIZE
-        result[SIZE - 1] = fdiv(forward[SIZE - 1], pivots[SIZE - 1])
-        for k in range(SIZE - 2, -1, -1):
-            result[k] = fsub(fdiv(forward[k], pivots[k]), fmul(ratios[k], result[k + 1]))
-        z = rescale(result)
-        if other is not None:
-            z = orthogonalize(z, other)
-    return z
-
-
 def _rsqrt_seed(index):
-    # 2^23 / sqrt(u) at the middle of u's interval: u = (8 + code + 0.5) / 8, doubled for an odd exponent
-    odd, code = divmod(index, 8)
-    numerator = (1 << 46) * 16
-    denominator = (17 + 2 * code) * (2 if odd else 1)
+    # 2^24 / sqrt(u) at the middle of u's interval, u = (8 + code + 0.5) / 8, doubled for an odd
+    # exponent, normalized to [2^23, 2^24) with its extra shift; only the top SEED_BITS are kept
     from math import isqrt
-    return isqrt(numerator // denominator)
+    odd, code = divmod(index, 8)
+    value = isqrt(((1 << 48) * 16) // ((17 + 2 * code) * (2 if odd else 1)))
+    shift = 0
+    while value < (1 << 23):
+        value <<= 1
+        shift += 1
+    return (value >> (24 - SEED_BITS) << (24 - SEED_BITS), shift)
 
 
 RSQRT_TABLE = [_rsqrt_seed(index) for index in range(16)]
@@ -194,34 +198,69 @@ def frsqrt(a):
     power = e + 23
     odd = power & 1
     index = 8 * odd + ((m >> 20) & 7)
-    y = fnorm(RSQRT_TABLE[index], -23 - ((power - odd) >> 1))
+    seed, extra = RSQRT_TABLE[index]
+    y = (seed, -24 - extra - ((power - odd) >> 1))
     for _ in range(RSQRT_STEPS):
         y = fhalf(fmul(y, fsub(THREE, fmul(a, fmul(y, y)))))
     return y
 
 
-def unit_scale(z):
-    """Scale z to unit norm; None for a zero vector."""
-    total = dot(z, z)
-    if total[0] == 0:
-        return None
-    factor = frsqrt(total)
-    return [fmul(v, factor) for v in z]
+def inputs(records):
+    """alpha, beta^2 and 1/sqrt(n) as the solver forms them from the step records."""
+    alpha = [stored(fnorm(r['d'], 6 - r['gain'])) for r in records]
+    norms = [fnorm(r['n'], 0) for r in records]
+    square = []
+    for j in range(SIZE - 1):
+        if records[j]['breakdown']:
+            square.append(ZERO)
+        else:
+            square.append(stored(fscale(fdiv(norms[j + 1], norms[j]), 2 * records[j]['scale'])))
+    roots = [stored(frsqrt(v)) for v in norms]
+    return alpha, square, roots
 
 
-def to_fixed(value):
-    """16-bit coefficient at 2^15 per unit."""
-    m, e = value
-    if m == 0:
-        return 0
-    shift = -(e + 15)
-    return saturate(round_shift(m, shift), 16)
+def factor(alpha, square, sigma):
+    """LDL^T of T - sigma I with the pivots pushed away from zero: 1/d_k and l_k = beta_k / d_k,
+    as the register file keeps them."""
+    inverse = []
+    ratio = []
+    beta_before = ZERO
+    ratio_before = ZERO
+    for k in range(SIZE):
+        t = fsub(alpha[k], sigma)
+        if k > 0:
+            t = fsub(t, fmul(beta_before, ratio_before))
+        pivot = fdiv(ONE, clamp_pivot(t))
+        inverse.append(stored(pivot))
+        if k < SIZE - 1:
+            beta_before = fmul(square[k], frsqrt(square[k])) if square[k][0] else ZERO
+            ratio_before = fmul(beta_before, pivot)
+            ratio.append(stored(ratio_before))
+    return inverse, ratio
 
 
-def solve_tridiagonal(alpha, square, layers):
-    """Largest `layers` eigenpairs of T from its diagonal and squared off-diagonal.
-    Returns a list of (eigenvalue, usable, s16)."""
-    beta = [fmul(b, frsqrt(b)) if b[0] else ZERO for b in square]
+def inverse_iteration(inverse, ratio, other):
+    z = [fnorm(v, -3) for v in START]
+    if other is not None:
+        z = orthogonalize(z, other)
+    for _ in range(INVERSE_STEPS):
+        for k in range(1, SIZE):
+            z[k] = fsub(z[k], fmul(ratio[k - 1], z[k - 1]))
+        z[SIZE - 1] = fmul(z[SIZE - 1], inverse[SIZE - 1])
+        for k in range(SIZE - 2, -1, -1):
+            z[k] = fsub(fmul(z[k], inverse[k]), fmul(ratio[k], z[k + 1]))
+        z = rescale(z)
+        if other is not None:
+            z = orthogonalize(z, other)
+    return z
+
+
+def solve_tridiagonal(records, layers):
+    """Largest `layers` eigenpairs of T from the step records.
+
+    Returns a list of (eigenvalue, usable, weights), the weights being -s_k / sqrt(n_k) at 2^44 per unit.
+    """
+    alpha, square, roots = inputs(records)
     results = []
     first_vector = None
     first_value = None
@@ -229,16 +268,20 @@ def solve_tridiagonal(alpha, square, layers):
         value = bisect(alpha, square, SIZE - 1 - layer)
         if layer == 0:
             usable = not fless(value, USABLE_FIRST)
-        else:
-            usable = first_value is not None and not fless(value, (first_value[0], first_value[1] - USABLE_RATIO_BITS))
-            usable = usable and results[0][1]
-        vector = None
-        if usable:
-            z = inverse_iteration(alpha, beta, value, first_vector)
-            vector = unit_scale(z)
-            usable = vector is not None
-        if layer == 0:
-            first_vector = vector
             first_value = value
-        results.append((value, usable, [to_fixed(v) for v in vector] if usable else [0] * SIZE))
+        else:
+            usable = results[0][1] and not fless(value, (first_value[0], first_value[1] - USABLE_RATIO_BITS))
+        weights = [0] * SIZE
+        if usable:
+            inverse, ratio = factor(alpha, square, value)
+            z = inverse_iteration(inverse, ratio, first_vector)
+            total = dot(z, z)
+            usable = total[0] != 0
+        if usable:
+            unit = frsqrt(total)
+            s = [fmul(v, unit) for v in z]
+            if layer == 0:
+                first_vector = [stored(v) for v in s]
+            weights = [to_fixed(fneg(fmul(s[k], roots[k])), WEIGHT_SHIFT) for k in range(SIZE)]
+        results.append((value, usable, weights))
     return results

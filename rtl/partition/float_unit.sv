@@ -1,12 +1,16 @@
-// Float add, multiply and divide for the tridiagonal solve
+// Float unit of the tridiagonal solve
 
 module float_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        load_a,
+  input  logic        load_b,
+  input  logic [36:0] operand,
   input  logic        start,
   input  logic [1:0]  op,
-  input  logic [36:0] a,
-  input  logic [36:0] b,
+  input  logic        convert_sign,
+  input  logic [35:0] convert_magnitude,
+  input  logic signed [11:0] convert_exponent,
   output logic        done,
   output logic [36:0] result
 );
@@ -16,151 +20,188 @@ module float_unit (
   localparam logic [1:0] OP_ADD = 2'd0;
   localparam logic [1:0] OP_MUL = 2'd1;
   localparam logic [1:0] OP_DIV = 2'd2;
+  localparam logic [1:0] OP_CONVERT = 2'd3;
 
-  logic [1:0]         op_held;
-  logic [36:0]        a_held;
-  logic [36:0]        b_held;
-  logic               loaded;
-  logic               sign_a;
-  logic               sign_b;
-  logic signed [11:0] exponent_a;
-  logic signed [11:0] exponent_b;
-  logic [23:0]        mantissa_a;
-  logic [23:0]        mantissa_b;
+  logic [36:0] a;
+  logic [36:0] b;
 
-  assign sign_a = a_held[36];
-  assign sign_b = b_held[36];
-  assign exponent_a = a_held[35:24];
-  assign exponent_b = b_held[35:24];
-  assign mantissa_a = a_held[23:0];
-  assign mantissa_b = b_held[23:0];
-
-  // Hold the operands, then start from them in the next cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      loaded <= 1'b0;
-    end else begin
-      loaded <= start;
+    if (load_a) begin
+      a <= operand;
     end
-    if (start) begin
-      a_held <= a;
-      b_held <= b;
-      op_held <= op;
+    if (load_b) begin
+      b <= operand;
     end
   end
 
-  // Stage one of add: align to the larger exponent with three guard bits
+  logic               a_zero;
+  logic               b_zero;
+  logic signed [11:0] a_exponent;
+  logic signed [11:0] b_exponent;
+
+  assign a_zero = a[23:0] == '0;
+  assign b_zero = b[23:0] == '0;
+  assign a_exponent = a[35:24];
+  assign b_exponent = b[35:24];
+
+  // Add: align the smaller operand to the larger exponent with three guard bits in the
+  // first cycle; add or subtract the magnitudes in the second
+  logic               a_larger;
+  logic [11:0]        distance;
+  logic [26:0]        aligned;
+  logic [26:0]        add_large;
+  logic [26:0]        add_small;
+  logic               large_sign;
+  logic               small_sign;
   logic signed [11:0] add_exponent;
-  logic [11:0]        distance_a;
-  logic [11:0]        distance_b;
-  logic [26:0]        aligned_a;
-  logic [26:0]        aligned_b;
-  logic signed [28:0] add_sum;
+  logic [27:0]        add_sum;
+  logic [27:0]        add_difference;
+  logic [27:0]        add_reverse;
 
   always_comb begin
-    add_exponent = (exponent_a > exponent_b) ? exponent_a : exponent_b;
-    distance_a = 12'(add_exponent - exponent_a);
-    distance_b = 12'(add_exponent - exponent_b);
-    aligned_a = (distance_a > 12'd26) ? 27'd0 : ({mantissa_a, 3'b000} >> distance_a);
-    aligned_b = (distance_b > 12'd26) ? 27'd0 : ({mantissa_b, 3'b000} >> distance_b);
-    add_sum = (sign_a ? -29'(aligned_a) : 29'(aligned_a)) + (sign_b ? -29'(aligned_b) : 29'(aligned_b));
+    a_larger = a_exponent >= b_exponent;
+    distance = a_larger ? 12'(a_exponent - b_exponent) : 12'(b_exponent - a_exponent);
+    aligned = (distance > 12'd26) ? 27'd0 : ({(a_larger ? b[23:0] : a[23:0]), 3'b000} >> distance[4:0]);
+    add_sum = 28'(add_large) + 28'(add_small);
+    add_difference = 28'(add_large) - 28'(add_small);
+    add_reverse = 28'(add_small) - 28'(add_large);
   end
 
-  // Registered intermediate values
-  logic               busy;
-  logic [5:0]         count;
-  logic               pass_a;
-  logic               pass_b;
-  logic signed [28:0] sum_held;
-  logic signed [11:0] exponent_held;
-  logic [47:0]        product_held;
-  logic               sign_held;
-  logic               zero_held;
-  logic [24:0]        remainder;
-  logic [26:0]        quotient;
-  logic [23:0]        mantissa_b_held;
+  always_ff @(posedge clk) begin
+    add_large <= {(a_larger ? a[23:0] : b[23:0]), 3'b000};
+    add_small <= aligned;
+    large_sign <= a_larger ? a[36] : b[36];
+    small_sign <= a_larger ? b[36] : a[36];
+    add_exponent <= (a_larger ? a_exponent : b_exponent) - 12'sd3;
+  end
 
-  // Normalize a magnitude of up to 48 bits to 24 bits, truncating
-  function automatic logic [36:0] normalize(input logic sign, input logic [47:0] magnitude,
-                                            input logic signed [11:0] exponent);
-    logic [5:0] length;
-    length = 6'd0;
-    for (int bit_index = 0; bit_index < 48; bit_index++) begin
-      if (magnitude[bit_index]) begin
-        length = 6'(bit_index + 1);
+  // Normalize a magnitude of up to 36 bits to 24, truncating; a conversion starts here
+  logic [35:0]        raw;
+  logic signed [11:0] raw_exponent;
+  logic               raw_sign;
+  logic [5:0]         zeros;
+  logic [35:0]        justified;
+
+  always_comb begin
+    zeros = 6'd36;
+    for (int bit_index = 0; bit_index < 36; bit_index++) begin
+      if (raw[bit_index]) begin
+        zeros = 6'(35 - bit_index);
       end
     end
-    if (length == 6'd0) begin
-      return '0;
-    end
-    if (length > 6'd24) begin
-      return {sign, 12'(exponent + 12'(length) - 12'sd24), 24'(magnitude >> (length - 6'd24))};
-    end
-    return {sign, 12'(exponent + 12'(length) - 12'sd24), 24'(magnitude << (6'd24 - length))};
-  endfunction
+    justified = raw << zeros;
+  end
 
-  logic [47:0] sum_magnitude;
-  assign sum_magnitude = sum_held[28] ? 48'(-sum_held) : 48'(sum_held);
+  // Sequential multiply (twelve bits a cycle) and divide (one bit a cycle)
+  logic [1:0]  op_held;
+  logic        busy;
+  logic [4:0]  count;
+  logic [47:0] product;
+  logic [35:0] partial;
+  logic [24:0] remainder;
+  logic [26:0] quotient;
+  logic        finish;
+  logic [25:0] trial;
+
+  assign trial = 26'(remainder) - 26'(b[23:0]);
+
+  // The cycle after the last step hands the raw result to the normalizer
+  assign finish = busy && ((op_held == OP_MUL && count == 5'd3) || (op_held == OP_DIV && count == 5'd27)
+                           || (op_held == OP_ADD && count == 5'd1) || op_held == OP_CONVERT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      count <= '0;
     end else begin
-      done <= 1'b0;
-      if (loaded) begin
+      done <= finish;
+      if (start) begin
         busy <= 1'b1;
+        op_held <= op;
         count <= '0;
-        pass_a <= mantissa_b == '0;
-        pass_b <= mantissa_a == '0;
-        sum_held <= add_sum;
-        exponent_held <= (op_held == OP_MUL) ? exponent_a + exponent_b
-                       : (op_held == OP_DIV) ? exponent_a - exponent_b - 12'sd26
-                       : add_exponent - 12'sd3;
-        product_held <= mantissa_a * mantissa_b;
-        sign_held <= sign_a ^ sign_b;
-        zero_held <= mantissa_a == '0 || mantissa_b == '0;
-        remainder <= 25'(mantissa_a);
+        product <= '0;
+        partial <= '0;
+        remainder <= 25'(a[23:0]);
         quotient <= '0;
-        mantissa_b_held <= mantissa_b;
-        result <= a_held;
-        if (op_held == OP_ADD && mantissa_a == '0) begin
-          result <= b_held;
-        end
       end else if (busy) begin
-        count <= count + 6'd1;
-        case (op_held)
-          OP_ADD: begin
-            busy <= 1'b0;
-            done <= 1'b1;
-            if (!pass_a && !pass_b) begin
-              result <= normalize(sum_held[28], sum_magnitude, exponent_held);
-            end
-          end
-          OP_MUL: begin
-            busy <= 1'b0;
-            done <= 1'b1;
-            result <= zero_held ? '0 : normalize(sign_held, product_held, exponent_held);
-          end
-          default: begin
-            // Restoring division, one quotient bit a cycle: floor(a * 2^26 / b)
-            if (count < 6'd27) begin
-              if (remainder >= 25'(mantissa_b_held)) begin
-                quotient <= {quotient[25:0], 1'b1};
-                remainder <= 25'((remainder - 25'(mantissa_b_held)) << 1);
-              end else begin
-                quotient <= {quotient[25:0], 1'b0};
-                remainder <= 25'(remainder << 1);
-              end
-            end else begin
-              busy <= 1'b0;
-              done <= 1'b1;
-              result <= zero_held ? '0 : normalize(sign_held, 48'(quotient), exponent_held);
-            end
-          end
-        endcase
+        count <= count + 5'd1;
+        if (finish) begin
+          busy <= 1'b0;
+        end else if (op_held == OP_ADD) begin
+        end else if (op_held == OP_MUL) begin
+          // One product of twelve multiplier bits a cycle, added in the next
+          partial <= 36'(a[23:0]) * 36'((count == 5'd0) ? b[23:12] : b[11:0]);
+          product <= (product << 12) + 48'(partial);
+        end else begin
+          quotient <= {quotient[25:0], !trial[25]};
+          remainder <= trial[25] ? 25'(remainder << 1) : 25'(trial[24:0] << 1);
+        end
       end
+    end
+  end
+
+  // Raw result, held for one cycle before it is normalized
+  logic [35:0]        raw_next;
+  logic               raw_sign_next;
+  logic signed [11:0] raw_exponent_next;
+  logic               pass_a;
+  logic               pass_b;
+  logic               zero_result;
+
+  always_comb begin
+    raw_next = '0;
+    raw_sign_next = a[36] ^ b[36];
+    raw_exponent_next = '0;
+    case (op_held)
+      OP_MUL: begin
+        raw_next = product[47:12];
+        raw_exponent_next = a_exponent + b_exponent + 12'sd12;
+      end
+      OP_DIV: begin
+        raw_next = 36'(quotient);
+        raw_exponent_next = a_exponent - b_exponent - 12'sd26;
+      end
+      OP_CONVERT: begin
+        raw_next = convert_magnitude;
+        raw_sign_next = convert_sign;
+        raw_exponent_next = convert_exponent;
+      end
+      default: begin
+        raw_exponent_next = add_exponent;
+        if (large_sign == small_sign) begin
+          raw_next = 36'(add_sum);
+          raw_sign_next = large_sign;
+        end else if (!add_difference[27]) begin
+          raw_next = 36'(add_difference);
+          raw_sign_next = large_sign;
+        end else begin
+          raw_next = 36'(add_reverse);
+          raw_sign_next = small_sign;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      raw <= raw_next;
+      raw_sign <= raw_sign_next;
+      raw_exponent <= raw_exponent_next;
+      pass_a <= op_held == OP_ADD && b_zero;
+      pass_b <= op_held == OP_ADD && a_zero;
+      zero_result <= (op_held == OP_MUL || op_held == OP_DIV) && (a_zero || b_zero);
+    end
+  end
+
+  always_comb begin
+    if (pass_b) begin
+      result = b;
+    end else if (pass_a) begin
+      result = a;
+    end else if (zero_result || raw == '0) begin
+      result = '0;
+    end else begin
+      result = {raw_sign, 12'(raw_exponent + 12'sd12 - 12'(zeros)), justified[35:12]};
     end
   end
 

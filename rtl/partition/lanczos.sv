@@ -33,26 +33,33 @@ module lanczos #(
 );
 
   localparam int SIZE = 8;
-  localparam int ENTRIES = 36;
   localparam int ROUNDS = (SIZE + LANES - 1) / LANES;
+  localparam int SLOT_CYCLES = 40;
+  localparam int RING = 40;
 
-  // Step schedule, in cycles of one step slot
-  localparam int STEP_CYCLES = 36;
-  localparam int T_NORM_ISSUE = 1;
-  localparam int T_ROW_ISSUE = 2;
-  localparam int T_CHAIN = 6;
-  localparam int T_SCALE_Y = 15;
-  localparam int T_INNER_ISSUE = 16;
-  localparam int T_SQUARE = 19;
-  localparam int T_COEF = 21;
-  localparam int T_UPDATE_ISSUE = 23;
-  localparam int T_WRITE = 28;
-  localparam int T_LENGTH = 34;
-  localparam int T_LAST = 35;
+  // Slot schedule, in cycles of a 40-cycle slot. Issues are decided one cycle ahead and
+  // registered, so the lanes see norm at 1, rows at 2 to 9, inner products at 17 to 24 and
+  // the update at 25 to 32.
+  localparam int C_NORM = 0;
+  localparam int C_ROW = 1;
+  localparam int C_GAIN = 16;
+  localparam int C_INNER = 16;
+  localparam int C_UPDATE = 24;
+  localparam int C_ALPHA = 32;
+  localparam int C_COPY = 32;
+  localparam int C_LENGTH = 38;
+  localparam int C_NORMALIZE = 39;
+  localparam int C_BASIS = 10;
 
   // Breakdown and restart
   localparam int BREAKDOWN_BITS = 11;
   localparam int ABSOLUTE_BITS = 8;
+  localparam int RESTART_BITS = 20;
+  localparam int PACKED_TOP = 28;
+
+  // Words of the register file
+  localparam logic [5:0] M_ALPHA = 6'd32;
+  localparam logic [5:0] M_NORM = 6'd40;
 
   // Product kinds, carried beside the lanes' latency
   localparam logic [2:0] K_NONE = 3'd0;
@@ -64,24 +71,93 @@ module lanczos #(
 
   typedef enum logic [2:0] {
     S_IDLE,
-    S_SCALE_A,
-    S_START,
-    S_STEP,
+    S_STREAM,
+    S_SLOT,
     S_SOLVE,
     S_RITZ,
     S_EMIT
   } state_t;
+
+  typedef enum logic [1:0] {
+    SLOT_START,
+    SLOT_STEP,
+    SLOT_RESTART
+  } slot_t;
+
+  // ---------------------------------------------------------------------------
+  // Ring of A: 40 positions that turn once a cycle, read by the lanes at fixed taps.
+  // The gaps between taps are 12, 1, 7, 2, 6, 3, 5 and 4, so that in matrix cycle t
+  // every lane meets one entry of row t: A[t][c] as the first tap that reaches it,
+  // or conj(A[c][t]) as the second. Positions 1 to 4 hold no entry.
+
+  function automatic int tap(input int lane);
+    case (lane)
+      0: return 0;
+      1: return 12;
+      2: return 13;
+      3: return 20;
+      4: return 22;
+      5: return 28;
+      6: return 31;
+      default: return 36;
+    endcase
+  endfunction
+
+  // Cycles of the matrix product in which the element at base b meets a tap
+  function automatic int first_use(input int b);
+    int found;
+    found = -1;
+    for (int t = 0; t < SIZE; t++) begin
+      for (int p = 0; p < SIZE; p++) begin
+        if ((tap(p) - t + RING) % RING == b && found < 0) begin
+          found = t;
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int last_use(input int b);
+    int found;
+    found = -1;
+    for (int t = 0; t < SIZE; t++) begin
+      for (int p = 0; p < SIZE; p++) begin
+        if ((tap(p) - t + RING) % RING == b) begin
+          found = t;
+        end
+      end
+    end
+    return found;
+  endfunction
 
   // Upper triangle entry of row r, column c (r <= c)
   function automatic int entry_index(input int r, input int c);
     return r * SIZE - (r * (r - 1)) / 2 + (c - r);
   endfunction
 
-  function automatic logic [51:0] magnitude52(input logic signed [51:0] value);
-    return value[51] ? ~value : value;
+  // Register file word of the element at base b, or -1
+  function automatic int element_word(input int b);
+    if (first_use(b) < 0) begin
+      return -1;
+    end
+    return entry_index(first_use(b), last_use(b));
   endfunction
 
-  function automatic logic [5:0] length52(input logic [51:0] value);
+  // The lane meets the element for its second row: conjugate, and read x at the first
+  function automatic logic lane_lower(input int lane, input int t);
+    return first_use((tap(lane) - t + RING) % RING) != t;
+  endfunction
+
+  // Position of the turning x that lane p reads in matrix cycle t
+  function automatic int lane_offset(input int lane, input int t);
+    int b;
+    int other;
+    b = (tap(lane) - t + RING) % RING;
+    other = lane_lower(lane, t) ? first_use(b) : last_use(b);
+    return (other - t + SIZE) % SIZE;
+  endfunction
+
+  function automatic logic [5:0] bit_length(input logic [51:0] value);
     logic [5:0] length;
     length = 6'd0;
     for (int bit_index = 0; bit_index < 52; bit_index++) begin
@@ -92,48 +168,97 @@ module lanczos #(
     return length;
   endfunction
 
-  function automatic logic signed [15:0] saturate16(input logic signed [47:0] value);
-    if (value > 48'sd32767) begin
-      return 16'sd32767;
-    end
-    if (value < -48'sd32767) begin
-      return -16'sd32767;
-    end
-    return value[15:0];
-  endfunction
-
-  function automatic logic signed [31:0] saturate32(input logic signed [71:0] value);
-    if (value > 72'sd2147483647) begin
+  function automatic logic signed [31:0] saturate32(input logic signed [33:0] value);
+    if (value > 34'sd2147483647) begin
       return 32'sd2147483647;
     end
-    if (value < -72'sd2147483647) begin
+    if (value < -34'sd2147483647) begin
       return -32'sd2147483647;
     end
     return value[31:0];
   endfunction
 
   state_t state;
-  logic   step_begin;
+  slot_t  slot_kind;
+  logic   advance;
+  logic   lane_phase;
+  logic [1:0] issue_round;
+  logic [5:0] cycle;
+  logic       step_begin;
+
+  // The slot counter turns with the rings; matrix cycle t falls in slot cycle 2 + t
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= '0;
+    end else if (advance) begin
+      cycle <= (cycle == 6'(SLOT_CYCLES - 1)) ? 6'd0 : cycle + 6'd1;
+    end
+  end
+
+  // With fewer than eight lanes every issue takes ROUNDS cycles, and the solver advances
+  // once per issue while it uses the lanes. At eight lanes it advances every cycle, and the
+  // round counter must not exist, or every register of the rings gets an enable.
+  assign lane_phase = state == S_SLOT || state == S_RITZ;
+
+  generate
+    if (ROUNDS == 1) begin : g_every_cycle
+      assign issue_round = '0;
+      assign advance = 1'b1;
+    end else begin : g_rounds
+      assign advance = !lane_phase || issue_round == 2'(ROUNDS - 1);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || advance) begin
+          issue_round <= '0;
+        end else begin
+          issue_round <= issue_round + 2'd1;
+        end
+      end
+    end
+  endgenerate
 
   // ---------------------------------------------------------------------------
-  // A storage
+  // Register file: A while it loads, then the basis and the solver's words
 
-  logic signed [47:0] a_re [ENTRIES];
-  logic signed [47:0] a_im [ENTRIES];
+  logic        file_re;
+  logic [5:0]  file_raddr;
+  logic [63:0] file_rdata;
+  logic        file_we;
+  logic [5:0]  file_waddr;
+  logic [63:0] file_wdata;
+
+  regfile_64x64 u_file (
+    .clk   (clk),
+    .re    (file_re),
+    .raddr (file_raddr),
+    .rdata (file_rdata),
+    .we    (file_we),
+    .waddr (file_waddr),
+    .wdata (file_wdata)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Load: each upper entry is floored to 30-bit I and Q at a shared even shift
+
   logic [47:0]        a_magnitude;
-  logic signed [6:0]  a_shift;
-  logic [5:0]         scale_count;
-  logic signed [47:0] scaled_re;
-  logic signed [47:0] scaled_im;
-  logic signed [31:0] best_diagonal;
+  logic [47:0]        load_magnitude;
+  logic [5:0]         load_index;
+  logic [3:0]         load_code;
+  logic signed [47:0] load_i;
+  logic signed [47:0] load_q;
+  logic               pack_valid;
+  logic [5:0]         pack_address;
+  logic [63:0]        pack_word;
+  logic [3:0]         pack_code;
+  logic signed [47:0] pack_i;
+  logic signed [47:0] pack_q;
+  logic signed [47:0] best_diagonal;
   logic [2:0]         best_column;
   logic               diagonal_seen;
-  logic [2:0]         scale_row;
-  logic [2:0]         scale_col;
-  logic [5:0]         load_index;
-  logic [47:0]        load_magnitude;
+  logic               load_upper;
 
   always_comb begin
+    load_upper = a_row <= a_col;
     load_index = 6'd0;
     for (int r = 0; r < SIZE; r++) begin
       for (int c = r; c < SIZE; c++) begin
@@ -142,227 +267,354 @@ module lanczos #(
         end
       end
     end
-    load_magnitude = a_data[47] ? ~a_data[47:0] : a_data[47:0];
-    if (a_row != a_col) begin
-      load_magnitude = load_magnitude | (a_data[95] ? ~a_data[95:48] : a_data[95:48]);
-    end
-  end
-
-  // Round the entry at the head of the ring to the block exponent of A
-  function automatic logic signed [47:0] scale_a(input logic signed [47:0] value, input logic signed [6:0] shift);
-    logic [47:0] magnitude;
-    logic [47:0] rounded;
-    if (shift <= 0) begin
-      return value <<< (-shift);
-    end
-    magnitude = value[47] ? -value : value;
-    rounded = (magnitude + (48'd1 << (shift - 1))) >> shift;
-    return value[47] ? -$signed(rounded) : $signed(rounded);
-  endfunction
-
-  assign scaled_re = scale_a(a_re[0], a_shift);
-  assign scaled_im = scale_a(a_im[0], a_shift);
-
-  // Row and column of the entry at the head of the ring
-  always_comb begin
-    scale_row = 3'd0;
-    scale_col = 3'd0;
-    for (int r = 0; r < SIZE; r++) begin
-      for (int c = r; c < SIZE; c++) begin
-        if (scale_count == 6'(entry_index(r, c))) begin
-          scale_row = 3'(r);
-          scale_col = 3'(c);
-        end
-      end
+    load_i = a_data[47:0];
+    load_q = (a_row == a_col) ? 48'sd0 : a_data[95:48];
+    load_magnitude = (load_i[47] ? ~load_i : load_i) | (load_q[47] ? ~load_q : load_q);
+    // The shift is two per pair of bits above bit 27 that holds a one
+    load_code = '0;
+    for (int k = 1; k <= 10; k++) begin
+      load_code = load_code + 4'(load_magnitude[47:PACKED_TOP - 2] >> (2 * k) != '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pack_valid <= 1'b0;
       a_magnitude <= '0;
-    end else if (state == S_IDLE && a_valid && a_row <= a_col) begin
-      a_magnitude <= a_magnitude | load_magnitude;
-    end else if (state == S_IDLE && start) begin
-      a_magnitude <= '0;
+      diagonal_seen <= 1'b0;
+    end else begin
+      pack_valid <= state == S_IDLE && a_valid && load_upper;
+      if (state == S_IDLE && a_valid && load_upper) begin
+        a_magnitude <= a_magnitude | load_magnitude;
+      end
+      if (state == S_IDLE && a_valid && a_row == a_col
+          && (!diagonal_seen || load_i > best_diagonal || (load_i == best_diagonal && a_row < best_column))) begin
+        best_diagonal <= load_i;
+        best_column <= a_row;
+        diagonal_seen <= 1'b1;
+      end
+      if (state == S_STREAM) begin
+        a_magnitude <= '0;
+        diagonal_seen <= 1'b0;
+      end
     end
+    pack_address <= load_index;
+    pack_code <= load_code;
+    pack_i <= load_i;
+    pack_q <= load_q;
   end
 
-  // Load by address; rotate once through the rounding when a solve starts
+  // Second stage of the load: the shift, straight into the register file
+  assign pack_word = {pack_code, 30'(pack_q >>> {pack_code, 1'b0}), 30'(pack_i >>> {pack_code, 1'b0})};
+
+  // ---------------------------------------------------------------------------
+  // Stream: the packed entries pass once through one shifter into the ring
+
+  logic [5:0]         stream_count;
+  logic signed [6:0]  a_shift;
+  logic               empty;
+  logic [5:0]         stream_base;
+  logic [5:0]         stream_word;
+  logic               stream_used;
+  logic               read_used;
+  logic               unpack_used;
+  logic [63:0]        unpack_word;
+  logic signed [6:0]  unpack_distance;
+  logic signed [31:0] unpack_re;
+  logic signed [31:0] unpack_im;
+  logic               inject;
+
+  // Right shifts reach 17 and left shifts 31, so both take five bits
+  function automatic logic signed [31:0] unpack_part(input logic signed [29:0] mantissa,
+                                                     input logic signed [6:0] distance);
+    if (distance >= 0) begin
+      return 32'(mantissa >>> distance[4:0]);
+    end
+    return saturate32(34'(mantissa) <<< 5'(-distance));
+  endfunction
+
+  // Base of the element read now, injected two cycles later at position 0
+  always_comb begin
+    stream_base = 6'd39 - cycle;
+    stream_word = '0;
+    stream_used = 1'b0;
+    for (int b = 0; b < RING; b++) begin
+      if (stream_base == 6'(b) && element_word(b) >= 0) begin
+        stream_word = 6'(element_word(b));
+        stream_used = 1'b1;
+      end
+    end
+    unpack_distance = a_shift - $signed({2'b00, unpack_word[63:60], 1'b0});
+    unpack_re = unpack_used ? unpack_part(unpack_word[29:0], unpack_distance) : '0;
+    unpack_im = unpack_used ? unpack_part(unpack_word[59:30], unpack_distance) : '0;
+    inject = state == S_STREAM && stream_count >= 6'd3 && stream_count <= 6'd42;
+  end
+
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (state == S_SCALE_A) begin
-        if (e == ENTRIES - 1) begin
-          a_re[e] <= scaled_re;
-          a_im[e] <= scaled_im;
-        end else begin
-          a_re[e] <= a_re[e + 1];
-          a_im[e] <= a_im[e + 1];
-        end
-      end else if (state == S_IDLE && a_valid && a_row <= a_col && load_index == 6'(e)) begin
-        a_re[e] <= a_data[47:0];
-        a_im[e] <= (a_row == a_col) ? 48'sd0 : a_data[95:48];
+    read_used <= stream_used;
+    unpack_word <= file_rdata;
+    unpack_used <= read_used;
+  end
+
+  logic signed [31:0] ring_re [RING];
+  logic signed [31:0] ring_im [RING];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      ring_re[0] <= inject ? unpack_re : ring_re[RING - 1];
+      ring_im[0] <= inject ? unpack_im : ring_im[RING - 1];
+      for (int q = 1; q < RING; q++) begin
+        ring_re[q] <= ring_re[q - 1];
+        ring_im[q] <= ring_im[q - 1];
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Step control
+  // Working vector x, turning during the matrix product, and the ring of written vectors.
+  // The slot ring turns once a cycle; index i holds slot (cycle - 1 + i) mod 8, slot 7 stands
+  // for the working vector and is never written.
 
-  logic [5:0]  t;
-  logic [2:0]  step;
-  logic        restart_slot;
-  logic [2:0]  restart_index;
-  logic [2:0]  restart_next;
-  logic        beta_open;
-  logic        layer;
-  logic        two_layers;
-  logic [1:0]  subband_held;
-  logic        empty;
-
-  // Working vector, written vectors and their reciprocals
   logic signed [15:0] x_re [SIZE];
   logic signed [15:0] x_im [SIZE];
-  logic signed [15:0] basis_re [6][SIZE];
-  logic signed [15:0] basis_im [6][SIZE];
-  logic [35:0]        inverse [SIZE];
-  logic [2:0]         inverse_shift [SIZE];
+  logic signed [15:0] slot_re [SIZE][SIZE];
+  logic signed [15:0] slot_im [SIZE][SIZE];
+  logic [27:0]        slot_inverse [SIZE];
+  logic               slot_valid [SIZE];
+  logic               slot_insert;
+  logic [2:0]         head_slot;
+  logic [2:0]         step;
+  logic [27:0]        inverse_now;
 
-  // Tridiagonal matrix
-  logic signed [31:0] alpha_value [SIZE];
-  logic [2:0]         alpha_gain [SIZE];
-  logic [23:0]        square_mantissa [SIZE-1];
-  logic signed [11:0] square_exponent [SIZE-1];
+  assign head_slot = 3'(cycle[2:0] - 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 0; i < SIZE - 1; i++) begin
+        slot_re[i] <= slot_re[i + 1];
+        slot_im[i] <= slot_im[i + 1];
+        slot_inverse[i] <= slot_inverse[i + 1];
+        slot_valid[i] <= slot_valid[i + 1];
+      end
+      slot_re[SIZE - 1] <= slot_re[0];
+      slot_im[SIZE - 1] <= slot_im[0];
+      slot_inverse[SIZE - 1] <= slot_inverse[0];
+      slot_valid[SIZE - 1] <= slot_valid[0];
+      if (slot_insert) begin
+        slot_re[0] <= x_re;
+        slot_im[0] <= x_im;
+        slot_inverse[0] <= inverse_now;
+        slot_valid[0] <= state == S_SLOT;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Lane issue
 
-  logic [2:0] issue_kind;
-  logic [2:0] issue_index;
-  logic [2:0] issue_lane;
-  logic [2:0] kind_pipe [5];
-  logic [2:0] index_pipe [5];
-  logic [2:0] lane_pipe [5];
-
+  logic [2:0]         issue_kind;
+  logic [2:0]         issue_index;
+  logic [2:0]         issue_kind_next;
+  logic [2:0]         issue_index_next;
   logic signed [31:0] lane_a_re [SIZE];
   logic signed [31:0] lane_a_im [SIZE];
   logic signed [15:0] lane_b_re [SIZE];
   logic signed [15:0] lane_b_im [SIZE];
   logic [SIZE-1:0]    lane_conj;
-  logic [SIZE-1:0]    row_conjugate;
-  logic signed [31:0] coef_re;
-  logic signed [31:0] coef_im;
-  logic signed [15:0] weight_value;
-  logic [63:0]        basis_word;
+  logic [SIZE-1:0]    row_lower;
+  logic signed [51:0] acc_re [SIZE];
+  logic signed [51:0] acc_im [SIZE];
+  logic signed [31:0] broadcast_re;
+  logic signed [31:0] broadcast_im;
+  logic [6:0]         ritz_count;
 
-  logic signed [51:0] y_re [SIZE];
-  logic signed [51:0] y_im [SIZE];
-
-  // Operands of virtual lane c for the product kind being issued
   always_comb begin
-    for (int c = 0; c < SIZE; c++) begin
-      lane_a_re[c] = '0;
-      lane_a_im[c] = '0;
-      lane_b_re[c] = x_re[c];
-      lane_b_im[c] = x_im[c];
-      lane_conj[c] = 1'b0;
-      row_conjugate[c] = 1'b0;
-      case (issue_kind)
-        K_NORM: begin
-          lane_a_re[c] = 32'(x_re[c]);
-          lane_a_im[c] = 32'(x_im[c]);
-          lane_conj[c] = 1'b1;
-        end
-        K_ROW: begin
-          for (int r = 0; r < SIZE; r++) begin
-            if (issue_index == 3'(r)) begin
-              if (r <= c) begin
-                lane_a_re[c] = a_re[entry_index(r, c)][31:0];
-                lane_a_im[c] = a_im[entry_index(r, c)][31:0];
-              end else begin
-                lane_a_re[c] = a_re[entry_index(c, r)][31:0];
-                lane_a_im[c] = a_im[entry_index(c, r)][31:0];
-                lane_conj[c] = 1'b1;
-                row_conjugate[c] = 1'b1;
-              end
-            end
-          end
-        end
-        K_INNER, K_UPDATE: begin
-          if (issue_kind == K_INNER) begin
-            lane_a_re[c] = y_re[c][31:0];
-            lane_a_im[c] = y_im[c][31:0];
-            lane_conj[c] = 1'b1;
-          end else begin
-            lane_a_re[c] = coef_re;
-            lane_a_im[c] = coef_im;
-          end
-          // Old vectors not written yet feed zeros
-          for (int s = 0; s < 6; s++) begin
-            if (issue_index == 3'(s)) begin
-              lane_b_re[c] = (3'(s) < step) ? basis_re[s][c] : 16'sd0;
-              lane_b_im[c] = (3'(s) < step) ? basis_im[s][c] : 16'sd0;
-            end
-          end
-        end
-        K_RITZ: begin
-          lane_a_re[c] = basis_word[31:0];
-          lane_a_im[c] = basis_word[63:32];
-          lane_b_re[c] = weight_value;
-          lane_b_im[c] = '0;
-        end
-        default: begin
-        end
-      endcase
+    issue_kind_next = K_NONE;
+    issue_index_next = '0;
+    if (state == S_SLOT) begin
+      if (cycle == 6'(C_NORM) && slot_kind != SLOT_RESTART) begin
+        issue_kind_next = K_NORM;
+      end
+      if (cycle >= 6'(C_ROW) && cycle < 6'(C_ROW + SIZE) && slot_kind != SLOT_RESTART) begin
+        issue_kind_next = K_ROW;
+        issue_index_next = 3'(cycle - 6'(C_ROW));
+      end
+      if (cycle >= 6'(C_INNER) && cycle < 6'(C_INNER + SIZE) && slot_kind != SLOT_START) begin
+        issue_kind_next = K_INNER;
+      end
+      if (cycle >= 6'(C_UPDATE) && cycle < 6'(C_UPDATE + SIZE) && slot_kind != SLOT_START
+          && !(slot_kind == SLOT_STEP && step == 3'(SIZE - 1))) begin
+        issue_kind_next = K_UPDATE;
+      end
+    end
+    if (state == S_RITZ && ritz_count[6:4] == 3'd0 && ritz_count[3:0] == 4'd10) begin
+      issue_kind_next = K_RITZ;
     end
   end
 
-  // With fewer than eight lanes every issue takes ROUNDS cycles, and the solver advances
-  // once per issue while it uses the lanes
-  logic [1:0] issue_round;
-  logic       lane_phase;
-  logic       advance;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_kind <= K_NONE;
+    end else if (advance) begin
+      issue_kind <= issue_kind_next;
+      issue_index <= issue_index_next;
+    end
+  end
 
-  assign lane_phase = state == S_STEP || state == S_RITZ;
-  assign advance = !lane_phase || issue_round == 2'(ROUNDS - 1);
+  // Operand selects of every lane, registered with the issue so that the lanes' ports see
+  // one level of gating behind registers
+  function automatic logic turn_used(input int lane, input int position);
+    for (int t = 0; t < SIZE; t++) begin
+      if (lane_offset(lane, t) == position) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  logic [SIZE-1:0] take_tap;
+  logic [SIZE-1:0] take_x;
+  logic [SIZE-1:0] take_acc;
+  logic [SIZE-1:0] take_broadcast;
+  logic [SIZE-1:0] b_slot;
+  logic [SIZE-1:0] b_turn [SIZE];
+  logic            head_next_working;
+
+  assign head_next_working = cycle[2:0] == 3'(SIZE - 1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || advance) begin
-      issue_round <= '0;
-    end else begin
-      issue_round <= issue_round + 2'd1;
+    if (!rst_n) begin
+      take_tap <= '0;
+      take_x <= '0;
+      take_acc <= '0;
+      take_broadcast <= '0;
+      b_slot <= '0;
+      lane_conj <= '0;
+      row_lower <= '0;
+    end else if (advance) begin
+      for (int c = 0; c < SIZE; c++) begin
+        take_tap[c] <= issue_kind_next == K_ROW;
+        take_x[c] <= issue_kind_next == K_NORM;
+        take_acc[c] <= issue_kind_next == K_INNER;
+        take_broadcast[c] <= issue_kind_next == K_UPDATE || issue_kind_next == K_RITZ;
+        b_slot[c] <= (issue_kind_next == K_INNER || issue_kind_next == K_UPDATE) && !head_next_working;
+        lane_conj[c] <= issue_kind_next == K_NORM || issue_kind_next == K_INNER
+                        || (issue_kind_next == K_ROW && lane_lower_at(c, issue_index_next));
+        row_lower[c] <= issue_kind_next == K_ROW && lane_lower_at(c, issue_index_next);
+      end
+    end
+  end
+
+  // x position q feeds lane c in the matrix product, and position c in every other product
+  generate
+    for (genvar c = 0; c < SIZE; c++) begin : g_turn
+      for (genvar q = 0; q < SIZE; q++) begin : g_position
+        if (turn_used(c, q) || q == c) begin : g_used
+          always_ff @(posedge clk) begin
+            if (!rst_n) begin
+              b_turn[c][q] <= 1'b0;
+            end else if (advance) begin
+              b_turn[c][q] <= (issue_kind_next == K_ROW && offset_at(c, issue_index_next) == 3'(q))
+                              || (q == c && (issue_kind_next == K_NORM || issue_kind_next == K_RITZ
+                                             || ((issue_kind_next == K_INNER || issue_kind_next == K_UPDATE)
+                                                 && head_next_working)));
+            end
+          end
+        end else begin : g_unused
+          assign b_turn[c][q] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  function automatic logic lane_lower_at(input int lane, input logic [2:0] t_value);
+    logic result;
+    result = 1'b0;
+    for (int t = 0; t < SIZE; t++) begin
+      if (t_value == 3'(t)) begin
+        result = lane_lower(lane, t);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] offset_at(input int lane, input logic [2:0] t_value);
+    logic [2:0] result;
+    result = '0;
+    for (int t = 0; t < SIZE; t++) begin
+      if (t_value == 3'(t)) begin
+        result = 3'(lane_offset(lane, t));
+      end
+    end
+    return result;
+  endfunction
+
+  // Operands of virtual lane c
+  always_comb begin
+    for (int c = 0; c < SIZE; c++) begin
+      lane_a_re[c] = ({32{take_tap[c]}} & ring_re[tap(c)])
+                   | ({32{take_x[c]}} & 32'(x_re[c]))
+                   | ({32{take_acc[c]}} & acc_re[c][46:15])
+                   | ({32{take_broadcast[c]}} & broadcast_re);
+      lane_a_im[c] = ({32{take_tap[c]}} & ring_im[tap(c)])
+                   | ({32{take_x[c]}} & 32'(x_im[c]))
+                   | ({32{take_acc[c]}} & acc_im[c][46:15])
+                   | ({32{take_broadcast[c]}} & broadcast_im);
+      lane_b_re[c] = {16{b_slot[c]}} & slot_re[0][c];
+      lane_b_im[c] = {16{b_slot[c]}} & slot_im[0][c];
+      for (int q = 0; q < SIZE; q++) begin
+        lane_b_re[c] = lane_b_re[c] | ({16{b_turn[c][q]}} & x_re[q]);
+        lane_b_im[c] = lane_b_im[c] | ({16{b_turn[c][q]}} & x_im[q]);
+      end
     end
   end
 
   // Map the eight virtual lanes onto the physical ones
-
   always_comb begin
     mul_valid = issue_kind != K_NONE;
     mul_a = '0;
     mul_b = '0;
     mul_conj = '0;
     for (int p = 0; p < LANES; p++) begin
-      for (int round = 0; round < ROUNDS; round++) begin
-        if (round * LANES + p < SIZE && issue_round == 2'(round)) begin
-          mul_a[p*64 +: 64] = {lane_a_im[round * LANES + p], lane_a_re[round * LANES + p]};
-          mul_b[p*32 +: 32] = {lane_b_im[round * LANES + p], lane_b_re[round * LANES + p]};
-          mul_conj[p] = lane_conj[round * LANES + p];
+      for (int r = 0; r < ROUNDS; r++) begin
+        if (r * LANES + p < SIZE && issue_round == 2'(r)) begin
+          mul_a[p*64 +: 64] = {lane_a_im[r * LANES + p], lane_a_re[r * LANES + p]};
+          mul_b[p*32 +: 32] = {lane_b_im[r * LANES + p], lane_b_re[r * LANES + p]};
+          mul_conj[p] = lane_conj[r * LANES + p];
         end
       end
     end
   end
 
+  // Product tags follow the lanes' latency, then two tree stages and the multipliers
+  logic [2:0]      kind_pipe [7];
+  logic [2:0]      index_pipe [7];
+  logic [SIZE-1:0] lower_pipe [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 7; q++) begin
+        kind_pipe[q] <= K_NONE;
+      end
+    end else if (advance) begin
+      kind_pipe[0] <= issue_kind;
+      index_pipe[0] <= issue_index;
+      lower_pipe[0] <= row_lower;
+      for (int q = 1; q < 7; q++) begin
+        kind_pipe[q] <= kind_pipe[q - 1];
+        index_pipe[q] <= index_pipe[q - 1];
+      end
+      for (int q = 1; q < 4; q++) begin
+        lower_pipe[q] <= lower_pipe[q - 1];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
-  // Products: tree over the lanes and per-lane accumulators
+  // Products: two-stage tree over the lanes and per-lane update sums
 
   logic signed [47:0] product_re [SIZE];
   logic signed [47:0] product_im [SIZE];
-  logic [SIZE-1:0]    negate_pipe [5];
-  logic signed [51:0] tree_re_next;
-  logic signed [51:0] tree_im_next;
-  logic signed [51:0] tree_re;
-  logic signed [51:0] tree_im;
-  logic signed [49:0] acc_re [SIZE];
-  logic signed [49:0] acc_im [SIZE];
 
   // Products of every round are read together, in the last round of the issue four steps on
   generate
@@ -395,411 +647,492 @@ module lanczos #(
     end
   endgenerate
 
-  always_comb begin
-    tree_re_next = (kind_pipe[3] == K_INNER) ? 52'sd16384 : 52'sd0;
-    tree_im_next = (kind_pipe[3] == K_INNER) ? 52'sd16384 : 52'sd0;
-    for (int c = 0; c < SIZE; c++) begin
-      tree_re_next = tree_re_next + 52'(product_re[c]);
-      if (negate_pipe[3][c]) begin
-        tree_im_next = tree_im_next - 52'(product_im[c]);
-      end else begin
-        tree_im_next = tree_im_next + 52'(product_im[c]);
+  logic [51:0]        save_re [2];
+  logic [51:0]        save_im [2];
+  logic signed [51:0] tree_re;
+  logic signed [51:0] tree_im;
+
+  // Reduce nine rows to a sum and a carry row with full adders
+  function automatic logic [103:0] compress(input logic [51:0] rows [9]);
+    logic [51:0] level [9];
+    logic [51:0] sum;
+    logic [51:0] carry;
+    int count;
+    int next;
+    level = rows;
+    count = 9;
+    while (count > 2) begin
+      next = 0;
+      for (int r = 0; r + 2 < count; r += 3) begin
+        sum = level[r] ^ level[r + 1] ^ level[r + 2];
+        carry = ((level[r] & level[r + 1]) | (level[r] & level[r + 2]) | (level[r + 1] & level[r + 2])) << 1;
+        level[next] = sum;
+        level[next + 1] = carry;
+        next += 2;
       end
+      for (int r = count - count % 3; r < count; r++) begin
+        level[next] = level[r];
+        next += 1;
+      end
+      count = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  // First stage: carry-save sum of the eight products; inner products carry 2^14 so that
+  // h rounds half up. A conjugated product is inverted bit by bit and its ones come back
+  // with the constant row.
+  always_ff @(posedge clk) begin
+    logic [51:0] rows_re [9];
+    logic [51:0] rows_im [9];
+    logic [3:0]  flips;
+    if (advance) begin
+      flips = '0;
+      for (int c = 0; c < SIZE; c++) begin
+        rows_re[c] = 52'(product_re[c]);
+        rows_im[c] = 52'(product_im[c]) ^ {52{lower_pipe[3][c]}};
+        flips = flips + 4'(lower_pipe[3][c]);
+      end
+      rows_re[SIZE] = (kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0;
+      rows_im[SIZE] = ((kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0) | 52'(flips);
+      {save_re[1], save_re[0]} <= compress(rows_re);
+      {save_im[1], save_im[0]} <= compress(rows_im);
     end
   end
 
+  // Second stage: the carry-propagate add
   always_ff @(posedge clk) begin
     if (advance) begin
-      tree_re <= tree_re_next;
-      tree_im <= tree_im_next;
+      tree_re <= save_re[0] + save_re[1];
+      tree_im <= save_im[0] + save_im[1];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Scalar multipliers
+  // Step arithmetic
 
-  logic signed [35:0] first_a;
-  logic signed [35:0] first_b;
-  logic [71:0]        first_addend;
-  logic [6:0]         first_shift;
-  logic signed [71:0] first_result;
-  logic signed [35:0] second_a;
-  logic signed [35:0] second_b;
-  logic [71:0]        second_addend;
-  logic [6:0]         second_shift;
-  logic signed [71:0] second_result;
+  logic               row_write;
+  logic [2:0]         row_target;
+  logic signed [51:0] row_value;
+  logic               unit_force;
+  logic [2:0]         unit_count;
+  logic               unit_one;
+  logic [2:0]         unit_index;
+  logic [51:0]        y_magnitude;
+  logic [5:0]         y_length;
+  logic [2:0]         gain_next;
+  logic [2:0]         gain;
+  logic               gain_step;
+  logic [34:0]        norm;
+  logic [5:0]         length_held;
+  logic               length_load;
+  logic [1:0]         normalize_half;
+  logic               x_clear;
+  logic               ritz_shift;
+
+  // Rows of y from the tree, or a unit vector 2^27 e_k forced in one row a cycle
+  always_comb begin
+    row_write = unit_force || kind_pipe[5] == K_ROW;
+    row_target = unit_force ? unit_count : index_pipe[5];
+    row_value = unit_force ? ((unit_one && unit_count == unit_index) ? 52'sd134217728 : 52'sd0) : tree_re;
+  end
+
+  always_comb begin
+    y_length = bit_length(y_magnitude);
+    gain_step = state == S_SLOT && cycle == 6'(C_GAIN);
+    if (y_length >= 6'd48) begin
+      gain_next = 3'd0;
+    end else if (y_length >= 6'd28) begin
+      gain_next = 3'((6'd48 - y_length) >> 2);
+    end else begin
+      gain_next = 3'd5;
+    end
+    if (slot_kind == SLOT_RESTART) begin
+      gain_next = 3'd5;
+    end
+  end
+
+  // y = y_full / 2^(21 - 4 gain), floored
+  function automatic logic signed [31:0] extract(input logic signed [51:0] value, input logic [2:0] gain_code);
+    case (gain_code)
+      3'd0: return 32'(value >>> 21);
+      3'd1: return 32'(value >>> 17);
+      3'd2: return 32'(value >>> 13);
+      3'd3: return 32'(value >>> 9);
+      3'd4: return 32'(value >>> 5);
+      default: return 32'(value >>> 1);
+    endcase
+  endfunction
+
+  // The update sums subtract in two halves of 26 bits; the borrow of the low half reaches
+  // the high half one cycle later, so a sum is settled one cycle after its last product
+  logic borrow_re [SIZE];
+  logic borrow_im [SIZE];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int c = 0; c < SIZE; c++) begin
+        if (row_write && row_target == 3'(c)) begin
+          acc_re[c] <= row_value;
+          acc_im[c] <= unit_force ? 52'sd0 : tree_im;
+        end
+        if (gain_step) begin
+          acc_re[c] <= {{5{extract(acc_re[c], gain_next)[31]}}, extract(acc_re[c], gain_next), 15'd0};
+          acc_im[c] <= {{5{extract(acc_im[c], gain_next)[31]}}, extract(acc_im[c], gain_next), 15'd0};
+        end
+        if (kind_pipe[3] == K_UPDATE || kind_pipe[3] == K_RITZ) begin
+          {borrow_re[c], acc_re[c][25:0]} <= {1'b0, acc_re[c][25:0]} - {1'b0, product_re[c][25:0]};
+          {borrow_im[c], acc_im[c][25:0]} <= {1'b0, acc_im[c][25:0]} - {1'b0, product_im[c][25:0]};
+          acc_re[c][51:26] <= acc_re[c][51:26] - 26'($signed(product_re[c][47:26])) - 26'(borrow_re[c]);
+          acc_im[c][51:26] <= acc_im[c][51:26] - 26'($signed(product_im[c][47:26])) - 26'(borrow_im[c]);
+        end else begin
+          borrow_re[c] <= 1'b0;
+          borrow_im[c] <= 1'b0;
+          if (borrow_re[c]) begin
+            acc_re[c][51:26] <= acc_re[c][51:26] - 26'd1;
+          end
+          if (borrow_im[c]) begin
+            acc_im[c][51:26] <= acc_im[c][51:26] - 26'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Bit length of the update sums, from bit 25 up: a shorter sum holds a w'' under 2^11,
+  // which breaks down anyway
+  logic [25:0] acc_magnitude;
+  logic [5:0]  acc_length;
+
+  always_comb begin
+    acc_magnitude = '0;
+    for (int c = 0; c < SIZE; c++) begin
+      acc_magnitude = acc_magnitude | (acc_re[c][50:25] ^ {26{acc_re[c][51]}}) | (acc_im[c][50:25] ^ {26{acc_im[c][51]}});
+    end
+    acc_length = (acc_magnitude == '0) ? 6'd0 : bit_length({26'd0, acc_magnitude}) + 6'd25;
+  end
+
+  // Normalization: eight shifters, entries 0 to 3 and then 4 to 7
+  logic [5:0]         shift_held;
+  logic [4:0]         distance_held;
+  logic signed [15:0] normalized [SIZE];
+
+  // x = (value >> (shift - 1) + 1) >> 1, saturated; the distance is shift - 8
+  function automatic logic signed [15:0] normalize_part(input logic signed [51:0] value, input logic [4:0] distance);
+    logic signed [51:0] window;
+    logic signed [17:0] rounded;
+    window = (value >>> 7) >>> distance;
+    rounded = (18'($signed(window[16:0])) + 18'sd1) >>> 1;
+    if (rounded > 18'sd32767) begin
+      return 16'sd32767;
+    end
+    if (rounded < -18'sd32767) begin
+      return -16'sd32767;
+    end
+    return rounded[15:0];
+  endfunction
+
+  always_comb begin
+    shift_held = (length_held > 6'd15) ? length_held - 6'd15 : 6'd0;
+    for (int u = 0; u < SIZE; u++) begin
+      normalized[u] = normalize_part((u[0] == 1'b0) ? acc_re[4 * 32'(normalize_half[0]) + u / 2]
+                                                   : acc_im[4 * 32'(normalize_half[0]) + u / 2], distance_held);
+    end
+  end
+
+  // x: normalized sums, turned during the matrix product, or shifted in from the basis
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (x_clear) begin
+        for (int c = 0; c < SIZE; c++) begin
+          x_re[c] <= '0;
+          x_im[c] <= '0;
+        end
+      end else if (normalize_half[1]) begin
+        for (int u = 0; u < SIZE; u++) begin
+          if (u[0] == 1'b0) begin
+            x_re[4 * 32'(normalize_half[0]) + u / 2] <= normalized[u];
+          end else begin
+            x_im[4 * 32'(normalize_half[0]) + u / 2] <= normalized[u];
+          end
+        end
+      end else if (issue_kind == K_ROW || emit_turn != 3'd0) begin
+        for (int c = 0; c < SIZE; c++) begin
+          x_re[c] <= x_re[(c + 1) % SIZE];
+          x_im[c] <= x_im[(c + 1) % SIZE];
+        end
+      end else if (ritz_shift) begin
+        for (int c = 0; c < SIZE - 1; c++) begin
+          x_re[c] <= x_re[c + 1];
+          x_im[c] <= x_im[c + 1];
+        end
+        x_re[SIZE - 1] <= ritz_count[0] ? file_rdata[47:32] : file_rdata[15:0];
+        x_im[SIZE - 1] <= ritz_count[0] ? file_rdata[63:48] : file_rdata[31:16];
+      end
+    end
+  end
+
+  // Reciprocal of n, two quotient bits a cycle against n, 2n and 3n: R = (2^56 - 1) / n
+  logic [34:0] divide_remainder;
+  logic [27:0] divide_quotient;
+  logic [3:0]  divide_count;
+  logic        divide_busy;
+  logic [36:0] divide_triple;
+  logic [37:0] divide_shifted;
+  logic [37:0] divide_less [3];
+
+  always_comb begin
+    divide_shifted = {1'b0, divide_remainder, 2'b11};
+    divide_less[0] = divide_shifted - 38'(norm);
+    divide_less[1] = divide_shifted - 38'({norm, 1'b0});
+    divide_less[2] = divide_shifted - 38'(divide_triple);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_busy <= 1'b0;
+    end else if (advance) begin
+      if (kind_pipe[5] == K_NORM) begin
+        divide_busy <= 1'b1;
+        divide_count <= '0;
+        divide_remainder <= 35'h00fffffff;
+        divide_triple <= 37'(tree_re[34:0]) + 37'({tree_re[34:0], 1'b0});
+      end else if (divide_busy) begin
+        if (!divide_less[2][37]) begin
+          divide_remainder <= divide_less[2][34:0];
+          divide_quotient <= {divide_quotient[25:0], 2'd3};
+        end else if (!divide_less[1][37]) begin
+          divide_remainder <= divide_less[1][34:0];
+          divide_quotient <= {divide_quotient[25:0], 2'd2};
+        end else if (!divide_less[0][37]) begin
+          divide_remainder <= divide_less[0][34:0];
+          divide_quotient <= {divide_quotient[25:0], 2'd1};
+        end else begin
+          divide_remainder <= divide_shifted[34:0];
+          divide_quotient <= {divide_quotient[25:0], 2'd0};
+        end
+        divide_count <= divide_count + 4'd1;
+        if (divide_count == 4'd13) begin
+          divide_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Coefficients d = (h R + 2^25) >> 26 on two multipliers
+  logic [27:0]        multiplier_b;
+  logic signed [31:0] coef_re_next;
+  logic signed [31:0] coef_im_next;
 
   scalar_multiplier u_first (
     .clk    (clk),
     .enable (advance),
-    .a      (first_a),
-    .b      (first_b),
-    .addend (first_addend),
-    .shift  (first_shift),
-    .result (first_result)
+    .a      (tree_re[46:15]),
+    .b      (multiplier_b),
+    .result (coef_re_next)
   );
 
   scalar_multiplier u_second (
     .clk    (clk),
     .enable (advance),
-    .a      (second_a),
-    .b      (second_b),
-    .addend (second_addend),
-    .shift  (second_shift),
-    .result (second_result)
+    .a      (tree_im[46:15]),
+    .b      (multiplier_b),
+    .result (coef_im_next)
   );
 
-  // Reciprocal and reciprocal square root of n
-  logic [34:0] norm;
-  logic [33:0] recip_m;
-  logic [35:0] recip_r;
-  logic [35:0] recip_e;
-  logic [2:0]  recip_shift;
-  logic [21:0] root_m;
-  logic [21:0] root_y;
-  logic [21:0] root_square;
-  logic [21:0] root_scaled;
-  logic [1:0]  root_k;
-  logic [35:0] recip_seed;
-  logic [21:0] root_seed;
-  logic [5:0]  norm_length;
-  logic [33:0] norm_m;
-  logic [29:0] root_input;
-  logic [1:0]  norm_k;
+  // Keep the working vector of a step in its slot once the update has used it; clear the
+  // slots while A streams in
+  assign slot_insert = state == S_STREAM
+                       || (state == S_SLOT && slot_kind == SLOT_STEP && step != 3'(SIZE - 1)
+                           && cycle == 6'(C_COPY) + 6'(step));
 
-  // Seeds: 1/m on six bits after the leading one, 1/sqrt(m) on the top six bits
-  function automatic logic [35:0] reciprocal_seed(input logic [5:0] index);
-    case (index)
-      6'd0: return 36'd17046691904;
-      6'd1: return 36'd16786437065;
-      6'd2: return 36'd16534009440;
-      6'd3: return 36'd16289061152;
-      6'd4: return 36'd16051264639;
-      6'd5: return 36'd15820311191;
-      6'd6: return 36'd15595909614;
-      6'd7: return 36'd15377785004;
-      6'd8: return 36'd15165677624;
-      6'd9: return 36'd14959341875;
-      6'd10: return 36'd14758545339;
-      6'd11: return 36'd14563067918;
-      6'd12: return 36'd14372701017;
-      6'd13: return 36'd14187246810;
-      6'd14: return 36'd14006517551;
-      6'd15: return 36'd13830334941;
-      6'd16: return 36'd13658529538;
-      6'd17: return 36'd13490940218;
-      6'd18: return 36'd13327413670;
-      6'd19: return 36'd13167803925;
-      6'd20: return 36'd13011971926;
-      6'd21: return 36'd12859785120;
-      6'd22: return 36'd12711117084;
-      6'd23: return 36'd12565847175;
-      6'd24: return 36'd12423860201;
-      6'd25: return 36'd12285046120;
-      6'd26: return 36'd12149299754;
-      6'd27: return 36'd12016520522;
-      6'd28: return 36'd11886612192;
-      6'd29: return 36'd11759482650;
-      6'd30: return 36'd11635043680;
-      6'd31: return 36'd11513210762;
-      6'd32: return 36'd11393902879;
-      6'd33: return 36'd11277042336;
-      6'd34: return 36'd11162554597;
-      6'd35: return 36'd11050368118;
-      6'd36: return 36'd10940414207;
-      6'd37: return 36'd10832626875;
-      6'd38: return 36'd10726942710;
-      6'd39: return 36'd10623300751;
-      6'd40: return 36'd10521642371;
-      6'd41: return 36'd10421911164;
-      6'd42: return 36'd10324052843;
-      6'd43: return 36'd10228015142;
-      6'd44: return 36'd10133747721;
-      6'd45: return 36'd10041202080;
-      6'd46: return 36'd9950331473;
-      6'd47: return 36'd9861090832;
-      6'd48: return 36'd9773436691;
-      6'd49: return 36'd9687327117;
-      6'd50: return 36'd9602721640;
-      6'd51: return 36'd9519581193;
-      6'd52: return 36'd9437868050;
-      6'd53: return 36'd9357545768;
-      6'd54: return 36'd9278579137;
-      6'd55: return 36'd9200934124;
-      6'd56: return 36'd9124577824;
-      6'd57: return 36'd9049478418;
-      6'd58: return 36'd8975605125;
-      6'd59: return 36'd8902928160;
-      6'd60: return 36'd8831418697;
-      6'd61: return 36'd8761048827;
-      6'd62: return 36'd8691791524;
-      6'd63: return 36'd8623620610;
-      default: return 36'd0;
-    endcase
-  endfunction
-
-  function automatic logic [21:0] rsqrt_seed(input logic [5:0] top);
-    case (top)
-      6'd16: return 22'd1032566;
-      6'd17: return 22'd1002630;
-      6'd18: return 22'd975155;
-      6'd19: return 22'd949822;
-      6'd20: return 22'd926366;
-      6'd21: return 22'd904566;
-      6'd22: return 22'd884236;
-      6'd23: return 22'd865218;
-      6'd24: return 22'd847377;
-      6'd25: return 22'd830595;
-      6'd26: return 22'd814773;
-      6'd27: return 22'd799822;
-      6'd28: return 22'd785665;
-      6'd29: return 22'd772233;
-      6'd30: return 22'd759468;
-      6'd31: return 22'd747316;
-      6'd32: return 22'd735729;
-      6'd33: return 22'd724665;
-      6'd34: return 22'd714085;
-      6'd35: return 22'd703956;
-      6'd36: return 22'd694246;
-      6'd37: return 22'd684926;
-      6'd38: return 22'd675973;
-      6'd39: return 22'd667361;
-      6'd40: return 22'd659071;
-      6'd41: return 22'd651082;
-      6'd42: return 22'd643376;
-      6'd43: return 22'd635938;
-      6'd44: return 22'd628752;
-      6'd45: return 22'd621804;
-      6'd46: return 22'd615082;
-      6'd47: return 22'd608573;
-      6'd48: return 22'd602266;
-      6'd49: return 22'd596152;
-      6'd50: return 22'd590220;
-      6'd51: return 22'd584462;
-      6'd52: return 22'd578868;
-      6'd53: return 22'd573433;
-      6'd54: return 22'd568148;
-      6'd55: return 22'd563006;
-      6'd56: return 22'd558001;
-      6'd57: return 22'd553128;
-      6'd58: return 22'd548380;
-      6'd59: return 22'd543752;
-      6'd60: return 22'd539240;
-      6'd61: return 22'd534838;
-      6'd62: return 22'd530542;
-      6'd63: return 22'd526348;
-      default: return 22'd0;
-    endcase
-  endfunction
-
-  always_comb begin
-    norm_length = length52(52'(tree_re[34:0]));
-    norm_m = 34'(tree_re[34:0] << (34 - norm_length));
-    recip_seed = reciprocal_seed(norm_m[32:27]);
-    norm_k = (tree_re[34:0] < 35'd1073741824) ? 2'd0 : ((tree_re[34:0] < 35'd4294967296) ? 2'd1 : 2'd2);
-    root_input = 30'(tree_re[34:0] >> (2 * norm_k));
-    root_seed = rsqrt_seed(root_input[29:24]);
-  end
-
-  // ---------------------------------------------------------------------------
-  // Update, normalization and breakdown
-
-  logic signed [31:0] w_re [SIZE];
-  logic signed [31:0] w_im [SIZE];
-  logic [31:0]        w_magnitude;
-  logic [5:0]         w_length;
-  logic signed [6:0]  w_shift;
-  logic signed [15:0] next_re [SIZE];
-  logic signed [15:0] next_im [SIZE];
-  logic [2:0]         gain;
-  logic [5:0]         y_length;
-  logic [51:0]        y_magnitude;
-  logic [2:0]         y_gain_next;
-  logic               broken;
-  logic signed [6:0]  scale_open;
-
-  always_comb begin
-    w_magnitude = '0;
-    for (int c = 0; c < SIZE; c++) begin
-      w_re[c] = acc_re[c][46:15];
-      w_im[c] = acc_im[c][46:15];
-      w_magnitude = w_magnitude | (w_re[c][31] ? ~w_re[c] : w_re[c]) | (w_im[c][31] ? ~w_im[c] : w_im[c]);
+  // Slot whose inner product leaves the tree next sits at index 3
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (3'(head_slot + 3'd3) == 3'(SIZE - 1)) begin
+        multiplier_b <= (slot_kind == SLOT_STEP) ? divide_quotient : 28'd0;
+      end else begin
+        multiplier_b <= slot_valid[3] ? slot_inverse[3] : 28'd0;
+      end
     end
   end
 
-  function automatic logic signed [15:0] normalize_part(input logic signed [31:0] value, input logic signed [6:0] shift);
-    logic signed [47:0] rounded;
-    if (shift <= 0) begin
-      return 16'(value <<< (-shift));
-    end
-    rounded = (48'(value) + (48'sd1 <<< (shift - 1))) >>> shift;
-    return saturate16(rounded);
-  endfunction
-
-  always_comb begin
-    for (int c = 0; c < SIZE; c++) begin
-      next_re[c] = normalize_part(w_re[c], w_shift);
-      next_im[c] = normalize_part(w_im[c], w_shift);
-    end
-  end
-
-  // Gain of y in steps of four bits
-  always_comb begin
-    y_length = length52(y_magnitude);
-    if (y_length >= 6'd48) begin
-      y_gain_next = 3'd0;
-    end else if (y_length >= 6'd28) begin
-      y_gain_next = 3'((6'd48 - y_length) >> 2);
-    end else begin
-      y_gain_next = 3'd5;
-    end
-  end
-
-  function automatic logic signed [31:0] scale_y(input logic signed [51:0] value, input logic [2:0] gain_step);
-    logic [4:0] shift;
-    shift = 5'd21 - 5'(gain_step) * 5'd4;
-    return 32'((value + (52'sd1 <<< (shift - 1))) >>> shift);
-  endfunction
+  assign inverse_now = divide_quotient;
 
   // ---------------------------------------------------------------------------
   // Solve of the tridiagonal matrix
 
-  logic         solve_start;
-  logic         solve_done;
-  logic [1:0]   solve_usable;
-  logic [255:0] solve_weights;
-  logic [255:0] alpha_flat;
-  logic [23:0]  alpha_gain_flat;
-  logic [167:0] square_mantissa_flat;
-  logic [83:0]  square_exponent_flat;
-
-  always_comb begin
-    for (int k = 0; k < SIZE; k++) begin
-      alpha_flat[k*32 +: 32] = alpha_value[k];
-      alpha_gain_flat[k*3 +: 3] = alpha_gain[k];
-    end
-    for (int k = 0; k < SIZE - 1; k++) begin
-      square_mantissa_flat[k*24 +: 24] = square_mantissa[k];
-      square_exponent_flat[k*12 +: 12] = square_exponent[k];
-    end
-  end
+  logic        solve_start;
+  logic        solve_done;
+  logic [1:0]  solve_usable;
+  logic        solve_re;
+  logic [5:0]  solve_raddr;
+  logic        solve_we;
+  logic [5:0]  solve_waddr;
+  logic [63:0] solve_wdata;
+  logic        layer;
 
   tridiagonal_solve u_tridiagonal (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .start           (solve_start),
-    .two_layers      (two_layers),
-    .alpha_value     (alpha_flat),
-    .alpha_gain      (alpha_gain_flat),
-    .square_mantissa (square_mantissa_flat),
-    .square_exponent (square_exponent_flat),
-    .done            (solve_done),
-    .usable          (solve_usable),
-    .weights         (solve_weights)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (solve_start),
+    .layer     (layer),
+    .done      (solve_done),
+    .usable    (solve_usable),
+    .mem_re    (solve_re),
+    .mem_raddr (solve_raddr),
+    .mem_rdata (file_rdata),
+    .mem_we    (solve_we),
+    .mem_waddr (solve_waddr),
+    .mem_wdata (solve_wdata)
   );
-
-  // ---------------------------------------------------------------------------
-  // Basis register file
-
-  logic        file_read;
-  logic [5:0]  file_read_address;
-  logic        file_write;
-  logic [5:0]  file_write_address;
-  logic [63:0] file_write_data;
-
-  regfile_64x64 u_basis (
-    .clk   (clk),
-    .re    (file_read && advance),
-    .raddr (file_read_address),
-    .rdata (basis_word),
-    .we    (file_write && advance),
-    .waddr (file_write_address),
-    .wdata (file_write_data)
-  );
-
-  // Written-vector pipeline beside the multipliers
-  logic       write_valid;
-  logic [5:0] write_address;
-
-  // ---------------------------------------------------------------------------
-  // Ritz vectors and output
-
-  logic [6:0]         ritz_count;
-  logic [5:0]         output_length;
-  logic signed [6:0]  output_shift;
-  logic [49:0]        u_magnitude;
-  logic signed [15:0] out_re [SIZE];
-  logic signed [15:0] out_im [SIZE];
-  logic [1:0]         emit_beat;
-  logic               layer_zero;
-
-  always_comb begin
-    weight_value = solve_weights[(32'(layer) * SIZE + 32'(issue_index)) * 16 +: 16];
-    u_magnitude = '0;
-    for (int c = 0; c < SIZE; c++) begin
-      u_magnitude = u_magnitude | (acc_re[c][49] ? ~acc_re[c] : acc_re[c]) | (acc_im[c][49] ? ~acc_im[c] : acc_im[c]);
-    end
-    output_length = length52(52'(u_magnitude));
-  end
-
-  function automatic logic signed [15:0] output_part(input logic signed [49:0] value, input logic signed [6:0] shift);
-    logic [49:0] magnitude;
-    logic [49:0] rounded;
-    logic signed [49:0] result;
-    magnitude = value[49] ? -value : value;
-    rounded = (magnitude + (50'd1 << (shift - 1))) >> shift;
-    result = value[49] ? -$signed(rounded) : $signed(rounded);
-    return saturate16(48'(result));
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Sequencer
+
+  logic       two_layers;
+  logic [1:0] subband_held;
+  logic [2:0] restart_next;
+  logic       broken_now;
+  logic [5:0] length_now;
+  logic signed [6:0] scale_now;
+  logic [1:0] emit_beat;
+  logic [2:0] emit_turn;
+  logic       layer_zero;
+  logic signed [7:0] exponent;
+  logic       slot_write;
+  logic [5:0] slot_waddr;
+  logic [63:0] slot_wdata;
+  logic       ritz_read;
+  logic [5:0] ritz_raddr;
+
+  // Breakdown: w'' 16 bits under the top of y, or under 2^7 at the scale of A
+  always_comb begin
+    length_now = (length_held > 6'd15) ? length_held - 6'd15 : 6'd0;
+    if (slot_kind == SLOT_RESTART) begin
+      broken_now = length_now < 6'(RESTART_BITS);
+    end else begin
+      broken_now = length_now < 6'(BREAKDOWN_BITS) || length_now < 6'(ABSOLUTE_BITS) + {1'b0, gain, 2'b00};
+    end
+    scale_now = 7'sd6 - $signed({2'b00, gain, 2'b00}) + $signed({1'b0, shift_held});
+  end
+
+  // Register file writes of a step: the basis, alpha and n
+  always_comb begin
+    slot_write = 1'b0;
+    slot_waddr = '0;
+    slot_wdata = '0;
+    if (state == S_SLOT && slot_kind == SLOT_STEP && advance) begin
+      if (cycle >= 6'(C_BASIS) && cycle < 6'(C_BASIS + 4)) begin
+        slot_write = 1'b1;
+        slot_waddr = {1'b0, step, 2'(cycle - 6'(C_BASIS))};
+        for (int w = 0; w < 4; w++) begin
+          if (cycle == 6'(C_BASIS + w)) begin
+            slot_wdata = {x_im[2 * w + 1], x_re[2 * w + 1], x_im[2 * w], x_re[2 * w]};
+          end
+        end
+      end
+      if (cycle == 6'(C_ALPHA)) begin
+        slot_write = 1'b1;
+        slot_waddr = M_ALPHA + 6'(step);
+        slot_wdata = {29'd0, gain, broadcast_re};
+      end
+      if ((step == 3'(SIZE - 1) && cycle == 6'(C_ALPHA + 1)) || (step != 3'(SIZE - 1) && cycle == 6'(C_NORMALIZE))) begin
+        slot_write = 1'b1;
+        slot_waddr = M_NORM + 6'(step);
+        slot_wdata = {21'd0, broken_now && step != 3'(SIZE - 1), (step == 3'(SIZE - 1)) ? 7'd0 : scale_now, norm};
+      end
+    end
+  end
+
+  // Register file port: loads, stream, step writes, solver and Ritz reads
+  always_comb begin
+    file_re = 1'b0;
+    file_raddr = '0;
+    file_we = 1'b0;
+    file_waddr = '0;
+    file_wdata = '0;
+    case (state)
+      S_STREAM: begin
+        file_re = stream_count >= 6'd1 && stream_count <= 6'd40;
+        file_raddr = stream_word;
+      end
+      S_SOLVE: begin
+        file_re = solve_re;
+        file_raddr = solve_raddr;
+        file_we = solve_we;
+        file_waddr = solve_waddr;
+        file_wdata = solve_wdata;
+      end
+      S_RITZ: begin
+        file_re = ritz_read;
+        file_raddr = ritz_raddr;
+      end
+      default: begin
+        file_we = slot_write;
+        file_waddr = slot_waddr;
+        file_wdata = slot_wdata;
+      end
+    endcase
+    if (pack_valid) begin
+      file_we = 1'b1;
+      file_waddr = pack_address;
+      file_wdata = pack_word;
+    end
+  end
+
+  // Ritz vectors: per basis vector, the weight, then its entries shifted into x
+  always_comb begin
+    ritz_read = 1'b0;
+    ritz_raddr = '0;
+    ritz_shift = state == S_RITZ && ritz_count[6:4] == 3'd0 && ritz_count[3:0] >= 4'd2 && ritz_count[3:0] <= 4'd9;
+    x_clear = (state == S_IDLE && start && a_magnitude == '0)
+              || (state == S_SOLVE && solve_done && !solve_usable[layer])
+              || (state == S_EMIT && coef_valid && coef_ready && emit_beat == 2'd1 && layer == 1'b0 && two_layers
+                  && (empty || !solve_usable[0]));
+    if (state == S_RITZ && advance && ritz_count[6:4] == 3'd0) begin
+      case (ritz_count[3:0])
+        4'd0: begin
+          ritz_read = 1'b1;
+          ritz_raddr = M_NORM + 6'(unit_index);
+        end
+        4'd1, 4'd3, 4'd5, 4'd7: begin
+          ritz_read = 1'b1;
+          ritz_raddr = {1'b0, unit_index, 2'(ritz_count[3:1])};
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= S_IDLE;
       busy <= 1'b0;
-      t <= '0;
-      step <= '0;
-      restart_slot <= 1'b0;
-      restart_index <= '0;
-      beta_open <= 1'b0;
-      issue_kind <= K_NONE;
-      issue_index <= '0;
-      issue_lane <= '0;
-      solve_start <= 1'b0;
-      file_read <= 1'b0;
-      file_write <= 1'b0;
-      write_valid <= 1'b0;
       coef_valid <= 1'b0;
+      solve_start <= 1'b0;
+      unit_force <= 1'b0;
+      length_load <= 1'b0;
+      normalize_half <= '0;
       layer <= 1'b0;
-      two_layers <= 1'b0;
-      empty <= 1'b0;
-      for (int q = 0; q < 5; q++) begin
-        kind_pipe[q] <= K_NONE;
-      end
+      emit_turn <= '0;
     end else if (advance) begin
       solve_start <= 1'b0;
-      issue_kind <= K_NONE;
-      file_read <= 1'b0;
+      length_load <= 1'b0;
+      normalize_half <= (normalize_half == 2'b10) ? 2'b11 : 2'b00;
 
-      // Product tags follow the lanes' latency
-      kind_pipe[0] <= issue_kind;
-      index_pipe[0] <= issue_index;
-      lane_pipe[0] <= issue_lane;
-      negate_pipe[0] <= row_conjugate;
-      for (int q = 1; q < 5; q++) begin
-        kind_pipe[q] <= kind_pipe[q - 1];
-        index_pipe[q] <= index_pipe[q - 1];
-        lane_pipe[q] <= lane_pipe[q - 1];
-        negate_pipe[q] <= negate_pipe[q - 1];
+      // Forced unit rows, one a cycle
+      if (unit_force) begin
+        unit_count <= unit_count + 3'd1;
+        if (unit_count == 3'(SIZE - 1)) begin
+          unit_force <= 1'b0;
+        end
       end
-
-      // Written vectors to the register file
-      file_write <= write_valid;
-      file_write_address <= write_address;
-      file_write_data <= {saturate32(second_result), saturate32(first_result)};
-      write_valid <= 1'b0;
+      if (length_load) begin
+        length_held <= acc_length;
+        distance_held <= (acc_length < 6'd23) ? 5'd0 : ((acc_length > 6'd54) ? 5'd31 : 5'(acc_length - 6'd23));
+      end
 
       case (state)
         S_IDLE: begin
@@ -808,303 +1141,163 @@ module lanczos #(
             two_layers <= rank;
             subband_held <= subband;
             layer <= 1'b0;
-            a_shift <= 7'(length52(52'(a_magnitude))) - 7'sd31;
             empty <= a_magnitude == '0;
-            scale_count <= '0;
-            diagonal_seen <= 1'b0;
-            best_column <= '0;
-            state <= (a_magnitude == '0) ? S_EMIT : S_SCALE_A;
+            a_shift <= 7'(bit_length(a_magnitude)) - 7'sd31;
+            stream_count <= '0;
+            restart_next <= '0;
+            unit_index <= best_column;
+            state <= (a_magnitude == '0) ? S_EMIT : S_STREAM;
             emit_beat <= '0;
             layer_zero <= 1'b1;
-            for (int c = 0; c < SIZE; c++) begin
-              out_re[c] <= '0;
-              out_im[c] <= '0;
-            end
-            output_shift <= 7'sd31;
+            exponent <= '0;
           end
         end
 
-        // One turn of the ring rounds every entry; note the largest diagonal on the way
-        S_SCALE_A: begin
-          scale_count <= scale_count + 6'd1;
-          if (scale_row == scale_col && (!diagonal_seen || $signed(scaled_re[31:0]) > best_diagonal)) begin
-            best_diagonal <= scaled_re[31:0];
-            best_column <= scale_row;
-            diagonal_seen <= 1'b1;
+        // Stream A into its ring; meanwhile x becomes 2^14 at the largest diagonal entry
+        S_STREAM: begin
+          if (stream_count != 6'd43) begin
+            stream_count <= stream_count + 6'd1;
           end
-          if (scale_count == 6'(ENTRIES - 1)) begin
-            state <= S_START;
-            t <= '0;
+          if (stream_count == 6'd0) begin
+            unit_force <= 1'b1;
+            unit_one <= 1'b1;
+            unit_count <= '0;
           end
-        end
-
-        // Start vector: the column of the largest diagonal entry
-        S_START: begin
-          t <= t + 6'd1;
-          if (t == 6'd0) begin
-            for (int c = 0; c < SIZE; c++) begin
-              for (int k = 0; k < SIZE; k++) begin
-                if (best_column == 3'(k)) begin
-                  if (c <= k) begin
-                    acc_re[c] <= 50'($signed(a_re[entry_index(c, k)][31:0])) <<< 15;
-                    acc_im[c] <= 50'($signed(a_im[entry_index(c, k)][31:0])) <<< 15;
-                  end else begin
-                    acc_re[c] <= 50'($signed(a_re[entry_index(k, c)][31:0])) <<< 15;
-                    acc_im[c] <= -(50'($signed(a_im[entry_index(k, c)][31:0])) <<< 15);
-                  end
-                end
-              end
-            end
+          if (stream_count == 6'd9) begin
+            length_load <= 1'b1;
           end
-          if (t == 6'd1) begin
-            w_length <= length52(52'(w_magnitude));
-            w_shift <= 7'(length52(52'(w_magnitude))) - 7'sd15;
+          if (stream_count == 6'd10) begin
+            normalize_half <= 2'b10;
           end
-          if (t == 6'd2) begin
-            for (int c = 0; c < SIZE; c++) begin
-              x_re[c] <= (w_length == 6'd0) ? 16'sd16384 : next_re[c];
-              x_im[c] <= (w_length == 6'd0) ? 16'sd0 : next_im[c];
-            end
-            state <= S_STEP;
-            t <= '0;
+          if (stream_count == 6'd43 && cycle == 6'(SLOT_CYCLES - 1)) begin
+            state <= S_SLOT;
+            slot_kind <= SLOT_START;
             step <= '0;
-            restart_slot <= 1'b0;
-            restart_next <= '0;
-            beta_open <= 1'b0;
           end
         end
 
-        S_STEP: begin
-          t <= (t == 6'(STEP_CYCLES - 1)) ? 6'd0 : t + 6'd1;
-
-          // Keep the working vector as an old vector for the later steps
-          if (t == 6'd0 && !restart_slot) begin
-            for (int s = 0; s < 6; s++) begin
-              if (step == 3'(s)) begin
-                basis_re[s] <= x_re;
-                basis_im[s] <= x_im;
-              end
-            end
-          end
-
-          // Issue: norm, rows, inner products, update
-          if (!restart_slot && t == 6'(T_NORM_ISSUE - 1)) begin
-            issue_kind <= K_NORM;
-          end
-          if (!restart_slot && t >= 6'(T_ROW_ISSUE - 1) && t < 6'(T_ROW_ISSUE + SIZE - 1)) begin
-            issue_kind <= K_ROW;
-            issue_index <= 3'(t - 6'(T_ROW_ISSUE - 1));
-          end
-          if (!restart_slot && t >= 6'(T_INNER_ISSUE - 1) && t < 6'(T_INNER_ISSUE + 6)) begin
-            issue_kind <= K_INNER;
-            issue_index <= 3'(t - 6'(T_INNER_ISSUE - 1));
-          end
-          if (step != 3'(SIZE - 1) && t >= 6'(T_UPDATE_ISSUE - 1) && t < 6'(T_UPDATE_ISSUE + 6)) begin
-            issue_kind <= K_UPDATE;
-            issue_index <= 3'(t - 6'(T_UPDATE_ISSUE - 1));
-          end
-
-          // Norm of the working vector and the start of both chains
-          if (kind_pipe[4] == K_NORM) begin
-            norm <= tree_re[34:0];
-          end
-          if (!restart_slot && t == 6'(T_CHAIN)) begin
-            recip_m <= norm_m;
-            recip_r <= recip_seed;
-            recip_shift <= 3'(6'd34 - norm_length);
-            root_m <= 22'(root_input >> 8);
-            root_y <= root_seed;
-            root_k <= norm_k;
-          end
-
-          // Rows of y and their magnitude
-          if (kind_pipe[4] == K_ROW) begin
-            for (int r = 0; r < SIZE; r++) begin
-              if (index_pipe[4] == 3'(r)) begin
-                y_re[r] <= tree_re;
-                y_im[r] <= tree_im;
-              end
-            end
-            y_magnitude <= y_magnitude | magnitude52(tree_re) | magnitude52(tree_im);
-          end
-          if (t == 6'd0) begin
+        S_SLOT: begin
+          if (cycle == 6'd0) begin
             y_magnitude <= '0;
           end
+          if (kind_pipe[5] == K_NORM) begin
+            norm <= tree_re[34:0];
+          end
+          if (kind_pipe[5] == K_ROW) begin
+            y_magnitude <= y_magnitude | 52'(tree_re[51] ? ~tree_re : tree_re) | 52'(tree_im[51] ? ~tree_im : tree_im);
+          end
+          if (cycle == 6'd0 && slot_kind == SLOT_RESTART) begin
+            unit_force <= 1'b1;
+            unit_one <= 1'b1;
+            unit_count <= '0;
+          end
+          if (gain_step) begin
+            gain <= gain_next;
+          end
+          if (kind_pipe[6] == K_INNER) begin
+            broadcast_re <= coef_re_next;
+            broadcast_im <= coef_im_next;
+          end
 
-          // Scale y by the step's gain; start the update sums
-          if (t == 6'(T_SCALE_Y)) begin
-            gain <= restart_slot ? 3'd0 : y_gain_next;
-            for (int c = 0; c < SIZE; c++) begin
-              if (restart_slot) begin
-                acc_re[c] <= (restart_index == 3'(c)) ? (50'sd1 <<< 41) + 50'sd16384 : 50'sd16384;
-                acc_im[c] <= 50'sd16384;
-              end else begin
-                y_re[c] <= 52'(scale_y(y_re[c], y_gain_next));
-                y_im[c] <= 52'(scale_y(y_im[c], y_gain_next));
-                acc_re[c] <= (50'(scale_y(y_re[c], y_gain_next)) <<< 15) + 50'sd16384;
-                acc_im[c] <= (50'(scale_y(y_im[c], y_gain_next)) <<< 15) + 50'sd16384;
-              end
+          if (cycle == 6'(C_LENGTH) - 6'd1) begin
+            length_load <= 1'b1;
+          end
+          if (cycle == 6'(C_NORMALIZE) - 6'd1) begin
+            normalize_half <= 2'b10;
+          end
+
+          if (slot_kind == SLOT_STEP && step == 3'(SIZE - 1) && cycle == 6'(C_ALPHA + 1)) begin
+            state <= S_SOLVE;
+            solve_start <= 1'b1;
+            layer <= 1'b0;
+          end else if (cycle == 6'(SLOT_CYCLES - 1)) begin
+            if (slot_kind == SLOT_STEP) begin
+              step <= step + 3'd1;
             end
-          end
-
-          // Chain results
-          if (!restart_slot && t > 6'(T_CHAIN) && t <= 6'(T_CHAIN + 12) && t[0] == 1'b0) begin
-            if (t[1] == 1'b0) begin
-              recip_e <= first_result[35:0];
-            end else begin
-              recip_r <= first_result[35:0];
-            end
-            case (t)
-              6'd8, 6'd14: root_square <= second_result[21:0];
-              6'd10, 6'd16: root_scaled <= second_result[21:0];
-              default: root_y <= second_result[21:0];
-            endcase
-          end
-          if (!restart_slot && t == 6'(T_SQUARE)) begin
-            inverse[step] <= recip_r;
-            inverse_shift[step] <= recip_shift;
-          end
-
-          // beta^2 of the previous step
-          if (!restart_slot && beta_open && t == 6'(T_SQUARE + 1)) begin
-            square_mantissa[step - 3'd1] <= square_normalized(first_result[69:0]);
-            square_exponent[step - 3'd1] <= 12'sd2 * 12'(scale_open) + $signed({9'd0, inverse_shift[step - 3'd1]})
-                                            - 12'sd91 + $signed({5'd0, square_length(first_result[69:0])});
-            beta_open <= 1'b0;
-          end
-
-          // Coefficients to the update operand; the working vector's is alpha
-          if (t >= 6'(T_COEF + 1) && t <= 6'(T_COEF + 7)) begin
-            coef_re <= first_result[31:0];
-            coef_im <= second_result[31:0];
-          end
-          if (!restart_slot && t == 6'(T_COEF + 7)) begin
-            alpha_value[step] <= first_result[31:0];
-            alpha_gain[step] <= gain;
-          end
-
-          // Update sums
-          if (kind_pipe[3] == K_UPDATE) begin
-            for (int c = 0; c < SIZE; c++) begin
-              acc_re[c] <= acc_re[c] - 50'(product_re[c]);
-              acc_im[c] <= acc_im[c] - 50'(product_im[c]);
-            end
-          end
-
-          // Written vector: x r, one entry a cycle
-          if (!restart_slot && t >= 6'(T_WRITE) && t < 6'(T_WRITE + SIZE)) begin
-            write_valid <= 1'b1;
-            write_address <= {step, 3'(t - 6'(T_WRITE))};
-          end
-
-          // Breakdown test and normalization
-          if (t == 6'(T_LENGTH)) begin
-            w_length <= length52(52'(w_magnitude));
-            w_shift <= 7'(length52(52'(w_magnitude))) - 7'sd15;
-            broken <= (length52(52'(w_magnitude)) < 6'(BREAKDOWN_BITS))
-                      || (!restart_slot && length52(52'(w_magnitude)) < 6'(ABSOLUTE_BITS) + 6'(gain) * 6'd4);
-          end
-          if (t == 6'(T_LAST)) begin
-            if (step == 3'(SIZE - 1)) begin
-              state <= S_SOLVE;
-              solve_start <= 1'b1;
-            end else if (broken) begin
-              restart_slot <= 1'b1;
-              restart_index <= restart_next;
+            if (broken_now) begin
+              slot_kind <= SLOT_RESTART;
+              unit_index <= restart_next;
               restart_next <= restart_next + 3'd1;
             end else begin
-              for (int c = 0; c < SIZE; c++) begin
-                x_re[c] <= next_re[c];
-                x_im[c] <= next_im[c];
-              end
-              step <= step + 3'd1;
-              restart_slot <= 1'b0;
-              beta_open <= !restart_slot;
-              scale_open <= 7'sd21 - $signed({2'd0, gain, 2'd0}) + w_shift;
-            end
-            if (broken && !restart_slot) begin
-              square_mantissa[step] <= '0;
-              square_exponent[step] <= '0;
+              slot_kind <= SLOT_STEP;
             end
           end
         end
 
         S_SOLVE: begin
           if (solve_done) begin
-            state <= S_RITZ;
-            layer <= 1'b0;
-            ritz_count <= '0;
-            for (int c = 0; c < SIZE; c++) begin
-              acc_re[c] <= '0;
-              acc_im[c] <= '0;
+            if (solve_usable[layer]) begin
+              state <= S_RITZ;
+              ritz_count <= '0;
+              unit_index <= '0;
+              unit_force <= 1'b1;
+              unit_one <= 1'b0;
+              unit_count <= '0;
+            end else begin
+              state <= S_EMIT;
+              layer_zero <= 1'b1;
+              exponent <= '0;
             end
           end
         end
 
-        // u = V s: one word of the register file a cycle
+        // u = -sum of w_k x_k, eleven cycles a basis vector, then the output scaling
         S_RITZ: begin
           ritz_count <= ritz_count + 7'd1;
-          if (ritz_count < 7'd64) begin
-            file_read <= 1'b1;
-            file_read_address <= ritz_count[5:0];
-          end
-          if (ritz_count >= 7'd1 && ritz_count <= 7'd64) begin
-            issue_kind <= K_RITZ;
-            issue_index <= 3'((ritz_count - 7'd1) >> 3);
-            issue_lane <= 3'(ritz_count - 7'd1);
-          end
-          if (kind_pipe[3] == K_RITZ) begin
-            for (int c = 0; c < SIZE; c++) begin
-              if (lane_pipe[3] == 3'(c)) begin
-                acc_re[c] <= acc_re[c] + 50'(product_re[c]);
-                acc_im[c] <= acc_im[c] + 50'(product_im[c]);
+          if (ritz_count[6:4] == 3'd0) begin
+            if (ritz_count[3:0] == 4'd1) begin
+              broadcast_re <= file_rdata[63:32];
+              broadcast_im <= '0;
+            end
+            if (ritz_count[3:0] == 4'd10) begin
+              ritz_count <= '0;
+              unit_index <= unit_index + 3'd1;
+              if (unit_index == 3'(SIZE - 1)) begin
+                ritz_count <= 7'd16;
               end
             end
           end
-          if (ritz_count == 7'd70) begin
-            output_shift <= 7'(output_length) - 7'sd15;
+          if (ritz_count == 7'd24) begin
+            length_load <= 1'b1;
           end
-          if (ritz_count == 7'd71) begin
-            for (int c = 0; c < SIZE; c++) begin
-              out_re[c] <= output_part(acc_re[c], output_shift);
-              out_im[c] <= output_part(acc_im[c], output_shift);
-            end
+          if (ritz_count == 7'd25) begin
+            normalize_half <= 2'b10;
+          end
+          if (ritz_count == 7'd26) begin
+            exponent <= 8'(shift_held) - 8'sd29;
             layer_zero <= 1'b0;
-            state <= S_EMIT;
-            emit_beat <= '0;
           end
-          if (ritz_count == 7'd0 && !solve_usable[layer]) begin
-            layer_zero <= 1'b1;
-            for (int c = 0; c < SIZE; c++) begin
-              out_re[c] <= '0;
-              out_im[c] <= '0;
-            end
-            output_shift <= 7'sd31;
+          if (ritz_count == 7'd27) begin
             state <= S_EMIT;
-            emit_beat <= '0;
           end
         end
 
-        // Two beats a layer
+        // Two beats a layer; x turns by four entries between them, so that the beat
+        // always comes from entries 0 to 3
         S_EMIT: begin
-          if (!coef_valid) begin
+          if (emit_turn != 3'd0) begin
+            emit_turn <= emit_turn - 3'd1;
+            if (emit_turn == 3'd1) begin
+              coef_valid <= 1'b1;
+            end
+          end else if (!coef_valid) begin
             coef_valid <= 1'b1;
           end else if (coef_ready) begin
             if (emit_beat == 2'd0) begin
               emit_beat <= 2'd1;
+              coef_valid <= 1'b0;
+              emit_turn <= 3'd4;
             end else begin
               coef_valid <= 1'b0;
+              emit_beat <= '0;
               if (layer == 1'b0 && two_layers) begin
                 layer <= 1'b1;
-                if (empty) begin
-                  emit_beat <= '0;
+                if (empty || !solve_usable[0]) begin
+                  layer_zero <= 1'b1;
+                  exponent <= '0;
                 end else begin
-                  state <= S_RITZ;
-                  ritz_count <= '0;
-                  for (int c = 0; c < SIZE; c++) begin
-                    acc_re[c] <= '0;
-                    acc_im[c] <= '0;
-                  end
+                  state <= S_SOLVE;
+                  solve_start <= 1'b1;
                 end
               end else begin
                 state <= S_IDLE;
@@ -1121,136 +1314,7 @@ module lanczos #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Multiplier operands by schedule slot
-
-  logic signed [31:0] inner_re;
-  logic signed [31:0] inner_im;
-  logic [2:0]         slot;
-  logic [35:0]        slot_inverse;
-  logic [2:0]         slot_shift;
-  logic               slot_written;
-  logic signed [15:0] slot_x_re;
-  logic signed [15:0] slot_x_im;
-
-  always_comb begin
-    inner_re = 32'(tree_re >>> 15);
-    inner_im = 32'(tree_im >>> 15);
-    slot = 3'(t - 6'(T_COEF));
-    slot_inverse = inverse[step];
-    slot_shift = inverse_shift[step];
-    slot_written = 1'b1;
-    slot_x_re = x_re[restart_index];
-    slot_x_im = x_im[restart_index];
-    for (int s = 0; s < 6; s++) begin
-      if (slot == 3'(s)) begin
-        slot_written = 3'(s) < step;
-        slot_inverse = slot_written ? inverse[s] : 36'd0;
-        slot_shift = slot_written ? inverse_shift[s] : 3'd0;
-        slot_x_re = basis_re[s][restart_index];
-        slot_x_im = basis_im[s][restart_index];
-      end
-    end
-
-    first_a = '0;
-    first_b = '0;
-    first_addend = '0;
-    first_shift = '0;
-    second_a = '0;
-    second_b = '0;
-    second_addend = '0;
-    second_shift = '0;
-
-    if (state == S_STEP && !restart_slot && t > 6'(T_CHAIN) && t < 6'(T_CHAIN + 12) && t[0] == 1'b1) begin
-      // Newton steps: e = m R, R = R (2 - e); y^2, m y^2, y (3 - m y^2) / 2
-      if (t[1] == 1'b1) begin
-        first_a = 36'(recip_m);
-        first_b = recip_r;
-        first_shift = 7'd33;
-      end else begin
-        first_a = recip_r;
-        first_b = 36'((36'd1 << 35) - recip_e);
-        first_shift = 7'd34;
-      end
-      case (t)
-        6'd7, 6'd13: begin
-          second_a = 36'(root_y);
-          second_b = 36'(root_y);
-          second_shift = 7'd20;
-        end
-        6'd9, 6'd15: begin
-          second_a = 36'(root_m);
-          second_b = 36'(root_square);
-          second_shift = 7'd20;
-        end
-        default: begin
-          second_a = 36'(root_y);
-          second_b = 36'((36'd3 << 20) - 36'(root_scaled));
-          second_shift = 7'd21;
-        end
-      endcase
-    end
-
-    if (state == S_STEP && !restart_slot && t == 6'(T_SQUARE)) begin
-      first_a = 36'(norm);
-      first_b = inverse[step - 3'd1];
-    end
-
-    if (state == S_STEP && t >= 6'(T_COEF) && t < 6'(T_COEF + 7)) begin
-      first_b = slot_inverse;
-      second_b = slot_inverse;
-      first_addend = 72'd1 << (6'd36 - 6'(slot_shift));
-      second_addend = 72'd1 << (6'd36 - 6'(slot_shift));
-      first_shift = 7'd37 - 7'(slot_shift);
-      second_shift = 7'd37 - 7'(slot_shift);
-      if (slot_written) begin
-        if (restart_slot) begin
-          first_a = 36'(slot_x_re) <<< 11;
-          second_a = -(36'(slot_x_im) <<< 11);
-        end else begin
-          first_a = 36'(inner_re);
-          second_a = 36'(inner_im);
-        end
-      end
-    end
-
-    if (state == S_STEP && !restart_slot && t >= 6'(T_WRITE) && t < 6'(T_WRITE + SIZE)) begin
-      for (int c = 0; c < SIZE; c++) begin
-        if (t == 6'(T_WRITE + c)) begin
-          first_a = 36'(x_re[c]);
-          second_a = 36'(x_im[c]);
-        end
-      end
-      first_b = 36'(root_y);
-      second_b = 36'(root_y);
-      first_addend = 72'd1 << (2 + root_k);
-      second_addend = 72'd1 << (2 + root_k);
-      first_shift = 7'd3 + 7'(root_k);
-      second_shift = 7'd3 + 7'(root_k);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Helpers of beta^2
-
-  function automatic logic [6:0] square_length(input logic [69:0] value);
-    logic [6:0] length;
-    length = 7'd0;
-    for (int bit_index = 0; bit_index < 70; bit_index++) begin
-      if (value[bit_index]) begin
-        length = 7'(bit_index + 1);
-      end
-    end
-    return length;
-  endfunction
-
-  function automatic logic [23:0] square_normalized(input logic [69:0] value);
-    logic [6:0] length;
-    length = square_length(value);
-    return 24'(value >> (length - 7'd24));
-  endfunction
-
-  assign step_begin = state == S_STEP && t == 6'd0 && issue_round == '0;
+  assign step_begin = state == S_SLOT && cycle == 6'd0 && issue_round == '0;
 
   // ---------------------------------------------------------------------------
   // Output
@@ -1258,13 +1322,9 @@ module lanczos #(
   always_comb begin
     coef_data = '0;
     for (int j = 0; j < 4; j++) begin
-      for (int c = 0; c < SIZE; c++) begin
-        if (c == 4 * 32'(emit_beat[0]) + j) begin
-          coef_data[32*j +: 32] = {out_im[c], out_re[c]};
-        end
-      end
+      coef_data[32*j +: 32] = {x_im[j], x_re[j]};
     end
-    coef_exponent = layer_zero ? 8'd0 : 8'(output_shift - 7'sd31);
+    coef_exponent = exponent;
     coef_subband = subband_held;
     coef_layer = layer;
     coef_last = emit_beat[0];

@@ -1,17 +1,19 @@
 // Tridiagonal solve: bisection and inverse iteration
 
 module tridiagonal_solve (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         start,
-  input  logic         two_layers,
-  input  logic [255:0] alpha_value,
-  input  logic [23:0]  alpha_gain,
-  input  logic [167:0] square_mantissa,
-  input  logic [83:0]  square_exponent,
-  output logic         done,
-  output logic [1:0]   usable,
-  output logic [255:0] weights
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        layer,
+  output logic        done,
+  output logic [1:0]  usable,
+
+  output logic        mem_re,
+  output logic [5:0]  mem_raddr,
+  input  logic [63:0] mem_rdata,
+  output logic        mem_we,
+  output logic [5:0]  mem_waddr,
+  output logic [63:0] mem_wdata
 );
 
   // Floats are {sign, exponent[11:0], mantissa[23:0]}, as in float_unit
@@ -20,214 +22,258 @@ module tridiagonal_solve (
   localparam logic [36:0] BOUND = {1'b0, 12'sd12, 24'h800000};
   localparam logic [36:0] THREE = {1'b0, -12'sd22, 24'hc00000};
   localparam logic [36:0] USABLE_FIRST = {1'b0, 12'sd4, 24'h800000};
-  localparam int BISECT_STEPS = 36;
-  localparam int INVERSE_STEPS = 3;
-  localparam int RSQRT_STEPS = 3;
   localparam int USABLE_RATIO_BITS = 14;
   localparam int TINY_SHIFT = 40;
 
-  // Registers
-  localparam logic [5:0] R_Z = 6'd0;
-  localparam logic [5:0] R_P = 6'd8;
-  localparam logic [5:0] R_Q = 6'd16;
-  localparam logic [5:0] R_F = 6'd24;
-  localparam logic [5:0] R_B = 6'd32;
-  localparam logic [5:0] R_LOW = 6'd39;
-  localparam logic [5:0] R_HIGH = 6'd40;
-  localparam logic [5:0] R_MID = 6'd41;
-  localparam logic [5:0] R_LAST = 6'd42;
-  localparam logic [5:0] R_BEFORE = 6'd43;
-  localparam logic [5:0] R_TERM = 6'd44;
-  localparam logic [5:0] R_VALUE = 6'd45;
-  localparam logic [5:0] R_FIRST_VALUE = 6'd46;
-  localparam logic [5:0] R_Y = 6'd47;
-  localparam logic [5:0] R_TOTAL = 6'd48;
-  localparam logic [5:0] R_T1 = 6'd49;
-  localparam logic [5:0] R_T2 = 6'd50;
-  localparam int REGISTERS = 51;
+  // Sources and destinations
+  localparam logic [4:0] R_T1 = 5'd8;
+  localparam logic [4:0] R_T2 = 5'd9;
+  localparam logic [4:0] R_Y = 5'd10;
+  localparam logic [4:0] R_FIRST = 5'd11;
+  localparam logic [4:0] R_G4 = 5'd12;
+  localparam logic [4:0] R_G5 = 5'd13;
+  localparam logic [4:0] R_G6 = 5'd14;
+  localparam logic [4:0] R_G7 = 5'd15;
+  localparam logic [4:0] S_LOW = 5'd16;
+  localparam logic [4:0] S_HIGH = 5'd17;
+  localparam logic [4:0] S_ZERO = 5'd18;
+  localparam logic [4:0] S_ONE = 5'd19;
+  localparam logic [4:0] S_BOUND = 5'd20;
+  localparam logic [4:0] S_THREE = 5'd21;
+  localparam logic [4:0] S_START = 5'd22;
+  localparam logic [4:0] S_FIX = 5'd23;
+  localparam logic [4:0] R_ZK = 5'd24;
+  localparam logic [4:0] R_ZK_AFTER = 5'd25;
+  localparam logic [4:0] R_ZK_BEFORE = 5'd26;
 
-  // Read-only sources
-  localparam logic [5:0] S_ALPHA = 6'd56;
-  localparam logic [5:0] S_SQUARE = 6'd57;
-  localparam logic [5:0] S_START = 6'd58;
-  localparam logic [5:0] S_ZERO = 6'd59;
-  localparam logic [5:0] S_ONE = 6'd60;
-  localparam logic [5:0] S_BOUND = 6'd61;
-  localparam logic [5:0] S_THREE = 6'd62;
-
-  // Index modes
+  // Word addresses and their index
+  localparam logic [5:0] M_ALPHA = 6'd32;
+  localparam logic [5:0] M_NORM = 6'd40;
+  localparam logic [5:0] M_FACTOR = 6'd48;
+  localparam logic [5:0] M_FIRST = 6'd56;
   localparam logic [1:0] I_NONE = 2'd0;
   localparam logic [1:0] I_K = 2'd1;
   localparam logic [1:0] I_K_BEFORE = 2'd2;
-  localparam logic [1:0] I_K_AFTER = 2'd3;
 
-  typedef enum logic [4:0] {
-    O_ADD, O_SUB, O_MUL, O_DIV, O_MOV, O_HALF, O_SEED, O_CLAMP,
-    O_STURM, O_CINIT, O_BISECT, O_USABLE, O_RESCALE, O_TOFIX,
+  typedef enum logic [5:0] {
+    O_ADD, O_SUB, O_MUL, O_DIV, O_CVTN, O_CVTA,
+    O_MOV, O_HALF, O_SCALE, O_CLAMP, O_SEED, O_TOFIX,
+    O_LD, O_LDN, O_ST,
+    O_CINIT, O_STURM, O_BISECT, O_USABLE, O_TOP, O_RESCALE,
     O_KSET, O_KLOOP, O_KDLOOP, O_NSET, O_NLOOP,
-    O_JZERO, O_JKZ, O_JK7, O_JL0, O_JNUSABLE, O_JMP, O_CALL, O_RET,
-    O_CLRUSABLE, O_NEXTLAYER
+    O_JZERO, O_JKZ, O_JK7, O_JL0, O_JL1, O_JNUSABLE, O_JBROKEN, O_JMP, O_CALL, O_RET,
+    O_CLRUSABLE, O_DONE
   } opcode_t;
 
   typedef struct packed {
     opcode_t    op;
-    logic [5:0] d;
-    logic [1:0] d_index;
-    logic [5:0] a;
-    logic [1:0] a_index;
-    logic [5:0] b;
-    logic [1:0] b_index;
+    logic [4:0] d;
+    logic [4:0] a;
+    logic [4:0] b;
+    logic [5:0] base;
+    logic [1:0] index;
     logic [6:0] target;
   } instruction_t;
 
-  function automatic instruction_t ins(input opcode_t op, input logic [5:0] d, input logic [1:0] d_index,
-                                      input logic [5:0] a, input logic [1:0] a_index,
-                                      input logic [5:0] b, input logic [1:0] b_index,
+  function automatic instruction_t ins(input opcode_t op, input logic [4:0] d, input logic [4:0] a,
+                                      input logic [4:0] b, input logic [5:0] base, input logic [1:0] index,
                                       input logic [6:0] target);
     instruction_t i;
     i.op = op;
     i.d = d;
-    i.d_index = d_index;
     i.a = a;
-    i.a_index = a_index;
     i.b = b;
-    i.b_index = b_index;
+    i.base = base;
+    i.index = index;
     i.target = target;
     return i;
   endfunction
 
-  // Program: betas, then per layer bisection, inverse iteration and unit scaling
+  function automatic instruction_t alu(input opcode_t op, input logic [4:0] d, input logic [4:0] a,
+                                      input logic [4:0] b);
+    return ins(op, d, a, b, 6'd0, I_NONE, 7'd0);
+  endfunction
+
+  function automatic instruction_t memory(input opcode_t op, input logic [5:0] base, input logic [1:0] index,
+                                         input logic [4:0] high, input logic [4:0] low);
+    return ins(op, 5'd0, high, low, base, index, 7'd0);
+  endfunction
+
+  function automatic instruction_t jump(input opcode_t op, input logic [4:0] a, input logic [6:0] target);
+    return ins(op, 5'd0, a, 5'd0, 6'd0, I_NONE, target);
+  endfunction
+
+  // Program: inputs, then per layer bisection, factorization, inverse iteration and weights
+  localparam logic [6:0] P_LAYER = 7'd16;
+  localparam logic [6:0] P_ORTHOGONALIZE = 7'd106;
+  localparam logic [6:0] P_RSQRT = 7'd118;
+
   function automatic instruction_t program_word(input logic [6:0] pc);
     case (pc)
-      // beta_k = square_k / sqrt(square_k)
-      7'd0:  return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd0);
-      7'd1:  return ins(O_MOV, R_T1, I_NONE, S_SQUARE, I_K, 0, I_NONE, 0);
-      7'd2:  return ins(O_JZERO, 0, I_NONE, R_T1, I_NONE, 0, I_NONE, 7'd6);
-      7'd3:  return ins(O_CALL, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd84);
-      7'd4:  return ins(O_MUL, R_B, I_K, R_T1, I_NONE, R_Y, I_NONE, 0);
-      7'd5:  return ins(O_JMP, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd7);
-      7'd6:  return ins(O_MOV, R_B, I_K, S_ZERO, I_NONE, 0, I_NONE, 0);
-      7'd7:  return ins(O_KLOOP, 7, I_NONE, 0, I_NONE, 0, I_NONE, 7'd1);
+      // alpha_k, beta^2_(k-1) = n_k / n_(k-1) 2^(2 scale), 1/sqrt(n_k)
+      7'd0:   return jump(O_KSET, 5'd0, 7'd0);
+      7'd1:   return memory(O_LDN, M_NORM, I_K, 5'd0, 5'd0);
+      7'd2:   return alu(O_CVTN, R_T1, 5'd0, 5'd0);
+      7'd3:   return jump(O_JKZ, 5'd0, 7'd9);
+      7'd4:   return alu(O_MOV, R_T2, S_ZERO, 5'd0);
+      7'd5:   return jump(O_JBROKEN, 5'd0, 7'd8);
+      7'd6:   return alu(O_DIV, R_T2, R_T1, R_G4);
+      7'd7:   return alu(O_SCALE, R_T2, R_T2, 5'd0);
+      7'd8:   return memory(O_ST, M_ALPHA, I_K_BEFORE, R_T2, R_G5);
+      7'd9:   return alu(O_MOV, R_G4, R_T1, 5'd0);
+      7'd10:  return jump(O_CALL, 5'd0, P_RSQRT);
+      7'd11:  return memory(O_ST, M_NORM, I_K, S_ZERO, R_Y);
+      7'd12:  return memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
+      7'd13:  return alu(O_CVTA, R_G5, 5'd0, 5'd0);
+      7'd14:  return jump(O_KLOOP, 5'd8, 7'd1);
+      7'd15:  return memory(O_ST, M_ALPHA, I_K_BEFORE, S_ZERO, R_G5);
 
-      // Bisection between -2^35 and 2^35
-      7'd8:  return ins(O_SUB, R_LOW, I_NONE, S_ZERO, I_NONE, S_BOUND, I_NONE, 0);
-      7'd9:  return ins(O_MOV, R_HIGH, I_NONE, S_BOUND, I_NONE, 0, I_NONE, 0);
-      7'd10: return ins(O_NSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'(BISECT_STEPS));
-      7'd11: return ins(O_ADD, R_T2, I_NONE, R_LOW, I_NONE, R_HIGH, I_NONE, 0);
-      7'd12: return ins(O_HALF, R_MID, I_NONE, R_T2, I_NONE, 0, I_NONE, 0);
-      7'd13: return ins(O_CINIT, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
-      7'd14: return ins(O_SUB, R_TERM, I_NONE, S_ALPHA, I_K, R_MID, I_NONE, 0);
-      7'd15: return ins(O_MUL, R_TERM, I_NONE, R_TERM, I_NONE, R_LAST, I_NONE, 0);
-      7'd16: return ins(O_JKZ, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd19);
-      7'd17: return ins(O_MUL, R_T2, I_NONE, S_SQUARE, I_K_BEFORE, R_BEFORE, I_NONE, 0);
-      7'd18: return ins(O_SUB, R_TERM, I_NONE, R_TERM, I_NONE, R_T2, I_NONE, 0);
-      7'd19: return ins(O_STURM, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
-      7'd20: return ins(O_KLOOP, 8, I_NONE, 0, I_NONE, 0, I_NONE, 7'd14);
-      7'd21: return ins(O_BISECT, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
-      7'd22: return ins(O_NLOOP, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd11);
-      7'd23: return ins(O_ADD, R_T2, I_NONE, R_LOW, I_NONE, R_HIGH, I_NONE, 0);
-      7'd24: return ins(O_HALF, R_VALUE, I_NONE, R_T2, I_NONE, 0, I_NONE, 0);
-      7'd25: return ins(O_USABLE, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
-      7'd26: return ins(O_JNUSABLE, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd65);
+      // Bisection between -2^35 and 2^35: mid in z0, term in z1, beta^2_(k-1) in z2,
+      // last in g6 and the one before in g7
+      7'd16:  return alu(O_SUB, R_G4, S_ZERO, S_BOUND);
+      7'd17:  return alu(O_MOV, R_G5, S_BOUND, 5'd0);
+      7'd18:  return jump(O_NSET, 5'd0, 7'd36);
+      7'd19:  return alu(O_ADD, R_T1, R_G4, R_G5);
+      7'd20:  return alu(O_HALF, 5'd0, R_T1, 5'd0);
+      7'd21:  return jump(O_CINIT, 5'd0, 7'd0);
+      7'd22:  return alu(O_MOV, R_G7, S_ZERO, 5'd0);
+      7'd23:  return alu(O_MOV, R_G6, S_ONE, 5'd0);
+      7'd24:  return memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
+      7'd25:  return alu(O_SUB, 5'd1, S_LOW, 5'd0);
+      7'd26:  return alu(O_MUL, 5'd1, 5'd1, R_G6);
+      7'd27:  return jump(O_JKZ, 5'd0, 7'd30);
+      7'd28:  return alu(O_MUL, R_T2, 5'd2, R_G7);
+      7'd29:  return alu(O_SUB, 5'd1, 5'd1, R_T2);
+      7'd30:  return alu(O_MOV, R_G7, R_G6, 5'd0);
+      7'd31:  return jump(O_STURM, 5'd0, 7'd0);
+      7'd32:  return alu(O_MOV, 5'd2, S_HIGH, 5'd0);
+      7'd33:  return jump(O_KLOOP, 5'd8, 7'd24);
+      7'd34:  return jump(O_BISECT, 5'd0, 7'd0);
+      7'd35:  return jump(O_NLOOP, 5'd0, 7'd19);
+      7'd36:  return alu(O_ADD, R_T1, R_G4, R_G5);
+      7'd37:  return alu(O_HALF, R_G4, R_T1, 5'd0);
+      7'd38:  return jump(O_USABLE, 5'd0, 7'd0);
+      7'd39:  return jump(O_JNUSABLE, 5'd0, 7'd103);
+
+      // LDL^T at sigma: 1/d_k in g5, beta_k in g6, l_k in g7
+      7'd40:  return jump(O_KSET, 5'd0, 7'd0);
+      7'd41:  return memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
+      7'd42:  return alu(O_SUB, R_T1, S_LOW, R_G4);
+      7'd43:  return jump(O_JKZ, 5'd0, 7'd46);
+      7'd44:  return alu(O_MUL, R_T2, R_G6, R_G7);
+      7'd45:  return alu(O_SUB, R_T1, R_T1, R_T2);
+      7'd46:  return alu(O_CLAMP, R_T1, R_T1, 5'd0);
+      7'd47:  return alu(O_DIV, R_G5, S_ONE, R_T1);
+      7'd48:  return jump(O_JK7, 5'd0, 7'd57);
+      7'd49:  return alu(O_MOV, R_G6, S_ZERO, 5'd0);
+      7'd50:  return alu(O_MOV, R_T1, S_HIGH, 5'd0);
+      7'd51:  return jump(O_JZERO, R_T1, 7'd54);
+      7'd52:  return jump(O_CALL, 5'd0, P_RSQRT);
+      7'd53:  return alu(O_MUL, R_G6, R_T1, R_Y);
+      7'd54:  return alu(O_MUL, R_G7, R_G6, R_G5);
+      7'd55:  return memory(O_ST, M_FACTOR, I_K, R_G7, R_G5);
+      7'd56:  return jump(O_KLOOP, 5'd8, 7'd41);
+      7'd57:  return memory(O_ST, M_FACTOR, I_K, S_ZERO, R_G5);
 
       // Inverse iteration from a fixed start
-      7'd27: return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd0);
-      7'd28: return ins(O_MOV, R_Z, I_K, S_START, I_K, 0, I_NONE, 0);
-      7'd29: return ins(O_KLOOP, 8, I_NONE, 0, I_NONE, 0, I_NONE, 7'd28);
-      7'd30: return ins(O_JL0, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd32);
-      7'd31: return ins(O_CALL, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd68);
-      7'd32: return ins(O_NSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'(INVERSE_STEPS));
-      7'd33: return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd0);
-      7'd34: return ins(O_SUB, R_T1, I_NONE, S_ALPHA, I_K, R_VALUE, I_NONE, 0);
-      7'd35: return ins(O_JKZ, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd40);
-      7'd36: return ins(O_MUL, R_T2, I_NONE, R_B, I_K_BEFORE, R_Q, I_K_BEFORE, 0);
-      7'd37: return ins(O_SUB, R_T1, I_NONE, R_T1, I_NONE, R_T2, I_NONE, 0);
-      7'd38: return ins(O_MUL, R_T2, I_NONE, R_Q, I_K_BEFORE, R_Z, I_K_BEFORE, 0);
-      7'd39: return ins(O_SUB, R_Z, I_K, R_Z, I_K, R_T2, I_NONE, 0);
-      7'd40: return ins(O_CLAMP, R_P, I_K, R_T1, I_NONE, 0, I_NONE, 0);
-      7'd41: return ins(O_JK7, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd43);
-      7'd42: return ins(O_DIV, R_Q, I_K, R_B, I_K, R_P, I_K, 0);
-      7'd43: return ins(O_KLOOP, 8, I_NONE, 0, I_NONE, 0, I_NONE, 7'd34);
-      7'd44: return ins(O_DIV, 6'(R_Z + 7), I_NONE, 6'(R_Z + 7), I_NONE, 6'(R_P + 7), I_NONE, 0);
-      7'd45: return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd6);
-      7'd46: return ins(O_DIV, R_T1, I_NONE, R_Z, I_K, R_P, I_K, 0);
-      7'd47: return ins(O_MUL, R_T2, I_NONE, R_Q, I_K, R_Z, I_K_AFTER, 0);
-      7'd48: return ins(O_SUB, R_Z, I_K, R_T1, I_NONE, R_T2, I_NONE, 0);
-      7'd49: return ins(O_KDLOOP, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd46);
-      7'd50: return ins(O_RESCALE, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
-      7'd51: return ins(O_JL0, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd53);
-      7'd52: return ins(O_CALL, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd68);
-      7'd53: return ins(O_NLOOP, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd33);
+      7'd58:  return jump(O_KSET, 5'd0, 7'd0);
+      7'd59:  return alu(O_MOV, R_ZK, S_START, 5'd0);
+      7'd60:  return jump(O_KLOOP, 5'd8, 7'd59);
+      7'd61:  return jump(O_JL0, 5'd0, 7'd63);
+      7'd62:  return jump(O_CALL, 5'd0, P_ORTHOGONALIZE);
+      7'd63:  return jump(O_NSET, 5'd0, 7'd3);
+      7'd64:  return jump(O_KSET, 5'd0, 7'd1);
+      7'd65:  return memory(O_LD, M_FACTOR, I_K_BEFORE, 5'd0, 5'd0);
+      7'd66:  return alu(O_MUL, R_T2, S_HIGH, R_ZK_BEFORE);
+      7'd67:  return alu(O_SUB, R_ZK, R_ZK, R_T2);
+      7'd68:  return jump(O_KLOOP, 5'd8, 7'd65);
+      7'd69:  return memory(O_LD, M_FACTOR, I_K_BEFORE, 5'd0, 5'd0);
+      7'd70:  return alu(O_MUL, 5'd7, 5'd7, S_LOW);
+      7'd71:  return jump(O_KSET, 5'd0, 7'd6);
+      7'd72:  return memory(O_LD, M_FACTOR, I_K, 5'd0, 5'd0);
+      7'd73:  return alu(O_MUL, R_T1, R_ZK, S_LOW);
+      7'd74:  return alu(O_MUL, R_T2, S_HIGH, R_ZK_AFTER);
+      7'd75:  return alu(O_SUB, R_ZK, R_T1, R_T2);
+      7'd76:  return jump(O_KDLOOP, 5'd0, 7'd72);
+      7'd77:  return jump(O_TOP, R_ZK, 7'd0);
+      7'd78:  return jump(O_KLOOP, 5'd8, 7'd77);
+      7'd79:  return jump(O_KSET, 5'd0, 7'd0);
+      7'd80:  return alu(O_RESCALE, R_ZK, R_ZK, 5'd0);
+      7'd81:  return jump(O_KLOOP, 5'd8, 7'd80);
+      7'd82:  return jump(O_JL0, 5'd0, 7'd84);
+      7'd83:  return jump(O_CALL, 5'd0, P_ORTHOGONALIZE);
+      7'd84:  return jump(O_NLOOP, 5'd0, 7'd64);
 
-      // Unit norm, then the 16-bit weights
-      7'd54: return ins(O_CALL, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd78);
-      7'd55: return ins(O_JZERO, 0, I_NONE, R_TOTAL, I_NONE, 0, I_NONE, 7'd66);
-      7'd56: return ins(O_MOV, R_T1, I_NONE, R_TOTAL, I_NONE, 0, I_NONE, 0);
-      7'd57: return ins(O_CALL, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd84);
-      7'd58: return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd0);
-      7'd59: return ins(O_MUL, R_Z, I_K, R_Z, I_K, R_Y, I_NONE, 0);
-      7'd60: return ins(O_KLOOP, 8, I_NONE, 0, I_NONE, 0, I_NONE, 7'd59);
-      7'd61: return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd0);
-      7'd62: return ins(O_MOV, R_F, I_K, R_Z, I_K, 0, I_NONE, 0);
-      7'd63: return ins(O_TOFIX, 0, I_NONE, R_Z, I_K, 0, I_NONE, 0);
-      7'd64: return ins(O_KLOOP, 8, I_NONE, 0, I_NONE, 0, I_NONE, 7'd62);
-      7'd65: return ins(O_NEXTLAYER, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd8);
-      7'd66: return ins(O_CLRUSABLE, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
-      7'd67: return ins(O_JMP, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd65);
+      // Unit norm, the first vector and the weights -s_k / sqrt(n_k)
+      7'd85:  return jump(O_KSET, 5'd0, 7'd0);
+      7'd86:  return alu(O_MOV, R_G4, S_ZERO, 5'd0);
+      7'd87:  return alu(O_MUL, R_T2, R_ZK, R_ZK);
+      7'd88:  return alu(O_ADD, R_G4, R_G4, R_T2);
+      7'd89:  return jump(O_KLOOP, 5'd8, 7'd87);
+      7'd90:  return jump(O_JZERO, R_G4, 7'd104);
+      7'd91:  return alu(O_MOV, R_T1, R_G4, 5'd0);
+      7'd92:  return jump(O_CALL, 5'd0, P_RSQRT);
+      7'd93:  return jump(O_KSET, 5'd0, 7'd0);
+      7'd94:  return alu(O_MUL, R_ZK, R_ZK, R_Y);
+      7'd95:  return jump(O_JL1, 5'd0, 7'd97);
+      7'd96:  return memory(O_ST, M_FIRST, I_K, S_ZERO, R_ZK);
+      7'd97:  return memory(O_LD, M_NORM, I_K, 5'd0, 5'd0);
+      7'd98:  return alu(O_MUL, R_T2, R_ZK, S_LOW);
+      7'd99:  return alu(O_TOFIX, 5'd0, R_T2, 5'd0);
+      7'd100: return memory(O_ST, M_NORM, I_K, S_FIX, S_LOW);
+      7'd101: return jump(O_KLOOP, 5'd8, 7'd94);
+      7'd102: return jump(O_DONE, 5'd0, 7'd0);
+      7'd103: return jump(O_DONE, 5'd0, 7'd0);
+      7'd104: return jump(O_CLRUSABLE, 5'd0, 7'd0);
+      7'd105: return jump(O_DONE, 5'd0, 7'd0);
 
       // z = z - (z . f) f
-      7'd68: return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd0);
-      7'd69: return ins(O_MOV, R_TOTAL, I_NONE, S_ZERO, I_NONE, 0, I_NONE, 0);
-      7'd70: return ins(O_MUL, R_T2, I_NONE, R_Z, I_K, R_F, I_K, 0);
-      7'd71: return ins(O_ADD, R_TOTAL, I_NONE, R_TOTAL, I_NONE, R_T2, I_NONE, 0);
-      7'd72: return ins(O_KLOOP, 8, I_NONE, 0, I_NONE, 0, I_NONE, 7'd70);
-      7'd73: return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd0);
-      7'd74: return ins(O_MUL, R_T2, I_NONE, R_TOTAL, I_NONE, R_F, I_K, 0);
-      7'd75: return ins(O_SUB, R_Z, I_K, R_Z, I_K, R_T2, I_NONE, 0);
-      7'd76: return ins(O_KLOOP, 8, I_NONE, 0, I_NONE, 0, I_NONE, 7'd74);
-      7'd77: return ins(O_RET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
+      7'd106: return jump(O_KSET, 5'd0, 7'd0);
+      7'd107: return alu(O_MOV, R_G4, S_ZERO, 5'd0);
+      7'd108: return memory(O_LD, M_FIRST, I_K, 5'd0, 5'd0);
+      7'd109: return alu(O_MUL, R_T2, R_ZK, S_LOW);
+      7'd110: return alu(O_ADD, R_G4, R_G4, R_T2);
+      7'd111: return jump(O_KLOOP, 5'd8, 7'd108);
+      7'd112: return jump(O_KSET, 5'd0, 7'd0);
+      7'd113: return memory(O_LD, M_FIRST, I_K, 5'd0, 5'd0);
+      7'd114: return alu(O_MUL, R_T2, R_G4, S_LOW);
+      7'd115: return alu(O_SUB, R_ZK, R_ZK, R_T2);
+      7'd116: return jump(O_KLOOP, 5'd8, 7'd113);
+      7'd117: return jump(O_RET, 5'd0, 7'd0);
 
-      // total = z . z
-      7'd78: return ins(O_KSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd0);
-      7'd79: return ins(O_MOV, R_TOTAL, I_NONE, S_ZERO, I_NONE, 0, I_NONE, 0);
-      7'd80: return ins(O_MUL, R_T2, I_NONE, R_Z, I_K, R_Z, I_K, 0);
-      7'd81: return ins(O_ADD, R_TOTAL, I_NONE, R_TOTAL, I_NONE, R_T2, I_NONE, 0);
-      7'd82: return ins(O_KLOOP, 8, I_NONE, 0, I_NONE, 0, I_NONE, 7'd80);
-      7'd83: return ins(O_RET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
-
-      // y = 1/sqrt(t1): table seed, then y (3 - t1 y^2) / 2
-      7'd84: return ins(O_SEED, R_Y, I_NONE, R_T1, I_NONE, 0, I_NONE, 0);
-      7'd85: return ins(O_NSET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'(RSQRT_STEPS));
-      7'd86: return ins(O_MUL, R_T2, I_NONE, R_Y, I_NONE, R_Y, I_NONE, 0);
-      7'd87: return ins(O_MUL, R_T2, I_NONE, R_T1, I_NONE, R_T2, I_NONE, 0);
-      7'd88: return ins(O_SUB, R_T2, I_NONE, S_THREE, I_NONE, R_T2, I_NONE, 0);
-      7'd89: return ins(O_MUL, R_T2, I_NONE, R_Y, I_NONE, R_T2, I_NONE, 0);
-      7'd90: return ins(O_HALF, R_Y, I_NONE, R_T2, I_NONE, 0, I_NONE, 0);
-      7'd91: return ins(O_NLOOP, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd86);
-      7'd92: return ins(O_RET, 0, I_NONE, 0, I_NONE, 0, I_NONE, 0);
-      default: return ins(O_NEXTLAYER, 0, I_NONE, 0, I_NONE, 0, I_NONE, 7'd8);
+      // y = 1/sqrt(t1): table seed, then three steps y (3 - t1 y^2) / 2
+      7'd118: return alu(O_SEED, R_Y, R_T1, 5'd0);
+      7'd119: return jump(O_NSET, 5'd0, 7'd3);
+      7'd120: return alu(O_MUL, R_T2, R_Y, R_Y);
+      7'd121: return alu(O_MUL, R_T2, R_T1, R_T2);
+      7'd122: return alu(O_SUB, R_T2, S_THREE, R_T2);
+      7'd123: return alu(O_MUL, R_T2, R_Y, R_T2);
+      7'd124: return alu(O_HALF, R_Y, R_T2, 5'd0);
+      7'd125: return jump(O_NLOOP, 5'd0, 7'd120);
+      7'd126: return jump(O_RET, 5'd0, 7'd0);
+      default: return jump(O_DONE, 5'd0, 7'd0);
     endcase
   endfunction
 
-  // Seed of 1/sqrt: three mantissa bits and the exponent's parity
-  function automatic logic [23:0] seed_mantissa(input logic [3:0] index);
+  // Seed of 1/sqrt: eight bits on three mantissa bits and the exponent's parity
+  function automatic logic [7:0] seed_mantissa(input logic [3:0] index);
     case (index)
-      4'd0:  return 24'hf85b42;
-      4'd1:  return 24'heaebf4;
-      4'd2:  return 24'hdf7482;
-      4'd3:  return 24'hd584cc;
-      4'd4:  return 24'hcccccc;
-      4'd5:  return 24'hc511a2;
-      4'd6:  return 24'hbe26ea;
-      4'd7:  return 24'hb7ea72;
-      4'd8:  return 24'haf9d52;
-      4'd9:  return 24'ha61d5e;
-      4'd10: return 24'h9e01b2;
-      4'd11: return 24'h96fb06;
-      4'd12: return 24'h90d0c2;
-      4'd13: return 24'h8b5946;
-      4'd14: return 24'h867530;
-      default: return 24'h820c52;
+      4'd0:  return 8'hf8;
+      4'd1:  return 8'hea;
+      4'd2:  return 8'hdf;
+      4'd3:  return 8'hd5;
+      4'd4:  return 8'hcc;
+      4'd5:  return 8'hc5;
+      4'd6:  return 8'hbe;
+      4'd7:  return 8'hb7;
+      4'd8:  return 8'haf;
+      4'd9:  return 8'ha6;
+      4'd10: return 8'h9e;
+      4'd11: return 8'h96;
+      4'd12: return 8'h90;
+      4'd13: return 8'h8b;
+      4'd14: return 8'h86;
+      default: return 8'h82;
     endcase
   endfunction
 
@@ -272,298 +318,471 @@ module tridiagonal_solve (
     return a_smaller;
   endfunction
 
-  // Fixed alpha (32-bit value at 2^(6 - 4 gain)) to a float
-  function automatic logic [36:0] alpha_float(input logic signed [31:0] value, input logic [2:0] gain);
-    logic [31:0] magnitude;
-    logic [5:0]  length;
-    logic signed [11:0] exponent;
-    magnitude = value[31] ? -value : value;
-    length = 6'd0;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      if (magnitude[bit_index]) begin
-        length = 6'(bit_index + 1);
-      end
-    end
-    exponent = 12'sd6 - $signed({7'd0, gain, 2'd0}) + $signed({6'd0, length}) - 12'sd24;
-    if (length == 6'd0) begin
+  // Words hold two floats as {sign, exponent + 151 in 8 bits, 23 mantissa bits}
+  function automatic logic [31:0] pack(input logic [36:0] value);
+    logic signed [11:0] biased;
+    biased = $signed(value[35:24]) + 12'sd151;
+    if (value[23:0] == '0 || biased < 12'sd1) begin
       return '0;
     end
-    if (length > 6'd24) begin
-      return {value[31], exponent, 24'(magnitude >> (length - 6'd24))};
-    end
-    return {value[31], exponent, 24'(magnitude << (6'd24 - length))};
+    return {value[36], biased[7:0], value[22:0]};
   endfunction
 
-  // 16-bit weight at 2^15 per unit, rounded half away from zero
-  function automatic logic signed [15:0] to_fixed(input logic [36:0] value);
-    logic signed [12:0] shift;
-    logic [24:0]        rounded;
-    shift = -13'($signed(value[35:24])) - 13'sd15;
-    if (value[23:0] == '0 || shift > 13'sd24) begin
+  function automatic logic [36:0] unpack(input logic [31:0] word);
+    if (word[30:23] == '0) begin
       return '0;
     end
-    if (shift <= 13'sd0) begin
-      return value[36] ? -16'sd32767 : 16'sd32767;
-    end
-    rounded = (25'(value[23:0]) + (25'd1 << (shift - 13'sd1))) >> shift;
-    if (rounded > 25'd32767) begin
-      rounded = 25'd32767;
-    end
-    return value[36] ? -$signed(16'(rounded)) : $signed(16'(rounded));
+    return {word[31], 12'($signed({4'd0, word[30:23]}) - 12'sd151), 1'b1, word[22:0]};
   endfunction
 
   // State
-  logic [36:0]   register_file [REGISTERS];
-  logic [6:0]    pc;
-  logic [6:0]    return_pc;
-  logic [3:0]    k;
-  logic [5:0]    n;
-  logic [3:0]    count;
-  logic          layer;
-  logic          running;
-  logic          waiting;
-  instruction_t  current;
-  logic [5:0]    d_address;
-  logic [36:0]   a_value;
-  logic [36:0]   b_value;
-  logic          float_start;
-  logic [1:0]    float_op;
-  logic          float_done;
-  logic [36:0]   float_result;
+  logic [36:0]  register_file [16];
+  logic [63:0]  word;
+  logic [6:0]   pc;
+  logic [6:0]   return_pc;
+  logic [3:0]   k;
+  logic [5:0]   n;
+  logic [3:0]   count;
+  logic         layer_held;
+  logic         running;
+  logic [1:0]   phase;
+  logic         waiting;
+  logic [7:0]   flags;
+  logic [7:0]   flags_before;
+  logic [31:0]  fixed;
+  logic [31:0]  high_half;
+  logic [31:0]  low_half;
+  logic [5:0]   address_held;
+  logic signed [32:0] fix_held;
+  logic               fix_left;
+  logic               fix_zero;
+  logic [4:0]         fix_distance;
+  instruction_t current;
+  logic [4:0]   select;
+  logic [36:0]  value;
+  logic [5:0]   address;
+  logic [3:0]   z_index;
 
-  assign current = program_word(pc);
 
-  function automatic logic [3:0] indexed(input logic [1:0] mode, input logic [3:0] k_value);
-    case (mode)
-      I_K: return k_value;
-      I_K_BEFORE: return k_value - 4'd1;
-      I_K_AFTER: return k_value + 4'd1;
-      default: return 4'd0;
+  function automatic logic [3:0] z_of(input logic [4:0] code, input logic [3:0] k_value);
+    case (code)
+      R_ZK: return {1'b0, k_value[2:0]};
+      R_ZK_AFTER: return {1'b0, 3'(k_value + 4'd1)};
+      R_ZK_BEFORE: return {1'b0, 3'(k_value - 4'd1)};
+      default: return code[3:0];
     endcase
   endfunction
 
-  function automatic logic [36:0] source(input logic [5:0] address, input logic [1:0] mode,
-                                         input logic [3:0] k_value);
-    logic [3:0] index;
-    logic [5:0] effective;
-    index = indexed(mode, k_value);
-    effective = address + 6'(index);
-    case (address)
-      S_ALPHA: return alpha_float(alpha_value[index[2:0]*32 +: 32], alpha_gain[index[2:0]*3 +: 3]);
-      S_SQUARE: return {1'b0, square_exponent[index[2:0]*12 +: 12], square_mantissa[index[2:0]*24 +: 24]};
-      S_START: return start_value(index[2:0]);
-      S_ZERO: return ZERO;
-      S_ONE: return ONE;
-      S_BOUND: return BOUND;
-      S_THREE: return THREE;
-      default: return register_file[effective];
+  // One read port: operand a in phase 0, operand b in phase 1
+  always_comb begin
+    select = (phase == 2'd0) ? current.a : current.b;
+    z_index = z_of(select, k);
+    case (select)
+      S_LOW: value = unpack(word[31:0]);
+      S_HIGH: value = unpack(word[63:32]);
+      S_ZERO: value = ZERO;
+      S_ONE: value = ONE;
+      S_BOUND: value = BOUND;
+      S_THREE: value = THREE;
+      S_START: value = start_value(k[2:0]);
+      default: value = register_file[z_index];
     endcase
-  endfunction
+    case (current.index)
+      I_K: address = current.base + 6'(k);
+      I_K_BEFORE: address = current.base + 6'(k) - 6'd1;
+      default: address = current.base;
+    endcase
+  end
 
-  assign d_address = current.d + 6'(indexed(current.d_index, k));
-  assign a_value = source(current.a, current.a_index, k);
-  assign b_value = source(current.b, current.b_index, k);
+  // Float unit
+  logic        float_load_a;
+  logic        float_load_b;
+  logic        float_start;
+  logic [1:0]  float_op;
+  logic [36:0] float_operand;
+  logic        float_done;
+  logic [36:0] float_result;
+  logic        arithmetic;
+  logic        convert;
+  logic [35:0] convert_magnitude;
+  logic        convert_sign;
+  logic signed [11:0] convert_exponent;
+
+  assign arithmetic = current.op == O_ADD || current.op == O_SUB || current.op == O_MUL || current.op == O_DIV;
+  assign convert = current.op == O_CVTN || current.op == O_CVTA;
 
   always_comb begin
-    float_op = 2'd0;
+    float_load_a = running && !waiting && arithmetic && phase == 2'd0;
+    float_load_b = running && !waiting && arithmetic && phase == 2'd1;
+    float_start = float_load_b || (running && !waiting && convert);
     case (current.op)
       O_MUL: float_op = 2'd1;
       O_DIV: float_op = 2'd2;
+      O_CVTN, O_CVTA: float_op = 2'd3;
       default: float_op = 2'd0;
     endcase
-    float_start = running && !waiting
-                  && (current.op == O_ADD || current.op == O_SUB || current.op == O_MUL || current.op == O_DIV);
+    float_operand = value;
+    if (current.op == O_SUB && phase == 2'd1) begin
+      float_operand[36] = ~value[36] & (value[23:0] != '0);
+    end
+    if (current.op == O_CVTN) begin
+      convert_sign = 1'b0;
+      convert_magnitude = 36'(word[34:0]);
+      convert_exponent = '0;
+    end else begin
+      convert_sign = word[31];
+      convert_magnitude = word[31] ? 36'(-$signed(word[31:0])) : 36'(word[31:0]);
+      convert_exponent = 12'sd6 - $signed({7'd0, word[34:32], 2'b00});
+    end
   end
 
   float_unit u_float (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (float_start),
-    .op     (float_op),
-    .a      (a_value),
-    .b      ((current.op == O_SUB) ? {~b_value[36] & (b_value[23:0] != '0), b_value[35:0]} : b_value),
-    .done   (float_done),
-    .result (float_result)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .load_a           (float_load_a),
+    .load_b           (float_load_b),
+    .operand          (float_operand),
+    .start            (float_start),
+    .op               (float_op),
+    .convert_sign     (convert_sign),
+    .convert_magnitude(convert_magnitude),
+    .convert_exponent (convert_exponent),
+    .done             (float_done),
+    .result           (float_result)
   );
 
-  // Sturm step values
-  logic [36:0] term_used;
-  logic [36:0] last_value;
+  // Special operations work on operand a one cycle after it is read
+  logic [36:0]        held;
+  always_ff @(posedge clk) begin
+    held <= value;
+  end
+
+  logic [36:0]        special;
+  logic signed [11:0] power;
+  logic               odd;
+  logic [36:0]        term_used;
+  logic [36:0]        first_scaled;
   logic signed [11:0] top_exponent;
-  logic               any_nonzero;
-  logic [36:0] first_value_scaled;
-  logic signed [11:0] seed_power;
+  logic               top_seen;
+  logic signed [11:0] fix_shift;
+  logic signed [32:0] fix_window;
+  logic signed [31:0] fix_rounded;
+  logic [36:0]        t2_value;
 
   always_comb begin
-    last_value = register_file[R_LAST];
-    term_used = register_file[R_TERM];
-    if (term_used[23:0] == '0) begin
-      term_used = {~last_value[36], 12'(last_value[35:24] - 12'(TINY_SHIFT)), 24'h800000};
-    end
-    top_exponent = '0;
-    any_nonzero = 1'b0;
-    for (int z = 0; z < 8; z++) begin
-      if (register_file[R_Z + 6'(z)][23:0] != '0) begin
-        if (!any_nonzero || $signed(register_file[R_Z + 6'(z)][35:24]) > top_exponent) begin
-          top_exponent = register_file[R_Z + 6'(z)][35:24];
+    special = held;
+    power = $signed(held[35:24]) + 12'sd23;
+    odd = power[0];
+    case (current.op)
+      O_HALF: begin
+        if (held[23:0] != '0) begin
+          special[35:24] = 12'(held[35:24] - 12'd1);
         end
-        any_nonzero = 1'b1;
       end
+      O_SCALE: begin
+        if (held[23:0] != '0) begin
+          special[35:24] = 12'($signed(held[35:24]) + 12'($signed(flags_before[6:0])) * 12'sd2);
+        end
+      end
+      O_CLAMP: begin
+        if (less({1'b0, held[35:0]}, ONE)) begin
+          special = (held[36] || held[23:0] == '0) ? {1'b1, ONE[35:0]} : ONE;
+        end
+      end
+      O_SEED: begin
+        special = {1'b0, 12'(-12'sd24 - ((power - 12'(odd)) >>> 1)), seed_mantissa({odd, held[22:20]}), 16'd0};
+      end
+      O_RESCALE: begin
+        if (held[23:0] != '0) begin
+          special[35:24] = 12'(held[35:24] - top_exponent);
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    // Sturm step: a zero term becomes a tiny one of the other sign
+    term_used = register_file[1];
+    if (term_used[23:0] == '0) begin
+      term_used = {~register_file[R_G7[3:0]][36], 12'(register_file[R_G7[3:0]][35:24] - 12'(TINY_SHIFT)),
+                   24'h800000};
     end
-    first_value_scaled = register_file[R_FIRST_VALUE];
-    first_value_scaled[35:24] = 12'(first_value_scaled[35:24] - 12'(USABLE_RATIO_BITS));
-    seed_power = $signed(a_value[35:24]) + 12'sd23;
+    first_scaled = register_file[R_FIRST[3:0]];
+    first_scaled[35:24] = 12'(first_scaled[35:24] - 12'(USABLE_RATIO_BITS));
+
+    // Weight: -t2 2^44, rounded half up
+    t2_value = register_file[R_T2[3:0]];
+    fix_shift = -($signed(t2_value[35:24]) + 12'sd44);
+    fix_window = t2_value[36] ? 33'(t2_value[23:0]) : -33'(t2_value[23:0]);
+    if (fix_zero) begin
+      fix_rounded = '0;
+    end else if (fix_left) begin
+      fix_rounded = 32'(fix_held <<< fix_distance);
+    end else begin
+      fix_rounded = 32'(((fix_held >>> fix_distance) + 33'sd1) >>> 1);
+    end
+  end
+
+  // Register file port
+  logic read_next;
+  logic write_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_re <= 1'b0;
+      mem_we <= 1'b0;
+    end else begin
+      mem_re <= read_next;
+      mem_we <= write_next;
+    end
+  end
+
+  assign read_next = running && !waiting && phase == 2'd0 && (current.op == O_LD || current.op == O_LDN);
+  assign write_next = running && !waiting && phase == 2'd1 && current.op == O_ST;
+  assign mem_raddr = address_held;
+  assign mem_waddr = address_held;
+
+  // A store packs operand a, then operand b, then writes both halves from registers
+  assign mem_wdata = {high_half, low_half};
+
+  // One write port into the registers
+  logic        write_enable;
+  logic [3:0]  write_address;
+  logic [36:0] write_data;
+
+  always_comb begin
+    write_enable = 1'b0;
+    write_address = z_of(current.d, k);
+    write_data = (current.op == O_MOV) ? value : special;
+    if (running && waiting && float_done) begin
+      write_enable = 1'b1;
+      write_data = float_result;
+    end else if (running && !waiting) begin
+      case (current.op)
+        O_MOV: write_enable = 1'b1;
+        O_HALF, O_SCALE, O_CLAMP, O_SEED, O_RESCALE: write_enable = phase == 2'd1;
+        O_STURM: begin
+          write_enable = 1'b1;
+          write_address = R_G6[3:0];
+          write_data = term_used;
+        end
+        O_BISECT: begin
+          write_enable = 1'b1;
+          write_address = (count > (4'd7 - 4'(layer_held))) ? R_G5[3:0] : R_G4[3:0];
+          write_data = register_file[0];
+        end
+        O_USABLE: begin
+          write_enable = !layer_held;
+          write_address = R_FIRST[3:0];
+          write_data = register_file[R_G4[3:0]];
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
+    if (write_enable) begin
+      register_file[write_address] <= write_data;
+    end
+  end
+
+  // Sequencer; the next instruction is read from the program one cycle ahead
+  always_ff @(posedge clk) begin
+    logic [6:0] pc_next;
+    pc_next = pc;
     if (!rst_n) begin
       running <= 1'b0;
       waiting <= 1'b0;
       done <= 1'b0;
-      pc <= '0;
+      phase <= '0;
+      pc_next = '0;
       usable <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         running <= 1'b1;
         waiting <= 1'b0;
-        pc <= '0;
-        layer <= 1'b0;
-        usable <= '0;
+        phase <= '0;
+        pc_next = layer ? P_LAYER : 7'd0;
+        layer_held <= layer;
+        if (!layer) begin
+          usable <= '0;
+        end
         k <= '0;
         n <= '0;
       end else if (running && waiting) begin
         if (float_done) begin
-          register_file[d_address] <= float_result;
           waiting <= 1'b0;
-          pc <= pc + 7'd1;
+          phase <= '0;
+          pc_next = pc + 7'd1;
         end
       end else if (running) begin
-        pc <= pc + 7'd1;
+        pc_next = pc + 7'd1;
+        phase <= '0;
         case (current.op)
           O_ADD, O_SUB, O_MUL, O_DIV: begin
+            pc_next = pc;
+            phase <= phase + 2'd1;
+            if (phase == 2'd1) begin
+              waiting <= 1'b1;
+            end
+          end
+          O_CVTN, O_CVTA: begin
+            pc_next = pc;
             waiting <= 1'b1;
-            pc <= pc;
           end
-          O_MOV: register_file[d_address] <= a_value;
-          O_HALF: begin
-            register_file[d_address] <= a_value;
-            if (a_value[23:0] != '0) begin
-              register_file[d_address][35:24] <= 12'(a_value[35:24] - 12'd1);
+          O_LD, O_LDN: begin
+            address_held <= address;
+            if (phase != 2'd2) begin
+              pc_next = pc;
+              phase <= phase + 2'd1;
+            end else begin
+              word <= mem_rdata;
+              if (current.op == O_LDN) begin
+                flags_before <= flags;
+                flags <= mem_rdata[42:35];
+              end
             end
           end
-          O_SEED: begin
-            register_file[d_address] <= {1'b0, 12'(-12'sd24 - ((seed_power - 12'(seed_power[0])) >>> 1)),
-                                         seed_mantissa({seed_power[0], a_value[22:20]})};
-          end
-          O_CLAMP: begin
-            register_file[d_address] <= a_value;
-            if (less({1'b0, a_value[35:0]}, ONE)) begin
-              register_file[d_address] <= (a_value[36] || a_value[23:0] == '0) ? {1'b1, ONE[35:0]} : ONE;
+          O_ST: begin
+            if (phase == 2'd0) begin
+              high_half <= (current.a == S_FIX) ? fixed : pack(value);
+              address_held <= address;
+            end
+            if (phase == 2'd1) begin
+              low_half <= pack(value);
+            end
+            if (phase != 2'd2) begin
+              pc_next = pc;
+              phase <= phase + 2'd1;
             end
           end
-          O_STURM: begin
-            if (term_used[36] != last_value[36]) begin
-              count <= count + 4'd1;
+          O_MOV: begin
+          end
+          O_HALF, O_SCALE, O_CLAMP, O_SEED, O_RESCALE: begin
+            if (phase == 2'd0) begin
+              pc_next = pc;
+              phase <= 2'd1;
             end
-            register_file[R_BEFORE] <= last_value;
-            register_file[R_LAST] <= term_used;
+          end
+          O_BISECT: begin
+          end
+          O_TOFIX: begin
+            if (phase == 2'd0) begin
+              pc_next = pc;
+              phase <= 2'd1;
+              fix_held <= fix_window;
+              fix_left <= fix_shift <= 12'sd0;
+              fix_zero <= fix_shift > 12'sd26;
+              fix_distance <= (fix_shift <= 12'sd0) ? 5'(-fix_shift) : 5'(fix_shift - 12'sd1);
+            end else begin
+              fixed <= fix_rounded;
+            end
           end
           O_CINIT: begin
             count <= '0;
             k <= '0;
-            register_file[R_BEFORE] <= ZERO;
-            register_file[R_LAST] <= ONE;
           end
-          O_BISECT: begin
-            if (count > (4'd7 - 4'(layer))) begin
-              register_file[R_HIGH] <= register_file[R_MID];
-            end else begin
-              register_file[R_LOW] <= register_file[R_MID];
+          O_STURM: begin
+            if (term_used[36] != register_file[R_G7[3:0]][36]) begin
+              count <= count + 4'd1;
             end
           end
           O_USABLE: begin
-            if (!layer) begin
-              usable[0] <= !less(register_file[R_VALUE], USABLE_FIRST);
-              register_file[R_FIRST_VALUE] <= register_file[R_VALUE];
+            if (!layer_held) begin
+              usable[0] <= !less(register_file[R_G4[3:0]], USABLE_FIRST);
             end else begin
-              usable[1] <= usable[0] && !less(register_file[R_VALUE], first_value_scaled);
+              usable[1] <= usable[0] && !less(register_file[R_G4[3:0]], first_scaled);
             end
           end
-          O_RESCALE: begin
-            for (int z = 0; z < 8; z++) begin
-              if (register_file[R_Z + 6'(z)][23:0] != '0) begin
-                register_file[R_Z + 6'(z)][35:24] <= 12'(register_file[R_Z + 6'(z)][35:24] - top_exponent);
-              end
+          O_TOP: begin
+            if (phase == 2'd0) begin
+              pc_next = pc;
+              phase <= 2'd1;
+            end else if (held[23:0] != '0 && (!top_seen || $signed(held[35:24]) > top_exponent)) begin
+              top_exponent <= held[35:24];
+              top_seen <= 1'b1;
             end
           end
-          O_TOFIX: weights[(32'(layer) * 8 + 32'(k)) * 16 +: 16] <= to_fixed(a_value);
-          O_KSET: k <= current.target[3:0];
+          O_KSET: begin
+            k <= current.target[3:0];
+            top_seen <= 1'b0;
+          end
           O_KLOOP: begin
             k <= k + 4'd1;
-            if (k + 4'd1 != current.d[3:0]) begin
-              pc <= current.target;
+            if (k + 4'd1 != 4'(current.a)) begin
+              pc_next = current.target;
             end
           end
           O_KDLOOP: begin
             if (k != 4'd0) begin
               k <= k - 4'd1;
-              pc <= current.target;
+              pc_next = current.target;
             end
           end
           O_NSET: n <= current.target[5:0];
           O_NLOOP: begin
             n <= n - 6'd1;
             if (n != 6'd1) begin
-              pc <= current.target;
+              pc_next = current.target;
             end
           end
           O_JZERO: begin
-            if (a_value[23:0] == '0) begin
-              pc <= current.target;
+            if (phase == 2'd0) begin
+              pc_next = pc;
+              phase <= 2'd1;
+            end else if (held[23:0] == '0) begin
+              pc_next = current.target;
             end
           end
           O_JKZ: begin
             if (k == 4'd0) begin
-              pc <= current.target;
+              pc_next = current.target;
             end
           end
           O_JK7: begin
             if (k == 4'd7) begin
-              pc <= current.target;
+              pc_next = current.target;
             end
           end
           O_JL0: begin
-            if (!layer) begin
-              pc <= current.target;
+            if (!layer_held) begin
+              pc_next = current.target;
+            end
+          end
+          O_JL1: begin
+            if (layer_held) begin
+              pc_next = current.target;
             end
           end
           O_JNUSABLE: begin
-            if (!usable[layer]) begin
-              pc <= current.target;
+            if (!usable[layer_held]) begin
+              pc_next = current.target;
             end
           end
-          O_JMP: pc <= current.target;
+          O_JBROKEN: begin
+            if (flags_before[7]) begin
+              pc_next = current.target;
+            end
+          end
+          O_JMP: pc_next = current.target;
           O_CALL: begin
             return_pc <= pc + 7'd1;
-            pc <= current.target;
+            pc_next = current.target;
           end
-          O_RET: pc <= return_pc;
-          O_CLRUSABLE: usable[layer] <= 1'b0;
-          O_NEXTLAYER: begin
-            if (!layer && two_layers) begin
-              layer <= 1'b1;
-              pc <= current.target;
-            end else begin
-              running <= 1'b0;
-              done <= 1'b1;
-            end
-          end
+          O_RET: pc_next = return_pc;
+          O_CLRUSABLE: usable[layer_held] <= 1'b0;
           default: begin
+            running <= 1'b0;
+            done <= 1'b1;
           end
         endcase
       end
     end
+    pc <= pc_next;
+    current <= program_word(pc_next);
   end
 
 endmodule
