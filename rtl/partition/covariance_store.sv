@@ -40,16 +40,68 @@ module covariance_store #(
     end
   end
 
-  // Saturating add of one 27-bit update to a 32-bit entry
+  // Saturating add of one 27-bit update to a 32-bit entry. Above bit 26 the sum can only
+  // differ from the entry by one step, so both limits are found from the carry out of bit 26
+  // and a zero test of the low bits that needs no carries. A Sklansky prefix tree gives that carry.
   function automatic logic [31:0] add_saturate(input logic signed [31:0] entry, input logic signed [26:0] update);
-    logic signed [32:0] sum;
-    sum = 33'(entry) + 33'(update);
-    if (sum > 33'sd2147483647) begin
+    logic [27:0]        half;
+    logic [27:0]        carry;
+    logic [27:0]        propagate;
+    logic [26:0]        low;
+    logic               low_zero;
+    logic               carry_out;
+    logic               negative;
+    logic signed [4:0]  high;
+    logic signed [4:0]  high_up;
+    logic signed [4:0]  high_down;
+    logic signed [4:0]  high_sum;
+    logic               above;
+    logic               below;
+    int                 source;
+
+    // Add the low 27 bits
+    half = {1'b0, entry[26:0] ^ update[26:0]};
+    carry = {1'b0, entry[26:0] & update[26:0]};
+    propagate = half;
+    for (int level = 0; level < 5; level++) begin
+      for (int position = 0; position < 28; position++) begin
+        if (position[level]) begin
+          source = ((position >> level) << level) - 1;
+          carry[position] = carry[position] | (propagate[position] & carry[source]);
+          propagate[position] = propagate[position] & propagate[source];
+        end
+      end
+    end
+    low = half[26:0] ^ {carry[25:0], 1'b0};
+    carry_out = carry[26];
+
+    // Test the low sum for zero bit by bit
+    low_zero = (entry[0] ^ update[0]) == 1'b0;
+    for (int position = 1; position < 27; position++) begin
+      low_zero &= (entry[position] ^ update[position]) == (entry[position - 1] | update[position - 1]);
+    end
+
+    // Step the high bits, both ways ahead of the carry, and find the limits
+    negative = update[26];
+    high = entry[31:27];
+    high_up = high + 5'sd1;
+    high_down = high - 5'sd1;
+    if (carry_out == negative) begin
+      high_sum = high;
+    end else if (carry_out) begin
+      high_sum = high_up;
+    end else begin
+      high_sum = high_down;
+    end
+    above = high == 5'sd15 && carry_out && !negative;
+    below = (high == -5'sd16 && !carry_out && negative)
+            || (low_zero && ((high == -5'sd16 && carry_out == negative) || (high == -5'sd15 && !carry_out && negative)));
+    if (above) begin
       return 32'sd2147483647;
-    end else if (sum < -33'sd2147483647) begin
+    end else if (below) begin
       return -32'sd2147483647;
     end
-    return sum[31:0];
+    return {high_sum, low};
   endfunction
 
   logic [127:0] bank_rdata [BANKS];
@@ -106,7 +158,6 @@ module covariance_store #(
     logic             sum_valid;
     logic [2:0]       sum_bank;
     logic [7:0]       sum_address;
-    logic [COUNT-1:0] sum_lane;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -126,23 +177,28 @@ module covariance_store #(
       fetch_lane <= request_lane;
       sum_bank <= fetch_bank;
       sum_address <= fetch_address;
-      sum_lane <= fetch_lane;
       write_target[path] <= sum_bank;
       write_at[path] <= sum_address;
     end
 
-    // Add the lane's update, which it still holds three cycles after handing it over.
-    // Zero the write data in every other cycle, so that a clear needs no data multiplexer
-    // at the bank ports.
+    // Take the lane's update while the word is fetched, two cycles after the lane handed it
+    // over, so that the add starts from registers
+    logic [107:0] picked;
     logic [107:0] update;
 
     always_comb begin
-      update = '0;
+      picked = '0;
       for (int lane = 0; lane < COUNT; lane++) begin
-        update |= sum_lane[lane] ? update_data[108 * (FIRST + lane) +: 108] : 108'd0;
+        picked |= fetch_lane[lane] ? update_data[108 * (FIRST + lane) +: 108] : 108'd0;
       end
     end
 
+    always_ff @(posedge clk) begin
+      update <= picked;
+    end
+
+    // Add the update. Zero the write data in every other cycle, so that a clear needs no data
+    // multiplexer at the bank ports.
     always_ff @(posedge clk) begin
       if (!sum_valid) begin
         write_word[path] <= '0;

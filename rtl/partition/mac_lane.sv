@@ -60,6 +60,148 @@ module mac_lane (
     end
   end
 
+  // Multiply with four real products, so that no pre-add stands before the Booth encoders.
+  // Rows are formed modulo 2^51, the width of the closing sums, and the complex product keeps
+  // them modulo 2^50, the width of its sums, so that every carry-save pair can go into its sum
+  // unresolved. A product of the accumulating modes fits 48 bits, and the solver reads only
+  // bits 47:0.
+  localparam int WIDTH = 51;
+  localparam int SUM = 50;
+  localparam int ROWS = 17;
+
+  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
+  typedef logic [7:0][2:0]            digits_t;
+
+  // Encode radix-4 Booth digits as {negative, two, one}
+  function automatic digits_t booth_digits(input logic [15:0] b, input int count, input logic negate);
+    digits_t    digits;
+    logic [2:0] window;
+
+    digits = '0;
+    for (int digit = 0; digit < 8; digit++) begin
+      if (digit < count) begin
+        window = {b[2 * digit + 1], b[2 * digit], digit == 0 ? 1'b0 : b[2 * digit - 1]};
+        digits[digit][0] = window[1] ^ window[0];
+        digits[digit][1] = window == 3'b100 || window == 3'b011;
+        digits[digit][2] = window[2] ^ negate;
+      end
+    end
+    return digits;
+  endfunction
+
+  // Place the partial products of first_a x first_b + second_a x second_b in 2 count + 1 rows.
+  // Each row's sign bit is inverted and the constant that this takes away is added in the
+  // last row, so no row is sign-extended. The two last digits' negation bits share a column,
+  // so their sum goes into that row as two bits.
+  function automatic rows_t product_rows(input logic [31:0] first_a, input digits_t first_b,
+                                         input logic [31:0] second_a, input digits_t second_b,
+                                         input int count);
+    rows_t            rows;
+    logic [WIDTH-1:0] correction;
+    logic [31:0]      a;
+    logic [2:0]       digit_code;
+    logic             bit_value;
+    logic             lower_bit;
+
+    rows = '0;
+    correction = '0;
+    for (int product = 0; product < 2; product++) begin
+      a = product == 0 ? first_a : second_a;
+      for (int digit = 0; digit < 8; digit++) begin
+        if (digit < count) begin
+          digit_code = product == 0 ? first_b[digit] : second_b[digit];
+          for (int position = 0; position <= 32; position++) begin
+            bit_value = position < 32 ? a[position] : a[31];
+            lower_bit = position == 0 ? 1'b0 : a[position - 1];
+            bit_value = ((digit_code[0] && bit_value) || (digit_code[1] && lower_bit)) ^ digit_code[2];
+            if (position == 32) begin
+              bit_value = !bit_value;
+            end
+            rows[count * product + digit][2 * digit + position] = bit_value;
+          end
+          correction = correction - (WIDTH'(1) << (2 * digit + 32));
+          if (digit + 1 < count) begin
+            rows[count * product + digit + 1][2 * digit] = digit_code[2];
+          end
+        end
+      end
+    end
+    correction[2 * count - 2] = first_b[count - 1][2] ^ second_b[count - 1][2];
+    correction[2 * count - 1] = first_b[count - 1][2] && second_b[count - 1][2];
+    rows[2 * count] = correction;
+    return rows;
+  endfunction
+
+  // Reduce rows to keep rows with layers of 3:2 counters, and four rows to two with a 4:2 compressor
+  function automatic rows_t reduce(input rows_t rows, input int count, input int keep);
+    rows_t            layer;
+    rows_t            next;
+    logic [WIDTH-1:0] partial;
+    logic [WIDTH-1:0] carry_in;
+    int               size;
+    int               used;
+    int               index;
+
+    layer = rows;
+    size = count;
+    for (int level = 0; level < 6; level++) begin
+      if (size == 4 && keep == 2) begin
+        partial = layer[0] ^ layer[1] ^ layer[2];
+        carry_in = ((layer[0] & layer[1]) | (layer[0] & layer[2]) | (layer[1] & layer[2])) << 1;
+        next = '0;
+        next[0] = (layer[0] ^ layer[1]) ^ (layer[2] ^ layer[3]) ^ carry_in;
+        next[1] = ((partial & layer[3]) | (partial & carry_in) | (layer[3] & carry_in)) << 1;
+        layer = next;
+        size = 2;
+      end else if (size > keep) begin
+        next = '0;
+        used = 0;
+        index = 0;
+        for (int group = 0; group < ROWS / 3; group++) begin
+          if (index + 3 <= size && size - group > keep) begin
+            next[used] = layer[index] ^ layer[index + 1] ^ layer[index + 2];
+            next[used + 1] = ((layer[index] & layer[index + 1]) | (layer[index] & layer[index + 2])
+                              | (layer[index + 1] & layer[index + 2])) << 1;
+            used += 2;
+            index += 3;
+          end
+        end
+        for (int rest = 0; rest < ROWS; rest++) begin
+          if (index < size) begin
+            next[used] = layer[index];
+            used++;
+            index++;
+          end
+        end
+        layer = next;
+        size = used;
+      end
+    end
+    return layer;
+  endfunction
+
+  // Add with a Sklansky prefix tree, so that every carry takes log2(WIDTH) levels
+  function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
+    logic [WIDTH-1:0] half;
+    logic [WIDTH-1:0] carry;
+    logic [WIDTH-1:0] propagate;
+    int               source;
+
+    half = a ^ b;
+    carry = a & b;
+    propagate = half;
+    for (int level = 0; (1 << level) < WIDTH; level++) begin
+      for (int position = 0; position < WIDTH; position++) begin
+        if (position[level]) begin
+          source = ((position >> level) << level) - 1;
+          carry[position] = carry[position] | (propagate[position] & carry[source]);
+          propagate[position] = propagate[position] & propagate[source];
+        end
+      end
+    end
+    return half ^ {carry[WIDTH-2:0], 1'b0};
+  endfunction
+
   // Select the operands
   logic               operand_any;
   logic signed [31:0] next_a_real;
@@ -92,18 +234,18 @@ module mac_lane (
     end
   end
 
-  // Operand stage
+  // Operand stage, with b as Booth digits. The digits of bi carry the sign of ai bi in Re,
+  // and Im takes them with the opposite sign.
   logic               s0_any;
   logic               s0_valid;
   logic               s0_stream;
   logic               s0_first;
   logic               s0_last;
   logic               s0_entry;
-  logic               s0_conj;
   logic signed [31:0] s0_a_real;
   logic signed [31:0] s0_a_imag;
-  logic signed [15:0] s0_b_real;
-  logic signed [15:0] s0_b_imag;
+  digits_t            s0_digits_real;
+  digits_t            s0_digits_imag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,11 +263,10 @@ module mac_lane (
     s0_first <= mul_valid || (stream_valid ? stream_first : cov_first);
     s0_last <= stream_valid ? stream_last : cov_last;
     s0_entry <= cov_entry;
-    s0_conj <= next_conj;
     s0_a_real <= next_a_real;
     s0_a_imag <= next_a_imag;
-    s0_b_real <= next_b_real;
-    s0_b_imag <= next_b_imag;
+    s0_digits_real <= booth_digits(next_b_real, 8, 1'b0);
+    s0_digits_imag <= booth_digits(next_b_imag, 8, !next_conj);
   end
 
   // Latch the closing state with the last entry of a row
@@ -150,162 +291,69 @@ module mac_lane (
     end
   end
 
-  // Multiply with three real products: m1 = ar br, m2 = ai bi, m3 = (ar + ai)(br + bi).
-  // Re = m1 - m2 and Im = m3 - m1 - m2, and for a conjugated b the signs of bi and so of m2 turn.
-  // Every row is kept modulo 2^48, which holds the complex product whole.
-  localparam int WIDTH = 48;
-  localparam int ROWS = 10;
+  // Multiply, first stage: Re and Im each as six carry-save rows.
+  // Re = ar br - ai bi and Im = ar bi + ai br, and for a conjugated b the signs of bi turn.
+  rows_t               real_rows;
+  rows_t               imag_rows;
+  logic [5:0][SUM-1:0] s1_real;
+  logic [5:0][SUM-1:0] s1_imag;
+  logic                s1_any;
+  logic                s1_valid;
+  logic                s1_stream;
+  logic                s1_first;
+  logic                s1_last;
+  logic                s1_entry;
 
-  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
-  typedef logic [1:0][WIDTH-1:0]      pair_t;
+  always_comb begin
+    real_rows = reduce(product_rows(s0_a_real, s0_digits_real, s0_a_imag, s0_digits_imag, 8), 17, 6);
+    imag_rows = reduce(product_rows(s0_a_imag, s0_digits_real, s0_a_real, s0_digits_imag ^ {8{3'b100}}, 8), 17, 6);
+  end
 
-  // Form the radix-4 Booth partial products of a x b as rows to be summed.
-  // Each row's sign bit is inverted and the constant that this takes away is added in
-  // the last row, so no row is sign-extended.
-  function automatic rows_t booth_rows(input logic [32:0] a, input int a_width,
-                                       input logic [17:0] b, input int digits,
-                                       input logic negate, input logic [WIDTH-1:0] offset);
-    rows_t              rows;
-    logic [WIDTH-1:0]   correction;
-    logic [2:0]         window;
-    logic               one;
-    logic               two;
-    logic               negative;
-    logic               bit_value;
-    logic               lower_bit;
-
-    rows = '0;
-    correction = offset;
-    for (int digit = 0; digit < ROWS - 1; digit++) begin
-      if (digit < digits) begin
-        window = {b[2 * digit + 1], b[2 * digit], digit == 0 ? 1'b0 : b[2 * digit - 1]};
-        one = window[1] ^ window[0];
-        two = window == 3'b100 || window == 3'b011;
-        negative = window[2] ^ negate;
-        for (int position = 0; position <= a_width; position++) begin
-          bit_value = position < a_width ? a[position] : a[a_width - 1];
-          lower_bit = position == 0 ? 1'b0 : a[position - 1];
-          bit_value = ((one && bit_value) || (two && lower_bit)) ^ negative;
-          if (position == a_width) begin
-            bit_value = !bit_value;
-          end
-          if (2 * digit + position < WIDTH) begin
-            rows[digit][2 * digit + position] = bit_value;
-          end
-        end
-        correction = correction - (WIDTH'(1) << (2 * digit + a_width));
-        if (digit + 1 < digits) begin
-          rows[digit + 1][2 * digit] = negative;
-        end else begin
-          correction[2 * digit] = negative;
-        end
-      end
-    end
-    rows[digits] = correction;
-    return rows;
-  endfunction
-
-  // Reduce rows to a carry-save pair with layers of 3:2 compressors
-  function automatic pair_t compress(input rows_t rows, input int count);
-    rows_t layer;
-    rows_t next;
-    int    size;
-    int    used;
-    int    index;
-
-    layer = rows;
-    size = count;
-    for (int level = 0; level < 6; level++) begin
-      if (size > 2) begin
-        next = '0;
-        used = 0;
-        index = 0;
-        for (int group = 0; group < ROWS / 3; group++) begin
-          if (index + 3 <= size) begin
-            next[used] = layer[index] ^ layer[index + 1] ^ layer[index + 2];
-            next[used + 1] = ((layer[index] & layer[index + 1]) | (layer[index] & layer[index + 2])
-                              | (layer[index + 1] & layer[index + 2])) << 1;
-            used += 2;
-            index += 3;
-          end
-        end
-        for (int rest = 0; rest < 2; rest++) begin
-          if (index < size) begin
-            next[used] = layer[index];
-            used++;
-            index++;
-          end
-        end
-        layer = next;
-        size = used;
-      end
-    end
-    return {layer[1], layer[0]};
-  endfunction
-
-  // Multiply, first stage: each real product as a carry-save pair
-  logic [32:0] a_sum;
-  logic [16:0] b_sum;
-  pair_t       s1_first_product;
-  pair_t       s1_second_product;
-  pair_t       s1_middle_product;
-  logic        s1_any;
-  logic        s1_valid;
-  logic        s1_stream;
-  logic        s1_first;
-  logic        s1_last;
-  logic        s1_entry;
-
-  assign a_sum = 33'(s0_a_real) + 33'(s0_a_imag);
-  assign b_sum = s0_conj ? 17'(s0_b_real) - 17'(s0_b_imag) : 17'(s0_b_real) + 17'(s0_b_imag);
-
-  // Add 2 to m3, because the second stage negates m1 as the sum of its inverted rows
   always_ff @(posedge clk) begin
-    s1_first_product <= compress(booth_rows(33'(s0_a_real), 32, 18'(s0_b_real), 8, 1'b0, '0), 9);
-    s1_second_product <= compress(booth_rows(33'(s0_a_imag), 32, 18'(s0_b_imag), 8, !s0_conj, '0), 9);
-    s1_middle_product <= compress(booth_rows(a_sum, 33, 18'(signed'(b_sum)), 9, 1'b0, WIDTH'(2)), 10);
+    for (int index = 0; index < 6; index++) begin
+      s1_real[index] <= real_rows[index][SUM-1:0];
+      s1_imag[index] <= imag_rows[index][SUM-1:0];
+    end
     s1_stream <= s0_stream;
     s1_first <= s0_first;
     s1_last <= s0_last;
     s1_entry <= s0_entry;
   end
 
-  // Multiply, second stage: the complex product
-  rows_t              real_rows;
-  rows_t              imag_rows;
-  pair_t              real_pair;
-  pair_t              imag_pair;
-  logic signed [47:0] s2_real;
-  logic signed [47:0] s2_imag;
-  logic               s2_any;
-  logic               s2_valid;
-  logic               s2_stream;
-  logic               s2_first;
-  logic               s2_last;
-  logic               s2_entry;
+  // Multiply, second stage: each part as a carry-save pair
+  rows_t                 real_stage;
+  rows_t                 imag_stage;
+  rows_t                 real_pair;
+  rows_t                 imag_pair;
+  logic [1:0][SUM-1:0]   s2_real;
+  logic [1:0][SUM-1:0]   s2_imag;
+  logic                  s2_any;
+  logic                  s2_valid;
+  logic                  s2_stream;
+  logic                  s2_first_real;
+  logic                  s2_first_imag;
+  logic                  s2_last;
+  logic                  s2_entry;
 
   always_comb begin
-    real_rows = '0;
-    real_rows[0] = s1_first_product[0];
-    real_rows[1] = s1_first_product[1];
-    real_rows[2] = s1_second_product[0];
-    real_rows[3] = s1_second_product[1];
-    imag_rows = '0;
-    imag_rows[0] = s1_middle_product[0];
-    imag_rows[1] = s1_middle_product[1];
-    imag_rows[2] = ~s1_first_product[0];
-    imag_rows[3] = ~s1_first_product[1];
-    imag_rows[4] = s1_second_product[0];
-    imag_rows[5] = s1_second_product[1];
-    real_pair = compress(real_rows, 4);
-    imag_pair = compress(imag_rows, 6);
+    real_stage = '0;
+    imag_stage = '0;
+    for (int index = 0; index < 6; index++) begin
+      real_stage[index] = WIDTH'(s1_real[index]);
+      imag_stage[index] = WIDTH'(s1_imag[index]);
+    end
+    real_pair = reduce(real_stage, 6, 2);
+    imag_pair = reduce(imag_stage, 6, 2);
   end
 
   always_ff @(posedge clk) begin
-    s2_real <= real_pair[0] + real_pair[1];
-    s2_imag <= imag_pair[0] + imag_pair[1];
+    for (int index = 0; index < 2; index++) begin
+      s2_real[index] <= real_pair[index][SUM-1:0];
+      s2_imag[index] <= imag_pair[index][SUM-1:0];
+    end
     s2_stream <= s1_stream;
-    s2_first <= s1_first;
+    s2_first_real <= s1_first;
+    s2_first_imag <= s1_first;
     s2_last <= s1_last;
     s2_entry <= s1_entry;
   end
@@ -324,22 +372,33 @@ module mac_lane (
     end
   end
 
-  // Accumulate the products of one sum
+  // Accumulate the products of one sum: one 3:2 layer, then the only carry-propagate add.
+  // Each part has its own copy of the first flag, which drives 50 gates.
   logic signed [49:0] sum_real;
   logic signed [49:0] sum_imag;
   logic               sum_done;
   logic               sum_stream;
   logic               sum_entry;
+  rows_t              real_terms;
+  rows_t              imag_terms;
+
+  always_comb begin
+    real_terms = '0;
+    imag_terms = '0;
+    real_terms[0] = WIDTH'(s2_first_real ? 50'd0 : sum_real);
+    imag_terms[0] = WIDTH'(s2_first_imag ? 50'd0 : sum_imag);
+    for (int index = 0; index < 2; index++) begin
+      real_terms[index + 1] = WIDTH'(s2_real[index]);
+      imag_terms[index + 1] = WIDTH'(s2_imag[index]);
+    end
+    real_terms = reduce(real_terms, 3, 2);
+    imag_terms = reduce(imag_terms, 3, 2);
+  end
 
   always_ff @(posedge clk) begin
     if (s2_any) begin
-      if (s2_first) begin
-        sum_real <= 50'(s2_real);
-        sum_imag <= 50'(s2_imag);
-      end else begin
-        sum_real <= sum_real + 50'(s2_real);
-        sum_imag <= sum_imag + 50'(s2_imag);
-      end
+      sum_real <= SUM'(prefix_add(real_terms[0], real_terms[1]));
+      sum_imag <= SUM'(prefix_add(imag_terms[0], imag_terms[1]));
     end
   end
 
@@ -358,24 +417,33 @@ module mac_lane (
 
   assign mul_product = {sum_imag[47:0], sum_real[47:0]};
 
-  // Round the sum: covariance updates keep 27 bits, stream rows 32
+  // Round the sum: covariance updates keep 27 bits, stream rows 32. The rounding carry is
+  // taken from the low bits, so only an increment is left for the adder.
   function automatic logic signed [26:0] round_shift_8(input logic signed [34:0] value);
-    logic signed [34:0] biased;
-    biased = value + 35'sd128 - 35'(value[34]);
-    return 27'(biased >>> 8);
+    logic round_up;
+    round_up = value[7] && (!value[34] || value[6:0] != 7'd0);
+    return 27'(prefix_add(WIDTH'(value[34:8]), WIDTH'(round_up)));
   endfunction
 
+  // The limits are found from the bits above 30 and a zero or ones test of the rest, beside the increment
   function automatic logic signed [31:0] round_saturate_16(input logic signed [49:0] value);
-    logic signed [49:0] biased;
-    logic signed [33:0] shifted;
-    biased = value + 50'sd32768 - 50'(value[49]);
-    shifted = 34'(biased >>> 16);
-    if (shifted > 34'sd2147483647) begin
+    logic        round_up;
+    logic [30:0] low;
+    logic [2:0]  top;
+    logic        carry;
+    logic        low_zero;
+
+    round_up = value[15] && (!value[49] || value[14:0] != 15'd0);
+    low = value[46:16];
+    carry = round_up && low == '1;
+    top = value[49:47] + 3'(carry);
+    low_zero = carry || (!round_up && low == '0);
+    if (!top[2] && top[1:0] != 2'b00) begin
       return 32'sd2147483647;
-    end else if (shifted < -34'sd2147483647) begin
+    end else if (top[2] && (top[1:0] != 2'b11 || low_zero)) begin
       return -32'sd2147483647;
     end
-    return shifted[31:0];
+    return {top[0], 31'(prefix_add(WIDTH'(low), WIDTH'(round_up)))};
   endfunction
 
   logic signed [26:0] update_real;
@@ -383,7 +451,7 @@ module mac_lane (
   logic [53:0]        update_entry [2];
   logic signed [31:0] row_real;
   logic signed [31:0] row_imag;
-  logic               close_start;
+  logic               close_launch;
 
   assign update_real = round_shift_8(sum_real[34:0]);
   assign update_imag = round_shift_8(sum_imag[34:0]);
@@ -404,24 +472,26 @@ module mac_lane (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
-      close_start <= 1'b0;
     end else begin
       update_valid <= sum_done && !sum_stream && sum_entry;
-      close_start <= sum_done && sum_stream;
     end
   end
 
   assign update_data = {update_entry[1], update_entry[0]};
 
-  // Sequence the closing products of a row: one in projection, eight in reduction
+  // Sequence the closing products of a row: one in projection, eight in reduction.
+  // The first is issued in the cycle in which the row is rounded, so that its weight is
+  // encoded while the row is registered, and the multiply gets two stages.
   logic       close_active;
   logic [2:0] close_step;
+
+  assign close_launch = sum_done && sum_stream;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_active <= 1'b0;
       close_step <= 3'd0;
-    end else if (close_start) begin
+    end else if (close_launch) begin
       close_active <= close_reduce;
       close_step <= close_reduce ? 3'd1 : 3'd0;
     end else if (close_active) begin
@@ -430,77 +500,107 @@ module mac_lane (
     end
   end
 
-  logic               close_issue;
-  logic [2:0]         close_index;
-  logic [2:0]         close_target;
-  logic [23:0]        weight;
-  logic signed [12:0] weight_real;
-  logic signed [12:0] weight_imag;
+  logic        close_issue;
+  logic [2:0]  close_index;
+  logic [2:0]  close_target;
+  logic [23:0] weight;
+  logic [11:0] weight_real;
+  logic [11:0] weight_imag;
 
-  assign close_issue = close_start || close_active;
-  assign close_index = close_start ? 3'd0 : close_step;
+  assign close_issue = close_launch || close_active;
+  assign close_index = close_launch ? 3'd0 : close_step;
   assign close_target = close_reduce ? close_index : {2'd0, close_polarization};
   assign weight = close_reduce ? close_weights[24 * close_index[2:1] +: 24] : close_own;
 
-  // Use j*w for the imaginary part: Im(conj(w) z) = Re(conj(j w) z)
-  always_comb begin
-    if (close_index[0]) begin
-      weight_real = -13'(signed'(weight[23:12]));
-      weight_imag = 13'(signed'(weight[11:0]));
-    end else begin
-      weight_real = 13'(signed'(weight[11:0]));
-      weight_imag = 13'(signed'(weight[23:12]));
-    end
-  end
+  // Use j*w for the imaginary part: Im(conj(w) z) = Re(conj(j w) z), so the real weight
+  // is then -Im(w), which its Booth digits carry as a negation
+  assign weight_real = close_index[0] ? weight[23:12] : weight[11:0];
+  assign weight_imag = close_index[0] ? weight[11:0] : weight[23:12];
 
-  // Register the closing operand
-  logic               c0_valid;
-  logic signed [12:0] c0_weight_real;
-  logic signed [12:0] c0_weight_imag;
-  logic [2:0]         c0_target;
-  logic               c0_first;
+  // Register the closing operand as Booth digits
+  logic        c0_valid;
+  digits_t     c0_digits_real;
+  digits_t     c0_digits_imag;
+  logic [2:0]  c0_target;
+  logic        c0_first;
 
   always_ff @(posedge clk) begin
-    c0_weight_real <= weight_real;
-    c0_weight_imag <= weight_imag;
+    c0_digits_real <= booth_digits({{4{weight_real[11]}}, weight_real}, 6, close_index[0]);
+    c0_digits_imag <= booth_digits({{4{weight_imag[11]}}, weight_imag}, 6, 1'b0);
     c0_target <= close_target;
     c0_first <= close_first;
   end
 
-  // Closing multiply
-  logic signed [45:0] c1_term;
-  logic               c1_valid;
-  logic [2:0]         c1_target;
-  logic               c1_first;
+  // Closing multiply, first stage: the 13 rows of both products reduced to six
+  rows_t                 close_rows;
+  logic [5:0][WIDTH-1:0] c1_rows;
+  logic                  c1_valid;
+  logic [2:0]            c1_target;
+  logic                  c1_first;
+
+  assign close_rows = reduce(product_rows(row_real, c0_digits_real, row_imag, c0_digits_imag, 6), 13, 6);
 
   always_ff @(posedge clk) begin
-    c1_term <= 46'(row_real * c0_weight_real) + 46'(row_imag * c0_weight_imag);
+    c1_rows <= close_rows[5:0];
     c1_target <= c0_target;
     c1_first <= c0_first;
+  end
+
+  // Closing sums: 0 and 1 are 51 bits, 2 to 7 only ever hold A entries, which fit 48 bits
+  logic signed [50:0] power_total [2];
+  logic signed [47:0] entry_total [2:7];
+  logic signed [50:0] total [8];
+
+  // Closing multiply, second stage: the term as a carry-save pair, and the sum it goes to
+  rows_t                 term_pair;
+  logic [1:0][WIDTH-1:0] c2_term;
+  logic signed [50:0]    c2_base;
+  logic                  c2_valid;
+  logic [2:0]            c2_target;
+
+  assign term_pair = reduce(rows_t'(c1_rows), 6, 2);
+
+  always_ff @(posedge clk) begin
+    c2_term <= term_pair[1:0];
+    c2_base <= c1_first ? 51'sd0 : total[c1_target];
+    c2_target <= c1_target;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_valid <= 1'b0;
       c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
     end else begin
       c0_valid <= close_issue;
       c1_valid <= c0_valid;
+      c2_valid <= c1_valid;
     end
   end
 
-  // Closing sums: P0 and P1 in projection, A entries in reduction
-  // Sums 2 to 7 only ever hold A entries, which fit 48 bits, so they are kept at that width.
-  logic signed [50:0] power_total [2];
-  logic signed [47:0] entry_total [2:7];
-  logic signed [50:0] total [8];
+  // Add to the closing sums: P0 and P1 in projection, A entries in reduction
+  rows_t              total_terms;
+  logic signed [50:0] total_next;
+
+  // The sum is read a cycle ahead of its write. Products in flight together always go to
+  // different sums, which the assertion below checks.
+  always_comb begin
+    total_terms = '0;
+    total_terms[0] = c2_base;
+    total_terms[1] = c2_term[0];
+    total_terms[2] = c2_term[1];
+    total_terms = reduce(total_terms, 3, 2);
+    total_next = prefix_add(total_terms[0], total_terms[1]);
+  end
+
+  distinct_sums: assert property (@(posedge clk) disable iff (!rst_n) c1_valid && c2_valid |-> c1_target != c2_target);
 
   always_ff @(posedge clk) begin
-    if (c1_valid) begin
-      if (c1_target[2:1] == 2'd0) begin
-        power_total[c1_target[0]] <= (c1_first ? 51'sd0 : power_total[c1_target[0]]) + 51'(c1_term);
+    if (c2_valid) begin
+      if (c2_target[2:1] == 2'd0) begin
+        power_total[c2_target[0]] <= total_next;
       end else begin
-        entry_total[c1_target] <= (c1_first ? 48'sd0 : entry_total[c1_target]) + 48'(c1_term);
+        entry_total[c2_target] <= total_next[47:0];
       end
     end
   end

@@ -394,11 +394,22 @@ module projection_control #(
 
   // Scale a power: round off three bits and clamp at zero.
   // Every negative sum rounds to zero or below, so its sign bit alone picks the clamp,
-  // which keeps the 51-bit carry out of the select.
+  // which keeps the 51-bit carry out of the select. The rounding increment takes its
+  // carries from a Sklansky prefix tree of AND gates.
   function automatic logic [47:0] power_code(input logic signed [50:0] total_power);
-    logic [50:0] biased;
-    biased = total_power + 51'sd4;
-    return total_power[50] ? 48'd0 : biased[50:3];
+    logic [47:0] carry;
+    int          source;
+
+    carry = {total_power[49:3], total_power[2]};
+    for (int level = 0; level < 6; level++) begin
+      for (int position = 0; position < 48; position++) begin
+        if (position[level]) begin
+          source = ((position >> level) << level) - 1;
+          carry[position] = carry[position] & carry[source];
+        end
+      end
+    end
+    return total_power[50] ? 48'd0 : total_power[50:3] ^ carry;
   endfunction
 
   // Register the lane's sums before scaling them
