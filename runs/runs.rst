@@ -57,3 +57,33 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - -
      - -
      - 37,229 cells, die 800.9 x 412.6 um
+   * - R5
+     - 6ca0f9c +
+     - top
+     - placement
+     - -217.6
+     - -17,489
+     - -8.0
+     - -
+     - -
+     - 36,643 cells
+   * - R6
+     - a007b72
+     - partition, 3 lanes
+     - placement
+     - -247.8
+     - -57,954
+     - -
+     - -
+     - -
+     - 147,848 cells (131,435 synthesized)
+   * - R7
+     - a007b72 +
+     - partition, 3 lanes
+     - placement
+     - -166.2
+     - -52,778
+     - -
+     - -
+     - -
+     - 147,521 cells (130,909 synthesized)
