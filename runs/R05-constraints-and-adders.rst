@@ -20,7 +20,7 @@ R5 (commit ``6ca0f9c`` with the new flow constraints, on R3's partition views) p
 R6 and R7: adders in synthesis
 ------------------------------
 
-R6 placed the partition of commit ``a007b72``, with the lanes' products compressed as Wallace trees, at -247.8 ps. Its placed paths still ran through chains of full-adder cells: the synthesis tool builds the sums and products that the RTL writes as operators into one tree with one carry network, but gives adders and compressors written out by hand only the optimization of other logic. R7 is the same commit with synthesis told to read hand-written adders, products and chains back: -166.2 ps, with 524 fewer synthesized cells. This setting is now the default of the synthesis script. A third build at high synthesis effort gave the same netlist as R7.
+R6 placed the partition of commit ``a007b72``, with the lanes' products compressed as Wallace trees, at -247.8 ps. Its placed paths still ran through chains of full-adder cells: the synthesis tool builds the sums and products that the RTL writes as operators into one tree with one carry network, but gives adders and compressors written out by hand only the optimization of other logic. R7 is the same commit with synthesis told to read hand-written adders, products and chains back: -166.2 ps, with 524 fewer synthesized cells. This setting is now the default of the synthesis script. A third build with the synthesis effort set to high gave the same cell count and slack as R7.
 
 .. list-table::
    :header-rows: 1
