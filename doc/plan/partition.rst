@@ -90,14 +90,40 @@ The complex product is exact unless both components of ``a`` are ``-2^31`` and `
 Sample buffer
 -------------
 
-The buffer takes the 32 ``chan_`` beats of an RB into 32 registers of 128 bits, beat ``k`` into register ``k``. With the chan beat order of the interface, sample ``(a, r)`` lands in beat ``8a + r div 4``, so the 1,024 bits of one antenna are four adjacent registers' worth of a straight port order. The subband is taken from the first beat. An RB is kept only if ``chan_last`` comes with beat 31 and without ``chan_error``. Any other ending, early or late, empties the buffer, and beats after the 32nd are dropped until ``chan_last``.
+The buffer holds the 128 samples of an RB in rings of 32-bit registers, which turn by one sample a cycle while the lanes take their operands. With the chan beat order of the interface, sample ``(a, r)`` comes in beat ``8a + r div 4`` at slot ``r mod 4``. The subband is taken from the first beat. An RB is kept only if ``chan_last`` comes with beat 31 and without ``chan_error``. Any other ending, early or late, empties the buffer, and beats after the 32nd are dropped until ``chan_last``.
 
-The buffer takes no beat while it holds a good RB or feeds the lanes from it. It is free again once the last round's operands have left for lane 0, and it reports itself idle ``LANES + 11`` cycles later, when the last lane's last write-back is in the banks. Lane ``n`` takes its operands ``n`` cycles after lane 0 from a chain of ``n`` registers, so the next RB can be loaded while the later lanes finish.
+Column operands. Lane 0 meets the column pairs ``j x LANES mod 16`` in turn, and these fall into ``g = gcd(LANES, 16)`` classes of ``16 / g`` pairs. Each class is a ring of ``128 / g`` samples. When lane 0 takes its first operand, position ``8i + 4e + a`` of ring ``k`` holds antenna ``a`` of column ``2((i x LANES + k) mod 16) + e``. Lane ``n = k + g u`` reads ring ``k`` at the fixed tap ``8s - n`` (modulo the ring length), where ``s = u x (LANES / g)^-1 mod (16 / g)``. Because lane ``n`` runs ``n`` cycles behind lane 0, the tap then holds exactly the sample of its step, so no lane has a multiplexer or a delay register on its column operand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``LANES``
+     - Rings
+     - Samples a ring
+   * - 3, 5, 7, 9
+     - 1
+     - 128
+   * - 6
+     - 2
+     - 64
+   * - 4
+     - 4
+     - 32
+   * - 8
+     - 8
+     - 16
+
+Row operands. Four row rings of four samples turn every cycle. Row ``r`` is kept in row ring ``r mod 4``, and lane ``n`` reads its position ``-n mod 4``, where it finds the antenna of its step. Rows ``2m`` and ``2m + 1`` are captured from the column tap of the lane that takes word 0 (for ``m = 0``), word 17 (``m = 1``) or word ``33m - 32`` (``m`` from 2), while that word's column pair ``m`` passes it. Every capture after the first ends at least 15 words before the row is first used and starts after the last use of the row that it replaces, and no round holds more than one capture. In the first four steps of round 0, lane 0 takes row 0 from its own column tap, because its row and column are the same samples and their capture is still under way.
+
+Loading. The rings turn three times between ``go`` and lane 0's first operand, so each beat is written to fixed positions three places above where its samples must be at that time. The positions of the next beat are written in every cycle in which a beat could be taken, whether one comes or not, so that their write enables start at registers. They keep the last write, which is the beat.
+
+The buffer takes no beat while it holds a good RB or feeds lane 0 from it. It is free again one cycle before lane 0's last operand, and it reports itself idle ``LANES + 11`` cycles later, when the last lane's last write-back is in the banks. The rings stop with lane 0's last operand, and only the positions that still feed a later lane's tap turn on, each until its sample has reached the tap. The offset of three keeps the first beats of the next RB off these positions for every ``LANES``, so the next RB can be loaded while the later lanes finish, with the timing of the lanes and of ``chan_ready`` unchanged.
 
 Accumulation schedule
 ---------------------
 
-The 512 words of the covariance (row ``r``, column pair ``m``) are numbered ``w = 16r + m``, so word ``w`` lies in bank ``w mod 8`` at address ``64s + w div 8``. Every lane spends a round of 8 cycles on one word. In round ``j``, lane ``n`` takes word ``w = j x LANES + n`` (if ``w < 512``), and the RB takes ``ceil(512 / LANES)`` rounds. In step ``k`` of the round the lane multiplies ``h[k mod 4][r]`` by ``conj(h[k mod 4][2m + k div 4])``. All lanes of a round share the antenna and the column parity of the step, so the buffer selects one antenna's 16 columns of one parity and rotates them by ``w0 mod 16`` (``w0`` being the round's first word), after which lane ``n`` finds its column at position ``n`` and takes it ``n`` cycles later. The row operand is one of two broadcast rows, ``w0 div 16`` and the next one.
+The 512 words of the covariance (row ``r``, column pair ``m``) are numbered ``w = 16r + m``, so word ``w`` lies in bank ``w mod 8`` at address ``64s + w div 8``. Every lane spends a round of 8 cycles on one word. In round ``j``, lane ``n`` takes word ``w = j x LANES + n`` (if ``w < 512``), and the RB takes ``ceil(512 / LANES)`` rounds. In step ``k`` of the round the lane multiplies ``h[k mod 4][r]`` by ``conj(h[k mod 4][2m + k div 4])``. The sample buffer hands every lane both operands of its step (see Sample buffer).
 
 Lane ``n`` runs ``delay(n) = n`` cycles behind lane 0. It starts round ``j`` in cycle ``8j + n``, hands its update over in cycle ``8j + n + 12``, its word is read in cycle ``8j + n + 13`` and written back in cycle ``8j + n + 16``. Because lanes 0 to 7 hand over their updates in different cycles, one read-modify-write path serves all eight banks. A ninth lane meets lane 0 of the next round, so at 9 lanes lane 8 has a second path of its own. A path runs one stage a cycle:
 
@@ -325,14 +351,14 @@ The table gives unit syntheses at the slow corner, with the flow's three thresho
      - -44
    * - ``sample_buffer``
      - 3
-     - 20,280
-     - 5,181
-     - -4
+     - 14,650
+     - 4,693
+     - +50
    * - ``sample_buffer``
      - 8
-     - 23,670
-     - 7,505
-     - +69
+     - 15,810
+     - 4,705
+     - +26
    * - ``covariance_store``
      - 3
      - 2,460

@@ -27,27 +27,100 @@ module sample_buffer #(
 );
 
   localparam int WORDS = 512;
+  localparam int ROUNDS = (WORDS + LANES - 1) / LANES;
   // Cycles from the last operand issue to the last write-back in the banks, which the
   // last lane makes LANES - 1 cycles after lane 0
   localparam int DRAIN = 11 + LANES;
   localparam int DRAIN_BITS = $clog2(DRAIN + 1);
 
-  // Load beats; sample (a, r) lands in beat 8a + r/4
-  logic [127:0] beats [32];
-  logic [5:0]   count;
-  logic [1:0]   subband;
-  logic         running;
-  logic [DRAIN_BITS-1:0] drain;
-  logic         last_round;
-  logic         round_end;
+  function automatic int gcd(input int first, input int second);
+    int left = first;
+    int right = second;
+    int rest;
+    for (int step = 0; step < 32 && right != 0; step++) begin
+      rest = left % right;
+      left = right;
+      right = rest;
+    end
+    return left;
+  endfunction
 
-  assign chan_take = chan_valid && !full && !running;
+  function automatic int inverse(input int value, input int modulus);
+    for (int factor = 1; factor < modulus; factor++) begin
+      if ((value * factor) % modulus == 1) begin
+        return factor;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Ring geometry. Lane 0 meets the pairs w0 mod 16 = j LANES mod 16 in turn, so the pairs
+  // fall into RINGS classes that each take PERIOD rounds, and each class is a ring of
+  // 8 samples a round. Position 8i + 4e + a of ring k holds antenna a of column
+  // 2((i LANES + k) mod 16) + e while lane 0 takes its first operand.
+  localparam int RINGS = gcd(LANES, 16);
+  localparam int LENGTH = 128 / RINGS;
+  localparam int PERIOD = 16 / RINGS;
+  // The ring turns three times between go and the first operand, so a beat is
+  // written three positions above its place at that time.
+  localparam int PREROLL = 3;
+
+  function automatic int ring_column(input int ring, input int position);
+    return 2 * (((position / 8) * LANES + ring) % 16) + (position / 4) % 2;
+  endfunction
+
+  // Lane n = k + RINGS u reads ring k where its pair comes u rounds of its ring after
+  // lane k, less its n cycles of delay
+  function automatic int lane_tap(input int lane);
+    int shift;
+    shift = ((lane / RINGS) * inverse(LANES / RINGS, PERIOD)) % PERIOD;
+    return (8 * shift + LENGTH - lane) % LENGTH;
+  endfunction
+
+  // Tail turns of a position, after the ring stops with lane 0's last operand. A lane
+  // that still has n operands to take keeps the n positions above its tap turning,
+  // each only as long as it still feeds the tap.
+  function automatic int tail_stop(input int ring, input int position);
+    int stop = 0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane % RINGS == ring && (ROUNDS - 1) * LANES + lane < WORDS) begin
+        for (int offset = 0; offset < lane; offset++) begin
+          if ((lane_tap(lane) + offset) % LENGTH == position && lane - offset > stop) begin
+            stop = lane - offset;
+          end
+        end
+      end
+    end
+    return stop;
+  endfunction
+
+  // Load beats
+  logic [5:0]  count;
+  logic [1:0]  subband;
+  logic [31:0] beat_write;
+  logic        busy;
+
+  assign chan_take = chan_valid && !full && !busy;
+
+  // Keep the beat position also as one bit a beat. The positions of the next beat are
+  // written in every cycle in which a beat could be taken, whether one comes or not, so
+  // that the write enables start at registers and chan_valid stays out of them. They
+  // keep the last write, which is the beat.
+  logic [32:0] beat_next;
 
   always_ff @(posedge clk) begin
-    if (chan_take && !count[5]) begin
-      beats[count[4:0]] <= chan_data;
+    if (!rst_n) begin
+      beat_next <= 33'd1;
+    end else if (chan_take) begin
+      if (chan_last) begin
+        beat_next <= 33'd1;
+      end else if (!beat_next[32]) begin
+        beat_next <= beat_next << 1;
+      end
     end
   end
+
+  assign beat_write = {32{!full && !busy}} & beat_next[31:0];
 
   always_ff @(posedge clk) begin
     if (chan_take && count == 6'd0) begin
@@ -71,188 +144,292 @@ module sample_buffer #(
     end
   end
 
-  // Count rounds of eight operand cycles
-  logic [8:0] first_word;
-  logic [2:0] step;
+  // Count lane 0's rounds, from three cycles after go to one round past the last
+  logic [1:0]            start;
+  logic                  lane_run;
+  logic                  lane_run_next;
+  logic [2:0]            step;
+  logic [2:0]            step_next;
+  logic [9:0]            first_word;
+  logic [9:0]            first_word_next;
+  logic                  last_round;
+  logic                  last_round_next;
+  logic                  tail_round;
+  logic                  tail_round_next;
+  logic [DRAIN_BITS-1:0] drain;
+  logic [1:0]            run_subband;
 
-  assign last_round = 10'(first_word) + 10'(LANES) >= 10'(WORDS);
-  assign round_end = running && step == 3'd7;
+  assign lane_run_next = start[1] || (lane_run && !(step == 3'd7 && tail_round));
+  assign step_next = start[1] ? 3'd0 : step + 3'(lane_run);
+  assign first_word_next = start[1] ? 10'd0
+    : lane_run && step == 3'd7 ? first_word + 10'(LANES) : first_word;
+  assign tail_round_next = !start[1] && (lane_run && step == 3'd7 ? last_round : tail_round);
+  assign last_round_next = !start[1]
+    && (lane_run && step == 3'd7 ? first_word == 10'((ROUNDS - 2) * LANES) : last_round);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running <= 1'b0;
+      start <= 2'b00;
+      lane_run <= 1'b0;
       step <= 3'd0;
-      first_word <= 9'd0;
-      drain <= '0;
-    end else if (go) begin
-      running <= 1'b1;
-      step <= 3'd0;
-      first_word <= 9'd0;
-    end else if (running) begin
-      step <= step + 3'd1;
-      if (round_end) begin
-        first_word <= first_word + 9'(LANES);
-        running <= !last_round;
-        if (last_round) begin
-          drain <= DRAIN_BITS'(DRAIN);
-        end
+      first_word <= 10'd0;
+      tail_round <= 1'b0;
+      last_round <= 1'b0;
+    end else begin
+      start <= {start[0], go};
+      lane_run <= lane_run_next;
+      step <= step_next;
+      first_word <= first_word_next;
+      tail_round <= tail_round_next;
+      last_round <= last_round_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      run_subband <= subband;
+    end
+  end
+
+  // Register the controls of the next cycle, so that the beat and turn enables start
+  // at a register. Beats are taken again from the cycle before lane 0's last operand,
+  // the whole ring turns from go to that operand and the tails after it.
+  logic       ring_moving;
+  logic       ring_turn;
+  logic [8:1] tail_moving;
+  logic [8:0] tail_turn;
+  logic       lane_busy_next;
+  logic       ring_moving_next;
+  logic       tail_start_next;
+
+  assign lane_busy_next = lane_run_next && !tail_round_next
+    && !(last_round_next && step_next[2:1] == 2'b11);
+  assign ring_moving_next = lane_run_next && !tail_round_next
+    && !(last_round_next && step_next == 3'd7);
+  assign tail_start_next = lane_run_next && last_round_next && step_next == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      ring_moving <= 1'b0;
+      tail_moving <= '0;
+    end else begin
+      busy <= go || start[0] || lane_busy_next;
+      ring_moving <= go || start[0] || ring_moving_next;
+      for (int stop = 1; stop <= 8; stop++) begin
+        tail_moving[stop] <= tail_start_next
+          || (lane_run_next && tail_round_next && int'(step_next) < stop - 1);
       end
-    end else if (drain != '0) begin
+    end
+  end
+
+  assign ring_turn = go || ring_moving;
+  assign tail_turn = {tail_moving, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (lane_run && last_round && step == 3'd5) begin
+      drain <= DRAIN_BITS'(DRAIN);
+    end else if (!busy && drain != '0) begin
       drain <= drain - 1'b1;
     end
   end
 
-  assign idle = count == 6'd0 && !full && !running && drain == '0;
+  assign idle = count == 6'd0 && !full && !busy && drain == '0;
 
-  // Pick the antenna and column parity of this step, and the round's two rows
-  logic [1023:0] antenna;
-  logic [4:0]    row;
+  // Sample rings
+  logic [RINGS*LENGTH*32-1:0] held;
 
-  assign row = first_word[8:4];
+  for (genvar ring = 0; ring < RINGS; ring++) begin : gen_ring
+    for (genvar position = 0; position < LENGTH; position++) begin : gen_position
+      localparam int INDEX = ring * LENGTH + position;
+      localparam int NEXT = ring * LENGTH + (position + 1) % LENGTH;
+      localparam int LOADED = (position + LENGTH - PREROLL) % LENGTH;
+      localparam int COLUMN = ring_column(ring, LOADED);
+      localparam int BEAT = 8 * (LOADED % 4) + COLUMN / 4;
+      localparam int SLOT = COLUMN % 4;
+      localparam int STOP = tail_stop(ring, position);
 
-  always_comb begin
-    for (int beat = 0; beat < 8; beat++) begin
-      antenna[128 * beat +: 128] = beats[{step[1:0], 3'(beat)}];
-    end
-  end
+      logic [31:0] sample;
+      logic        write;
+      logic        turn;
+      logic        keep;
 
-  logic         pick_valid;
-  logic [2:0]   pick_step;
-  logic [8:0]   pick_word;
-  logic [1:0]   pick_subband;
-  logic [511:0] pick_columns;
-  logic [31:0]  pick_row;
-  logic [31:0]  pick_next_row;
+      // Select one source with its own enable, which maps onto one and-or cell a bit
+      assign write = beat_write[BEAT];
+      assign turn = !write && (ring_turn || tail_turn[STOP]);
+      assign keep = !write && !(ring_turn || tail_turn[STOP]);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= running;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (running) begin
-      pick_step <= step;
-      pick_word <= first_word;
-      pick_subband <= subband;
-      for (int pair = 0; pair < 16; pair++) begin
-        pick_columns[32 * pair +: 32] <= antenna[32 * (2 * pair + int'(step[2])) +: 32];
+      always_ff @(posedge clk) begin
+        sample <= ({32{keep}} & sample) | ({32{turn}} & held[32 * NEXT +: 32])
+          | ({32{write}} & chan_data[32 * SLOT +: 32]);
       end
-      pick_row <= antenna[32 * row +: 32];
-      pick_next_row <= antenna[32 * 5'(row + 5'd1) +: 32];
+
+      assign held[32 * INDEX +: 32] = sample;
     end
   end
 
-  // Rotate the column pairs so that lane n finds pair (first word + n) mod 16 at position n.
-  // The first word is a multiple of LANES, so only the offsets that are multiples of
-  // gcd(LANES, 16) occur, and the rotator is built for those alone.
-  function automatic int gcd(input int first, input int second);
-    int left = first;
-    int right = second;
-    int rest;
-    for (int step = 0; step < 32 && right != 0; step++) begin
-      rest = left % right;
-      left = right;
-      right = rest;
+  // Lane words and steps
+  logic [LANES*10-1:0] lane_word;
+  logic [LANES*3-1:0]  lane_step;
+  logic [LANES*32-1:0] column;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    localparam int TAP = (lane % RINGS) * LENGTH + lane_tap(lane);
+
+    logic       behind;
+    logic [9:0] word;
+    logic [2:0] lane_step_here;
+
+    // A lane whose round has not started yet still works on lane 0's previous round
+    assign behind = int'(step) < lane;
+    assign word = behind ? first_word + 10'(lane) - 10'(LANES) : first_word + 10'(lane);
+    assign lane_step_here = step - 3'(lane);
+
+    assign lane_word[10 * lane +: 10] = word;
+    assign lane_step[3 * lane +: 3] = lane_step_here;
+    assign column[32 * lane +: 32] = held[32 * TAP +: 32];
+
+    assign cov_valid[lane] = lane_run && !word[9];
+    assign cov_b[32 * lane +: 32] = column[32 * lane +: 32];
+    assign cov_first[lane] = lane_step_here[1:0] == 2'd0;
+    assign cov_last[lane] = lane_step_here[1:0] == 2'd3;
+    assign cov_entry[lane] = lane_step_here[2];
+    assign cov_tag[11 * lane +: 11] = {run_subband, word[8:0]};
+  end
+
+  // Capture rows 2m and 2m+1 from the lane that takes word 0, 17, or 33m - 32 for m from
+  // 2, while its column pair m passes its tap. Every capture after the first ends at least
+  // 15 words before the row's first use and starts after the last use of the row it replaces.
+  logic             capture_active;
+  logic [6:0]       capture_left;
+  logic [6:0]       capture_step;
+  logic [6:0]       capture_left_next;
+  logic [3:0]       capture_pair;
+  logic [LANES-1:0] capture_hit;
+  logic [31:0]      capture_sample;
+  logic [3:0][3:0]  capture_write;
+  logic             capture_end;
+  logic             capture_done;
+
+  // Change of the capture word less lane 0's word: the next capture word comes 17 or 33
+  // words on, and lane 0 moves LANES words on at the end of a round. The distance stays
+  // within -LANES and 33 + LANES while a capture is due, so it is kept modulo 128.
+  function automatic int capture_change(input int code);
+    int change = 0;
+    if (code[2]) begin
+      change = code[1] ? 17 : 33;
     end
-    return left;
+    if (code[0]) begin
+      change = change - LANES;
+    end
+    return change;
   endfunction
 
-  localparam logic [3:0] OFFSET_MASK = 4'(~(gcd(LANES, 16) - 1));
+  // Distance at which a lane takes the capture word in the next cycle, before this
+  // cycle's change
+  function automatic int capture_target(input int lane, input int code);
+    return (code[3] ? lane - LANES : lane) - capture_change(code);
+  endfunction
 
-  logic [3:0]   offset;
-  logic [511:0] rotated;
+  logic [2:0] change_code;
 
-  assign offset = pick_word[3:0] & OFFSET_MASK;
+  assign change_code = {capture_done, capture_pair < 4'd2, lane_run && step == 3'd7};
 
+  // Pick every change and target from constants, so that only one add remains
   always_comb begin
-    for (int position = 0; position < 16; position++) begin
-      rotated[32 * position +: 32] = pick_columns[32 * 4'(unsigned'(position) + 32'(offset)) +: 32];
+    capture_step = '0;
+    for (int code = 0; code < 8; code++) begin
+      if (change_code == 3'(code)) begin
+        capture_step = 7'(capture_change(code));
+      end
     end
+    capture_left_next = start[1] ? 7'd0 : capture_left + capture_step;
   end
-
-  // Operands of every lane
-  logic [LANES-1:0]   lane_valid;
-  logic [LANES*32-1:0] lane_a;
-  logic [LANES*32-1:0] lane_b;
-  logic [LANES*11-1:0] lane_tag;
-  logic               lane_first;
-  logic               lane_last;
-  logic               lane_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid <= '0;
+      capture_active <= 1'b0;
+      capture_left <= 7'd0;
+      capture_pair <= 4'd0;
+      capture_hit <= '0;
+      capture_done <= 1'b0;
     end else begin
+      capture_left <= capture_left_next;
+      capture_done <= capture_end;
+      if (start[1]) begin
+        capture_active <= 1'b1;
+        capture_pair <= 4'd0;
+      end else if (capture_done) begin
+        capture_active <= capture_pair != 4'd15;
+        capture_pair <= capture_pair + 4'd1;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_valid[lane] <= pick_valid && 10'(pick_word) + 10'(lane) < 10'(WORDS);
+        capture_hit[lane] <= start[1] ? lane == 0 : capture_active && lane_run_next
+          && capture_left == capture_target_of(lane, {int'(step_next) < lane, change_code});
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pick_valid) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_a[32 * lane +: 32] <= int'(offset) + lane >= 16 ? pick_next_row : pick_row;
-        lane_b[32 * lane +: 32] <= rotated[32 * lane +: 32];
-        lane_tag[11 * lane +: 11] <= {pick_subband, 9'(pick_word + 9'(lane))};
+  function automatic logic [6:0] capture_target_of(input int lane, input logic [3:0] code);
+    logic [6:0] target = '0;
+    for (int value = 0; value < 16; value++) begin
+      if (code == 4'(value)) begin
+        target = 7'(capture_target(lane, value));
       end
-      lane_first <= pick_step[1:0] == 2'd0;
-      lane_last <= pick_step[1:0] == 2'd3;
-      lane_entry <= pick_step[2];
+    end
+    return target;
+  endfunction
+
+  always_comb begin
+    capture_sample = '0;
+    capture_write = '0;
+    capture_end = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (capture_hit[lane]) begin
+        capture_sample = capture_sample | column[32 * lane +: 32];
+        capture_write[{capture_pair[0], lane_step[3 * lane + 2]}][3 - lane % 4] = 1'b1;
+        capture_end = capture_end || lane_step[3 * lane +: 3] == 3'd7;
+      end
     end
   end
 
-  // Lane n takes its operands n cycles after lane 0
-  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    if (lane == 0) begin : gen_direct
-      assign cov_valid[lane] = lane_valid[lane];
-      assign cov_a[32 * lane +: 32] = lane_a[32 * lane +: 32];
-      assign cov_b[32 * lane +: 32] = lane_b[32 * lane +: 32];
-      assign cov_tag[11 * lane +: 11] = lane_tag[11 * lane +: 11];
-      assign cov_first[lane] = lane_first;
-      assign cov_last[lane] = lane_last;
-      assign cov_entry[lane] = lane_entry;
-    end else begin : gen_delayed
-      logic        delayed_valid [lane];
-      logic [31:0] delayed_a [lane];
-      logic [31:0] delayed_b [lane];
-      logic [10:0] delayed_tag [lane];
-      logic [2:0]  delayed_flags [lane];
+  // Row rings: four rows of four antennas, turning every cycle. A position holds the
+  // antenna that lane n, reading position -n mod 4, takes as its row operand.
+  logic [4*4*32-1:0] rows;
+
+  for (genvar buffer = 0; buffer < 4; buffer++) begin : gen_row
+    for (genvar position = 0; position < 4; position++) begin : gen_position
+      logic [31:0] sample;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          for (int stage = 0; stage < lane; stage++) begin
-            delayed_valid[stage] <= 1'b0;
-          end
+        if (capture_write[buffer][position]) begin
+          sample <= capture_sample;
         end else begin
-          delayed_valid[0] <= lane_valid[lane];
-          for (int stage = 1; stage < lane; stage++) begin
-            delayed_valid[stage] <= delayed_valid[stage - 1];
-          end
+          sample <= rows[32 * (4 * buffer + (position + 1) % 4) +: 32];
         end
       end
 
-      always_ff @(posedge clk) begin
-        delayed_a[0] <= lane_a[32 * lane +: 32];
-        delayed_b[0] <= lane_b[32 * lane +: 32];
-        delayed_tag[0] <= lane_tag[11 * lane +: 11];
-        delayed_flags[0] <= {lane_entry, lane_last, lane_first};
-        for (int stage = 1; stage < lane; stage++) begin
-          delayed_a[stage] <= delayed_a[stage - 1];
-          delayed_b[stage] <= delayed_b[stage - 1];
-          delayed_tag[stage] <= delayed_tag[stage - 1];
-          delayed_flags[stage] <= delayed_flags[stage - 1];
-        end
-      end
+      assign rows[32 * (4 * buffer + position) +: 32] = sample;
+    end
+  end
 
-      assign cov_valid[lane] = delayed_valid[lane - 1];
-      assign cov_a[32 * lane +: 32] = delayed_a[lane - 1];
-      assign cov_b[32 * lane +: 32] = delayed_b[lane - 1];
-      assign cov_tag[11 * lane +: 11] = delayed_tag[lane - 1];
-      assign {cov_entry[lane], cov_last[lane], cov_first[lane]} = delayed_flags[lane - 1];
+  // Row operand of every lane. Lane 0 takes row 0 from its own column until the
+  // capture of row 0 has reached its tap.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_row_operand
+    localparam int ROW_TAP = (4 - lane % 4) % 4;
+
+    logic [1:0]  buffer;
+    logic [31:0] row;
+
+    assign buffer = lane_word[10 * lane + 4 +: 2];
+    assign row = rows[32 * (4 * buffer + ROW_TAP) +: 32];
+
+    if (lane == 0) begin : gen_first
+      assign cov_a[31:0] = first_word == 10'd0 && !step[2] ? column[31:0] : row;
+    end else begin : gen_other
+      assign cov_a[32 * lane +: 32] = row;
     end
   end
 
