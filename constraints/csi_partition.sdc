@@ -69,8 +69,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Test controls
 # The layout flow reads this file with scan_en and test_mode free, so that
-# shift paths get repaired too. Both come from the top's south pins like the
-# scan inputs and take their budget.
+# shift paths get repaired too. The top drives both from its south pins,
+# which it times from the clock edge, and its tree reaches the partition
+# pins at the centre within 250 ps; the partition's own tree to some 30,000
+# scan enables gets the rest of the cycle.
 set test_in [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 370 $test_in
+set_input_delay {*}$core -max 250 $test_in
 set_input_delay {*}$core -min 0 $test_in

@@ -29,7 +29,7 @@ Each level is timed in two modes, functional (``func``) and scan shift (``shift`
      - ``shift`` mode
      - the whole shift mode
 
-The layout flow reads the functional file alone, with ``test_mode`` and ``scan_en`` free, so that the shift paths get hold repair in the same runs. The sign-off modes then hold both pins by case analysis. The modes are listed in ``signoff/fils_csi.toml`` and ``signoff/csi_partition.toml``.
+The partition's layout flow reads its functional file alone, with ``test_mode`` and ``scan_en`` free and both given 250 ps of the cycle for the top's tree, so that the shift paths get hold repair in the same runs. The top's layout flow reads ``constraints/fils_csi.flow.sdc``, which sources the functional file, holds ``test_mode`` low, because with it free the flow would time the reset bypass muxes that only the shift mode uses, and times ``scan_en`` from the clock edge against each domain's own clock, with the paths between domains cut. The sign-off modes hold both pins by case analysis and read neither addition. The modes are listed in ``signoff/fils_csi.toml`` and ``signoff/csi_partition.toml``.
 
 Clocks
 ~~~~~~
