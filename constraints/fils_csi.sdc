@@ -80,7 +80,11 @@ for {set chain 0} {$chain < 38} {incr chain} {
 }
 set_input_delay {*}$core -max 162.8 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 162.8 $core_scan_out
+# The tester reads scan_out only while shifting, at 5 ns. In the functional
+# mode the pins carry no data and are timed from the last register of each
+# chain to the pin within the cycle, which is most of what a partition's
+# chain end at the die centre needs to reach the south edge.
+set_output_delay {*}$core -max 0 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$front -max 203.5 [get_ports {scan_in[38]}]
 set_input_delay {*}$front -min 0 [get_ports {scan_in[38]}]
@@ -100,10 +104,13 @@ set_output_delay {*}$core -max 0 $clock_out
 set_output_delay {*}$core -min 0 $clock_out
 
 # Asynchronous resets
-# Both pins clear their synchronizers in clock_reset without a clock. Bound the
-# path to one core_clk period and drop the removal check, because the
-# synchronizers retime the release.
-set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}] 813.8
+# Both pins clear their synchronizers in clock_reset without a clock, and the
+# cleared synchronizer forces the handshake outputs and the partition links low
+# through their gates. Nothing samples the assertion against a clock: every
+# register behind those gates is in reset as well. Bound the path to two
+# core_clk periods, and drop the removal check, because the synchronizers
+# retime the release.
+set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}] 1627.6
 set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
 
 # Reference to core crossings

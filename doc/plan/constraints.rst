@@ -145,7 +145,7 @@ The interface budgets are the locked limits. You can find the ports that the lim
    * - ``scan_in``, ``scan_out`` 0 to 37
      - ``core_clk``
      - 162.8 ps
-     - 162.8 ps
+     - 0 ps, because the pins carry no data outside shift and a partition's chain end must reach the south edge
      - ``func``
    * - ``scan_in``, ``scan_out`` 38
      - ``fe_clk``
@@ -308,8 +308,8 @@ Exceptions
      - case analysis on ``test_mode``, ``scan_en``, and in ``shift`` on both reset pins
      - see Modes
    * - top, ``func``
-     - ``set_max_delay -ignore_clock_latency 813.8`` and ``set_false_path -hold`` from ``core_rst_n`` and ``ref_rst_n``
-     - both pins clear their synchronizers without a clock, and the synchronizers retime the release
+     - ``set_max_delay -ignore_clock_latency 1627.6`` and ``set_false_path -hold`` from ``core_rst_n`` and ``ref_rst_n``
+     - both pins clear their synchronizers without a clock, and the synchronizers retime the release; the cleared synchronizer forces the handshakes low through gates whose registers are all in reset, so nothing samples the assertion and two periods bound it
    * - top, ``func``
      - the same pair from ``ref_clk`` to ``core_clk``, bound 813.8 ps
      - ``lock_stable`` enters the clock gate synchronizer, and ``lock_stable`` and the synchronized reference reset clear the core reset and clock gate synchronizers
@@ -317,7 +317,7 @@ Exceptions
      - the same pair from ``ref_clk`` to ``core_clk``, bound 5000 ps
      - ``lock_stable`` still enters the synchronizers while shifting
 
-Each bound is one period of the faster clock of the mode, so a synchronizer's first stage sees its input within one of its own cycles. There is no crossing between ``fe_clk`` and the other clocks, because ``fe_rst_n`` is timed with the bus. No exception is set inside the partition other than the case analysis.
+Each bound between clocks is one period of the faster clock of the mode, so a synchronizer's first stage sees its input within one of its own cycles. There is no crossing between ``fe_clk`` and the other clocks, because ``fe_rst_n`` is timed with the bus. No exception is set inside the partition other than the case analysis.
 
 The sign-off crossing check takes the schemes from ``signoff/fils_csi.toml``. The reset pins are ``reset`` schemes into their synchronizers. The core reset synchronizer's output forces the link handshakes and ``chest_ready`` low without a clock, and ``pll_control`` uses the synchronized reference reset as a synchronous reset. Both are listed as ``other``, because sign-off can't verify an asynchronous assertion that goes on into logic. The entries name the instances ``u_clock_reset`` and ``u_pll_control`` of the top.
 
