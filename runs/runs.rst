@@ -87,3 +87,23 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - -
      - -
      - 147,521 cells (130,909 synthesized)
+   * - R8
+     - e2e3feb
+     - partition, 3 lanes
+     - placement
+     - -91.1
+     - -1,466
+     - +9.9
+     - -
+     - -
+     - 138,000 cells (126,412 at floorplan)
+   * - R9
+     - e2e3feb
+     - top
+     - placement
+     - -33.4
+     - -216
+     - -8.0
+     - -
+     - -
+     - 36,839 cells
