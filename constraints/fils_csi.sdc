@@ -82,9 +82,9 @@ set_input_delay {*}$core -max 162.8 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 # The tester reads scan_out only while shifting, at 5 ns. In the functional
 # mode the pins carry no data and are timed from the last register of each
-# chain to the pin within the cycle, which is most of what a partition's
-# chain end at the die centre needs to reach the south edge.
-set_output_delay {*}$core -max 0 $core_scan_out
+# chain to the pin within the cycle less 10 ps, which is most of what a
+# partition's chain end at the die centre needs to reach the south edge.
+set_output_delay {*}$core -max 10 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$front -max 203.5 [get_ports {scan_in[38]}]
 set_input_delay {*}$front -min 0 [get_ports {scan_in[38]}]

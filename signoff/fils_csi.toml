@@ -65,7 +65,7 @@ input_pct = [0, 20]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.010]
 
 [[crossing]]
 scheme = "reset"

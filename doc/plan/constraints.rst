@@ -145,7 +145,7 @@ The interface budgets are the locked limits. You can find the ports that the lim
    * - ``scan_in``, ``scan_out`` 0 to 37
      - ``core_clk``
      - 162.8 ps
-     - 0 ps, because the pins carry no data outside shift and a partition's chain end must reach the south edge
+     - 10 ps, because the pins carry no data outside shift and a partition's chain end must reach the south edge
      - ``func``
    * - ``scan_in``, ``scan_out`` 38
      - ``fe_clk``
