@@ -18,10 +18,12 @@ UNIT_Y = 1 << 26            # y of a restart slot: the unit vector
 RECIPROCAL_BITS = 56        # R = (2^56 - 1) // n
 COEF_ROUND = 26             # d = (h R + 2^25) >> 26 = h 2^30 / n
 
-# Breakdown and restart
+# Breakdown, second pass and restart
 BREAKDOWN_BITS = 11         # w'' below 2^10 at the step's scale (16 bits under y's top)
-ABSOLUTE_BITS = 8           # or below 2^7 at the scale of A
-RESTART_BITS = 20           # a restart keeps 2^24.5 of its unit 2^26 when it is new, about 2^12 when it is not
+ABSOLUTE_BITS = 4           # or below 2^3 at the scale of A
+REPEAT_BITS = 8             # a w'' more than 8 bits under y gets a second Gram-Schmidt pass
+RESTART_BITS = 22           # one of any 8 unit vectors keeps a component of 2^22.5 against its 2^26
+REPEAT_Y_SHIFT = 11         # the second pass orthogonalizes x 2^11, at the scale of a restart's unit vector
 
 
 def round_up(value, shift):
@@ -144,6 +146,18 @@ def normalize(acc):
     return x, shift, max(0, length - COEF_SHIFT)
 
 
+def second_pass(x, basis, inverse):
+    """Orthogonalize a normalized vector once more; return the new vector, its shift and bit length."""
+    y = [(part[0] << REPEAT_Y_SHIFT, part[1] << REPEAT_Y_SHIFT) for part in x]
+    _, acc = slot(y, basis, inverse)
+    return normalize(acc)
+
+
+def effective_length(first, second):
+    """Bit length of w'' after a second pass, at the scale of the first pass."""
+    return first + second - (REPEAT_Y_SHIFT + COEF_SHIFT)
+
+
 def lanczos_run(A):
     """Run the recursion; return (records, written vectors, Am, shift) or None for an empty matrix.
 
@@ -165,6 +179,7 @@ def lanczos_run(A):
     x, _, length = normalize(acc)
     restart_next = 0
     restarts = []
+    repeats = 0
     broken = length < BREAKDOWN_BITS or length - gain < ABSOLUTE_BITS
 
     basis = []                 # x_i, exactly as the lanes saw them
@@ -180,11 +195,18 @@ def lanczos_run(A):
             _, acc = slot(y, basis, inverse)
             x, _, length = normalize(acc)
             broken = length < RESTART_BITS
+            if not broken:
+                repeats += 1
+                x, _, second = second_pass(x, basis, inverse)
+                broken = effective_length(length, second) < RESTART_BITS
         if records:
             records[-1]['restarts'] = restarts
+            records[-1]['repeats'] = repeats
         else:
             start_restarts = restarts
+            start_repeats = repeats
         restarts = []
+        repeats = 0
         j = len(records)
 
         # Norm and reciprocal
@@ -201,16 +223,24 @@ def lanczos_run(A):
         basis.append(x)
         inverse.append(R)
         coefs, acc = slot(y, basis, inverse)
-        record = dict(d=coefs[-1][0], gain=gain, n=n, scale=0, breakdown=False, restarts=[], vector=x)
+        record = dict(d=coefs[-1][0], gain=gain, n=n, scale=0, breakdown=False, restarts=[], repeats=0, vector=x)
         if j == 0:
             record['start_restarts'] = start_restarts
+            record['start_repeats'] = start_repeats
         records.append(record)
         if j == SIZE - 1:
             break
 
-        # Breakdown test and normalization
+        # Breakdown test and normalization, with a second pass for a w'' that has lost bits against y
         x, norm_shift, length = normalize(acc)
         broken = length < BREAKDOWN_BITS or length - gain < ABSOLUTE_BITS
+        y_length = max(bit_length_ones(part) for v in y for part in v)
+        if not broken and length + REPEAT_BITS < y_length:
+            repeats += 1
+            x, second_shift, second = second_pass(x, basis, inverse)
+            length = effective_length(length, second)
+            norm_shift = effective_length(norm_shift, second_shift)
+            broken = length < BREAKDOWN_BITS or length - gain < ABSOLUTE_BITS
         record['breakdown'] = broken
         record['scale'] = PRODUCT_SHIFT - gain + norm_shift - COEF_SHIFT
     return records, basis, Am, shift
@@ -218,8 +248,8 @@ def lanczos_run(A):
 
 def lanczos_steps(A):
     """Per step: the working vector's coefficient d (real part), the gain, n = |x|^2, the scale of
-    beta^2, the breakdown flag, the restart indices that followed and the working vector. Empty for an
-    all-zero matrix."""
+    beta^2, the breakdown flag, the restart indices and the number of second passes that followed,
+    and the working vector. Empty for an all-zero matrix."""
     run = lanczos_run(A)
     if run is None:
         return []

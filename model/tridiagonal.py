@@ -9,7 +9,7 @@ STORED_EXPONENT_BITS = 8    # words of the register file: sign, exponent, 23 man
 ZERO = (0, 0)
 ONE = (1 << 23, -23)
 
-BISECT_STEPS = 36
+BISECT_STEPS = 24
 BOUND = (1 << 23, 12)                 # 2^35 bounds every eigenvalue of A in mantissa units
 PIVOT_MIN = (1 << 23, -23)            # 1.0: pivots closer to zero are pushed to it
 TINY_SHIFT = 40                       # a zero Sturm term becomes 2^-40 of the previous one

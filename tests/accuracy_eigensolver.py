@@ -55,6 +55,38 @@ def measure(values, seeds, expect_second, subspace):
     return errors, eigen_errors, zeros, wrong_zero
 
 
+def outer_sum(vectors, scale):
+    A = [[(0, 0)] * 8 for _ in range(8)]
+    for r in range(8):
+        for c in range(8):
+            value = sum(v[r] * v[c] for v in vectors) * scale
+            A[r][c] = (int(value), 0)
+    return A
+
+
+def fixed_case(vectors, scale, expect_second):
+    """Layers of a rank-1 or rank-2 matrix with integer eigenvectors, against their span."""
+    A = outer_sum(vectors, scale)
+    layers, _ = solve_details(A, 1)
+    norms = [sum(x * x for x in v) ** 0.5 for v in vectors]
+    span = [[x / n for x in v] for v, n in zip(vectors, norms)]
+    errors = []
+    wrong_zero = 0
+    for k in range(2):
+        if layers[k]['zero'] != (k == 1 and not expect_second):
+            wrong_zero += 1
+        if not layers[k]['zero']:
+            errors.append(channel.subspace_error(layers[k]['coef'], span))
+    return errors, [int(layer['zero']) for layer in layers], wrong_zero
+
+
+FIXED_CASES = [
+    # name, eigenvectors, scale, layer 2 expected usable
+    ('rank 1, 8 1 8 2', [[8, 1, 8, 2, 0, 0, 0, 0]], 1 << 37, False),
+    ('equal, b1 b2', [[-2, -2, -1, 4, 1, 0, -8, -4], [-5, -6, -3, 3, -1, 3, 4, 1]], 1 << 39, True),
+]
+
+
 def empty_case():
     A = [[(0, 0)] * 8 for _ in range(8)]
     layers, _ = solve_details(A, 1)
@@ -86,6 +118,15 @@ def main():
         print('%-16s %8d  %-19s %-19s %-19s %d / %d  %s' % (
             name, arguments.seeds, cell(errors[0]), cell(errors[1]), cell(eigen_errors[1]),
             zeros[0], zeros[1], 'ok' if ok else 'FAIL'))
+        passed += ok
+        failed += not ok
+
+    for name, vectors, scale, expect_second in FIXED_CASES:
+        errors, zeros, wrong_zero = fixed_case(vectors, scale, expect_second)
+        ok = max(errors + [0.0]) <= arguments.limit and wrong_zero == 0
+        second = '%.1e' % errors[1] if len(errors) > 1 else '-'
+        print('%-16s %8d  %-19s %-19s %-19s %d / %d  %s' % (
+            name, 1, '%.1e' % errors[0] if errors else '-', second, '-', zeros[0], zeros[1], 'ok' if ok else 'FAIL'))
         passed += ok
         failed += not ok
 

@@ -1,7 +1,7 @@
 Eigensolver
 ===========
 
-The eigensolver takes the reduced matrix ``A`` of one local subband and returns one or two coefficient layers. It runs eight steps of the Lanczos recursion with full reorthogonalization, solves the resulting tridiagonal matrix for its two largest eigenpairs, and forms the Ritz vectors from the working vectors. The lanes do every product of vectors. The solver itself holds ``A`` in a ring of registers, the working vector, a ring of the written vectors, the update sums, two scalar multipliers and the 64 x 64 register file, which it shares with the tridiagonal solve.
+The eigensolver takes the reduced matrix ``A`` of one local subband and returns one or two coefficient layers. It runs eight steps of the Lanczos recursion with full reorthogonalization, solves the resulting tridiagonal matrix for its two largest eigenpairs, and forms the Ritz vectors from the working vectors. The lanes do every product of vectors and return products only. Every sum is held in the solver: the tree that adds the eight products of one issue, and one 52-bit update sum per entry for I and Q, which serves the update of the step and, after the solve, the Ritz sums. The solver also holds ``A`` in a ring of registers, the working vector, a ring of the written vectors, two scalar multipliers and the 64 x 64 register file, which it shares with the tridiagonal solve.
 
 The module is ``lanczos`` in ``rtl/partition``. Its submodules are ``tridiagonal_solve``, ``float_unit`` and ``scalar_multiplier``. The reference model is ``model/eigensolver.py`` with ``model/lanczos.py`` and ``model/tridiagonal.py``, and it is bit-exact to the RTL at every step.
 
@@ -24,10 +24,10 @@ You load the 64 entries of ``A`` on ``a_valid`` (``a_row``, ``a_col``, ``a_data`
      - 40
      - One matrix product from ``2^14`` at the largest diagonal entry gives the first working vector.
    * - Lanczos steps
-     - 8 x 40
-     - A restart slot of 40 cycles follows each breakdown.
+     - 8 x 40 to 31 x 40
+     - Second passes and restarts take 40-cycle slots of their own (see Breakdown and restart).
    * - Tridiagonal solve
-     - about 13,000 a layer
+     - about 7,400 for layer 0, 6,300 for layer 1
      - Bisection takes most of it.
    * - Ritz vectors
      - about 100 a layer
@@ -36,7 +36,7 @@ You load the 64 entries of ``A`` on ``a_valid`` (``a_row``, ``a_col``, ``a_data`
      - 2 beats a layer
      - Waits for ``coef_ready``.
 
-A subband takes about 27,000 cycles with two layers and 14,000 with one. An all-zero ``A`` skips everything and sends zero layers at once.
+A subband takes about 15,500 cycles with two layers and 8,000 with one (measured on the unit bench's cases, 12,600 to 15,500 and 8,000). An all-zero ``A`` skips everything and sends zero layers at once.
 
 Storage of A
 ------------
@@ -97,13 +97,13 @@ Step ``j`` (0 to 7) holds the working vector ``x_j`` and the written vectors ``x
    d_i     = round(h_i R_i / 2^26)
    acc     = y 2^15 - sum over i <= j of d_i x_i
    alpha_j = Re d_j 2^(6 - g)                      in units of Am
-   x_(j+1) = round(acc / 2^(L - 15)), saturated    L the bit length of acc
+   x_(j+1) = saturate(round(acc / 2^(L - 15)), 16)  L the bit length of acc
 
-Every vector product uses the vectors exactly as the lanes saw them, so the only rounding left in ``A X = X T`` is that of ``y``, ``d`` and the 16-bit ``x_(j+1)``. ``beta_j`` is never formed in the step. The step writes ``n_j``, the coefficient ``d_j``, the gain and the scale ``21 - g + s`` of ``w''`` (``s`` its normalization shift) to the register file, and the tridiagonal solve forms ``beta_j^2 = 2^(2 (21 - g + s)) n_(j+1) / n_j``. Step 7 stops after ``alpha_j``.
+The saturation to ``±(2^15 - 1)`` matters only for a component that rounds to ``-2^15``, which the number formats exclude. Every vector product uses the vectors exactly as the lanes saw them, so the only rounding left in ``A X = X T`` is that of ``y``, ``d`` and the 16-bit ``x_(j+1)``. ``beta_j`` is never formed in the step. The step writes ``n_j``, the coefficient ``d_j``, the gain and the scale ``21 - g + s`` of ``w''`` (``s`` its normalization shift) to the register file, and the tridiagonal solve forms ``beta_j^2 = 2^(2 (21 - g + s)) n_(j+1) / n_j``. Step 7 stops after ``alpha_j``.
 
 The start vector is one matrix product from ``2^14 e_k``, where ``k`` is the column of the largest diagonal entry as loaded. The start slot runs the product and the normalization of a normal slot without inner products or update. Its breakdown test (below) sends a column too small to use to a restart slot.
 
-Every slot takes 40 cycles. Issues are decided one cycle ahead and registered, so the lanes see them in the cycle given. Products arrive four cycles after their issue. The tree is a carry-save stage and a carry-propagate stage, and each coefficient takes one more stage in the scalar multipliers.
+Every slot takes 40 cycles, whatever its kind (start, step, second pass or restart). Issues are decided one cycle ahead and registered, so the lanes see them in the cycle given. Products arrive four cycles after their issue. The tree adds two partial sums of the products in its first stage and those two in its second, and each coefficient takes one more stage in the scalar multipliers.
 
 .. list-table:: Slot schedule at LANES = 8
    :header-rows: 1
@@ -143,6 +143,8 @@ Every slot takes 40 cycles. Issues are decided one cycle ahead and registered, s
      -
      - Bit length of the sums, breakdown test, ``n_j`` to the register file, and ``x_(j+1)`` in two halves of four entries
 
+A second pass and a restart run the same schedule without the norm and the matrix product. Their rows of ``y`` are forced one a cycle before the gain is chosen, and the gain is fixed at 20, so ``y`` holds ``2^26 e_k`` for a restart and ``x 2^11`` for a second pass. The working vector's slot gets ``R = 0`` in both.
+
 The written vectors lie in a ring of eight slots that turns once a cycle, with slot 7 standing for the working vector. A slot that is not written yet has ``R = 0`` and so a zero coefficient.
 
 Other LANES
@@ -153,22 +155,63 @@ With fewer than eight lanes, every lane issue takes ``R = ceil(8 / LANES)`` cycl
 Reorthogonalization
 -------------------
 
-Each step removes from ``y`` its component along every vector written so far and along ``x_j``, in one classical Gram-Schmidt pass (the ``d_i`` above). The projection coefficient of a vector uses that vector's own ``R_i``, exact to about 2^-22. The 16-bit basis is orthogonal to about 2^-15. A single pass keeps the new vector orthogonal to about ``2^-15 |y| / |w''|``. That is why the breakdown test below is relative to ``y``. ``h`` must be rounded: a floored ``h`` biases every coefficient, and the 40 dB case then loses its second layer.
+Each step removes from ``y`` its component along every vector written so far and along ``x_j``, in one classical Gram-Schmidt pass (the ``d_i`` above). The projection coefficient of a vector uses that vector's own ``R_i``, exact to about 2^-22. The 16-bit basis is orthogonal to about 2^-15. A single pass keeps the new vector orthogonal to about ``2^-15 |y| / |w''|``, so a ``w''`` far below ``y`` can be mostly residue of the pass itself. Such a ``w''`` gets a second pass, described below, which removes the residue and leaves only the part of ``w''`` that is really new. ``h`` must be rounded: a floored ``h`` biases every coefficient, and the 40 dB case then loses its second layer.
 
 Breakdown and restart
 ---------------------
 
-The test runs on the update sums before anything is scaled, so it needs no square root. Let ``L`` be the bit length of the largest ``|I|`` or ``|Q|`` of ``w''`` (ones' complement, as the leading-zero count sees it). The step breaks down when either of these holds:
+The tests run on the update sums before anything is scaled, so they need no square root. Let ``L`` be the bit length of the largest ``|I|`` or ``|Q|`` of ``w''`` (ones' complement, as the leading-zero count sees it), and ``Ly`` that of ``y``. The gain puts ``Ly`` near 27. The step breaks down when either of these holds:
 
-- ``L < 11``. ``w''`` has fallen 16 bits below the top of ``y``, whose block exponent follows ``A``'s block exponent and the step's gain.
-- ``L - g < 8``. ``w''`` is below ``2^7`` at the scale of ``A`` (``Am x / 2^21``).
+- ``L < 11``. ``w''`` has fallen 16 bits below the top of ``y``.
+- ``L - g < 4``. ``w''`` is below ``2^3`` at the scale of ``A`` (``Am x / 2^21``).
 
-On a breakdown, ``beta_j^2`` is set to 0. The next slot is a restart slot with the same schedule. It skips the norm and the matrix product and forces ``y = 2^26 e_k``, so its inner products give ``d_s = round(conj(x_s[k]) 2^11 R_s / 2^26)`` and its update sums hold ``e_k`` orthogonalized against every written vector. ``k`` starts at 0 for each subband and moves on by one for every restart slot. If the restarted vector has ``L < 20``, another restart slot follows with the next ``k``. A unit vector that already lies in the written span leaves only rounding, about ``2^12`` against its ``2^26``, and the test must reject it, or the following steps repeat one direction. At most 7 vectors are written at a restart, so one of any 8 consecutive ``k`` leaves at least ``1/sqrt(8)`` of the unit vector, and the restarts always end. All eight basis vectors are always written, and a repeated eigenvalue shows up in a second block of ``T``.
+A step that does not break down but has ``L < Ly - 8`` gets a second pass. The second pass is a slot of its own that orthogonalizes ``x 2^11`` (``x`` the normalized ``w''``) against the same vectors once more and normalizes the result again. Its sums have a bit length ``L2``, and the breakdown test is repeated with ``L + L2 - 26``, the bit length of the twice-orthogonalized ``w''`` at the scale of the first pass. The shift ``s`` in the step's scale becomes ``s1 + s2 - 11``, the two passes' normalization shifts less the 11 bits by which ``x`` was raised, so ``beta_j`` follows the vector that is written. A ``w''`` that was only Gram-Schmidt residue loses about 15 more bits in the second pass and breaks down. A ``w''`` with a real new direction keeps its length.
+
+On a breakdown, ``beta_j^2`` is set to 0. The next slot is a restart slot. It forces ``y = 2^26 e_k``, so its inner products give ``d_s = round(conj(x_s[k]) 2^11 R_s / 2^26)`` and its update sums hold ``e_k`` orthogonalized against every written vector. ``k`` starts at 0 for each subband and moves on by one for every restart slot. The restarted vector is taken when ``L >= 22``, and it always gets a second pass, after which ``L + L2 - 26 >= 22`` must still hold. Otherwise another restart slot follows with the next ``k``.
+
+The threshold of 22 bits comes from this bound. At most 7 vectors are written at a restart, and the squared lengths of the eight unit vectors' parts outside their span add up to at least 1. One of any 8 consecutive ``k`` therefore keeps a norm of at least ``2^26 / sqrt(8) = 2^24.5``, and its largest of 16 components is at least ``2^22.5``, whose bit length is 23. A unit vector that already lies in the span leaves only rounding, about ``2^11`` to ``2^12``, which the test rejects with 10 bits to spare. The same sum shows that a subband takes at most 8 restart slots: a ninth would meet only unit vectors that are in the span or were rejected (each with less than ``2^-6`` of its squared length outside it), and eight of those add up to less than 1.
+
+.. list-table:: Slots of one subband
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Slot
+     - At most
+     - Note
+   * - Start
+     - 1
+     -
+   * - Step
+     - 8
+     - Step 7 ends after ``alpha_7``
+   * - Second pass of a step
+     - 7
+     - Steps 0 to 6
+   * - Restart
+     - 8
+     - Bound above
+   * - Second pass of a restart
+     - 8
+     - One for each restart that is taken
+   * - All
+     - 32
+     - 1,280 cycles at 8 lanes
+
+The unit bench's cases take 9 to 24 slots. All eight basis vectors are always written, and a repeated eigenvalue shows up in a second block of ``T``.
+
+The absolute floor was lowered from ``2^7`` to ``2^3`` because it cut real couplings. Over 150 matrices with a second eigenvalue at -40 dB and the rest at -60 dB, the second layer's largest sine error is 4.7e-02 with the floor at ``2^7`` and 3.0e-04 at ``2^5`` and at ``2^3``. No layer appeared where none should, at -60 dB noise or with none.
 
 Tridiagonal solve
 -----------------
 
-``tridiagonal_solve`` works in a float with a 24-bit mantissa in ``[2^23, 2^24)``, a sign and a 12-bit exponent. Every result is truncated toward zero. Addition aligns both mantissas with three guard bits at the larger exponent. A zero operand returns the other operand unchanged. Multiplication takes twelve multiplier bits a cycle, and division computes ``floor(a 2^26 / b)`` one bit a cycle.
+``tridiagonal_solve`` works in a float with a 24-bit mantissa in ``[2^23, 2^24)``, a sign and a 12-bit exponent. Every result is truncated toward zero. Addition aligns both mantissas with three guard bits at the larger exponent. Multiplication forms the full 48-bit product in one step, and division computes ``floor(a 2^26 / b)`` two quotient bits a cycle. An instruction reads both of its operands in one cycle, and an addition takes 4 cycles, a multiplication 4 and a division 17.
+
+Zero has its own rules, because the mantissa of zero is not normalized:
+
+- In an addition, a zero operand returns the other operand unchanged.
+- A product with a zero operand is zero, and so is a quotient with a zero dividend.
+- The divisor is never zero. ``n_j`` is at least ``2^28``, and every pivot is pushed away from zero first.
+- The reciprocal square root is never taken of zero, because its table seed is meaningless there. A zero ``beta_j^2`` gives ``beta_j = 0`` without it, and a zero sum of squares makes the layer unusable before it.
 
 A microprogram of 127 instructions runs on ``float_unit`` with 16 float registers. It keeps its vectors in words 32 to 63 of the register file, two floats to a word (sign, exponent plus 151 in eight bits, 23 mantissa bits). A value whose exponent falls below that range is stored as zero.
 
@@ -198,7 +241,7 @@ A microprogram of 127 instructions runs on ``float_unit`` with 16 float register
 - **Inputs.** ``alpha_j = Re d_j 2^(6 - g)``. ``beta_j^2 = (n_(j+1) / n_j) 2^(2 scale)``, or 0 after a breakdown.
 - **Reciprocal square root.** This is used for ``beta_j``, for ``1/sqrt(n_j)`` and for the unit norm. The seed comes from a 16-entry table of 8-bit mantissas on three mantissa bits and the exponent's parity (about 2^-5). Three Newton steps ``y = y (3 - a y^2) / 2`` bring it to about 2^-22.
 - **Sturm count.** The count of eigenvalues below ``sigma`` is the number of sign changes in ``p_k = (alpha_k - sigma) p_(k-1) - beta_(k-1)^2 p_(k-2)``, with ``p_0 = 1``. It uses no division. A ``p_k`` that is exactly zero is replaced by ``2^-40 |p_(k-1)|`` with the sign opposite to ``p_(k-1)``, so it counts as a change.
-- **Bisection.** Each eigenvalue is bisected in 36 steps from ``[-2^35, 2^35]`` (in units of ``Am``, which bounds every eigenvalue) down to an interval of 1. The second eigenvalue is the one with six below it, so a repeated eigenvalue is found twice.
+- **Bisection.** Each eigenvalue is bisected in 24 steps from ``[-2^35, 2^35]`` (in units of ``Am``, which bounds every eigenvalue) down to an interval of ``2^12``. The second eigenvalue is the one with six below it, so a repeated eigenvalue is found twice. A usable first eigenvalue of a positive semidefinite ``A`` is at least ``2^30``, so the interval is ``2^-18`` of it. Further steps would gain little, because the 24-bit midpoint itself is only exact to ``2^7`` there.
 - **Factorization.** ``T - lambda I = L D L^T`` is formed once a layer, with ``d_k = (alpha_k - lambda) - beta_(k-1) l_(k-1)`` and ``l_k = beta_k / d_k``. A pivot below 1.0 is replaced by -1.0 or 1.0, keeping its sign, with -1.0 for zero.
 - **Inverse iteration.** There are three steps from the fixed start ``(5, -7, 3, 8, -2, 6, -4, 1) / 8``, each a forward and a back substitution with ``l_k`` and ``1/d_k``. The exponents are then shifted so that the largest becomes 0.
 - **Second vector.** The second vector is orthogonalized against the first, ``z = z - (z . s_1) s_1``, at the start and after every step. A repeated eigenvalue therefore gives two orthogonal vectors.
@@ -222,7 +265,7 @@ A layer leaves in two beats from entries 0 to 3 of ``x``: coefficients 0 to 3, t
 Accuracy
 --------
 
-``tests/accuracy_eigensolver.py`` builds reduced matrices with given eigenvalues and random eigenvectors, at a peak component of ``2^44``. The unused eigenvalues sit at -60 dB. It compares the model's layers with numpy's ``eigh``. The error is the sine of the angle to the reference eigenvector. For the repeated eigenvalue it is the sine of the angle to the two-dimensional eigenspace. Each row covers 25 matrices.
+``tests/accuracy_eigensolver.py`` builds reduced matrices with given eigenvalues and random eigenvectors, at a peak component of ``2^44``. The unused eigenvalues sit at -60 dB. It compares the model's layers with numpy's ``eigh``. The error is the sine of the angle to the reference eigenvector. For the repeated eigenvalue it is the sine of the angle to the two-dimensional eigenspace. Each random row covers 25 matrices.
 
 .. list-table:: Measured accuracy (median / largest)
    :header-rows: 1
@@ -240,28 +283,38 @@ Accuracy
      - 0 / 25
    * - Two paths (-3 dB)
      - 3.0e-05 / 3.9e-05
-     - 3.2e-05 / 4.2e-05
-     - 7.1e-07 / 3.0e-06
+     - 3.2e-05 / 4.5e-05
+     - 7.8e-07 / 3.8e-06
      - 0 / 0
    * - Rank 2, equal
-     - 3.7e-05 / 5.6e-05
-     - 4.3e-05 / 7.3e-05
-     - 1.7e-07 / 7.6e-06
+     - 4.2e-05 / 7.1e-05
+     - 3.9e-05 / 6.7e-05
+     - 6.3e-07 / 6.8e-06
      - 0 / 0
    * - Ratio 20 dB
      - 3.0e-05 / 3.8e-05
-     - 3.0e-05 / 4.1e-05
-     - 4.3e-08 / 1.6e-07
+     - 3.0e-05 / 4.2e-05
+     - 3.2e-07 / 9.9e-07
      - 0 / 0
    * - Ratio 30 dB
      - 3.0e-05 / 1.1e-04
-     - 3.5e-05 / 1.1e-04
-     - 1.9e-08 / 7.7e-08
+     - 3.3e-05 / 7.1e-05
+     - 3.7e-07 / 6.6e-07
      - 0 / 0
    * - Ratio 40 dB
-     - 3.9e-05 / 9.2e-05
-     - 1.1e-04 / 1.6e-03
-     - 2.1e-09 / 2.0e-07
+     - 3.9e-05 / 8.8e-05
+     - 5.1e-05 / 1.8e-04
+     - 4.0e-07 / 7.3e-07
+     - 0 / 0
+   * - Rank 1, ``v = (8, 1, 8, 2, 0, 0, 0, 0)``
+     - 1.4e-05
+     - zero layer
+     - -
+     - 0 / 1
+   * - Equal pair ``b1``, ``b2``
+     - 2.3e-05
+     - 3.8e-05
+     - -
      - 0 / 0
    * - Empty
      - zero layer
@@ -269,7 +322,7 @@ Accuracy
      - -
      - 1 / 1
 
-The floor near 4e-05 comes from the 16-bit output coefficients. The script fails when any error exceeds 0.02 or a zero layer appears where it should not, and the unit script runs it. Over 100 matrices the 40 dB case has one second layer with an error of 2.6e-02, from the loss of orthogonality after five restarts in the -60 dB subspace. A 36-bit reciprocal gives the same outlier, and one of 24 bits or fewer gives spurious second layers on single paths.
+The floor near 4e-05 comes from the 16-bit output coefficients, and the eigenvalue errors from the bisection's final interval. The two fixed cases are compared with the span of their integer eigenvectors. The script fails when any error exceeds 0.02 or a zero layer appears where it should not, and the unit script runs it. Over 150 matrices at 40 dB the second layer's largest error is 3.0e-04. With a single Gram-Schmidt pass and the absolute floor at ``2^7`` it was 4.7e-02, from a coupling cut by that floor. A reciprocal of 24 bits or fewer gives spurious second layers on single paths.
 
 Verification
 ------------
@@ -282,5 +335,12 @@ Verification
 - ``diag(a, 0, 0, 0, a, 0, 0, 0)``, which must give two usable, orthogonal layers in the span of entries 0 and 4
 - one path 30 dB above the rest
 - eigenvalue ratios of 20 and 40 dB
+- ``2^37 v v^T`` with ``v = (8, 1, 8, 2, 0, 0, 0, 0)``, a rank-1 channel on one polarization whose restarts meet unit vectors that lie in the span. Layer 0 must lie along ``v`` and layer 1 must be a zero layer.
+- a random rank-1 channel on one polarization, whose step 0 leaves only Gram-Schmidt residue
+- ``2^39 (b1 b1^T + b2 b2^T)`` with ``b1 = (-2, -2, -1, 4, 1, 0, -8, -4)`` and ``b2 = (-5, -6, -3, 3, -1, 3, 4, 1)``, and two random complex pairs of equal eigenvalues. Both layers must lie in the pair's span and be orthogonal. Every breakdown of these cases gives a zero ``beta^2``.
+- a second eigenvalue at -40 dB whose coupling lies between the old and the new absolute floor
+- a start vector that rounds to ``-2^15`` and must saturate
+
+The random rank-1 case, the two random pairs and the -40 dB coupling fail their checks with a single Gram-Schmidt pass and the absolute floor at ``2^7``. Over 400 random draws each, a single pass failed 3 single-polarization rank-1 channels (a spurious second layer) and 4 pairs of equal eigenvalues (a phantom first layer), and the design with the second pass fails none.
 
 The generator checks the special cases in the model before it writes them.

@@ -3,9 +3,9 @@
 module float_unit (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        load_a,
-  input  logic        load_b,
-  input  logic [36:0] operand,
+  input  logic        load,
+  input  logic [36:0] operand_a,
+  input  logic [36:0] operand_b,
   input  logic        start,
   input  logic [1:0]  op,
   input  logic        convert_sign,
@@ -26,11 +26,9 @@ module float_unit (
   logic [36:0] b;
 
   always_ff @(posedge clk) begin
-    if (load_a) begin
-      a <= operand;
-    end
-    if (load_b) begin
-      b <= operand;
+    if (load) begin
+      a <= operand_a;
+      b <= operand_b;
     end
   end
 
@@ -92,21 +90,32 @@ module float_unit (
     justified = raw << zeros;
   end
 
-  // Sequential multiply (twelve bits a cycle) and divide (one bit a cycle)
+  // Multiply as two registered halves of twelve multiplier bits, added on the way to the
+  // normalizer; divide two quotient bits a cycle against b, 2 b and 3 b, to 28 bits of which
+  // the last is dropped
   logic [1:0]  op_held;
   logic        busy;
   logic [4:0]  count;
+  logic [35:0] product_high;
+  logic [35:0] product_low;
   logic [47:0] product;
-  logic [35:0] partial;
   logic [24:0] remainder;
-  logic [26:0] quotient;
+  logic [27:0] quotient;
   logic        finish;
-  logic [25:0] trial;
+  logic [25:0] doubled;
+  logic [26:0] less_one;
+  logic [26:0] less_two;
+  logic [26:0] less_three;
 
-  assign trial = 26'(remainder) - 26'(b[23:0]);
+  always_comb begin
+    doubled = {remainder, 1'b0};
+    less_one = 27'(doubled) - 27'(b[23:0]);
+    less_two = 27'(doubled) - 27'({b[23:0], 1'b0});
+    less_three = 27'(doubled) - 27'(b[23:0]) - 27'({b[23:0], 1'b0});
+  end
 
   // The cycle after the last step hands the raw result to the normalizer
-  assign finish = busy && ((op_held == OP_MUL && count == 5'd3) || (op_held == OP_DIV && count == 5'd27)
+  assign finish = busy && ((op_held == OP_MUL && count == 5'd1) || (op_held == OP_DIV && count == 5'd14)
                            || (op_held == OP_ADD && count == 5'd1) || op_held == OP_CONVERT);
 
   always_ff @(posedge clk) begin
@@ -119,9 +128,7 @@ module float_unit (
         busy <= 1'b1;
         op_held <= op;
         count <= '0;
-        product <= '0;
-        partial <= '0;
-        remainder <= 25'(a[23:0]);
+        remainder <= 25'(operand_a[23:0]);
         quotient <= '0;
       end else if (busy) begin
         count <= count + 5'd1;
@@ -129,12 +136,20 @@ module float_unit (
           busy <= 1'b0;
         end else if (op_held == OP_ADD) begin
         end else if (op_held == OP_MUL) begin
-          // One product of twelve multiplier bits a cycle, added in the next
-          partial <= 36'(a[23:0]) * 36'((count == 5'd0) ? b[23:12] : b[11:0]);
-          product <= (product << 12) + 48'(partial);
+          product_high <= 36'(a[23:0]) * 36'(b[23:12]);
+          product_low <= 36'(a[23:0]) * 36'(b[11:0]);
+        end else if (!less_three[26]) begin
+          quotient <= {quotient[25:0], 2'd3};
+          remainder <= 25'({less_three[23:0], 1'b0});
+        end else if (!less_two[26]) begin
+          quotient <= {quotient[25:0], 2'd2};
+          remainder <= 25'({less_two[23:0], 1'b0});
+        end else if (!less_one[26]) begin
+          quotient <= {quotient[25:0], 2'd1};
+          remainder <= 25'({less_one[23:0], 1'b0});
         end else begin
-          quotient <= {quotient[25:0], !trial[25]};
-          remainder <= trial[25] ? 25'(remainder << 1) : 25'(trial[24:0] << 1);
+          quotient <= {quotient[25:0], 2'd0};
+          remainder <= 25'({doubled[23:0], 1'b0});
         end
       end
     end
@@ -148,6 +163,8 @@ module float_unit (
   logic               pass_b;
   logic               zero_result;
 
+  assign product = {product_high, 12'd0} + 48'(product_low);
+
   always_comb begin
     raw_next = '0;
     raw_sign_next = a[36] ^ b[36];
@@ -158,7 +175,7 @@ module float_unit (
         raw_exponent_next = a_exponent + b_exponent + 12'sd12;
       end
       OP_DIV: begin
-        raw_next = 36'(quotient);
+        raw_next = 36'(quotient[27:1]);
         raw_exponent_next = a_exponent - b_exponent - 12'sd26;
       end
       OP_CONVERT: begin

@@ -51,10 +51,12 @@ module lanczos #(
   localparam int C_NORMALIZE = 39;
   localparam int C_BASIS = 10;
 
-  // Breakdown and restart
+  // Breakdown, second pass and restart
   localparam int BREAKDOWN_BITS = 11;
-  localparam int ABSOLUTE_BITS = 8;
-  localparam int RESTART_BITS = 20;
+  localparam int ABSOLUTE_BITS = 4;
+  localparam int REPEAT_BITS = 8;
+  localparam int RESTART_BITS = 22;
+  localparam int REPEAT_SCALE = 26;
   localparam int PACKED_TOP = 28;
 
   // Words of the register file
@@ -81,7 +83,8 @@ module lanczos #(
   typedef enum logic [1:0] {
     SLOT_START,
     SLOT_STEP,
-    SLOT_RESTART
+    SLOT_RESTART,
+    SLOT_REPEAT
   } slot_t;
 
   // ---------------------------------------------------------------------------
@@ -180,6 +183,7 @@ module lanczos #(
 
   state_t state;
   slot_t  slot_kind;
+  logic   slot_other;
   logic   advance;
   logic   lane_phase;
   logic [1:0] issue_round;
@@ -432,10 +436,10 @@ module lanczos #(
     issue_kind_next = K_NONE;
     issue_index_next = '0;
     if (state == S_SLOT) begin
-      if (cycle == 6'(C_NORM) && slot_kind != SLOT_RESTART) begin
+      if (cycle == 6'(C_NORM) && !slot_other) begin
         issue_kind_next = K_NORM;
       end
-      if (cycle >= 6'(C_ROW) && cycle < 6'(C_ROW + SIZE) && slot_kind != SLOT_RESTART) begin
+      if (cycle >= 6'(C_ROW) && cycle < 6'(C_ROW + SIZE) && !slot_other) begin
         issue_kind_next = K_ROW;
         issue_index_next = 3'(cycle - 6'(C_ROW));
       end
@@ -611,7 +615,7 @@ module lanczos #(
   end
 
   // ---------------------------------------------------------------------------
-  // Products: two-stage tree over the lanes and per-lane update sums
+  // Products: two-stage sum over the lanes and per-lane update sums
 
   logic signed [47:0] product_re [SIZE];
   logic signed [47:0] product_im [SIZE];
@@ -652,36 +656,10 @@ module lanczos #(
   logic signed [51:0] tree_re;
   logic signed [51:0] tree_im;
 
-  // Reduce nine rows to a sum and a carry row with full adders
-  function automatic logic [103:0] compress(input logic [51:0] rows [9]);
-    logic [51:0] level [9];
-    logic [51:0] sum;
-    logic [51:0] carry;
-    int count;
-    int next;
-    level = rows;
-    count = 9;
-    while (count > 2) begin
-      next = 0;
-      for (int r = 0; r + 2 < count; r += 3) begin
-        sum = level[r] ^ level[r + 1] ^ level[r + 2];
-        carry = ((level[r] & level[r + 1]) | (level[r] & level[r + 2]) | (level[r + 1] & level[r + 2])) << 1;
-        level[next] = sum;
-        level[next + 1] = carry;
-        next += 2;
-      end
-      for (int r = count - count % 3; r < count; r++) begin
-        level[next] = level[r];
-        next += 1;
-      end
-      count = next;
-    end
-    return {level[1], level[0]};
-  endfunction
-
-  // First stage: carry-save sum of the eight products; inner products carry 2^14 so that
+  // First stage: two partial sums of the eight products; inner products carry 2^14 so that
   // h rounds half up. A conjugated product is inverted bit by bit and its ones come back
-  // with the constant row.
+  // with the constant row. The sums are plain additions so that synthesis builds each as one
+  // tree.
   always_ff @(posedge clk) begin
     logic [51:0] rows_re [9];
     logic [51:0] rows_im [9];
@@ -695,12 +673,14 @@ module lanczos #(
       end
       rows_re[SIZE] = (kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0;
       rows_im[SIZE] = ((kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0) | 52'(flips);
-      {save_re[1], save_re[0]} <= compress(rows_re);
-      {save_im[1], save_im[0]} <= compress(rows_im);
+      save_re[0] <= rows_re[0] + rows_re[1] + rows_re[2] + rows_re[3] + rows_re[4];
+      save_re[1] <= rows_re[5] + rows_re[6] + rows_re[7] + rows_re[8];
+      save_im[0] <= rows_im[0] + rows_im[1] + rows_im[2] + rows_im[3] + rows_im[4];
+      save_im[1] <= rows_im[5] + rows_im[6] + rows_im[7] + rows_im[8];
     end
   end
 
-  // Second stage: the carry-propagate add
+  // Second stage: the sum of both halves
   always_ff @(posedge clk) begin
     if (advance) begin
       tree_re <= save_re[0] + save_re[1];
@@ -717,6 +697,8 @@ module lanczos #(
   logic               unit_force;
   logic [2:0]         unit_count;
   logic               unit_one;
+  logic               unit_repeat;
+  logic signed [51:0] row_value_im;
   logic [2:0]         unit_index;
   logic [51:0]        y_magnitude;
   logic [5:0]         y_length;
@@ -730,11 +712,21 @@ module lanczos #(
   logic               x_clear;
   logic               ritz_shift;
 
-  // Rows of y from the tree, or a unit vector 2^27 e_k forced in one row a cycle
+  // Rows of y from the tree, or forced in one row a cycle: a unit vector 2^27 e_k, or x 2^12 for
+  // a second pass while x turns by one entry a cycle
   always_comb begin
     row_write = unit_force || kind_pipe[5] == K_ROW;
     row_target = unit_force ? unit_count : index_pipe[5];
-    row_value = unit_force ? ((unit_one && unit_count == unit_index) ? 52'sd134217728 : 52'sd0) : tree_re;
+    if (!unit_force) begin
+      row_value = tree_re;
+      row_value_im = tree_im;
+    end else if (unit_repeat) begin
+      row_value = 52'($signed({x_re[0], 12'd0}));
+      row_value_im = 52'($signed({x_im[0], 12'd0}));
+    end else begin
+      row_value = (unit_one && unit_count == unit_index) ? 52'sd134217728 : 52'sd0;
+      row_value_im = '0;
+    end
   end
 
   always_comb begin
@@ -747,7 +739,7 @@ module lanczos #(
     end else begin
       gain_next = 3'd5;
     end
-    if (slot_kind == SLOT_RESTART) begin
+    if (slot_other) begin
       gain_next = 3'd5;
     end
   end
@@ -774,7 +766,7 @@ module lanczos #(
       for (int c = 0; c < SIZE; c++) begin
         if (row_write && row_target == 3'(c)) begin
           acc_re[c] <= row_value;
-          acc_im[c] <= unit_force ? 52'sd0 : tree_im;
+          acc_im[c] <= row_value_im;
         end
         if (gain_step) begin
           acc_re[c] <= {{5{extract(acc_re[c], gain_next)[31]}}, extract(acc_re[c], gain_next), 15'd0};
@@ -856,7 +848,7 @@ module lanczos #(
             x_im[4 * 32'(normalize_half[0]) + u / 2] <= normalized[u];
           end
         end
-      end else if (issue_kind == K_ROW || emit_turn != 3'd0) begin
+      end else if (issue_kind == K_ROW || emit_turn != 3'd0 || (unit_force && unit_repeat)) begin
         for (int c = 0; c < SIZE; c++) begin
           x_re[c] <= x_re[(c + 1) % SIZE];
           x_im[c] <= x_im[(c + 1) % SIZE];
@@ -994,7 +986,11 @@ module lanczos #(
   logic [1:0] subband_held;
   logic [2:0] restart_next;
   logic       broken_now;
+  logic       repeat_now;
   logic [5:0] length_now;
+  logic [5:0] first_length;
+  logic       repeat_restart;
+  logic signed [7:0] effective_length;
   logic signed [6:0] scale_now;
   logic [1:0] emit_beat;
   logic [2:0] emit_turn;
@@ -1006,15 +1002,27 @@ module lanczos #(
   logic       ritz_read;
   logic [5:0] ritz_raddr;
 
-  // Breakdown: w'' 16 bits under the top of y, or under 2^7 at the scale of A
+  // Breakdown: w'' 16 bits under the top of y, or under 2^7 at the scale of A. A second pass
+  // follows a taken restart and a step whose w'' has lost more than 8 bits against y, and its
+  // length counts at the scale of the first pass.
+  assign slot_other = slot_kind == SLOT_RESTART || slot_kind == SLOT_REPEAT;
+
   always_comb begin
     length_now = (length_held > 6'd15) ? length_held - 6'd15 : 6'd0;
-    if (slot_kind == SLOT_RESTART) begin
-      broken_now = length_now < 6'(RESTART_BITS);
-    end else begin
-      broken_now = length_now < 6'(BREAKDOWN_BITS) || length_now < 6'(ABSOLUTE_BITS) + {1'b0, gain, 2'b00};
+    effective_length = $signed({2'b00, length_now});
+    if (slot_kind == SLOT_REPEAT) begin
+      effective_length = $signed({2'b00, first_length}) + $signed({2'b00, length_now}) - 8'(REPEAT_SCALE);
     end
-    scale_now = 7'sd6 - $signed({2'b00, gain, 2'b00}) + $signed({1'b0, shift_held});
+    if (slot_kind == SLOT_RESTART || (slot_kind == SLOT_REPEAT && repeat_restart)) begin
+      broken_now = effective_length < 8'(RESTART_BITS);
+    end else begin
+      broken_now = effective_length < 8'(BREAKDOWN_BITS)
+                   || effective_length < 8'(ABSOLUTE_BITS) + $signed({3'b000, gain, 2'b00});
+    end
+    repeat_now = !broken_now && (slot_kind == SLOT_RESTART
+                                 || (slot_kind == SLOT_STEP
+                                     && 7'(length_now) + 7'(REPEAT_BITS + 21) < 7'(y_length) + 7'({gain, 2'b00})));
+    scale_now = 7'(8'sd6 - $signed({3'b000, gain, 2'b00}) + effective_length);
   end
 
   // Register file writes of a step: the basis, alpha and n
@@ -1037,11 +1045,19 @@ module lanczos #(
         slot_waddr = M_ALPHA + 6'(step);
         slot_wdata = {29'd0, gain, broadcast_re};
       end
-      if ((step == 3'(SIZE - 1) && cycle == 6'(C_ALPHA + 1)) || (step != 3'(SIZE - 1) && cycle == 6'(C_NORMALIZE))) begin
+      if ((step == 3'(SIZE - 1) && cycle == 6'(C_ALPHA + 1))
+          || (step != 3'(SIZE - 1) && cycle == 6'(C_NORMALIZE) && !repeat_now)) begin
         slot_write = 1'b1;
         slot_waddr = M_NORM + 6'(step);
         slot_wdata = {21'd0, broken_now && step != 3'(SIZE - 1), (step == 3'(SIZE - 1)) ? 7'd0 : scale_now, norm};
       end
+    end
+
+    // A second pass of a step settles its breakdown and scale
+    if (state == S_SLOT && slot_kind == SLOT_REPEAT && !repeat_restart && advance && cycle == 6'(C_NORMALIZE)) begin
+      slot_write = 1'b1;
+      slot_waddr = M_NORM + 6'(step) - 6'd1;
+      slot_wdata = {21'd0, broken_now, scale_now, norm};
     end
   end
 
@@ -1161,6 +1177,7 @@ module lanczos #(
           if (stream_count == 6'd0) begin
             unit_force <= 1'b1;
             unit_one <= 1'b1;
+            unit_repeat <= 1'b0;
             unit_count <= '0;
           end
           if (stream_count == 6'd9) begin
@@ -1186,12 +1203,13 @@ module lanczos #(
           if (kind_pipe[5] == K_ROW) begin
             y_magnitude <= y_magnitude | 52'(tree_re[51] ? ~tree_re : tree_re) | 52'(tree_im[51] ? ~tree_im : tree_im);
           end
-          if (cycle == 6'd0 && slot_kind == SLOT_RESTART) begin
+          if (cycle == 6'd0 && slot_other) begin
             unit_force <= 1'b1;
-            unit_one <= 1'b1;
+            unit_one <= slot_kind == SLOT_RESTART;
+            unit_repeat <= slot_kind == SLOT_REPEAT;
             unit_count <= '0;
           end
-          if (gain_step) begin
+          if (gain_step && slot_kind != SLOT_REPEAT) begin
             gain <= gain_next;
           end
           if (kind_pipe[6] == K_INNER) begin
@@ -1214,7 +1232,11 @@ module lanczos #(
             if (slot_kind == SLOT_STEP) begin
               step <= step + 3'd1;
             end
-            if (broken_now) begin
+            if (repeat_now) begin
+              slot_kind <= SLOT_REPEAT;
+              first_length <= length_now;
+              repeat_restart <= slot_kind == SLOT_RESTART;
+            end else if (broken_now) begin
               slot_kind <= SLOT_RESTART;
               unit_index <= restart_next;
               restart_next <= restart_next + 3'd1;
@@ -1232,6 +1254,7 @@ module lanczos #(
               unit_index <= '0;
               unit_force <= 1'b1;
               unit_one <= 1'b0;
+              unit_repeat <= 1'b0;
               unit_count <= '0;
             end else begin
               state <= S_EMIT;

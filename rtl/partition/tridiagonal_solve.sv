@@ -132,7 +132,7 @@ module tridiagonal_solve (
       // last in g6 and the one before in g7
       7'd16:  return alu(O_SUB, R_G4, S_ZERO, S_BOUND);
       7'd17:  return alu(O_MOV, R_G5, S_BOUND, 5'd0);
-      7'd18:  return jump(O_NSET, 5'd0, 7'd36);
+      7'd18:  return jump(O_NSET, 5'd0, 7'd24);
       7'd19:  return alu(O_ADD, R_T1, R_G4, R_G5);
       7'd20:  return alu(O_HALF, 5'd0, R_T1, 5'd0);
       7'd21:  return jump(O_CINIT, 5'd0, 7'd0);
@@ -360,8 +360,8 @@ module tridiagonal_solve (
   instruction_t current;
   logic [4:0]   select;
   logic [36:0]  value;
+  logic [36:0]  value_b;
   logic [5:0]   address;
-  logic [3:0]   z_index;
 
 
   function automatic logic [3:0] z_of(input logic [4:0] code, input logic [3:0] k_value);
@@ -373,20 +373,26 @@ module tridiagonal_solve (
     endcase
   endfunction
 
-  // One read port: operand a in phase 0, operand b in phase 1
+  // Read a source: a register, a half of the loaded word or a constant
+  function automatic logic [36:0] source(input logic [4:0] code, input logic [3:0] k_value,
+                                         input logic [63:0] word_value);
+    case (code)
+      S_LOW: return unpack(word_value[31:0]);
+      S_HIGH: return unpack(word_value[63:32]);
+      S_ZERO: return ZERO;
+      S_ONE: return ONE;
+      S_BOUND: return BOUND;
+      S_THREE: return THREE;
+      S_START: return start_value(k_value[2:0]);
+      default: return register_file[z_of(code, k_value)];
+    endcase
+  endfunction
+
+  // Two read ports: arithmetic takes both operands at once, a store takes a then b
   always_comb begin
     select = (phase == 2'd0) ? current.a : current.b;
-    z_index = z_of(select, k);
-    case (select)
-      S_LOW: value = unpack(word[31:0]);
-      S_HIGH: value = unpack(word[63:32]);
-      S_ZERO: value = ZERO;
-      S_ONE: value = ONE;
-      S_BOUND: value = BOUND;
-      S_THREE: value = THREE;
-      S_START: value = start_value(k[2:0]);
-      default: value = register_file[z_index];
-    endcase
+    value = source(select, k, word);
+    value_b = source(current.b, k, word);
     case (current.index)
       I_K: address = current.base + 6'(k);
       I_K_BEFORE: address = current.base + 6'(k) - 6'd1;
@@ -395,11 +401,10 @@ module tridiagonal_solve (
   end
 
   // Float unit
-  logic        float_load_a;
-  logic        float_load_b;
+  logic        float_load;
   logic        float_start;
   logic [1:0]  float_op;
-  logic [36:0] float_operand;
+  logic [36:0] float_operand_b;
   logic        float_done;
   logic [36:0] float_result;
   logic        arithmetic;
@@ -412,18 +417,17 @@ module tridiagonal_solve (
   assign convert = current.op == O_CVTN || current.op == O_CVTA;
 
   always_comb begin
-    float_load_a = running && !waiting && arithmetic && phase == 2'd0;
-    float_load_b = running && !waiting && arithmetic && phase == 2'd1;
-    float_start = float_load_b || (running && !waiting && convert);
+    float_load = running && !waiting && arithmetic;
+    float_start = float_load || (running && !waiting && convert);
     case (current.op)
       O_MUL: float_op = 2'd1;
       O_DIV: float_op = 2'd2;
       O_CVTN, O_CVTA: float_op = 2'd3;
       default: float_op = 2'd0;
     endcase
-    float_operand = value;
-    if (current.op == O_SUB && phase == 2'd1) begin
-      float_operand[36] = ~value[36] & (value[23:0] != '0);
+    float_operand_b = value_b;
+    if (current.op == O_SUB) begin
+      float_operand_b[36] = ~value_b[36] & (value_b[23:0] != '0);
     end
     if (current.op == O_CVTN) begin
       convert_sign = 1'b0;
@@ -439,9 +443,9 @@ module tridiagonal_solve (
   float_unit u_float (
     .clk              (clk),
     .rst_n            (rst_n),
-    .load_a           (float_load_a),
-    .load_b           (float_load_b),
-    .operand          (float_operand),
+    .load             (float_load),
+    .operand_a        (value),
+    .operand_b        (float_operand_b),
     .start            (float_start),
     .op               (float_op),
     .convert_sign     (convert_sign),
@@ -624,10 +628,7 @@ module tridiagonal_solve (
         case (current.op)
           O_ADD, O_SUB, O_MUL, O_DIV: begin
             pc_next = pc;
-            phase <= phase + 2'd1;
-            if (phase == 2'd1) begin
-              waiting <= 1'b1;
-            end
+            waiting <= 1'b1;
           end
           O_CVTN, O_CVTA: begin
             pc_next = pc;
