@@ -7,13 +7,22 @@ set dbu [[$db getTech] getDbUnitsPerMicron]
 set partition_width [expr { double([$partition getWidth]) / $dbu }]
 set partition_height [expr { double([$partition getHeight]) / $dbu }]
 
-# Strip widths from the plan, snapped to the 1.728 um column and 2.16 um row grid
-set centre_strip [expr { ceil(88.0 / 1.728) * 1.728 }]
+# Bus strip from the east edge's pin count, snapped to the 2.16 um row grid
 set bus_strip [expr { ceil(44.0 / 2.16) * 2.16 }]
 set margin $::env(CORE_MARGIN)
-
-set die_width [expr { 2 * ($partition_width + $margin) + $centre_strip }]
 set die_height [expr { 2 * ($partition_height + $margin) + $bus_strip }]
+
+# Centre strip from the 2:1 outline, snapped up to the 1.728 um column grid
+set centre_strip [expr { 2 * $die_height - 2 * ($partition_width + $margin) }]
+set centre_strip [expr { ceil($centre_strip / 1.728 - 1e-6) * 1.728 }]
+if { $centre_strip < 88.0 } {
+  error "outline: a 2:1 die leaves a centre strip of $centre_strip um, under the planned 88 um"
+}
+set die_width [expr { 2 * ($partition_width + $margin) + $centre_strip }]
+
+# Give any rounding of the centre strip to the bus strip, so the die stays 2:1
+set die_height [expr { $die_width / 2.0 }]
+set bus_strip [expr { $die_height - 2 * ($partition_height + $margin) }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
