@@ -18,6 +18,10 @@ PIN_CLUSTER_SHARE = 0.6
 PLL_RING = 8.0
 PLL_PIN_CORRIDOR = 1.5
 LEGAL_ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
+STATION_PLACES = {"u_station1": "west", "u_station2": "centre", "u_station3": "east"}
+STATION_DISTANCE = 20.0
+LINK_DISTANCE = 36.0
+LINK_PINS = r"(chan|ctrl|power|coef|beam)_"
 PARTITION_PLACES = {
     "u_partition0": ("R0", "north-west"),
     "u_partition1": ("MY", "north-east"),
@@ -412,6 +416,70 @@ def check_pll(report, design, macros):
                  else "open: " + ", ".join(missing))
 
 
+def centroid(design, macros, prefixes):
+    unit = design["unit"]
+    boxes = [box_of(c, macros, unit) for name, c in design["components"].items()
+             if name.startswith(prefixes) and c["status"] != "UNPLACED"]
+    if not boxes:
+        return 0, None
+    x = sum(box[0] + box[2] for box in boxes) / (2 * len(boxes))
+    y = sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))
+    return len(boxes), (x, y)
+
+
+def pin_box(component, pin, macros, unit):
+    width, height = macros[component["master"]]["size"]
+    x1, y1, x2, y2 = pin
+    if component["orient"] in ("FN", "S"):
+        x1, x2 = width - x2, width - x1
+    if component["orient"] in ("FS", "S"):
+        y1, y2 = height - y2, height - y1
+    x, y = component["x"] / unit, component["y"] / unit
+    return (x + x1, y + y1, x + x2, y + y2)
+
+
+def check_groups(report, design, macros):
+    unit = design["unit"]
+    die = tuple(value / unit for value in design["die"])
+    centre = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
+    partitions = {name: c for name, c in design["components"].items() if c["master"] == "csi_partition"}
+    boxes = [box_of(c, macros, unit) for c in partitions.values()]
+    strip_bottom = max((box[3] for box in boxes if box[3] <= centre[1]), default=centre[1])
+    strip_top = min((box[1] for box in boxes if box[1] >= centre[1]), default=centre[1])
+
+    # Stations at the west edge, the centre and the east edge of the bus strip
+    middle = (strip_bottom + strip_top) / 2
+    planned = {"west": (die[0], middle), "centre": (centre[0], middle), "east": (die[2], middle)}
+    for station, place in STATION_PLACES.items():
+        count, point = centroid(design, macros, (station + ".",))
+        if point is None:
+            report.check(False, f"{station} place", "no placed cells")
+            continue
+        distance = ((point[0] - planned[place][0]) ** 2 + (point[1] - planned[place][1]) ** 2) ** 0.5
+        report.check(distance <= STATION_DISTANCE, f"{station} place",
+                     f"{count} cells centred at ({point[0]:.1f}, {point[1]:.1f}), {distance:.1f} um from the "
+                     f"{place} of the bus strip, at most {STATION_DISTANCE:g}")
+
+    # Link registers and beam station against their partition's link pins
+    for name in sorted(partitions):
+        index = name[-1]
+        count, point = centroid(design, macros, (f"u_link{index}.", f"u_beam_broadcast.u_beam_station{index}."))
+        pins = [pin_box(partitions[name], pin["box"], macros, unit)
+                for pin_name, pin in macros["csi_partition"]["pins"].items()
+                if re.match(LINK_PINS, pin_name) and pin["box"]]
+        if point is None or not pins:
+            report.check(False, f"link{index} place", "no placed cells" if point is None else "no link pins")
+            continue
+        pin_x = sum(box[0] + box[2] for box in pins) / (2 * len(pins))
+        pin_y1 = min(box[1] for box in pins)
+        pin_y2 = max(box[3] for box in pins)
+        along = min(max(point[1], pin_y1), pin_y2)
+        distance = ((point[0] - pin_x) ** 2 + (point[1] - along) ** 2) ** 0.5
+        report.check(distance <= LINK_DISTANCE, f"link{index} place",
+                     f"{count} cells centred at ({point[0]:.1f}, {point[1]:.1f}), {distance:.1f} um from "
+                     f"{name}'s link pins, at most {LINK_DISTANCE:g}")
+
+
 def check_pins(report, design, macros, level):
     unit = design["unit"]
     die = tuple(value / unit for value in design["die"])
@@ -531,6 +599,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF in place of the build's, with one --level")
     parser.add_argument("--floorplan-def", help="floorplan DEF in place of the build's; default the placed one with --def")
     parser.add_argument("--config", help="flow settings in place of flow/LEVEL/config.mk, with one --level")
+    parser.add_argument("--partition-lef", help="partition abstract in place of the build's")
     args = parser.parse_args()
     levels = args.level or ["csi_partition", "fils_csi"]
     if (args.def_file or args.floorplan_def or args.config) and len(levels) != 1:
@@ -539,7 +608,7 @@ def main():
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_*.lef")))
     lefs += sorted(glob.glob(os.path.join(PLATFORM, "lef", "fake*.lef")))
     lefs += sorted(glob.glob(os.path.join(REPO, "views", "*.lef")))
-    partition_lef = os.path.join(args.build, "csi_partition", "views", "csi_partition.lef")
+    partition_lef = args.partition_lef or os.path.join(args.build, "csi_partition", "views", "csi_partition.lef")
     if os.path.exists(partition_lef):
         lefs.append(partition_lef)
     macros = read_lefs(lefs)
@@ -571,6 +640,7 @@ def main():
                 check_utilization(report, floorplan, design, macros, settings)
         else:
             check_pll(report, design, macros)
+            check_groups(report, design, macros)
         check_scan(report, design, macros, level)
 
     print(f"{report.passed} passed, {report.failed} failed")

@@ -126,7 +126,36 @@ At the planned partition size the die is 624.7 x 317.5 um. With the first full s
      - ``R180``
      - south-east, pins on its west edge
 
-Each cluster of partition pins thus ends at the corner next to the die centre. The three beam-grid banks stand against the north edge at the west side of the vertical strip, the first two facing across a 10.8 um pin channel (``MY``, ``R0``) and the third mirrored, so that its pins face ``chest_ingress`` in the 22 um beside them. Below the banks the strip is left to logic, and the placer draws the link registers of the two northern partitions there, next to their pins. The report buffer stands at the east side of the vertical strip just below the bus strip (``R0``, pins toward the strip's middle), above the PLL.
+Each cluster of partition pins thus ends at the corner next to the die centre. The three beam-grid banks stand against the north edge at the west side of the vertical strip, the first two facing across a 10.8 um pin channel (``MY``, ``R0``) and the third mirrored, so that its pins face ``chest_ingress`` in the 22 um beside them. Below the banks the strip is left to logic, and the link registers of the two northern partitions stand at its foot, next to their pins (see Register regions). The report buffer stands at the east side of the vertical strip just below the bus strip (``R0``, pins toward the strip's middle), above the PLL.
+
+Register regions
+~~~~~~~~~~~~~~~~
+
+Once the macros are placed, the flow puts the sample stations and the top ends of the partition links into exclusive placement regions, so that the placer can't draw them along the strips. Each region is found from the placed partitions, their pin shapes and the instance names, and it is twice the cell area of its registers (50% fill).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - Region
+     - Registers
+     - Place
+   * - ``u_station1``
+     - ``u_station1``
+     - across the bus strip, 8.64 um from the west edge of the core
+   * - ``u_station2``
+     - ``u_station2``
+     - across the bus strip, centred on the die
+   * - ``u_station3``
+     - ``u_station3``
+     - across the bus strip, 8.64 um from the east edge of the core
+   * - ``link0`` to ``link3``
+     - ``u_link`` ``p`` and ``u_beam_broadcast.u_beam_station`` ``p``
+     - against the ``chan_``, ``ctrl_``, ``power_``, ``coef_`` and ``beam_`` pins of ``u_partition`` ``p``, within 43.2 um of the bus strip
+
+A station region spans the bus strip less the partitions' 2 um halo and a 2.16 um channel on each side. A link region starts a halo and a channel away from its partition's edge and spans the link pins' height, but no more than 43.2 um from the bus strip, which is where the pin registers were planned. Where a memory or its halo and channel lies in the band, that part of the band is moved past it. The report buffer stands in front of ``u_partition3``'s pins, so that partition's registers stand west of it, about 31 um from their pins.
+
+Clock and repair buffers are not added to any region, and they are placed outside. The channels along the partitions and beside the memories are left for them. The 8.64 um at the die edge hold the port buffers of the bus and of the ``csi_`` ports. With 4.32 um there, ``csi_valid`` missed its budget by 31 ps at placement. Regions hold cells only, so wires and the clock tree cross them freely.
 
 Top pins
 ~~~~~~~~
@@ -301,7 +330,11 @@ Every stage fails on a clock pin without a clock, a loop, a constraint that name
      - no cell in the ring, the ring's placement blockage and the routing blockages on M1 to M7 present
    * - Scan
      - the chains of the table above, each complete from ``scan_in`` to ``scan_out``, one domain each, none ending on a synchronizer's first stage, every scan flop on a chain
+   * - Stations
+     - the centre of each station's registers within 20 um of its place, at the middle of the bus strip and at its west edge, the die centre or its east edge
+   * - Link registers
+     - the centre of each partition's link and beam-station registers within 36 um of its link pins, which leaves room for the report buffer (16.72 um), its clearance and the region in front of ``u_partition3``
    * - Routing layers
      - ``MAX_ROUTING_LAYER`` is M6 in the partition and M7 at the top
 
-It prints each check and ends with a line of counts, and it exits with 1 on any miss. ``tests/cases/floorplan`` holds a wrong partition DEF and setting on which it must fail.
+It prints each check and ends with a line of counts, and it exits with 1 on any miss. ``tests/cases/floorplan`` holds a wrong partition DEF and setting, and a small top DEF with one misplaced station and link group on a stand-in partition abstract (``--partition-lef``). The check must fail on both.

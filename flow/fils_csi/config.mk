@@ -40,6 +40,7 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PRE_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/keep_cells.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
