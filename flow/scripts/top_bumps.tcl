@@ -39,7 +39,9 @@ set vddpll [$block findNet VDDPLL]
 set pll_via ""
 foreach swire [$vss getSWires] {
   foreach box [$swire getWires] {
-    if { [$box isVia] && [string match via8_9_4000_* [[$box getBlockVia] getName]] } { set pll_via [$box getBlockVia] }
+    if { ![$box isVia] || [$box getBlockVia] eq "NULL" } { continue }
+    set via [$box getBlockVia]
+    if { [$via getBottomLayer] eq $m8 && [$via getTopLayer] eq $m9 } { set pll_via $via }
   }
 }
 if { $pll_via eq "" } { error "bumps: no M8 to M9 via on the PLL ground straps" }
