@@ -61,6 +61,7 @@ flow_job=$!
 
 # Model, unit benches and the level benches
 step bank_schedule python3 tests/check_bank_schedule.py
+step floorplan_check_cases python3 tests/cases/floorplan/test_check_floorplan.py
 step unit_clocking tests/unit_clocking.sh
 step unit_partition tests/unit_partition.sh
 step unit_eigensolver tests/unit_eigensolver.sh
