@@ -202,41 +202,54 @@ module mac_lane (
     return half ^ {carry[WIDTH-2:0], 1'b0};
   endfunction
 
-  // Select the operands
-  logic               operand_any;
+  // Select the operands. Each source's b is encoded ahead of the select, so that the
+  // valid flags, which reach every lane late and with a large load, meet only the select.
   logic signed [31:0] next_a_real;
   logic signed [31:0] next_a_imag;
-  logic signed [15:0] next_b_real;
-  logic signed [15:0] next_b_imag;
-  logic               next_conj;
+  logic [15:0]        cov_b_real;
+  logic [15:0]        cov_b_imag;
+  digits_t            mul_digits [3];
+  digits_t            stream_digits [3];
+  digits_t            cov_digits [3];
+  digits_t            next_digits [3];
 
-  assign operand_any = mul_valid || stream_valid || cov_valid;
+  assign cov_b_real = cov_valid ? cov_b[15:0] : 16'd0;
+  assign cov_b_imag = cov_valid ? cov_b[31:16] : 16'd0;
+
+  // Encode b as real digits, imaginary digits and imaginary digits negated
+  always_comb begin
+    mul_digits[0] = booth_digits(mul_b[15:0], 8, 1'b0);
+    mul_digits[1] = booth_digits(mul_b[31:16], 8, !mul_conj);
+    mul_digits[2] = booth_digits(mul_b[31:16], 8, mul_conj);
+    stream_digits[0] = booth_digits({{4{beam[11]}}, beam[11:0]}, 8, 1'b0);
+    stream_digits[1] = booth_digits({{4{beam[23]}}, beam[23:12]}, 8, 1'b1);
+    stream_digits[2] = booth_digits({{4{beam[23]}}, beam[23:12]}, 8, 1'b0);
+    cov_digits[0] = booth_digits(cov_b_real, 8, 1'b0);
+    cov_digits[1] = booth_digits(cov_b_imag, 8, 1'b0);
+    cov_digits[2] = booth_digits(cov_b_imag, 8, 1'b1);
+  end
 
   always_comb begin
     if (mul_valid) begin
       next_a_real = mul_a[31:0];
       next_a_imag = mul_a[63:32];
-      next_b_real = mul_b[15:0];
-      next_b_imag = mul_b[31:16];
-      next_conj = mul_conj;
+      next_digits = mul_digits;
     end else if (stream_valid) begin
       next_a_real = stream_entry[31:0];
       next_a_imag = stream_entry[63:32];
-      next_b_real = {{4{beam[11]}}, beam[11:0]};
-      next_b_imag = {{4{beam[23]}}, beam[23:12]};
-      next_conj = 1'b0;
+      next_digits = stream_digits;
     end else begin
       next_a_real = {{16{cov_a[15]}}, cov_a[15:0]};
       next_a_imag = {{16{cov_a[31]}}, cov_a[31:16]};
-      next_b_real = cov_b[15:0];
-      next_b_imag = cov_b[31:16];
-      next_conj = 1'b1;
+      next_digits = cov_digits;
     end
   end
 
   // Operand stage, with b as Booth digits. The digits of bi carry the sign of ai bi in Re,
-  // and Im takes them with the opposite sign.
-  logic               s0_any;
+  // and Im takes them with the opposite sign. Each part has its own copy of the digits,
+  // because every digit selects 66 partial product bits.
+  // With no operand, b is zero and first is low, so the product adds nothing and the
+  // sum register holds its value without an enable.
   logic               s0_valid;
   logic               s0_stream;
   logic               s0_first;
@@ -246,13 +259,13 @@ module mac_lane (
   logic signed [31:0] s0_a_imag;
   digits_t            s0_digits_real;
   digits_t            s0_digits_imag;
+  digits_t            s0_digits_real_copy;
+  digits_t            s0_digits_imag_negated;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s0_any <= 1'b0;
       s0_valid <= 1'b0;
     end else begin
-      s0_any <= operand_any;
       s0_valid <= !mul_valid && (stream_valid || cov_valid);
     end
   end
@@ -260,13 +273,15 @@ module mac_lane (
   // A solver product starts a sum of its own, so the sum register can hold it for mul_product
   always_ff @(posedge clk) begin
     s0_stream <= stream_valid;
-    s0_first <= mul_valid || (stream_valid ? stream_first : cov_first);
+    s0_first <= mul_valid || (stream_valid ? stream_first : cov_valid && cov_first);
     s0_last <= stream_valid ? stream_last : cov_last;
     s0_entry <= cov_entry;
     s0_a_real <= next_a_real;
     s0_a_imag <= next_a_imag;
-    s0_digits_real <= booth_digits(next_b_real, 8, 1'b0);
-    s0_digits_imag <= booth_digits(next_b_imag, 8, !next_conj);
+    s0_digits_real <= next_digits[0];
+    s0_digits_imag <= next_digits[1];
+    s0_digits_real_copy <= next_digits[0];
+    s0_digits_imag_negated <= next_digits[2];
   end
 
   // Latch the closing state with the last entry of a row
@@ -297,7 +312,6 @@ module mac_lane (
   rows_t               imag_rows;
   logic [5:0][SUM-1:0] s1_real;
   logic [5:0][SUM-1:0] s1_imag;
-  logic                s1_any;
   logic                s1_valid;
   logic                s1_stream;
   logic                s1_first;
@@ -306,7 +320,7 @@ module mac_lane (
 
   always_comb begin
     real_rows = reduce(product_rows(s0_a_real, s0_digits_real, s0_a_imag, s0_digits_imag, 8), 17, 6);
-    imag_rows = reduce(product_rows(s0_a_imag, s0_digits_real, s0_a_real, s0_digits_imag ^ {8{3'b100}}, 8), 17, 6);
+    imag_rows = reduce(product_rows(s0_a_imag, s0_digits_real_copy, s0_a_real, s0_digits_imag_negated, 8), 17, 6);
   end
 
   always_ff @(posedge clk) begin
@@ -327,11 +341,10 @@ module mac_lane (
   rows_t                 imag_pair;
   logic [1:0][SUM-1:0]   s2_real;
   logic [1:0][SUM-1:0]   s2_imag;
-  logic                  s2_any;
   logic                  s2_valid;
   logic                  s2_stream;
-  logic                  s2_first_real;
-  logic                  s2_first_imag;
+  logic [3:0]            s2_first_real;
+  logic [3:0]            s2_first_imag;
   logic                  s2_last;
   logic                  s2_entry;
 
@@ -352,28 +365,31 @@ module mac_lane (
       s2_imag[index] <= imag_pair[index][SUM-1:0];
     end
     s2_stream <= s1_stream;
-    s2_first_real <= s1_first;
-    s2_first_imag <= s1_first;
+    s2_first_real <= {4{s1_first}};
+    s2_first_imag <= {4{s1_first}};
     s2_last <= s1_last;
     s2_entry <= s1_entry;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_any <= 1'b0;
       s1_valid <= 1'b0;
-      s2_any <= 1'b0;
       s2_valid <= 1'b0;
     end else begin
-      s1_any <= s0_any;
       s1_valid <= s0_valid;
-      s2_any <= s1_any;
       s2_valid <= s1_valid;
     end
   end
 
-  // Accumulate the products of one sum: one 3:2 layer, then the only carry-propagate add.
-  // Each part has its own copy of the first flag, which drives 50 gates.
+  // Accumulate the products of one sum. The loop registers drive only the adder, and a
+  // second copy of the sum feeds the solver and the rounding, so that the loop carries no
+  // wire load. The first flag has four copies a part, because it clears 50 bits.
+  logic signed [49:0] loop_real;
+  logic signed [49:0] loop_imag;
+  logic signed [49:0] base_real;
+  logic signed [49:0] base_imag;
+  logic signed [49:0] next_real;
+  logic signed [49:0] next_imag;
   logic signed [49:0] sum_real;
   logic signed [49:0] sum_imag;
   logic               sum_done;
@@ -382,24 +398,32 @@ module mac_lane (
   rows_t              real_terms;
   rows_t              imag_terms;
 
+  // Keep the hand-written 3:2 layer and prefix tree here. A plain sum of three operands
+  // was built with a ripple tail and placed 30 ps slower.
   always_comb begin
+    for (int position = 0; position < SUM; position++) begin
+      base_real[position] = loop_real[position] && !s2_first_real[position / 13];
+      base_imag[position] = loop_imag[position] && !s2_first_imag[position / 13];
+    end
     real_terms = '0;
     imag_terms = '0;
-    real_terms[0] = WIDTH'(s2_first_real ? 50'd0 : sum_real);
-    imag_terms[0] = WIDTH'(s2_first_imag ? 50'd0 : sum_imag);
+    real_terms[0] = WIDTH'(base_real);
+    imag_terms[0] = WIDTH'(base_imag);
     for (int index = 0; index < 2; index++) begin
       real_terms[index + 1] = WIDTH'(s2_real[index]);
       imag_terms[index + 1] = WIDTH'(s2_imag[index]);
     end
     real_terms = reduce(real_terms, 3, 2);
     imag_terms = reduce(imag_terms, 3, 2);
+    next_real = SUM'(prefix_add(real_terms[0], real_terms[1]));
+    next_imag = SUM'(prefix_add(imag_terms[0], imag_terms[1]));
   end
 
   always_ff @(posedge clk) begin
-    if (s2_any) begin
-      sum_real <= SUM'(prefix_add(real_terms[0], real_terms[1]));
-      sum_imag <= SUM'(prefix_add(imag_terms[0], imag_terms[1]));
-    end
+    loop_real <= next_real;
+    loop_imag <= next_imag;
+    sum_real <= next_real;
+    sum_imag <= next_imag;
   end
 
   always_ff @(posedge clk) begin
@@ -425,25 +449,24 @@ module mac_lane (
     return 27'(prefix_add(WIDTH'(value[34:8]), WIDTH'(round_up)));
   endfunction
 
-  // The limits are found from the bits above 30 and a zero or ones test of the rest, beside the increment
+  // The limits are compared with the sum itself rather than with the rounded value, so
+  // that the select of 32 bits waits for no carry. The rounded value reaches 2^31 from
+  // 2^47 - 2^15 on, and -2^31 from -2^47 + 2^15 down.
   function automatic logic signed [31:0] round_saturate_16(input logic signed [49:0] value);
-    logic        round_up;
-    logic [30:0] low;
-    logic [2:0]  top;
-    logic        carry;
-    logic        low_zero;
+    logic round_up;
+    logic above;
+    logic below;
 
     round_up = value[15] && (!value[49] || value[14:0] != 15'd0);
-    low = value[46:16];
-    carry = round_up && low == '1;
-    top = value[49:47] + 3'(carry);
-    low_zero = carry || (!round_up && low == '0);
-    if (!top[2] && top[1:0] != 2'b00) begin
+    above = !value[49] && (value[48:47] != 2'b00 || value[46:15] == '1);
+    below = value[49] && (value[48:47] != 2'b11
+                          || (value[46:16] == '0 && (!value[15] || value[14:0] == 15'd0)));
+    if (above) begin
       return 32'sd2147483647;
-    end else if (top[2] && (top[1:0] != 2'b11 || low_zero)) begin
+    end else if (below) begin
       return -32'sd2147483647;
     end
-    return {top[0], 31'(prefix_add(WIDTH'(low), WIDTH'(round_up)))};
+    return value[47:16] + 32'(round_up);
   endfunction
 
   logic signed [26:0] update_real;

@@ -142,7 +142,6 @@ module projection_control #(
       group_base <= 9'd0;
       group_size <= 4'd0;
       load_lane <= 4'd0;
-      position <= 11'd0;
       wait_count <= 5'd0;
       subband <= 2'd0;
       polarization <= 1'b0;
@@ -193,13 +192,11 @@ module projection_control #(
           if (reduce || beam_take) begin
             load_lane <= load_lane + 4'd1;
             if (last_load) begin
-              position <= 11'd0;
               state <= STREAM;
             end
           end
         end
         STREAM: begin
-          position <= position + 11'd1;
           if (last_position) begin
             if (reduce) begin
               wait_count <= 5'(REDUCE_WAIT);
@@ -279,6 +276,16 @@ module projection_control #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Count stream positions. The count has no reset, so that the reset input, which
+  // arrives late, stays off its carry chain. It is read only in STREAM.
+  always_ff @(posedge clk) begin
+    if (state == LOAD && (reduce || beam_take) && last_load) begin
+      position <= 11'd0;
+    end else if (state == STREAM) begin
+      position <= position + 11'd1;
     end
   end
 
