@@ -62,9 +62,12 @@ set_input_delay {*}$core -max 350 [get_ports rst_n]
 set_input_delay {*}$core -min 10 [get_ports rst_n]
 
 # Scan chains
-set_input_delay {*}$core -max 370 [get_ports {scan_in[*]}]
+# The top carries each chain between the partition's pins at the die centre
+# and its south edge, about 190 um, so it takes 500 ps of the cycle on either
+# side and the partition keeps its chain ends near its pins.
+set_input_delay {*}$core -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 370 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Test controls

@@ -44,8 +44,8 @@ input_ns = [0.010, 0.350]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

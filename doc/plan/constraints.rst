@@ -202,7 +202,7 @@ The partition keeps 813.8 - 25 - 150 = 638.8 ps from an input pin to its registe
 
 ``rst_n`` comes from the core reset synchronizer in ``clock_reset``, through the test-mode bypass mux and a tree to all four partitions. The synchronizer's ``DFFASRHQNx1_ASAP7_75t_R`` takes 108 ps and the mux 83 ps at SS, which is 200 ps with the derate. The tree from the south half to the pins near the die centre is up to 150 um with its buffers, and is given 120 ps. With the skew this is 350 ps, which leaves the partition 438.8 ps to its first reset register.
 
-The scan links have no register at the top. Chains 0 to 31 run from the south edge to the partition pins, up to 300 um, which is given 200 ps with its repeaters. The partition's scan budget is the top's port budget and that wire: 162.8 + 200 = 370 ps in ``func`` (rounded up) and 1000 + 200 = 1200 ps in ``shift``. In ``shift`` the link groups keep their ``func`` budgets, because the same register stations launch and capture them.
+The scan links have no register at the top. Chains 0 to 31 run from the south edge to the partition pins, up to 300 um with its repeaters. In ``func`` the top gives its scan outputs the whole cycle and its scan inputs 162.8 ps, and placement showed that the partition's chain ends must lie near its pins for the rest to fit, so the partition's scan budget is 500 ps on either side. In ``shift`` it is the top's port budget and 200 ps of wire: 1000 + 200 = 1200 ps. In ``shift`` the link groups keep their ``func`` budgets, because the same register stations launch and capture them.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +276,9 @@ The scan links have no register at the top. Chains 0 to 31 run from the south ed
      - top ports
      - 16
      - 300 um
-     - 370 ps
+     - 500 ps
      - 0 ps
-     - 370 ps
+     - 500 ps
      - 0 ps
    * - ``scan_in``, ``scan_out`` (``shift``)
      - top ports
