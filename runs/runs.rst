@@ -107,3 +107,23 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - -
      - -
      - 36,839 cells
+   * - R10
+     - e0b0905
+     - partition, 3 lanes
+     - placement
+     - -141.1
+     - -21,994
+     - +11.1
+     - -
+     - -
+     - 142,100 cells (129,180 at floorplan)
+   * - R11
+     - e0b0905
+     - top
+     - placement
+     - -59.5
+     - -146
+     - -
+     - -
+     - -
+     - 38,860 cells, die 756 x 378 um (2:1)
