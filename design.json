@@ -76,18 +76,13 @@
     "data": [
       "tests/cases/fils_csi"
     ],
-    "seconds": 30,
+    "seconds": 120,
     "plusargs": [
       "+test=short_occasion",
       "+test=workload",
-      "+test=beam_select",
-      "+test=config_mid",
-      "+test=malformed",
-      "+test=core_reset",
-      "+test=ref_reset",
-      "+test=fe_reset",
-      "+test=backpressure",
-      "+test=stalls +seed=3"
+      "+test=ingress",
+      "+test=resets",
+      "+test=backpressure +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

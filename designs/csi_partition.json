@@ -37,19 +37,13 @@
     "data": [
       "tests/cases/csi_partition"
     ],
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
-      "+test=accumulate",
       "+test=projection",
-      "+test=rb_errors",
-      "+test=reset_rb",
-      "+test=reset_project",
-      "+test=reset_solve",
-      "+test=zero_layers",
-      "+test=repeated_eigen",
-      "+test=strong_path",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=rb_errors +seed=1",
+      "+test=rb_errors +seed=2",
+      "+test=resets",
+      "+test=layers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,6 +15,7 @@ module csi_partition_tb;
   localparam logic [7:0] OP_WAIT_COEF = 8'h08;
   localparam logic [7:0] OP_ORTHO     = 8'h09;
   localparam logic [7:0] OP_LAYER     = 8'h0A;
+  localparam logic [7:0] OP_PHASE     = 8'h0B;
 
   localparam int FLAG_STALL      = 0;
   localparam int FLAG_PARTIAL    = 1;
@@ -32,7 +33,9 @@ module csi_partition_tb;
 
   // Longest wait for one operation, in cycles
   localparam int WAIT_LIMIT  = 400000;
-  localparam int RUN_LIMIT   = 3000000;
+  localparam int RUN_LIMIT   = 600000;
+
+  localparam int PROGRESS_CYCLES = 25000;
 
   // Cosine between the two layers of a subband
   localparam real ORTHO_TOLERANCE = 0.0039;
@@ -219,6 +222,18 @@ module csi_partition_tb;
     #1;
     #(period_ns * RUN_LIMIT);
     fail("watchdog: the run did not end");
+  end
+
+  // Progress
+  int    phase = 0;
+  int    step = 0;
+  string step_name = "power-up";
+
+  always @(posedge core_clk) begin
+    if (cycle > 0 && cycle % PROGRESS_CYCLES == 0) begin
+      $display("[%0d] phase %0d, step %0d (%s): %0d RB beats, %0d beams, %0d of %0d power results, %0d coef beats",
+               cycle, phase, step, step_name, chan_next, beam_next, power_got, power_count, coef_next);
+    end
   end
 
   // Outputs during reset
@@ -677,9 +692,14 @@ module csi_partition_tb;
       code  = op[7:0];
       flags = op[15:8];
       count = op[31:16];
+      step  = index;
       case (code)
         OP_END: begin
           break;
+        end
+        OP_PHASE: begin
+          phase = op[63:32];
+          $display("[%0d] phase %0d", cycle, phase);
         end
         OP_INFO: begin
           if (count == INFO_LANES) begin
@@ -689,6 +709,7 @@ module csi_partition_tb;
           end
         end
         OP_CHAN: begin
+          step_name = "RB";
           while (chan_busy) begin
             tick();
           end
@@ -703,22 +724,27 @@ module csi_partition_tb;
           end
         end
         OP_CTRL: begin
+          step_name = "command";
           send_command(op);
         end
         OP_BEAMS: begin
+          step_name = "beams";
           coef_stall = flags[FLAG_STALL];
           send_beams(count, flags[FLAG_STALL]);
         end
         OP_WAIT_DONE: begin
+          step_name = "wait for the command";
           wait_done();
         end
         OP_RESET: begin
+          step_name = "reset";
           while (chan_busy) begin
             tick();
           end
           apply_reset(count);
         end
         OP_WAIT_COEF: begin
+          step_name = "wait for coef beats";
           wait_coef(op[63:32]);
         end
         OP_ORTHO: begin
@@ -734,8 +760,8 @@ module csi_partition_tb;
     end
 
     wait_done();
-    if (chan_next == 0 || power_next == 0) begin
-      fail("the case sent no RB or expected no power result");
+    if (chan_next == 0 || power_next + coef_next == 0) begin
+      fail("the case sent no RB or expected no result");
     end
     if (mismatches > 0) begin
       fail($sformatf("%0d mismatches", mismatches));

@@ -18,6 +18,7 @@ module fils_csi_tb;
   localparam logic [7:0] OP_PERIOD     = 8'h0A;
   localparam logic [7:0] OP_MARK       = 8'h0B;
   localparam logic [7:0] OP_INFO       = 8'h0D;
+  localparam logic [7:0] OP_PHASE      = 8'h0E;
 
   localparam int FLAG_STALL   = 0;
   localparam int FLAG_REFUSED = 1;
@@ -36,7 +37,9 @@ module fils_csi_tb;
 
   // Longest wait for one operation, in core_clk cycles, and for the whole run, in ns
   localparam int  WAIT_LIMIT = 400000;
-  localparam real RUN_LIMIT_NS = 2.0e6;
+  localparam real RUN_LIMIT_NS = 6.0e5;
+
+  localparam int PROGRESS_CYCLES = 25000;
 
   localparam int MISMATCH_LIMIT = 8;
 
@@ -190,6 +193,18 @@ module fils_csi_tb;
 
   always @(posedge clk_out_north) begin
     core_cycle <= core_cycle + 1;
+  end
+
+  // Progress
+  int    phase = 0;
+  int    step = 0;
+  string step_name = "power-up";
+
+  always @(posedge clk_out_north) begin
+    if (core_cycle > 0 && core_cycle % PROGRESS_CYCLES == 0) begin
+      $display("[%0d] phase %0d, step %0d (%s): %0d input beats taken, %0d of %0d report beats",
+               core_cycle, phase, step, step_name, chest_taken, csi_got, csi_total);
+    end
   end
 
   // Watchdog
@@ -556,9 +571,14 @@ module fils_csi_tb;
       flags = op[15:8];
       count = op[31:16];
       value = op[63:32];
+      step  = index;
       case (code)
         OP_END: begin
           break;
+        end
+        OP_PHASE: begin
+          phase = value;
+          $display("[%0d] phase %0d", core_cycle, phase);
         end
         OP_INFO: begin
           if (count == INFO_CSI_BEATS) begin
@@ -566,21 +586,27 @@ module fils_csi_tb;
           end
         end
         OP_CHEST: begin
+          step_name = "input";
           send_chest(count, flags[FLAG_STALL]);
         end
         OP_IDLE: begin
+          step_name = "idle";
           repeat (count) tick_north();
         end
         OP_WAIT_CSI: begin
+          step_name = "wait for reports";
           wait_csi(value);
         end
         OP_CORE_RESET: begin
+          step_name = "core reset";
           core_reset(count);
         end
         OP_REF_RESET: begin
+          step_name = "reference reset";
           ref_reset(count);
         end
         OP_PLL_LOAD: begin
+          step_name = "PLL settings";
           pll_load(count, value, flags[FLAG_REFUSED]);
         end
         OP_CSI_MODE: begin
@@ -588,6 +614,7 @@ module fils_csi_tb;
           $display("[%0d] csi_ready mode %0d (0 high, 1 held low, 2 random)", core_cycle, value);
         end
         OP_FE_RESET: begin
+          step_name = "sample-bus reset";
           tick_fe();
           fe_rst_n = 1'b0;
           $display("[%0d] fe_rst_n low for %0d fe_clk cycles", core_cycle, count);
@@ -599,6 +626,7 @@ module fils_csi_tb;
           check_selection(value);
         end
         OP_PERIOD: begin
+          step_name = "clock period";
           check_period(value);
         end
         OP_MARK: begin

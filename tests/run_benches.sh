@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-BUILD=build/tb/benches
+BUILD=${BENCH_BUILD:-build/tb/benches}
 TIMESCALE=1ns/1ps
 RUN_LIMIT_S=300
 
@@ -12,30 +12,19 @@ declare -A PERIOD_NS=([csi_partition]=0.8138 [fils_csi]=26.041)
 
 # Runs of each bench, as the design files list them for sign-off
 CSI_PARTITION_RUNS=(
-  "+test=accumulate"
   "+test=projection"
-  "+test=rb_errors"
-  "+test=reset_rb"
-  "+test=reset_project"
-  "+test=reset_solve"
-  "+test=zero_layers"
-  "+test=repeated_eigen"
-  "+test=strong_path"
-  "+test=stalls +seed=1"
-  "+test=stalls +seed=2"
+  "+test=rb_errors +seed=1"
+  "+test=rb_errors +seed=2"
+  "+test=resets"
+  "+test=layers"
 )
 
 FILS_CSI_RUNS=(
   "+test=short_occasion"
   "+test=workload"
-  "+test=beam_select"
-  "+test=config_mid"
-  "+test=malformed"
-  "+test=core_reset"
-  "+test=ref_reset"
-  "+test=fe_reset"
-  "+test=backpressure"
-  "+test=stalls +seed=3"
+  "+test=ingress"
+  "+test=resets"
+  "+test=backpressure +seed=3"
 )
 
 usage() {

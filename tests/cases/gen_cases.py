@@ -30,6 +30,7 @@ P_RESET = 0x07
 P_WAIT_COEF = 0x08
 P_ORTHO = 0x09
 P_LAYER = 0x0A
+P_PHASE = 0x0B
 
 # Top bench operations
 T_END = 0x00
@@ -45,6 +46,7 @@ T_SELECT = 0x09
 T_PERIOD = 0x0A
 T_MARK = 0x0B
 T_INFO = 0x0D
+T_PHASE = 0x0E
 
 INFO_CSI_BEATS = 1
 
@@ -281,12 +283,14 @@ class PartitionCase:
             self.ops.append(op_word(P_WAIT_COEF, value=cut))
         return layers
 
-    def occasion(self, groups, rank, stall=False):
-        results = self.project(groups, stall=stall)
-        selection = select_beams(results, groups)
-        layers = self.solve(selection, rank, stall=stall)
-        self.clear()
-        return selection, layers
+    def selection(self, groups=4):
+        """The beams that the top would select, from the model's powers, without a project command."""
+        if self.grid is None or len(self.grid) < 16 * groups:
+            self.load_grid(groups)
+        return select_beams(self.model.project(self.grid[:16 * groups], groups), groups)
+
+    def phase(self, number):
+        self.ops.append(op_word(P_PHASE, value=number))
 
     def ortho(self, subband):
         self.ops.append(op_word(P_ORTHO, value=subband))
@@ -320,10 +324,17 @@ def two_path_channel(case, groups, beams, powers):
     return [path(case.rng, groups, beam, power) for beam, power in zip(beams, powers)]
 
 
-def partition_accumulate(case):
-    # Back-to-back RBs of one subband, with a clear and a project that meet RBs in flight
-    channel = two_path_channel(case, 4, [5, 22], [1.0, 0.25])
-    other = two_path_channel(case, 4, [40, 41], [0.5, 0.5])
+# Every run projects at most once: a 4-group projection takes 22 lane groups of about
+# 2,050 cycles at 3 lanes. Runs that only need the covariance or the solver read it with a
+# solve of the beams that the top would select, and leave the other subbands empty, for
+# which the solver sends zero layers right after the reduction.
+
+def partition_projection(case):
+    # Back-to-back RBs of one subband, with a clear and a project that meet RBs in flight,
+    # then the full grid, measured. The first clear wipes the random start contents of the banks.
+    channel = two_path_channel(case, 16, [37, 200], [1.0, 0.5])
+    other = two_path_channel(case, 16, [90, 150], [0.5, 0.5])
+    case.phase(1)
     case.clear()
     case.rb(1, make_samples(case.rng, channel, noise=20.0))
     case.wait_done()
@@ -332,142 +343,82 @@ def partition_accumulate(case):
     case.rb(0, make_samples(case.rng, other, noise=20.0))
     case.rb(3, make_samples(case.rng, other, noise=20.0))
     case.rb(1, make_samples(case.rng, channel, noise=20.0), background=True)
-    results = case.project(4)
-    selection = select_beams(results, 4)
-    case.solve(selection, 1)
-    case.clear()
-    case.rb(2, make_samples(case.rng, channel, noise=20.0), background=True)
-    case.wait_done()
-    case.rb(2, make_samples(case.rng, other, noise=20.0))
-    case.occasion(4, 0)
-
-
-def partition_projection(case):
-    # Full grid, measured
-    channel = two_path_channel(case, 16, [37, 200], [1.0, 0.5])
-    case.clear()
-    for subband in range(4):
-        case.rb(subband, make_samples(case.rng, channel, noise=20.0))
-    results = case.project(16, measure=True)
-    case.solve(select_beams(results, 16), 0)
+    case.phase(2)
+    case.project(16, measure=True)
 
 
 def partition_rb_errors(case):
     channel = two_path_channel(case, 4, [9, 30], [1.0, 0.3])
+    case.phase(1)
     case.clear()
     case.rb(2, make_samples(case.rng, channel, noise=20.0), stall=True)
-    for tail in ("error", "early", "late", "early", "error"):
+    for tail in ("error", "early", "late", "early", "error", "late"):
         case.rb(2, make_samples(case.rng, channel, noise=20.0), tail=tail, stall=True)
         case.rb(2, make_samples(case.rng, channel, noise=20.0), stall=True)
-    case.rb(0, make_samples(case.rng, channel, noise=20.0), tail="late", stall=True)
-    case.rb(0, make_samples(case.rng, channel, noise=20.0), stall=True)
-    case.occasion(4, 1, stall=True)
+    case.solve(case.selection(4), 0, stall=True)
+    case.clear()
 
 
-def partition_reset_rb(case):
-    channel = two_path_channel(case, 4, [3, 50], [1.0, 0.5])
+def partition_resets(case):
+    # Resets in an RB, in a projection and in a solve, each followed by a clear in the first
+    # cycle after it. Each check reads the covariance that the clear left.
+    channel = two_path_channel(case, 8, [20, 100], [1.0, 0.5])
+    single = [path(case.rng, 4, 26, pol=SINGLE_POL)]
+    case.phase(1)
     case.clear()
     case.rb(0, make_samples(case.rng, channel, noise=20.0))
     case.rb(1, make_samples(case.rng, channel, noise=20.0), cut=17)
     case.reset(4)
+    case.phase(2)
     case.clear()
-    case.rb(1, make_samples(case.rng, channel, noise=20.0))
-    case.rb(3, make_samples(case.rng, channel, noise=20.0))
-    case.occasion(4, 1)
-
-
-def partition_reset_project(case):
-    channel = two_path_channel(case, 8, [20, 100], [1.0, 0.5])
-    case.clear()
-    case.rb(0, make_samples(case.rng, channel, noise=20.0))
     case.rb(2, make_samples(case.rng, channel, noise=20.0))
-    case.project(8, cut=40)
+    case.project(8, stall=True, cut=10)
     case.reset(3)
-    case.clear()
-    case.rb(2, make_samples(case.rng, channel, noise=20.0))
-    case.occasion(4, 1)
-
-
-def partition_reset_solve(case):
-    channel = two_path_channel(case, 4, [12, 60], [1.0, 0.5])
+    case.phase(3)
     case.clear()
     case.rb(0, make_samples(case.rng, channel, noise=20.0))
-    case.rb(1, make_samples(case.rng, channel, noise=20.0))
-    results = case.project(4)
-    case.solve(select_beams(results, 4), 1, cut=3)
+    case.solve(case.selection(4), 1, cut=3)
     case.reset(6)
-    case.clear()
-    case.rb(1, make_samples(case.rng, channel, noise=20.0))
-    case.occasion(4, 1)
-
-
-def partition_zero_layers(case):
-    # Empty subbands and rank 2 on a rank-1 channel, first occasion after reset and again
-    single = [path(case.rng, 4, 26, pol=SINGLE_POL)]
-    double = two_path_channel(case, 4, [26, 28], [1.0, 0.5])
-    case.clear()
-    case.rb(0, make_samples(case.rng, single))
-    case.rb(0, make_samples(case.rng, single))
-    case.rb(2, make_samples(case.rng, double, noise=20.0))
-    occasion_checked(case, ["uz", "zz", "uu", "zz"])
-    case.reset(4)
+    case.phase(4)
     case.clear()
     case.rb(3, make_samples(case.rng, single))
-    occasion_checked(case, ["zz", "zz", "zz", "uz"])
+    solve_checked(case, ["zz", "zz", "zz", "uz"])
 
 
-def occasion_checked(case, kinds):
-    """An occasion at rank 2 whose layers are checked before the clear."""
-    results = case.project(4)
-    case.solve(select_beams(results, 4), 1)
+def partition_layers(case):
+    # First solve after power-up: rank 2 on a rank-1 channel, two equal leading eigenvalues,
+    # one path 30 dB above three weak ones, and an empty subband
+    single = [path(case.rng, 4, 26, pol=SINGLE_POL)]
+    repeated = [path(case.rng, 4, 45, pol=CROSS_POL)]
+    strong = path(case.rng, 4, 18, 1.0)
+    weak = [path(case.rng, 4, beam, 0.001) for beam in (21, 27, 52)]
+    case.phase(1)
+    case.clear()
+    for _ in range(2):
+        case.rb(0, make_samples(case.rng, single))
+        case.rb(1, make_samples(case.rng, repeated))
+        case.rb(2, make_samples(case.rng, [strong] + weak, noise=2.0))
+    solve_checked(case, ["uz", "uu", "uu", "zz"])
+    case.ortho(1)
+    case.ortho(2)
+
+
+def solve_checked(case, kinds):
+    """A solve at rank 2 whose layers are checked before the clear."""
+    layers = case.solve(case.selection(4), 1)
+    found = ["".join("z" if layer["zero"] else "u" for layer in layers if layer["subband"] == subband)
+             for subband in range(4)]
+    if found != kinds:
+        raise SystemExit("%s: the model gives layers %s, the run expects %s" % (case.name, found, kinds))
     case.expect_layers(kinds)
     case.clear()
 
 
-def partition_repeated_eigen(case):
-    channel = [path(case.rng, 4, 45, pol=CROSS_POL)]
-    case.clear()
-    for subband in (0, 1):
-        for _ in range(2):
-            case.rb(subband, make_samples(case.rng, channel))
-    occasion_checked(case, ["uu", "uu", "zz", "zz"])
-    case.ortho(0)
-    case.ortho(1)
-
-
-def partition_strong_path(case):
-    strong = path(case.rng, 4, 18, 1.0)
-    weak = [path(case.rng, 4, beam, 0.001) for beam in (21, 27, 52)]
-    case.clear()
-    for subband in range(4):
-        for _ in range(2):
-            case.rb(subband, make_samples(case.rng, [strong] + weak, noise=2.0))
-    occasion_checked(case, ["uu", "uu", "uu", "uu"])
-    for subband in range(4):
-        case.ortho(subband)
-
-
-def partition_stalls(case):
-    rng = case.rng
-    case.clear()
-    for _ in range(2):
-        channel = [path(rng, 4, rng.randrange(64), rng.uniform(0.2, 1.0)) for _ in range(3)]
-        for _ in range(6):
-            case.rb(rng.randrange(4), make_samples(rng, channel, noise=30.0), stall=True)
-        case.occasion(4, rng.randrange(2), stall=True)
-
-
 PARTITION_RUNS = {
-    "accumulate": partition_accumulate,
     "projection": partition_projection,
     "rb_errors": partition_rb_errors,
-    "reset_rb": partition_reset_rb,
-    "reset_project": partition_reset_project,
-    "reset_solve": partition_reset_solve,
-    "zero_layers": partition_zero_layers,
-    "repeated_eigen": partition_repeated_eigen,
-    "strong_path": partition_strong_path,
-    "stalls": partition_stalls,
+    "resets": partition_resets,
+    "layers": partition_layers,
 }
 
 
@@ -544,6 +495,9 @@ class TopCase:
     def idle(self, cycles):
         self.ops.append(op_word(T_IDLE, count=cycles))
 
+    def phase(self, number):
+        self.ops.append(op_word(T_PHASE, value=number))
+
     def csi_mode(self, mode):
         self.ops.append(op_word(T_CSI_MODE, value=mode))
 
@@ -568,21 +522,35 @@ def top_channel(case, beams, powers, groups=4):
     return [path(case.rng, groups, beam, power) for beam, power in zip(beams, powers)]
 
 
+# An occasion takes at least the 4-group projection, about 45,000 cycles at 3 lanes, so the
+# runs share occasions where their checks allow it. Apart from the workload, RBs go to at most
+# one subband of each partition, because a partition solves its subbands one after the other
+# and sends zero layers for the empty ones.
+
 def top_short_occasion(case):
+    # The strong path leaks into the neighbouring beams of every other group
+    channel = top_channel(case, [37, 42], [1.0, 0.3])
+    case.phase(1)
     case.grid_load(4)
-    channel = top_channel(case, [6, 35], [1.0, 0.4])
-    for subband in (0, 1, 5, 9, 14):
-        case.rb(rb_index(subband), make_samples(case.rng, channel, noise=20.0))
-    case.rb(rb_index(5, 3), make_samples(case.rng, channel, noise=20.0))
+    for subband in (0, 5, 10, 15):
+        case.rb(rb_index(subband), make_samples(case.rng, channel, noise=10.0))
+    case.rb(rb_index(5, 3), make_samples(case.rng, channel, noise=10.0))
+    case.rb(rb_index(10, 7), make_samples(case.rng, channel, noise=10.0))
     case.end()
+    # Reset the sample bus while the core projects
+    for cycles in (1, 3, 12):
+        case.ops.append(op_word(T_FE_RESET, count=cycles))
+        case.idle(40)
     case.wait_reports()
+    case.ops.append(op_word(T_SELECT, value=42))
 
 
 def top_workload(case):
     case.grid_load(4)
     case.wait_reports()
     case.ops.append(op_word(T_MARK, value=0))
-    for occasion in range(3):
+    for occasion in range(2):
+        case.phase(occasion + 1)
         channel = top_channel(case, [case.rng.randrange(64) for _ in range(2)], [1.0, 0.3])
         for subband in range(16):
             case.rb(rb_index(subband, occasion), make_samples(case.rng, channel, noise=20.0))
@@ -591,98 +559,54 @@ def top_workload(case):
     case.ops.append(op_word(T_MARK, value=1))
 
 
-def top_beam_select(case):
-    # The strong path leaks into the neighbouring beams of every other group
-    case.grid_load(4)
-    channel = top_channel(case, [37, 42], [1.0, 0.3])
-    for subband in range(0, 16, 3):
-        case.rb(rb_index(subband), make_samples(case.rng, channel, noise=10.0))
-    case.end()
-    case.wait_reports()
-    case.ops.append(op_word(T_SELECT, value=42))
-
-
-def top_config_mid(case):
-    case.grid_load(4)
+def top_ingress(case):
+    # Malformed packets, each followed by a good RB, and configuration between the RBs
     channel = top_channel(case, [20, 50], [1.0, 0.5])
-    case.rb(rb_index(2), make_samples(case.rng, channel, noise=20.0))
-    case.subband_map(0, 2, 0x7FFF)
-    case.rb(rb_index(7), make_samples(case.rng, channel, noise=20.0))
-    case.rank(0)
-    case.rb(rb_index(11), make_samples(case.rng, channel, noise=20.0))
-    case.grid_load(4, first=16, count=8)
-    case.rb(rb_index(2, 5), make_samples(case.rng, channel, noise=20.0))
-    case.end()
-    # The new map routes RB 4n+k to subband n, and subband 15 is off
-    for index in (1, 9, 30, 61):
-        case.rb(index, make_samples(case.rng, channel, noise=20.0))
-    case.rank(1)
-    case.end()
-    case.wait_reports()
-
-
-def top_malformed(case):
-    case.grid_load(4)
-    channel = top_channel(case, [10, 60], [1.0, 0.5])
     packets = case.packets
 
-    def rb_beats(subband):
-        return packets.rb_packet(rb_index(subband), make_samples(case.rng, channel, noise=20.0))
+    def rb_beats(subband, number=0):
+        return packets.rb_packet(rb_index(subband, number), make_samples(case.rng, channel, noise=20.0))
 
+    case.phase(1)
+    case.grid_load(4)
     # Unknown kind
     case.send(packets.frame(packets.raw_header(7, 0)))
-    case.rb(rb_index(1), make_samples(case.rng, channel, noise=20.0))
+    case.rb(rb_index(2), make_samples(case.rng, channel, noise=20.0))
     # Short RB: chest_last on data beat 5
-    beats = rb_beats(3)[:6]
+    beats = rb_beats(6)[:6]
     beats[-1] = (beats[-1][0], False, True)
     case.send(beats)
-    case.rb(rb_index(3, 1), make_samples(case.rng, channel, noise=20.0))
+    case.rb(rb_index(6, 1), make_samples(case.rng, channel, noise=20.0))
+    # New map for the next occasion: RB 4n+k to subband n, subband 15 off
+    case.subband_map(0, 2, 0x7FFF)
     # Long RB: no chest_last on data beat 8, two more beats
-    beats = [(data, first, False) for data, first, _ in rb_beats(4)]
+    beats = [(data, first, False) for data, first, _ in rb_beats(9)]
     beats += [(case.rng.getrandbits(512), False, False), (case.rng.getrandbits(512), False, True)]
     case.send(beats)
-    case.rb(rb_index(4, 1), make_samples(case.rng, channel, noise=20.0))
+    case.rb(rb_index(9, 1), make_samples(case.rng, channel, noise=20.0))
     # chest_first inside a packet: the new header is taken
-    beats = rb_beats(6)[:4] + rb_beats(6)
-    case.send(beats)
+    case.send(rb_beats(13)[:4] + rb_beats(13, 2))
+    # One layer from the next occasion on
+    case.rank(0)
     # Field errors
     beams = [packets.beam_to_int(beam) for beam in case.grid[0:8]]
     case.send(packets.frame(packets.raw_header(2, 8, first_beam=250, groups=4), beams))
     case.send(packets.frame(packets.raw_header(2, 2, first_beam=0, groups=5), beams[:2]))
     case.send(packets.subband_map_packet(0, 7, 0xFFFF))
-    case.rb(rb_index(7), make_samples(case.rng, channel, noise=20.0))
+    case.rb(rb_index(2, 5), make_samples(case.rng, channel, noise=20.0))
+    # Partial grid load, used by this occasion: beams 16 to 23 become copies of the four
+    # strongest, so that group 1 ties group 3 and wins as the lower group
+    strongest = [case.grid[index] for index in (50, 48, 52, 56)]
+    case.send(packets.grid_load_packet(16, 4, strongest + strongest))
     # A data beat outside a packet, and a zero-length header without chest_last
     case.send([(case.rng.getrandbits(512), False, False)])
     case.send(packets.frame(packets.raw_header(4, 0, rank=1), [case.rng.getrandbits(512)]))
-    case.rb(rb_index(8), make_samples(case.rng, channel, noise=20.0))
+    case.rb(rb_index(6, 7), make_samples(case.rng, channel, noise=20.0))
     case.end()
-    case.rb(rb_index(9), make_samples(case.rng, channel, noise=20.0))
-    case.end()
-    case.wait_reports()
-
-
-def top_core_reset(case):
-    channel = top_channel(case, [30, 33], [1.0, 0.5])
-
-    def rb_beats(subband, number=0):
-        return case.packets.rb_packet(rb_index(subband, number), make_samples(case.rng, channel, noise=20.0))
-
-    case.grid_load(4)
-    case.rb(rb_index(0), make_samples(case.rng, channel, noise=20.0))
-    for position in (1, 4, 9):
-        beats = rb_beats(position % 16)
-        case.send(beats[:position])
-        case.core_reset()
-        case.send(beats[position:])
-        case.grid_load(4, count=1)
-        case.rb(rb_index(12), make_samples(case.rng, channel, noise=20.0))
-    case.end()
-    case.wait_reports()
-    case.rb(rb_index(5), make_samples(case.rng, channel, noise=20.0))
-    case.end()
-    case.cut_report(7)
-    case.grid_load(4, count=1)
-    case.rb(rb_index(13), make_samples(case.rng, channel, noise=20.0))
+    # Second occasion under the new map and rank, with no errors
+    case.phase(2)
+    for index in (1, 30, 41, 61):
+        case.rb(index, make_samples(case.rng, channel, noise=20.0))
     case.end()
     case.wait_reports()
 
@@ -691,46 +615,59 @@ def pll_word(divider, enable=1, reset=0, bypass=0):
     return enable | (reset << 1) | (bypass << 2) | (divider << 3)
 
 
-def top_ref_reset(case):
-    channel = top_channel(case, [3, 19], [1.0, 0.5])
+def top_resets(case):
+    channel = top_channel(case, [30, 33], [1.0, 0.5])
 
-    def rb_beats(subband):
-        return case.packets.rb_packet(rb_index(subband), make_samples(case.rng, channel, noise=20.0))
+    def rb_beats(subband, number=0):
+        return case.packets.rb_packet(rb_index(subband, number), make_samples(case.rng, channel, noise=20.0))
 
     def pll_load(divider, refused=False):
         case.ops.append(op_word(T_PLL_LOAD, flags=REFUSED if refused else 0, count=10, value=pll_word(divider)))
         if not refused:
             case.reset_model()
 
-    # Reference reset in the middle of an RB
+    # Core resets after the header, after data beat 3 and after the last data beat of an RB,
+    # then a reference reset in the middle of an RB
+    case.phase(1)
     case.grid_load(4)
     case.ops.append(op_word(T_PERIOD, value=814))
-    case.rb(rb_index(1), make_samples(case.rng, channel, noise=20.0))
+    case.rb(rb_index(0), make_samples(case.rng, channel, noise=20.0))
+    for position in (1, 4, 9):
+        beats = rb_beats(4 * (position % 4) + 1)
+        case.send(beats[:position])
+        case.core_reset()
+        case.send(beats[position:])
+        case.grid_load(4, count=1)
+        case.rb(rb_index(12), make_samples(case.rng, channel, noise=20.0))
     beats = rb_beats(2)
     case.send(beats[:5])
     case.ref_reset()
     case.send(beats[5:])
     case.grid_load(4, count=1)
     case.rb(rb_index(6), make_samples(case.rng, channel, noise=20.0))
+    case.rb(rb_index(12, 1), make_samples(case.rng, channel, noise=20.0))
     case.end()
     case.wait_reports()
 
-    # A taken load in the middle of an RB: x30, then a refused x40
+    # A taken load at x30 in the middle of an RB, then a refused x40. The report must be
+    # occasion 0 again, and a core reset cuts it after seven beats.
+    case.phase(2)
     beats = rb_beats(9)
     case.send(beats[:3])
     pll_load(30)
     case.send(beats[3:])
     case.ops.append(op_word(T_PERIOD, value=868))
     case.grid_load(4, count=1)
-    beats = rb_beats(10)
+    beats = rb_beats(1)
     case.send(beats[:6])
     pll_load(40, refused=True)
     case.send(beats[6:])
     case.ops.append(op_word(T_PERIOD, value=868))
     case.end()
-    case.wait_reports()
+    case.cut_report(7)
 
-    # Back to the default x32
+    # Back to the default x32 after the cut report
+    case.phase(3)
     pll_load(32)
     case.ops.append(op_word(T_PERIOD, value=814))
     case.grid_load(4, count=1)
@@ -739,54 +676,32 @@ def top_ref_reset(case):
     case.wait_reports()
 
 
-def top_fe_reset(case):
-    case.grid_load(4)
-    channel = top_channel(case, [44, 47], [1.0, 0.5])
-    case.rb(rb_index(4), make_samples(case.rng, channel, noise=20.0))
-    for cycles in (1, 3, 12):
-        case.ops.append(op_word(T_FE_RESET, count=cycles))
-        case.idle(40)
-    case.end()
-    case.wait_reports()
-
-
 def top_backpressure(case):
-    case.grid_load(4)
-    case.csi_mode(CSI_LOW)
-    for occasion in range(3):
-        channel = top_channel(case, [case.rng.randrange(64), case.rng.randrange(64)], [1.0, 0.5])
-        case.rb(rb_index(occasion * 5), make_samples(case.rng, channel, noise=20.0))
-        case.rb(rb_index(occasion * 5 + 1), make_samples(case.rng, channel, noise=20.0))
-        case.end()
-    case.rb(rb_index(15), make_samples(case.rng, channel, noise=20.0))
-    case.idle(30000)
-    case.csi_mode(CSI_HIGH)
-    case.wait_reports()
-
-
-def top_stalls(case):
+    # Reports wait in the buffer behind a low csi_ready, then leave under random stalls
+    rng = case.rng
     case.grid_load(4, stall=True)
-    case.csi_mode(CSI_RANDOM)
+    case.csi_mode(CSI_LOW)
     for occasion in range(2):
-        channel = top_channel(case, [case.rng.randrange(64) for _ in range(3)], [1.0, 0.5, 0.2])
-        for _ in range(6):
-            case.rb(rb_index(case.rng.randrange(16), case.rng.randrange(16)),
-                    make_samples(case.rng, channel, noise=20.0), stall=True)
+        case.phase(occasion + 1)
+        channel = top_channel(case, [rng.randrange(64) for _ in range(3)], [1.0, 0.5, 0.2])
+        subbands = [4 * partition + rng.randrange(4) for partition in range(4)]
+        for subband in subbands + subbands[:2]:
+            case.rb(rb_index(subband, rng.randrange(16)), make_samples(rng, channel, noise=20.0), stall=True)
         case.end(stall=True)
+    # An RB header waits until the partitions are cleared, which is after the last report is stored
+    case.phase(3)
+    case.rb(rb_index(15, 15), make_samples(rng, channel, noise=20.0), stall=True)
+    case.idle(500)
+    case.csi_mode(CSI_RANDOM)
     case.wait_reports()
 
 
 TOP_RUNS = {
     "short_occasion": top_short_occasion,
     "workload": top_workload,
-    "beam_select": top_beam_select,
-    "config_mid": top_config_mid,
-    "malformed": top_malformed,
-    "core_reset": top_core_reset,
-    "ref_reset": top_ref_reset,
-    "fe_reset": top_fe_reset,
+    "ingress": top_ingress,
+    "resets": top_resets,
     "backpressure": top_backpressure,
-    "stalls": top_stalls,
 }
 
 
