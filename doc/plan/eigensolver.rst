@@ -103,7 +103,7 @@ The saturation to ``±(2^15 - 1)`` matters only for a component that rounds to `
 
 The start vector is one matrix product from ``2^14 e_k``, where ``k`` is the column of the largest diagonal entry as loaded. The start slot runs the product and the normalization of a normal slot without inner products or update. Its breakdown test (below) sends a column too small to use to a restart slot.
 
-Every slot takes 40 cycles, whatever its kind (start, step, second pass or restart). Issues are decided one cycle ahead and registered, so the lanes see them in the cycle given. Products arrive four cycles after their issue. The tree adds two partial sums of the products in its first stage and those two in its second, and each coefficient takes one more stage in the scalar multipliers.
+Every slot takes 40 cycles, whatever its kind (start, step, second pass or restart). Issues are decided one cycle ahead and registered, so the lanes see them in the cycle given. Products arrive four cycles after their issue. The tree adds two partial sums of the products in its first stage and those two in its second, and each coefficient takes one more stage in the scalar multipliers. Each multiplier registers the Booth digits of its ``R`` one cycle before the product, because ``R`` is known early and the inner product is not.
 
 .. list-table:: Slot schedule at LANES = 8
    :header-rows: 1
@@ -120,7 +120,7 @@ Every slot takes 40 cycles, whatever its kind (start, step, second pass or resta
      - ``x`` turns by one entry a cycle
    * - 7
      -
-     - ``n`` from the tree. The reciprocal takes two quotient bits a cycle against ``n``, ``2 n`` and ``3 n``, to cycle 21.
+     - ``n`` from the tree, and ``3 n`` one cycle later. The reciprocal takes two quotient bits a cycle against ``n``, ``2 n`` and ``3 n``, from cycle 9 to cycle 22, well before ``R_j`` is needed at cycle 29.
    * - 8 to 15
      -
      - Rows of ``y_full`` into the update sums, with the OR of their magnitudes

@@ -864,31 +864,37 @@ module lanczos #(
     end
   end
 
-  // Reciprocal of n, two quotient bits a cycle against n, 2n and 3n: R = (2^56 - 1) / n
+  // Reciprocal of n, two quotient bits a cycle against n, 2n and 3n: R = (2^56 - 1) / n.
+  // The divider keeps its own copy of n and forms 3n in a cycle of its own, because R is
+  // needed only at the inner product of x_j and the tree's output is already late.
   logic [34:0] divide_remainder;
   logic [27:0] divide_quotient;
   logic [3:0]  divide_count;
   logic        divide_busy;
+  logic        divide_setup;
+  logic [34:0] divide_single;
   logic [36:0] divide_triple;
   logic [37:0] divide_shifted;
   logic [37:0] divide_less [3];
 
   always_comb begin
     divide_shifted = {1'b0, divide_remainder, 2'b11};
-    divide_less[0] = divide_shifted - 38'(norm);
-    divide_less[1] = divide_shifted - 38'({norm, 1'b0});
+    divide_less[0] = divide_shifted - 38'(divide_single);
+    divide_less[1] = divide_shifted - 38'({divide_single, 1'b0});
     divide_less[2] = divide_shifted - 38'(divide_triple);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      divide_busy <= 1'b0;
-    end else if (advance) begin
+    if (advance) begin
+      divide_setup <= kind_pipe[5] == K_NORM;
       if (kind_pipe[5] == K_NORM) begin
+        divide_single <= tree_re[34:0];
+      end
+      if (divide_setup) begin
         divide_busy <= 1'b1;
         divide_count <= '0;
         divide_remainder <= 35'h00fffffff;
-        divide_triple <= 37'(tree_re[34:0]) + 37'({tree_re[34:0], 1'b0});
+        divide_triple <= 37'(divide_single) + 37'({divide_single, 1'b0});
       end else if (divide_busy) begin
         if (!divide_less[2][37]) begin
           divide_remainder <= divide_less[2][34:0];
@@ -909,10 +915,15 @@ module lanczos #(
         end
       end
     end
+
+    if (!rst_n) begin
+      divide_busy <= 1'b0;
+      divide_setup <= 1'b0;
+    end
   end
 
   // Coefficients d = (h R + 2^25) >> 26 on two multipliers
-  logic [27:0]        multiplier_b;
+  logic [27:0]        multiplier_next;
   logic signed [31:0] coef_re_next;
   logic signed [31:0] coef_im_next;
 
@@ -920,7 +931,7 @@ module lanczos #(
     .clk    (clk),
     .enable (advance),
     .a      (tree_re[46:15]),
-    .b      (multiplier_b),
+    .b_next (multiplier_next),
     .result (coef_re_next)
   );
 
@@ -928,7 +939,7 @@ module lanczos #(
     .clk    (clk),
     .enable (advance),
     .a      (tree_im[46:15]),
-    .b      (multiplier_b),
+    .b_next (multiplier_next),
     .result (coef_im_next)
   );
 
@@ -939,13 +950,11 @@ module lanczos #(
                            && cycle == 6'(C_COPY) + 6'(step));
 
   // Slot whose inner product leaves the tree next sits at index 3
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (3'(head_slot + 3'd3) == 3'(SIZE - 1)) begin
-        multiplier_b <= (slot_kind == SLOT_STEP) ? divide_quotient : 28'd0;
-      end else begin
-        multiplier_b <= slot_valid[3] ? slot_inverse[3] : 28'd0;
-      end
+  always_comb begin
+    if (3'(head_slot + 3'd3) == 3'(SIZE - 1)) begin
+      multiplier_next = (slot_kind == SLOT_STEP) ? divide_quotient : 28'd0;
+    end else begin
+      multiplier_next = slot_valid[3] ? slot_inverse[3] : 28'd0;
     end
   end
 
@@ -1122,18 +1131,10 @@ module lanczos #(
     end
   end
 
+  // Apply the reset after the sequencer, so that it reaches only the registers it clears and
+  // stays out of the enables of the datapath registers, which it would make late
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state <= S_IDLE;
-      busy <= 1'b0;
-      coef_valid <= 1'b0;
-      solve_start <= 1'b0;
-      unit_force <= 1'b0;
-      length_load <= 1'b0;
-      normalize_half <= '0;
-      layer <= 1'b0;
-      emit_turn <= '0;
-    end else if (advance) begin
+    if (advance) begin
       solve_start <= 1'b0;
       length_load <= 1'b0;
       normalize_half <= (normalize_half == 2'b10) ? 2'b11 : 2'b00;
@@ -1334,6 +1335,18 @@ module lanczos #(
           state <= S_IDLE;
         end
       endcase
+    end
+
+    if (!rst_n) begin
+      state <= S_IDLE;
+      busy <= 1'b0;
+      coef_valid <= 1'b0;
+      solve_start <= 1'b0;
+      unit_force <= 1'b0;
+      length_load <= 1'b0;
+      normalize_half <= '0;
+      layer <= 1'b0;
+      emit_turn <= '0;
     end
   end
 

@@ -592,16 +592,40 @@ module tridiagonal_solve (
     end
   end
 
+  // Read the program at every address the sequencer can go to next, from registers alone,
+  // and only select among the words once the branch is known. The select is far shorter than
+  // a read of the program behind the branch logic.
+  typedef enum logic [2:0] {
+    F_STAY,
+    F_NEXT,
+    F_TARGET,
+    F_RETURN,
+    F_START
+  } fetch_t;
+
+  instruction_t word_next;
+  instruction_t word_target;
+  instruction_t word_return;
+
+  always_comb begin
+    word_next = program_word(pc + 7'd1);
+    word_target = program_word(current.target);
+    word_return = program_word(return_pc);
+  end
+
   // Sequencer; the next instruction is read from the program one cycle ahead
   always_ff @(posedge clk) begin
     logic [6:0] pc_next;
+    fetch_t     fetch;
     pc_next = pc;
+    fetch = F_STAY;
     if (!rst_n) begin
       running <= 1'b0;
       waiting <= 1'b0;
       done <= 1'b0;
       phase <= '0;
       pc_next = '0;
+      fetch = F_START;
       usable <= '0;
     end else begin
       done <= 1'b0;
@@ -610,6 +634,7 @@ module tridiagonal_solve (
         waiting <= 1'b0;
         phase <= '0;
         pc_next = layer ? P_LAYER : 7'd0;
+        fetch = F_START;
         layer_held <= layer;
         if (!layer) begin
           usable <= '0;
@@ -621,23 +646,28 @@ module tridiagonal_solve (
           waiting <= 1'b0;
           phase <= '0;
           pc_next = pc + 7'd1;
+          fetch = F_NEXT;
         end
       end else if (running) begin
         pc_next = pc + 7'd1;
+        fetch = F_NEXT;
         phase <= '0;
         case (current.op)
           O_ADD, O_SUB, O_MUL, O_DIV: begin
             pc_next = pc;
+            fetch = F_STAY;
             waiting <= 1'b1;
           end
           O_CVTN, O_CVTA: begin
             pc_next = pc;
+            fetch = F_STAY;
             waiting <= 1'b1;
           end
           O_LD, O_LDN: begin
             address_held <= address;
             if (phase != 2'd2) begin
               pc_next = pc;
+              fetch = F_STAY;
               phase <= phase + 2'd1;
             end else begin
               word <= mem_rdata;
@@ -657,6 +687,7 @@ module tridiagonal_solve (
             end
             if (phase != 2'd2) begin
               pc_next = pc;
+              fetch = F_STAY;
               phase <= phase + 2'd1;
             end
           end
@@ -665,6 +696,7 @@ module tridiagonal_solve (
           O_HALF, O_SCALE, O_CLAMP, O_SEED, O_RESCALE: begin
             if (phase == 2'd0) begin
               pc_next = pc;
+              fetch = F_STAY;
               phase <= 2'd1;
             end
           end
@@ -673,6 +705,7 @@ module tridiagonal_solve (
           O_TOFIX: begin
             if (phase == 2'd0) begin
               pc_next = pc;
+              fetch = F_STAY;
               phase <= 2'd1;
               fix_held <= fix_window;
               fix_left <= fix_shift <= 12'sd0;
@@ -701,6 +734,7 @@ module tridiagonal_solve (
           O_TOP: begin
             if (phase == 2'd0) begin
               pc_next = pc;
+              fetch = F_STAY;
               phase <= 2'd1;
             end else if (held[23:0] != '0 && (!top_seen || $signed(held[35:24]) > top_exponent)) begin
               top_exponent <= held[35:24];
@@ -715,12 +749,14 @@ module tridiagonal_solve (
             k <= k + 4'd1;
             if (k + 4'd1 != 4'(current.a)) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_KDLOOP: begin
             if (k != 4'd0) begin
               k <= k - 4'd1;
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_NSET: n <= current.target[5:0];
@@ -728,52 +764,68 @@ module tridiagonal_solve (
             n <= n - 6'd1;
             if (n != 6'd1) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_JZERO: begin
             if (phase == 2'd0) begin
               pc_next = pc;
+              fetch = F_STAY;
               phase <= 2'd1;
             end else if (held[23:0] == '0) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_JKZ: begin
             if (k == 4'd0) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_JK7: begin
             if (k == 4'd7) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_JL0: begin
             if (!layer_held) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_JL1: begin
             if (layer_held) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_JNUSABLE: begin
             if (!usable[layer_held]) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
           O_JBROKEN: begin
             if (flags_before[7]) begin
               pc_next = current.target;
+              fetch = F_TARGET;
             end
           end
-          O_JMP: pc_next = current.target;
+          O_JMP: begin
+            pc_next = current.target;
+            fetch = F_TARGET;
+          end
           O_CALL: begin
             return_pc <= pc + 7'd1;
             pc_next = current.target;
+            fetch = F_TARGET;
           end
-          O_RET: pc_next = return_pc;
+          O_RET: begin
+            pc_next = return_pc;
+            fetch = F_RETURN;
+          end
           O_CLRUSABLE: usable[layer_held] <= 1'b0;
           default: begin
             running <= 1'b0;
@@ -783,7 +835,14 @@ module tridiagonal_solve (
       end
     end
     pc <= pc_next;
-    current <= program_word(pc_next);
+    case (fetch)
+      F_NEXT: current <= word_next;
+      F_TARGET: current <= word_target;
+      F_RETURN: current <= word_return;
+      F_START: current <= (rst_n && layer) ? program_word(P_LAYER) : program_word(7'd0);
+      default: begin
+      end
+    endcase
   end
 
 endmodule
