@@ -106,6 +106,38 @@ proc connect_kept { inst pin net } {
   $inst setDoNotTouch $kept
 }
 
+# Centre of a port's first pin shape, or of the die where the port has none yet
+proc port_centre { block name } {
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  set die [$block getDieArea]
+  return [list [expr { ([$die xMin] + [$die xMax]) / 2 }] [expr { ([$die yMin] + [$die yMax]) / 2 }]]
+}
+
+# Turn a chain's snake so that it ends at the register nearest the scan output.
+# Its new first register is the snake's next one, so both ends lie near the
+# pins; the snake's own two ends then meet in the middle of the chain, where
+# shifting has a whole cycle.
+proc rotate_to_port { flops x y } {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    set distance [expr { abs($fx - $x) + abs($fy - $y) }]
+    if { $best_distance eq "" || $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [concat [lrange $flops [expr { $best + 1 }] end] [lrange $flops 0 $best]]
+}
+
 # Drive a scan output from the last register, removing what held it low before
 proc drive_scan_out { block name net } {
   set bterm [$block findBTerm $name]
@@ -180,6 +212,7 @@ foreach entry $::env(SCAN_CHAINS) {
     set begin [expr { $total * $chain / $count }]
     set end [expr { $total * ($chain + 1) / $count - 1 }]
     set flops [lrange $ordered $begin $end]
+    set flops [rotate_to_port $flops {*}[port_centre $block "scan_out\[$index\]"]]
 
     # Keep a synchronizer's first stage off the end of the chain
     set tail [lindex $flops end]
