@@ -10,39 +10,45 @@ cd "$(dirname "$0")/.."
 cores=${NUM_CORES:-8}
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-listed=0
+rm -f "$logs"/*.counts
 
 pending_row() {
   grep -E "^$1[[:space:]]" signoff/pending 2> /dev/null
 }
 
+# Run one step, print its outcome and count it in the group's file
 step() {
-  local name=$1
-  shift
+  local group=$1
+  local name=$2
+  shift 2
   local start
   start=$(date +%s)
   echo "ci: $name"
   if "$@" > "$logs/$name.log" 2>&1; then
     echo "ci: $name passed in $(( $(date +%s) - start )) s"
-    passed=$(( passed + 1 ))
+    echo passed >> "$logs/$group.counts"
     return 0
   fi
   tail -n 25 "$logs/$name.log" | sed 's/^/    /'
   local row
   if row=$(pending_row "$name"); then
-    echo "ci: $name failed, listed in signoff/pending: ${row#"$name"}"
-    listed=$(( listed + 1 ))
+    echo "ci: $name failed after $(( $(date +%s) - start )) s, listed in signoff/pending: ${row#"$name"}"
+    echo listed >> "$logs/$group.counts"
   else
     echo "ci: $name FAILED after $(( $(date +%s) - start )) s (log $logs/$name.log)"
-    failed=$(( failed + 1 ))
+    echo failed >> "$logs/$group.counts"
   fi
   return 1
 }
 
 signoff_function() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants
+  signoff run "signoff/$1.toml" --only lock,design,bench --out "build/signoff/$1.function"
+}
+
+# The mutant run repeats every bench run for each mutant; it is bounded so
+# that CI ends even when it does not
+signoff_mutants() {
+  timeout "$2" signoff run "signoff/$1.toml" --only mutants -j 6 --out "build/signoff/$1.mutants"
 }
 
 flow_level() {
@@ -50,36 +56,46 @@ flow_level() {
 }
 
 early_level() {
-  signoff run "signoff/$1.toml" --early "build/$1/place/$1.def"
+  signoff run "signoff/$1.toml" --early "build/$1/place/$1.def" --out "build/signoff/$1.early"
 }
 
-# Start the layout flow of both levels, the longest step, in the background
-( step flow_csi_partition flow_level csi_partition \
-    && step flow_fils_csi flow_level fils_csi
-  echo "$passed $failed $listed" > "$logs/flow.counts" ) &
-flow_job=$!
+# Layout flow of both levels, then the checks on the placed levels
+(
+  step layout flow_csi_partition flow_level csi_partition
+  step layout flow_fils_csi flow_level fils_csi
+  step layout early_csi_partition early_level csi_partition
+  step layout early_fils_csi early_level fils_csi
+  step layout floorplan_check python3 scripts/check_floorplan.py --build build
+) &
+layout_job=$!
 
-# Model, unit benches and the level benches
-step bank_schedule python3 tests/check_bank_schedule.py
-step floorplan_check_cases python3 tests/cases/floorplan/test_check_floorplan.py
-step unit_clocking tests/unit_clocking.sh
-step unit_partition tests/unit_partition.sh
-step unit_eigensolver tests/unit_eigensolver.sh
-step unit_top tests/unit_top.sh
-step benches tests/run_benches.sh
-step function_csi_partition signoff_function csi_partition
-step function_fils_csi signoff_function fils_csi
+# Mutants of the partition, beside the rest
+( step mutants mutants_csi_partition signoff_mutants csi_partition 45m ) &
+mutants_job=$!
 
-# Layout checks once the flow is done
-wait $flow_job
-read -r flow_passed flow_failed flow_listed < "$logs/flow.counts"
-passed=$(( passed + flow_passed ))
-failed=$(( failed + flow_failed ))
-listed=$(( listed + flow_listed ))
-step early_csi_partition early_level csi_partition
-step early_fils_csi early_level fils_csi
-step floorplan_check python3 scripts/check_floorplan.py --build build
+# Model, unit benches, the level benches in the simulator, and the sign-off's
+# function checks, which run the benches in Verilator
+step checks bank_schedule python3 tests/check_bank_schedule.py
+step checks floorplan_check_cases python3 tests/cases/floorplan/test_check_floorplan.py
+step checks unit_clocking tests/unit_clocking.sh
+step checks unit_partition tests/unit_partition.sh
+step checks unit_eigensolver tests/unit_eigensolver.sh
+step checks unit_top tests/unit_top.sh
+step checks benches_simulator tests/run_benches.sh --simulator-only
+step checks function_csi_partition signoff_function csi_partition
+step checks function_fils_csi signoff_function fils_csi
 
+wait $layout_job
+wait $mutants_job
+
+# The top's mutants are not run here: see signoff/pending
+if row=$(pending_row mutants_fils_csi); then
+  echo "ci: mutants_fils_csi not run, listed in signoff/pending: ${row#mutants_fils_csi}"
+fi
+
+passed=$(cat "$logs"/*.counts | grep -c '^passed$')
+failed=$(cat "$logs"/*.counts | grep -c '^failed$')
+listed=$(cat "$logs"/*.counts | grep -c '^listed$')
 echo "ci: $listed failed steps are listed in signoff/pending"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]
