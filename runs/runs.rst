@@ -1,7 +1,7 @@
 Fils-CSI runs
 =============
 
-Every run of the layout flow that decided something is listed here, failed ones too. Slacks are at the SS corner with 5% derates and the specified uncertainty, by the flow's own timing at the stage reached (ideal clocks before the clock tree, wires estimated from placement). Hold, overflow and DRC counts are given from the stages that produce them. Each record names its commit; ``+`` marks a change on top of that commit that the record states.
+Every run of the layout flow that decided something is listed here, failed ones too. R12 records the benches' run time and the partition's mutants, which have no layout figures. Slacks are at the SS corner with 5% derates and the specified uncertainty, by the flow's own timing at the stage reached (ideal clocks before the clock tree, wires estimated from placement). Hold, overflow and DRC counts are given from the stages that produce them. Each record names its commit; ``+`` marks a change on top of that commit that the record states.
 
 .. list-table::
    :header-rows: 1
