@@ -127,3 +127,23 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - -
      - -
      - 38,860 cells, die 756 x 378 um (2:1)
+   * - R13
+     - 97f873b
+     - partition, 3 lanes
+     - placement
+     - -174.4
+     - -27,144
+     - -
+     - -
+     - -
+     - 144,080 cells (131,604 at floorplan)
+   * - R14
+     - 97f873b
+     - top
+     - placement
+     - -195.1
+     - -15,187
+     - -
+     - -
+     - -
+     - 38,777 cells, die 756 x 378 um
