@@ -289,7 +289,7 @@ After global placement, each flop's domain is found by tracing its clock pin bac
 Building and checking the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-You build both levels with ``make -f flow/flow.mk -j2``. The partition runs first, from synthesis to its views, while the top is synthesized, and the top is then floorplanned and placed against the partition's views. The tools behind each step are listed in ``tools/README.rst``.
+You build both levels with ``make -f flow/flow.mk -j2``. The partition runs first, from synthesis to its views, while the top is synthesized, and the top is then floorplanned and placed against the partition's views. The tools behind each step are listed in the README in ``tools/``.
 
 .. list-table::
    :header-rows: 1
