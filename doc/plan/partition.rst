@@ -380,6 +380,6 @@ The table gives unit syntheses at the slow corner, with the flow's three thresho
      - 2,135
      - -14
 
-At 8 lanes the partition's own units come to about 146,600 cells with the pin registers, and at 3 lanes to about 80,300. The lanes are still the largest share, and about half of a lane's cells are its registers with their enables and output inverters.
+With the pin registers (about 11,000 cells) the datapath comes to about 138,700 cells at 8 lanes and about 74,700 at 3 lanes; the eigensolver adds about 46,000. The whole partition synthesizes to 131,604 cells at 3 lanes (run R13). The lanes are the largest share of the datapath, and about half of a lane's cells are its registers.
 
 Synthesis meets the clock in every unit by its own estimate of the layout, which counts the buffers that layout will add to nets of high fan-out. The slacks in the table are taken before these buffers, so a unit that is short of the clock there is short by the delay of such nets. You should compare them only between builds of the same unit. Placed timing is in the run records.
