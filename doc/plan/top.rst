@@ -30,7 +30,7 @@ The top level takes packets on ``chest_``, routes RBs to the four partitions, ke
      - Amplitude and phase codes of one layer at a time
    * - ``u_report_buffer``
      - ``report_buffer``
-     - ``sram_256x64`` ``u_sram`` with seven report slots, ``csi_`` output
+     - ``sram_256x64`` ``u_sram`` with seven report slots, ``csi_`` output register ``u_csi_out``
    * - ``u_link0`` to ``u_link3``
      - ``partition_link``
      - Top-side registers of the ``chan_``, ``ctrl_``, ``power_`` and ``coef_`` links
@@ -40,7 +40,7 @@ Every unit uses the retimed core reset (``core_rst_n_logic`` of ``clock_reset``)
 Ingress
 -------
 
-A beat that you present on ``chest_`` is taken into a 512-bit hold register. ``chest_ready`` is a register that is high only while the hold register is empty, so the ingress takes at most one beat every second cycle. The state machine then works on the held beat.
+A beat that you present on ``chest_`` is taken into a 512-bit hold register. ``chest_ready`` is a register that is high only while the hold register is empty, so the ingress takes at most one beat every second cycle. The state machine then works on the held beat. The hold register follows ``chest_data`` in every cycle in which ``chest_ready`` is high, so ``chest_valid`` only sets the held beat's valid bit and never reaches the enable of the 514 data registers.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ Each error adds 1 to the 8-bit saturating count. The count goes to the engine wh
 RB routing
 ~~~~~~~~~~
 
-The RB's subband is found from its header with the active map. The RB goes to partition ``subband div 4`` with ``chan_subband = subband mod 4``. Data beat ``b`` leaves as ``chan_`` beats ``4b`` to ``4b+3``, low quarter first, and ``chan_last`` is set on beat 31. Each ``chan_`` beat waits until that partition's link register is empty, so one beat leaves every second cycle at best and an RB takes about 70 cycles when the partition is ready.
+The RB's subband is found from its header with the active map. The offset from the start RB is registered in the cycle that takes the header, and the shift, range check and mask check follow in the next cycle. The first data beat can be held no earlier than the cycle after that, because ``chest_ready`` is low while the header is held, so the mapping adds no latency. The RB goes to partition ``subband div 4`` with ``chan_subband = subband mod 4``. Data beat ``b`` leaves as ``chan_`` beats ``4b`` to ``4b+3``, low quarter first, and ``chan_last`` is set on beat 31. Each ``chan_`` beat waits until that partition's link register is empty, so one beat leaves every second cycle at best and an RB takes about 70 cycles when the partition is ready.
 
 An RB that ends in an error after its header was taken is closed with one extra ``chan_`` beat that has ``chan_last`` and ``chan_error`` set, whatever number of beats went before it. The partition empties its sample buffer and adds nothing. An unused RB sends nothing, and its framing errors still count.
 
@@ -234,7 +234,7 @@ The ``sram_256x64`` holds seven report slots of 34 words. Slot ``n`` starts at w
 
 The slot closes when the header and 16 fields (32 for two layers) have been written. The single port is shared in a fixed order. A field from the quantizer always takes it, because the quantizer has no ready. The header waits for a cycle without a field, and reads for the output wait for a cycle without either.
 
-Closed slots are sent in order. For each beat the buffer reads the low word and, for a subband beat of a two-layer report, the high word, into the ``csi_data`` register, raises ``csi_valid`` and waits for ``csi_ready``. The rank of the report is taken from the header word as it is read. ``csi_last`` is high on beat 16. A beat takes three to five cycles to prepare, so a report leaves in about 80 cycles when ``csi_ready`` stays high. The engine opens a slot only while fewer than seven slots are filled or being filled.
+Closed slots are sent in order. For each beat the buffer reads the low word and, for a subband beat of a two-layer report, the high word, into a 128-bit beat register. The rank of the report is taken from the header word as it is read. When the output register ``u_csi_out`` is empty, the beat moves into it, and the next beat is read. ``u_csi_out`` drives ``csi_valid``, ``csi_data`` and ``csi_last`` (high on beat 16) straight from its registers and waits for ``csi_ready``. The floorplan holds it at the east edge, beside the ``csi_`` pins, because the memory and the rest of the buffer stand about 380 um away and the output budget leaves too little of the cycle for that wire. The output register adds one cycle to each beat but none between beats. A beat takes three to five cycles to prepare, so a report leaves in about 80 cycles when ``csi_ready`` stays high. A slot is free again once its last beat has moved into ``u_csi_out``. The engine opens a slot only while fewer than seven slots are filled or being filled.
 
 Link registers
 --------------
@@ -250,7 +250,7 @@ Each ``partition_link`` sits at its partition's pins and holds the top-side end 
      - Top-side registers
    * - ``chan_``
      - to the partition
-     - Valid, data, subband, last and error. Loaded by the ingress when empty, emptied when the partition is ready.
+     - Valid, data, subband, last and error. Loaded by the ingress when empty, emptied when the partition is ready. The data fields follow the ingress in every empty cycle and hold from the cycle of the load, so ``rb_load`` only sets the valid bit.
    * - ``ctrl_``
      - to the partition
      - Valid, command, groups and rank. Loaded by the engine when empty, emptied when the partition is ready.
@@ -259,7 +259,7 @@ Each ``partition_link`` sits at its partition's pins and holds the top-side end 
      - Valid, index and both powers, captured every cycle.
    * - ``coef_``
      - from the partition
-     - Ready, and one beat of valid, data, subband, layer, last and zero. Ready is a register that is high only while the beat register is empty, so one beat is taken every second cycle at most.
+     - Ready, and one beat of valid, data, subband, layer, last and zero. Ready is a register that is high only while the beat register is empty, so one beat is taken every second cycle at most. The data fields follow the pins in every cycle in which ready is high, so the late ``coef_valid`` only sets the valid bit.
    * - ``beam_``
      - to the partition
      - In ``u_beam_broadcast`` (``u_beam_station0`` to ``u_beam_station3``). Valid, index, data and selected, and the registered ready.

@@ -64,6 +64,7 @@ module chest_ingress (
   logic         header_good;
   logic         header_wait;
   logic [9:0]   rb_offset;
+  logic         map_load;
   logic [8:0]   rb_subband_full;
   logic         rb_used;
   logic [7:0]   index;
@@ -113,8 +114,11 @@ module chest_ingress (
     end
   end
 
+  // Capture chest_data whenever ready is high
+  // chest_valid arrives late, so it stays off the enable of the 514 hold
+  // registers. Ready is only high while the hold register is empty.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       hold_data  <= chest_data;
       hold_first <= chest_first;
       hold_last  <= chest_last;
@@ -152,7 +156,21 @@ module chest_ingress (
   end
 
   // Map the RB to its subband with the active map
-  assign rb_offset       = {1'b0, hold_data[40:32]} - {1'b0, active_start};
+  // The mapping takes the cycle after the header is consumed, from the offset
+  // registered in the consuming cycle. The first data beat can be held no
+  // earlier than the cycle after, because chest_ready is low with the header.
+  always_ff @(posedge clk) begin
+    rb_offset <= {1'b0, hold_data[40:32]} - {1'b0, active_start};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_load <= 1'b0;
+    end else begin
+      map_load <= consume && hold_first && kind == KIND_RB;
+    end
+  end
+
   assign rb_subband_full = rb_offset[8:0] >> active_code;
   assign rb_used         = !rb_offset[9] && rb_subband_full < 9'd16
                            && active_mask[rb_subband_full[3:0]];
@@ -262,7 +280,7 @@ module chest_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (consume && hold_first && kind == KIND_RB) begin
+    if (map_load) begin
       target         <= rb_subband_full[3:2];
       target_subband <= rb_subband_full[1:0];
       mapped         <= rb_used;
@@ -333,5 +351,14 @@ module chest_ingress (
   assign end_rank   = active_rank;
   assign end_groups = grid_groups;
   assign end_errors = errors;
+
+  // Check the hold register's empty cycles
+  ready_when_empty : assert property (
+    @(posedge clk) disable iff (!rst_n) ready_q |-> !hold_valid
+  );
+
+  map_before_data : assert property (
+    @(posedge clk) disable iff (!rst_n) map_load |-> !hold_valid
+  );
 
 endmodule

@@ -76,8 +76,12 @@ module partition_link (
     end
   end
 
+  // Capture the ingress beat in every cycle that the register is empty
+  // The data registers stand at the partition's pins, far from the ingress, so
+  // their enable is the local valid bit rather than rb_load. rb_load is only
+  // given while the register is empty, which holds the loaded beat.
   always_ff @(posedge clk) begin
-    if (rb_load) begin
+    if (!chan_valid_q) begin
       chan_data    <= rb_data;
       chan_subband <= rb_subband;
       chan_last    <= rb_last;
@@ -149,8 +153,11 @@ module partition_link (
     end
   end
 
+  // Capture coef_data whenever ready is high
+  // coef_valid arrives late from the partition, so it stays off the enable of
+  // the 134 data registers. Ready is only high while layer_valid is low.
   always_ff @(posedge clk) begin
-    if (coef_take) begin
+    if (coef_ready_q) begin
       layer_data    <= coef_data;
       layer_subband <= coef_subband;
       layer_number  <= coef_layer;
@@ -164,6 +171,10 @@ module partition_link (
   // Check that a station is loaded only while empty
   rb_load_empty : assert property (
     @(posedge clk) disable iff (!rst_n) rb_load |-> !chan_valid_q
+  );
+
+  coef_ready_empty : assert property (
+    @(posedge clk) disable iff (!rst_n) coef_ready_q |-> !layer_valid
   );
 
   command_load_empty : assert property (

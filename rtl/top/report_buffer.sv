@@ -49,7 +49,10 @@ module report_buffer (
   logic              high_half;
   logic              beat_ready;
   logic              report_rank;
-  logic              csi_valid_q;
+  logic              beat_valid;
+  logic [127:0]      beat_data;
+  logic              beat_last;
+  logic              output_free;
   logic              sent;
   logic              finished;
   logic              sram_ce;
@@ -125,9 +128,9 @@ module report_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stored <= 3'd0;
-    end else if (finished && !(sent && csi_last)) begin
+    end else if (finished && !(sent && beat_last)) begin
       stored <= stored + 3'd1;
-    end else if (!finished && sent && csi_last) begin
+    end else if (!finished && sent && beat_last) begin
       stored <= stored - 3'd1;
     end
   end
@@ -136,7 +139,7 @@ module report_buffer (
   // A field has no ready, so it always takes the port.
   assign header_write = header_pending && !field_valid;
   assign read         = !field_valid && !header_write && stored != 3'd0
-                        && !csi_valid_q && !read_pending && !beat_ready;
+                        && !beat_valid && !read_pending && !beat_ready;
 
   assign sram_ce      = field_valid || header_write || read;
   assign sram_we      = field_valid || header_write;
@@ -188,10 +191,10 @@ module report_buffer (
 
   always_ff @(posedge clk) begin
     if (read_pending && !read_high) begin
-      csi_data[63:0]   <= sram_rdata;
-      csi_data[127:64] <= 64'd0;
+      beat_data[63:0]   <= sram_rdata;
+      beat_data[127:64] <= 64'd0;
     end else if (read_pending) begin
-      csi_data[127:64] <= sram_rdata;
+      beat_data[127:64] <= sram_rdata;
     end
   end
 
@@ -214,23 +217,39 @@ module report_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      csi_valid_q <= 1'b0;
+      beat_valid <= 1'b0;
     end else if (beat_ready) begin
-      csi_valid_q <= 1'b1;
-    end else if (csi_ready) begin
-      csi_valid_q <= 1'b0;
+      beat_valid <= 1'b1;
+    end else if (output_free) begin
+      beat_valid <= 1'b0;
     end
   end
 
-  assign sent      = csi_valid_q && csi_ready;
-  assign csi_valid = csi_valid_q && port_rst_n;
-  assign csi_last  = beat == 5'd16;
+  assign sent      = beat_valid && output_free;
+  assign beat_last = beat == 5'd16;
+
+  // Pass the beat to the output register at the east edge
+  // The output register adds a cycle to every beat but none between beats,
+  // because the next read starts only after the beat has left beat_data.
+  report_output u_csi_out (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_rst_n  (port_rst_n),
+    .load        (sent),
+    .load_data   (beat_data),
+    .load_last   (beat_last),
+    .free        (output_free),
+    .csi_valid   (csi_valid),
+    .csi_data    (csi_data),
+    .csi_last    (csi_last),
+    .csi_ready   (csi_ready)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat      <= 5'd0;
       read_slot <= 3'd0;
-    end else if (sent && csi_last) begin
+    end else if (sent && beat_last) begin
       beat      <= 5'd0;
       read_slot <= (read_slot == 3'(SLOTS - 1)) ? 3'd0 : read_slot + 3'd1;
     end else if (sent) begin
@@ -242,5 +261,46 @@ module report_buffer (
   field_in_slot : assert property (
     @(posedge clk) disable iff (!rst_n) field_valid |-> filling && fields_left != 6'd0
   );
+
+endmodule
+
+
+// Output register of the csi_ port
+
+module report_output (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         port_rst_n,
+  input  logic         load,
+  input  logic [127:0] load_data,
+  input  logic         load_last,
+  output logic         free,
+  output logic         csi_valid,
+  output logic [127:0] csi_data,
+  output logic         csi_last,
+  input  logic         csi_ready
+);
+
+  logic valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else if (load) begin
+      valid_q <= 1'b1;
+    end else if (csi_ready) begin
+      valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      csi_data <= load_data;
+      csi_last <= load_last;
+    end
+  end
+
+  assign free      = !valid_q;
+  assign csi_valid = valid_q && port_rst_n;
 
 endmodule

@@ -169,7 +169,9 @@ module report_quantize (
 
   // Form the partial products
   // Each 16 x 16 product is split on the high and low byte of b, which keeps
-  // the multiplier to one pipeline stage at the slow corner.
+  // the multiplier to one pipeline stage at the slow corner. The products and
+  // sums load in every cycle, with no enable in front of the adders. Their
+  // operands only change behind a valid kind, so the held values are the same.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_kind <= KIND_NONE;
@@ -179,17 +181,15 @@ module report_quantize (
   end
 
   always_ff @(posedge clk) begin
-    if (op_kind != KIND_NONE) begin
-      part_k  <= op_k;
-      part[0] <= 25'($signed(op_a[15:0])  * $signed({1'b0, op_b[7:0]}));
-      part[1] <= 25'($signed(op_a[15:0])  * $signed(op_b[15:8]));
-      part[2] <= 25'($signed(op_a[31:16]) * $signed({1'b0, op_b[23:16]}));
-      part[3] <= 25'($signed(op_a[31:16]) * $signed(op_b[31:24]));
-      part[4] <= 25'($signed(op_a[31:16]) * $signed({1'b0, op_b[7:0]}));
-      part[5] <= 25'($signed(op_a[31:16]) * $signed(op_b[15:8]));
-      part[6] <= 25'($signed(op_a[15:0])  * $signed({1'b0, op_b[23:16]}));
-      part[7] <= 25'($signed(op_a[15:0])  * $signed(op_b[31:24]));
-    end
+    part_k  <= op_k;
+    part[0] <= 25'($signed(op_a[15:0])  * $signed({1'b0, op_b[7:0]}));
+    part[1] <= 25'($signed(op_a[15:0])  * $signed(op_b[15:8]));
+    part[2] <= 25'($signed(op_a[31:16]) * $signed({1'b0, op_b[23:16]}));
+    part[3] <= 25'($signed(op_a[31:16]) * $signed(op_b[31:24]));
+    part[4] <= 25'($signed(op_a[31:16]) * $signed({1'b0, op_b[7:0]}));
+    part[5] <= 25'($signed(op_a[31:16]) * $signed(op_b[15:8]));
+    part[6] <= 25'($signed(op_a[15:0])  * $signed({1'b0, op_b[23:16]}));
+    part[7] <= 25'($signed(op_a[15:0])  * $signed(op_b[31:24]));
   end
 
   // Sum into a times conj(b)
@@ -202,13 +202,11 @@ module report_quantize (
   end
 
   always_ff @(posedge clk) begin
-    if (part_kind != KIND_NONE) begin
-      sum_k  <= part_k;
-      sum_re <= 34'($signed(part[0])) + (34'($signed(part[1])) <<< 8)
-              + 34'($signed(part[2])) + (34'($signed(part[3])) <<< 8);
-      sum_im <= 34'($signed(part[4])) + (34'($signed(part[5])) <<< 8)
-              - 34'($signed(part[6])) - (34'($signed(part[7])) <<< 8);
-    end
+    sum_k  <= part_k;
+    sum_re <= 34'($signed(part[0])) + (34'($signed(part[1])) <<< 8)
+            + 34'($signed(part[2])) + (34'($signed(part[3])) <<< 8);
+    sum_im <= 34'($signed(part[4])) + (34'($signed(part[5])) <<< 8)
+            - 34'($signed(part[6])) - (34'($signed(part[7])) <<< 8);
   end
 
   // Track the strongest coefficient
