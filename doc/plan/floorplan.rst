@@ -152,6 +152,12 @@ Once the macros are placed, the flow puts the sample stations and the top ends o
    * - ``link0`` to ``link3``
      - ``u_link`` ``p`` and ``u_beam_broadcast.u_beam_station`` ``p``
      - against the ``chan_``, ``ctrl_``, ``power_``, ``coef_`` and ``beam_`` pins of ``u_partition`` ``p``, within 43.2 um of the bus strip
+   * - ``report_read``
+     - ``u_report_buffer.beat_data``
+     - beside the report buffer's pin side, past any link region there
+   * - ``report_out``
+     - ``u_report_buffer.u_csi_out``
+     - across the bus strip, just west of station 3, at the ``csi_`` pins
 
 A station region spans the bus strip less the partitions' 2 um halo and a 2.16 um channel on each side. A link region starts a halo and a channel away from its partition's edge and spans the link pins' height, but no more than 43.2 um from the bus strip, which is where the pin registers were planned. Where a memory or its halo and channel lies in the band, that part of the band is moved past it. The report buffer stands in front of ``u_partition3``'s pins, so that partition's registers stand west of it, about 31 um from their pins.
 

@@ -176,3 +176,57 @@ dict for {name inst} $partitions {
   }
   make_region link$index $boxes $members
 }
+
+# Hold the report buffer's read register at its memory's pins, and its output
+# registers at the east edge beside station 3, so that the long wire between
+# them is a register-to-register hop
+set memory [$::region_block findInst u_report_buffer.u_sram.u_macro]
+if { $memory eq "NULL" } {
+  foreach inst [$::region_block getInsts] {
+    if { [[$inst getMaster] getName] eq "fakeram_256x64" } { set memory $inst }
+  }
+}
+lassign [micron_box [$memory getBBox]] mem_x1 mem_y1 mem_x2 mem_y2
+set pin_x 0.0
+set pins 0
+foreach iterm [$memory getITerms] {
+  if { [[$iterm getMTerm] getName] ni {VDD VSS} && [$iterm getBBox] ne "NULL" } {
+    lassign [micron_box [$iterm getBBox]] x1 y1 x2 y2
+    set pin_x [expr { $pin_x + ($x1 + $x2) / 2 }]
+    incr pins
+  }
+}
+set pin_x [expr { $pin_x / $pins }]
+set members [region_members [list u_report_buffer.beat_data]]
+set height [expr { $mem_y2 - $mem_y1 }]
+set width [expr { [region_area $members] / $::region_fill / $height }]
+set toward [expr { abs($pin_x - $mem_x1) < abs($pin_x - $mem_x2) ? -1 : 1 }]
+set near [expr { $toward < 0 ? $mem_x1 - $halo_x - $::region_channel : $mem_x2 + $halo_x + $::region_channel }]
+
+# Step past any region already made beside the memory, such as partition 3's links
+set moved 1
+while { $moved } {
+  set moved 0
+  set x1 [expr { min($near, $near + $toward * $width) }]
+  set x2 [expr { max($near, $near + $toward * $width) }]
+  foreach region [$::region_block getRegions] {
+    foreach box [$region getBoundaries] {
+      lassign [micron_box $box] bx1 by1 bx2 by2
+      if { $bx1 < $x2 && $bx2 > $x1 && $by1 < $mem_y2 && $by2 > $mem_y1 } {
+        set near [expr { $toward < 0 ? $bx1 - $::region_channel : $bx2 + $::region_channel }]
+        set moved 1
+      }
+    }
+  }
+}
+make_region report_read [list [list $x1 $mem_y1 $x2 $mem_y2]] $members
+
+set members [region_members [list u_report_buffer.u_csi_out.]]
+set width [expr { [region_area $members] / $::region_fill / ($station_y2 - $station_y1) }]
+set station3 [$::region_block findRegion u_station3]
+set station3_x1 $core_x2
+foreach box [$station3 getBoundaries] {
+  set station3_x1 [expr { min($station3_x1, double([$box xMin]) / $::region_dbu) }]
+}
+set x2 [expr { $station3_x1 - $::region_channel }]
+make_region report_out [list [list [expr { $x2 - $width }] $station_y1 $x2 $station_y2]] $members
