@@ -147,3 +147,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - -
      - -
      - 38,777 cells, die 756 x 378 um
+   * - R15
+     - 5da6278
+     - top
+     - placement
+     - +4.5
+     - 0
+     - -8.0
+     - -
+     - -
+     - 38,749 cells, die 756 x 378 um
