@@ -47,3 +47,5 @@ The sign-off's mutant check on the partition passed (2 of 2 items, 932 s): the b
    survivor 105 (control): rtl/partition/lanczos.sv:753: the case match for '3'd3' stuck at 0
 
 A mutant of the top takes a run of about six minutes, so the top's mutants are not run in CI; they stand in ``signoff/pending``. The lane bench also passed a hand-made mutant that moves both saturation limits of a row by one bit, so the saturation boundaries of the lanes are not covered by any bench.
+
+The draw of mutants follows the text of the RTL. After the eigensolver change of commit ``4e537b3`` a run on a clean clone of commit ``c7cd774`` caught 25 of the 30 over all modules (83%, the bar is 85%) in 989 s, with the survivors above and one more, ``u_lanczos.two_layers`` inverted in the register's hold path (``rtl/partition/lanczos.sv:1137``). The bar on control logic still passed. The miss stands in ``signoff/pending``.
