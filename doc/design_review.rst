@@ -19,17 +19,17 @@ First review
      - One path on beam (0,0) at power 1.0 and one on (8,0) at 0.5: the neighbours of (0,0) outrank the second path, so a plain top four takes one main lobe four times, from different rotation groups.
      - high
      - The selector keeps the top four of each rotation group and selects the group with the largest sum, so the four beams are orthogonal.
-     - ``fils_csi_tb:beam_select``
+     - ``fils_csi_tb:short_occasion``
    * - O2
      - ``v1`` and a vector from each of 8 steps is 72 entries for a 64-word basis memory; ``v9`` would overwrite ``v1``.
      - medium
      - Steps 1 to 7 write ``v2`` to ``v8``, and step 8 ends after ``alpha8``.
-     - ``csi_partition_tb:repeated_eigen``, ``csi_partition_tb:strong_path``, the Lanczos unit bench
+     - ``csi_partition_tb:layers``, the Lanczos unit bench
    * - O3
      - A read-modify-write for each antenna's outer product costs ``LANES`` bank accesses a cycle, more than eight single-port banks give at 9 lanes.
      - medium
      - Each lane sums the four antennas of both entries of a word and writes the word once, ``LANES / 4`` accesses a cycle. The bank schedule is enumerated for ``LANES`` 3 to 9.
-     - ``csi_partition_tb:accumulate``, ``tests/check_bank_schedule.py``
+     - ``csi_partition_tb:projection``, the bank schedule check
    * - O4
      - The closing product ``Re(conj(b_i) y_i)`` is a 17th product per row, so one MAC makes a group 2,176 cycles instead of 2,048.
      - low
@@ -44,27 +44,27 @@ First review
      - A ``ref_rst_n`` or a new divider stops or disturbs ``core_clk`` while the synchronously reset core keeps ``chest_ready`` and ``csi_valid`` high.
      - high
      - Asynchronously asserted reset synchronizers, handshake outputs forced low without a clock, a glitch-free gate that opens after stable lock, a settings load that restarts the PLL under the core reset, and no divider above 32.
-     - ``fils_csi_tb:ref_reset``, the clocking unit benches
+     - ``fils_csi_tb:resets``, the clocking unit benches
    * - L2
      - A configuration packet that waits for the engine to be idle blocks the end-of-occasion packet behind it.
      - high
      - ``chest_ready`` never waits on a later packet. Grid loads wait only during projection and selection, and the map and rank go to shadow registers.
-     - ``fils_csi_tb:config_mid``
+     - ``fils_csi_tb:ingress``
    * - L3
      - An empty subband gives ``beta1 = 0``, a singular inverse iteration and a Ritz vector built from unwritten basis vectors, and a division by zero in the quantizer.
      - high
      - The breakdown test comes before the reciprocal square root, a breakdown restarts from a vector orthogonal to the written ones (second review, S2), a layer without a usable eigenvalue is sent as a flagged zero layer, and the quantizer divides nothing.
-     - ``csi_partition_tb:zero_layers``, ``csi_partition_tb:reset_solve``
+     - ``csi_partition_tb:layers``, ``csi_partition_tb:resets``
    * - L4
      - A synchronized reset lags the pin by 2 or 3 cycles, so ports keep accepting transfers, and a sample in the first cycle after ``fe_rst_n`` is lost or kept by chance.
      - medium
      - ``fe_rst_n`` is a synchronous input timed with the bus. The core and ``ref_clk`` resets force the handshake outputs low at once.
-     - ``fils_csi_tb:core_reset``, ``fils_csi_tb:fe_reset``, ``fils_csi_tb:ref_reset``, ``csi_partition_tb:reset_rb``, ``reset_project``, ``reset_solve``
+     - ``fils_csi_tb:resets``, ``fils_csi_tb:short_occasion`` (``fe_rst_n``), ``csi_partition_tb:resets``
    * - L5
      - After a core reset at beat 4 of an RB, beat 5 is decoded as a header and can load the grid or the map with samples.
      - medium
      - ``chest_first`` frames packets, and after a reset or an error the ingress drops beats up to the next ``chest_first`` and counts the error. A report cut by a core reset ends without ``csi_last``.
-     - ``fils_csi_tb:core_reset``, ``fils_csi_tb:malformed``
+     - ``fils_csi_tb:resets``, ``fils_csi_tb:ingress``
    * - B1
      - At 72 um the north half of the vertical strip can't hold the three grid banks, two pin-register columns and the 532 ``chan_`` wires.
      - high
@@ -101,18 +101,18 @@ Second review
    * - S1
      - ``core_clk`` is made inside the top, and no port gives it to the neighbours whose data is timed against it. An estimator with its own 1.2288 GHz clock of arbitrary phase can land its data 770 ps into an 813.8 ps cycle.
      - high
-     - ``clk_out_north`` and ``clk_out_east`` forward ``core_clk`` from after the lock gate, beside ``chest_`` and ``csi_``. The interfaces are timed against them.
-     - Ports in the RTL; the top bench clocks ``chest_`` and ``csi_`` from them. Timing of the forwarded clocks against the port registers is part of the flat timing run.
+     - ``clk_out_north`` and ``clk_out_east`` forward ``core_clk`` from after the lock gate, beside ``chest_`` and ``csi_``. Their phase against the port registers is bounded with the clock tree (C3).
+     - Ports in the RTL; the top bench clocks ``chest_`` and ``csi_`` from them. The phase check waits for the clock tree and the flat timing run (not built yet).
    * - S2
      - ``A = diag(a,0,0,0,a,0,0,0)`` from ``v1 = (1,...,1)/sqrt(8)`` breaks down at step 2, and a recursion that ends there reports the second layer as zero although its eigenvalue is ``a``.
      - high
      - On a breakdown ``beta`` is set to zero and the recursion restarts from a unit vector orthogonalized against all written vectors, so all eight vectors are written and both directions of a repeated eigenvalue are found.
-     - ``csi_partition_tb:repeated_eigen``, the Lanczos unit bench
+     - ``csi_partition_tb:layers``, the Lanczos unit bench
    * - S3
      - One eigenvalue 30 dB above the other seven: rounding error along ``u1`` grows by ``1/beta`` a step until ``v5`` holds it again, and layer 2 becomes a copy of layer 1.
      - high
      - Every new vector is orthogonalized against all written vectors, from register copies, within the step.
-     - ``csi_partition_tb:strong_path`` (orthogonality checked without the model), the Lanczos unit bench at 20, 30 and 40 dB
+     - ``csi_partition_tb:layers`` (orthogonality checked without the model), the Lanczos unit bench at 20, 30 and 40 dB
    * - S4
      - The top's drop analysis has loads for its own SRAMs and the PLL but none for the partitions, whose SRAMs alone draw 84 mW.
      - medium
@@ -122,7 +122,7 @@ Second review
      - ``chest_last`` on data beat 5 of an RB: part of the RB has already crossed ``chan_``, and the partition either completes it with the next RB's beats or overflows its buffer.
      - medium
      - The final ``chan_`` beat carries ``chan_error`` after the length check, an early end sends a final beat with ``chan_error`` at once, and the partition accumulates only a complete RB without the error.
-     - ``csi_partition_tb:rb_errors``, ``fils_csi_tb:malformed``
+     - ``csi_partition_tb:rb_errors``, ``fils_csi_tb:ingress``
 
 Review of the changed plan
 --------------------------
@@ -142,12 +142,12 @@ The fixes of S2 and S3 change the eigensolver of the plan: the breakdown no long
      - ``A = 2^37 v v^T`` with ``v = (8,1,8,2,0,0,0,0)``: after four breakdowns the restart with ``e_3``, which lies in the span, leaves a 16-bit residual that passes the restart test, and layer 0 becomes a phantom at sine 0.87. About 70% of single-polarization rank-1 channels fail.
      - high
      - A restart vector is taken only when its residual keeps at least 22 bits.
-     - Lanczos unit bench case ``v = (8,1,8,2,0,0,0,0)``; ``csi_partition_tb:zero_layers``
+     - Lanczos unit bench case ``v = (8,1,8,2,0,0,0,0)``; ``csi_partition_tb:layers``
    * - C2
      - Two equal eigenvalues, ``2^39 (b1 b1^T + b2 b2^T)``: at step 2 the residual is pure Gram-Schmidt noise 16 bits below ``y`` and passes the breakdown test, the basis collapses and layer 0 is a phantom. 2 to 6% of equal-eigenvalue channels fail.
      - high
      - A second Gram-Schmidt pass when the residual has lost more than 8 bits against ``y``, also for a taken restart vector.
-     - ``csi_partition_tb:repeated_eigen``; the unit bench's equal-eigenvalue case
+     - ``csi_partition_tb:layers``; the unit bench's equal-eigenvalue cases
    * - C3
      - The forwarded clocks can reach the east pins 150 ps after the ``csi_`` registers' clock, a hold failure at the encoder that a budget against the mean ``core_clk`` arrival can't see.
      - medium
@@ -182,7 +182,7 @@ The fixes of S2 and S3 change the eigensolver of the plan: the breakdown no long
      - The interface did not say that the forwarded clocks stop during a reference reset, a settings load or a loss of lock.
      - low
      - Stated, with the duration.
-     - Document; ``fils_csi_tb:ref_reset``
+     - Document; ``fils_csi_tb:resets``
    * - C10
      - The interface said an RB header waits until the banks are cleared, while the top releases it when the clear is taken.
      - low
