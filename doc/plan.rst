@@ -30,7 +30,7 @@ The engine is one top level and four copies of one hardened partition.
      - 72,000 each
      - eight ``fakeram_256x128`` (covariance banks), one ``fakeregfile_64x64`` (Lanczos basis)
 
-The total is about 316,000 cells and 40 SRAMs. The cell counts are estimates. The partition's size follows its one parameter, ``LANES``, the number of complex MAC lanes, which may be set from 3 to 9. Its value is chosen once from the first full synthesis: the value whose placed cell count comes nearest 72,000 is taken, and the counts are recorded in the run records. Nothing is added to or removed from the function to reach a count.
+The total is about 316,000 cells and 40 SRAMs. The cell counts are estimates. The partition's size follows its one parameter, ``LANES``, the number of complex MAC lanes, which may be set from 3 to 9. Its value is chosen once from the first full synthesis: the value whose placed cell count comes nearest 72,000 is taken, and the counts are recorded in the run records. Nothing is added to or removed from the function to reach a count. The first full synthesis gave 252,126 cells at 8 lanes and 189,293 at 3 (runs R1 and R2), above the estimate at every accepted value, so ``LANES`` is 3. After the units were reduced the partition synthesizes to 131,604 cells at 3 lanes (run R13).
 
 Normal operation
 ----------------
