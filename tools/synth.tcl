@@ -38,7 +38,11 @@ read_rtl -top $design {*}$rtl_options {*}[env_or VERILOG_FILES]
 # The constraints may source the sign-off helper
 read_sdc -read_dir [env_or SDC_HELPER_DIR /opt/signoff] $::env(SDC_FILE)
 
-synthesize -effort [env_or SYNTH_EFFORT medium]
+# Write the inner stages for the equivalence check, which leaves the netlist as it is
+set synth_options {}
+set stages [env_or SYNTH_STAGES]
+if { $stages ne "" } { lappend synth_options -stages $stages }
+synthesize -effort [env_or SYNTH_EFFORT medium] {*}$synth_options
 
 report_results > $reports/$design.results.txt
 report_cell_usage > $reports/$design.cells.txt

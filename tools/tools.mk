@@ -25,5 +25,8 @@ ORFS_SCRIPT = $(call ORFS_RUN,$(1),$(2)) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$
 # Warnings of laypnr and gatesyn for a constraint that names nothing
 UNMATCHED_CONSTRAINT = \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)|\[SDC-002\]
 
+# Equivalence of a netlist against the RTL: LEVEL NETLIST WORK_DIR
+EQUIV_RUN = $(TOOLS_DIR)/equiv.sh
+
 # Simulation
 SIM_RUN = poppy sim
