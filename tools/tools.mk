@@ -14,10 +14,16 @@ PNR_VERSION := $(shell $(PNR_EXE) --version 2>&1 | head -n 1)
 # Synthesis of one level, with the level's settings in the environment
 SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 
+# Tree builder options of laypnr. Without -max_skew it spends skew on timing, which
+# spread the top's port registers over 290 ps, and without -no_tree_balance it
+# delays one clock's tree to the latency of another that it crosses into. The
+# level's CTS_BUF_LIST names the cells.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -no_tree_balance -buf_list {$(CTS_BUF_LIST)}
+
 # The ORFS stages of one level, run by laypnr: $(1) config, $(2) work folder
 ORFS_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" CTS_ARGS="$(PNR_CTS_ARGS)"
 
 # One script on a stage's database: $(1) config, $(2) work folder, $(3) script, $(4) log name
 ORFS_SCRIPT = $(call ORFS_RUN,$(1),$(2)) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4)
