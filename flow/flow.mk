@@ -1,4 +1,4 @@
-# Implementation flow, synthesis to detailed placement
+# Implementation flow, synthesis to GDS
 
 FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export FLOW_REPO
@@ -17,12 +17,12 @@ ifeq ($(LEVEL),)
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk NUM_CORES=$(NUM_CORES) BUILD_DIR=$(BUILD_DIR)
 
 .PHONY: all synth floorplan place check csi_partition csi_partition-synth csi_partition-floorplan \
-  fils_csi fils_csi-synth fils_csi-floorplan
-all place: fils_csi
+  csi_partition-place fils_csi fils_csi-synth fils_csi-floorplan fils_csi-place
+all final: fils_csi
 synth: csi_partition-synth fils_csi-synth
 floorplan: fils_csi-floorplan
 
-csi_partition-synth csi_partition-floorplan:
+csi_partition-synth csi_partition-floorplan csi_partition-place:
 	@+$(LEVEL_MAKE) LEVEL=csi_partition $(@:csi_partition-%=%)
 csi_partition:
 	@+$(LEVEL_MAKE) LEVEL=csi_partition views
@@ -30,8 +30,11 @@ fils_csi-synth:
 	@+$(LEVEL_MAKE) LEVEL=fils_csi synth
 fils_csi-floorplan: csi_partition fils_csi-synth
 	@+$(LEVEL_MAKE) LEVEL=fils_csi floorplan
-fils_csi: csi_partition fils_csi-synth
+fils_csi-place: csi_partition fils_csi-synth
 	@+$(LEVEL_MAKE) LEVEL=fils_csi place
+fils_csi: csi_partition fils_csi-synth
+	@+$(LEVEL_MAKE) LEVEL=fils_csi final
+place: csi_partition-place fils_csi-place
 
 check: place
 	python3 $(FLOW_REPO)/scripts/check_floorplan.py --build $(BUILD_DIR)
@@ -54,7 +57,8 @@ LOGS := $(LEVEL_DIR)/logs
 NETLIST := $(LEVEL_DIR)/synth/$(LEVEL).v
 CHECK_SCRIPT := $(FLOW_REPO)/flow/scripts/stage_check.tcl
 
-# Stamp a stage's inputs by content, and touch the stamp only when they change: $(1) stamp, $(2) files, $(3) settings
+# Stamp a stage's inputs by content, and touch the stamp only when they change: $(1) stamp, $(2) files, $(3) settings.
+# The stage check reads a stage's database and changes nothing, so it is no input.
 define stamp
 	@mkdir -p $(dir $(1))
 	@{ for file in $(2); do sha256sum < "$$file"; done; \
@@ -73,10 +77,14 @@ define stage_check
 	   echo "flow: $(LEVEL) $(1) has constraints that match nothing"; false; fi
 endef
 
-.PHONY: synth floorplan place views FORCE
+.PHONY: synth floorplan place cts grt route final views equiv clocks FORCE
 synth: $(NETLIST)
 floorplan: $(LEVEL_DIR)/floorplan/$(LEVEL).odb
 place: $(LEVEL_DIR)/place/$(LEVEL).odb
+cts: $(LEVEL_DIR)/cts/$(LEVEL).odb
+grt: $(LEVEL_DIR)/grt/$(LEVEL).odb
+route: $(LEVEL_DIR)/route/$(LEVEL).odb
+final: $(LEVEL_DIR)/final/$(LEVEL).gds
 views: $(LEVEL_DIR)/views/$(LEVEL).lef
 
 # Synthesis
@@ -88,8 +96,10 @@ $(LEVEL_DIR)/synth/inputs.sha256: FORCE
 $(NETLIST): $(LEVEL_DIR)/synth/inputs.sha256
 	@echo "flow: $(LEVEL) synthesis"
 	@mkdir -p $(LOGS)
+	@rm -rf $(LEVEL_DIR)/synth/stages
 	@SYNTH_OUTPUT=$@.tmp DONT_USE_CELLS="$(FLOW_DONT_USE)" SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" \
-	  NUM_CORES=$(NUM_CORES) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -n 20 $(LOGS)/synth.log; false; }
+	  SYNTH_STAGES=$(LEVEL_DIR)/synth/stages NUM_CORES=$(NUM_CORES) $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/synth.log; false; }
 	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(LOGS)/synth.log; then \
 	   echo "flow: $(LEVEL) synthesis has constraints that match nothing"; false; fi
 	@grep 'synth:' $(LOGS)/synth.log
@@ -97,7 +107,7 @@ $(NETLIST): $(LEVEL_DIR)/synth/inputs.sha256
 
 # Floorplan: outline, pins, scan flops, macros, taps and grid
 FLOORPLAN_SCRIPTS = $(PRE_FLOORPLAN_TCL) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) $(PRE_MACRO_PLACE_TCL) $(MACRO_PLACEMENT_TCL) \
-  $(POST_MACRO_PLACE_TCL) $(PDN_TCL) $(POST_PDN_TCL) $(CHECK_SCRIPT)
+  $(POST_MACRO_PLACE_TCL) $(PDN_TCL) $(POST_PDN_TCL)
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MACRO_PLACE_HALO MACRO_ROWS_HALO_X \
   MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V ASAP7_USE_VT CORNERS \
   FLOW_DONT_USE PNR_VERSION
@@ -118,7 +128,7 @@ $(LEVEL_DIR)/floorplan/$(LEVEL).odb: $(LEVEL_DIR)/floorplan/inputs.sha256
 	@cp $(RESULTS)/2_floorplan.odb $@
 
 # Placement: global placement, scan stitching, repair and detailed placement
-PLACE_SCRIPTS = $(POST_GLOBAL_PLACE_TCL) $(CHECK_SCRIPT)
+PLACE_SCRIPTS = $(POST_GLOBAL_PLACE_TCL)
 PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_CLOCK_SOURCES SCAN_ASYNC_SOURCES TNS_END_PERCENT \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
 $(LEVEL_DIR)/place/inputs.sha256: $(LEVEL_DIR)/floorplan/$(LEVEL).odb FORCE
@@ -133,9 +143,80 @@ $(LEVEL_DIR)/place/$(LEVEL).odb: $(LEVEL_DIR)/place/inputs.sha256
 	$(call stage_check,place,3_place.odb,3_place.sdc)
 	@cp $(RESULTS)/3_place.odb $@
 
-# Views of the placed block for the level above, one corner a session
-$(LEVEL_DIR)/views/inputs.sha256: $(LEVEL_DIR)/place/$(LEVEL).odb FORCE
-	$(call stamp,$@,$(LEVEL_DIR)/place/inputs.sha256 $(FLOW_REPO)/flow/scripts/partition_views.tcl,VIEW_CORNERS PNR_VERSION)
+# Clock tree, with timing repair against the built tree
+CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC)
+CTS_SETTINGS = PNR_CTS_ARGS CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT
+$(LEVEL_DIR)/cts/inputs.sha256: $(LEVEL_DIR)/place/$(LEVEL).odb FORCE
+	$(call stamp,$@,$(LEVEL_DIR)/place/inputs.sha256 $(CTS_SCRIPTS),$(CTS_SETTINGS))
+
+$(LEVEL_DIR)/cts/$(LEVEL).odb: $(LEVEL_DIR)/cts/inputs.sha256
+	@echo "flow: $(LEVEL) clock tree"
+	@rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	@$(call ORFS_RUN,$(DESIGN_CONFIG),$(WORK)) do-cts > $(LOGS)/cts.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/cts.log; false; }
+	@grep -E '^tree:' $(LOGS)/cts.log
+	$(call stage_check,cts,4_cts.odb,4_cts.sdc)
+	@cp $(RESULTS)/4_cts.odb $@
+
+# Global routing, with repair on its parasitics
+GRT_SCRIPTS = $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+GRT_SETTINGS = GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+$(LEVEL_DIR)/grt/inputs.sha256: $(LEVEL_DIR)/cts/$(LEVEL).odb FORCE
+	$(call stamp,$@,$(LEVEL_DIR)/cts/inputs.sha256 $(GRT_SCRIPTS),$(GRT_SETTINGS))
+
+$(LEVEL_DIR)/grt/$(LEVEL).odb: $(LEVEL_DIR)/grt/inputs.sha256
+	@echo "flow: $(LEVEL) global routing"
+	@rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	@$(call ORFS_RUN,$(DESIGN_CONFIG),$(WORK)) do-grt > $(LOGS)/grt.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/grt.log; false; }
+	@grep -E 'Total overflow|Final congestion' $(LOGS)/grt.log | tail -n 2
+	$(call stage_check,grt,5_1_grt.odb,5_1_grt.sdc)
+	@cp $(RESULTS)/5_1_grt.odb $@
+
+# Detailed routing, timing repair on the routed wires, and fillers. The count of the
+# router's DRC violations is kept for CI, which fails on it unless it is listed.
+ROUTE_SCRIPTS = $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(FLOW_REPO)/flow/scripts/route_eco.tcl
+ROUTE_SETTINGS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS ECO_HOLD_MARGIN
+$(LEVEL_DIR)/route/inputs.sha256: $(LEVEL_DIR)/grt/$(LEVEL).odb FORCE
+	$(call stamp,$@,$(LEVEL_DIR)/grt/inputs.sha256 $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS))
+
+$(LEVEL_DIR)/route/$(LEVEL).odb: $(LEVEL_DIR)/route/inputs.sha256
+	@echo "flow: $(LEVEL) detailed routing"
+	@rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	@$(call ORFS_RUN,$(DESIGN_CONFIG),$(WORK)) do-5_2_route > $(LOGS)/route.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/route.log; false; }
+	@$(call ORFS_SCRIPT,$(DESIGN_CONFIG),$(WORK),$(FLOW_REPO)/flow/scripts/route_eco.tcl,route_eco) \
+	  > $(LOGS)/route_eco.log 2>&1 || { tail -n 20 $(LOGS)/route_eco.log; false; }
+	@grep '^eco:' $(LOGS)/route_eco.log
+	@$(call ORFS_RUN,$(DESIGN_CONFIG),$(WORK)) do-5_3_fillcell do-5_route do-5_route.sdc >> $(LOGS)/route.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/route.log; false; }
+	@mkdir -p $(LEVEL_DIR)/route
+	@grep -c '^violation type' $(WORK)/reports/$(PLATFORM)/$(LEVEL)/base/5_route_drc.rpt > $(LEVEL_DIR)/route/drc_count || true
+	@echo "route: $$(cat $(LEVEL_DIR)/route/drc_count) router DRC violations"
+	@cp $(WORK)/reports/$(PLATFORM)/$(LEVEL)/base/5_route_drc.rpt $(LEVEL_DIR)/route/drc.rpt
+	$(call stage_check,route,5_route.odb,5_route.sdc)
+	@cp $(RESULTS)/5_route.odb $@
+
+# Final report, netlist and GDS
+FINAL_SETTINGS = GDS_ALLOW_EMPTY ADDITIONAL_GDS
+$(LEVEL_DIR)/final/inputs.sha256: $(LEVEL_DIR)/route/$(LEVEL).odb FORCE
+	$(call stamp,$@,$(LEVEL_DIR)/route/inputs.sha256 $(PRE_FINAL_REPORT_TCL) $(ADDITIONAL_GDS),$(FINAL_SETTINGS))
+
+$(LEVEL_DIR)/final/$(LEVEL).gds: $(LEVEL_DIR)/final/inputs.sha256
+	@echo "flow: $(LEVEL) GDS"
+	@rm -f $(RESULTS)/6_*
+	@$(call ORFS_RUN,$(DESIGN_CONFIG),$(WORK)) do-finish do-gds > $(LOGS)/final.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/final.log; false; }
+	$(call stage_check,final,6_final.odb,6_final.sdc)
+	@cp $(RESULTS)/6_final.def $(LEVEL_DIR)/final/$(LEVEL).def
+	@cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final/$(LEVEL).v
+	@cp $(RESULTS)/6_final.odb $(LEVEL_DIR)/final/$(LEVEL).odb
+	@cp $(RESULTS)/6_final.gds $@
+
+# Views of the routed block for the level above, one corner a session
+$(LEVEL_DIR)/views/inputs.sha256: $(LEVEL_DIR)/final/$(LEVEL).gds FORCE
+	$(call stamp,$@,$(LEVEL_DIR)/final/inputs.sha256 $(FLOW_REPO)/flow/scripts/partition_views.tcl,VIEW_CORNERS PNR_VERSION)
 
 $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/views/inputs.sha256
 	@echo "flow: $(LEVEL) views"
@@ -143,11 +224,31 @@ $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/views/inputs.sha256
 	  CORNERS=$(corner) VIEWS_DIR=$(LEVEL_DIR)/views VIEWS_LEF=$(if $(filter $(corner),$(firstword $(VIEW_CORNERS))),1,0) \
 	  > $(LOGS)/views_$(corner).log 2>&1 && grep 'views:' $(LOGS)/views_$(corner).log &&) true
 
-# Worst paths of the placed level, for reading by hand
+# Equivalence of the routed netlist against the RTL
+equiv: $(LEVEL_DIR)/final/$(LEVEL).gds
+	@echo "flow: $(LEVEL) equivalence"
+	@NUM_CORES=$(NUM_CORES) SYNTH_STAGES=$(LEVEL_DIR)/synth/stages $(EQUIV_RUN) $(LEVEL) $(LEVEL_DIR)/final/$(LEVEL).v \
+	  $(LEVEL_DIR)/equiv > $(LOGS)/equiv.log 2>&1 || { tail -n 20 $(LOGS)/equiv.log; false; }
+	@grep 'equiv:' $(LOGS)/equiv.log
+
+# Insertion delay and skew of the routed level, one corner a session; the top's
+# link registers are also held to the partition's port registers
+CLOCK_PARTITION_DIR = $(if $(filter fils_csi,$(LEVEL)),REPORT_PARTITION_DIR=$(BUILD_DIR)/csi_partition/reports/clocks)
+clocks: $(LEVEL_DIR)/final/$(LEVEL).gds
+	@echo "flow: $(LEVEL) clock report"
+	@$(foreach corner,$(CORNERS),$(call ORFS_SCRIPT,$(DESIGN_CONFIG),$(WORK),$(FLOW_REPO)/flow/scripts/clock_report.tcl,clocks_$(corner)) \
+	  CORNERS=$(corner) REPORT_DIR=$(LEVEL_DIR)/reports/clocks $(CLOCK_PARTITION_DIR) \
+	  > $(LOGS)/clocks_$(corner).log 2>&1 || { tail -n 20 $(LOGS)/clocks_$(corner).log; false; }; \
+	  grep '^clock:' $(LOGS)/clocks_$(corner).log;) true
+
+# Worst paths of a saved stage, for reading by hand
+STAGE ?= place
+STAGE_DATABASE = $(word 2,$(subst :, ,$(filter $(STAGE):%,place:3_place cts:4_cts grt:5_1_grt route:5_route final:6_final)))
 .PHONY: paths
-paths: $(LEVEL_DIR)/place/$(LEVEL).odb
+paths:
+	@test -n "$(STAGE_DATABASE)" || { echo "flow: STAGE is one of place cts grt route final"; false; }
 	@$(call ORFS_SCRIPT,$(DESIGN_CONFIG),$(WORK),$(FLOW_REPO)/flow/scripts/report_paths.tcl,paths) \
-	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc REPORT_DIR=$(LEVEL_DIR)/reports \
+	  REPORT_STAGE=$(STAGE) REPORT_ODB=$(STAGE_DATABASE).odb REPORT_SDC=$(STAGE_DATABASE).sdc REPORT_DIR=$(LEVEL_DIR)/reports \
 	  > $(LOGS)/paths.log 2>&1 || { tail -n 20 $(LOGS)/paths.log; false; }
 	@grep 'report:' $(LOGS)/paths.log
 

@@ -394,7 +394,7 @@ def check_pll(report, design, macros):
 
     # Every layer up to M7 must be blocked over the PLL and its ring, but M5 above the pins
     pins = [pin["box"] for pin in macros["core_pll"]["pins"].values() if pin["use"] not in ("POWER", "GROUND") and pin["box"]]
-    corridor = (box[0] + min(p[0] for p in pins) - PLL_PIN_CORRIDOR, box[3],
+    corridor = (box[0] + min(p[0] for p in pins) - PLL_PIN_CORRIDOR, box[1] + min(p[1] for p in pins),
                 box[0] + max(p[2] for p in pins) + PLL_PIN_CORRIDOR, ring[3])
     missing = []
     for layer in LAYER_ORDER[:7]:
@@ -412,7 +412,7 @@ def check_pll(report, design, macros):
             if missing and missing[-1].startswith(layer):
                 break
     report.check(not missing, "PLL routing blockage",
-                 "M1 to M7 blocked over the PLL and its ring, M5 open above its pins" if not missing
+                 "M1 to M7 blocked over the PLL and its ring, M5 open over and above its pins" if not missing
                  else "open: " + ", ".join(missing))
 
 

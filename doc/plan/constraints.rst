@@ -189,7 +189,7 @@ The figures below are for ``SDFHx1_ASAP7_75t_R`` in RVT at SS (0.63 V, 100 C), w
      - -12 ps
      - -3 ps
 
-A link wire is at most 20 um, because each group's registers stand in a bank beside the group's own pins. The largest group, ``beam_``, has 395 pins. At two tracks a pin on M4 and M6 they span about 22 um of the edge, and the bank of 395 flops is about 9 um deep. At 32 ohm/um and 0.17 fF/um such a wire adds about 1 ps, and its 3.5 fF is part of the 4 fF above. The budgets allow 10 ps for it.
+A link wire is at most 20 um, because each group's registers stand in a bank beside the group's own pins. The largest group, ``beam_``, has 395 pins. At two M4 tracks a pin they span about 45 um of the edge, and the bank of 395 flops is about 9 um deep. At 32 ohm/um and 0.17 fF/um such a wire adds about 1 ps, and its 3.5 fF is part of the 4 fF above. The budgets allow 10 ps for it.
 
 The budgets follow from these figures, with the 5% derate on the clock-to-output.
 

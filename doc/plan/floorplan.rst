@@ -82,7 +82,9 @@ Plain channels stay within the 12 um that the plan allows. The banks stand flush
 Partition pins
 ~~~~~~~~~~~~~~
 
-All 809 signal pins are on the east edge, on M4 and M6, at least two tracks apart on each layer. That is 1 / (2 x 0.048) + 1 / (2 x 0.064) = 18.2 pins per um of edge, so 809 pins need 44.4 um. At three quarters of the slots the cluster is 59 um long, and it starts at the south-east corner, next to the die centre. Each interface (``chan_``, ``beam_``, ``power_``, ``coef_``, ``ctrl_``, ``status_`` and the scan pins) is kept together, and the router orders the pins within it for short wires.
+All 809 signal pins are on the east edge, on M4, at least two tracks apart. That is 1 / (2 x 0.048) = 10.4 pins per um of edge, so 809 pins need 77.7 um. At 85% of the slots the cluster is 91.4 um long, and it starts at the south-east corner, next to the die centre.
+
+M6 carries no pins because the top places two copies flipped about the x axis (MX and R180). A flip moves a pin at height y to H - y, and the M4 tracks (0.012 um offset, 0.048 um pitch) and the M6 tracks (0.016 um offset, 0.064 um pitch) can't both be met by one outline height H. With M4 alone the macro placer shifts each flipped copy by up to half a track to put its pins on the top's tracks. Each interface (``chan_``, ``beam_``, ``power_``, ``coef_``, ``ctrl_``, ``status_`` and the scan pins) is kept together, and the router orders the pins within it for short wires.
 
 Top die
 ~~~~~~~
@@ -131,7 +133,7 @@ Each cluster of partition pins thus ends at the corner next to the die centre. T
 Register regions
 ~~~~~~~~~~~~~~~~
 
-Once the macros are placed, the flow puts the sample stations and the top ends of the partition links into exclusive placement regions, so that the placer can't draw them along the strips. Each region is found from the placed partitions, their pin shapes and the instance names, and it is twice the cell area of its registers (50% fill).
+Once the macros are placed, the flow puts the sample stations and the top ends of the partition links into inclusive placement regions, so that the placer can't draw them along the strips. Each region is found from the placed partitions, their pin shapes and the instance names, and it is twice the cell area of its registers (50% fill). The regions are inclusive rather than exclusive because the hold buffers at the station inputs must stand inside them, and a buffer that the repair adds belongs to no region.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +205,7 @@ The east edge is the tightest. Its 581 pins need 581 / 18.2 = 31.9 um of the str
 PLL
 ~~~
 
-The PLL (40 x 40 um) stands in the middle of the vertical strip, unmirrored, so that its pins face north, with its 8 um ring starting at the core's south edge. A placement blockage keeps the ring free of cells, and the rows under it are cut. Routing blockages on M1 to M7 cover the PLL and the ring. Because the PLL's pins are on M5 at its north edge, the M5 blockage leaves a corridor above the pins, as wide as the pin row and 1 um more on each side, through which their wires come in from the north. At the planned size the PLL ring ends about 70 um below the bus strip, and the report buffer stands in that space.
+The PLL (40 x 40 um) stands in the middle of the vertical strip, unmirrored, so that its pins face north, with its 8 um ring starting at the core's south edge. Its origin is 0.012 um east of the 0.432 um grid, which puts its M5 pins on the M5 tracks. A placement blockage keeps the ring free of cells, and the rows under it are cut. Routing blockages on M1 to M7 cover the PLL and the ring. Because the PLL's pins are on M5 at its north edge, the M5 blockage leaves a corridor above the pins, as wide as the pin row and 1 um more on each side and reaching down to the pins, through which their wires come in from the north. At the planned size the PLL ring ends about 70 um below the bus strip, and the report buffer stands in that space.
 
 Power grid
 ~~~~~~~~~~

@@ -47,7 +47,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export IO_PLACER_H = M4 M6
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
@@ -57,3 +57,20 @@ export SCAN_CHAINS = core_clk:0-7
 export SCAN_CLOCK_SOURCES = core_clk=core_clk
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree of LVT buffers, memories on the register tree, repair against the built tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+export ECO_HOLD_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Routing and GDS, the memories have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
+
+# Drop analysis belongs to sign-off
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

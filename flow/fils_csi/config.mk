@@ -62,3 +62,27 @@ export SCAN_CLOCK_SOURCES = core_clk=u_pll/clk_out fe_clk=fe_clk ref_clk=ref_clk
 export SCAN_ASYNC_SOURCES = u_pll/lock
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree of LVT buffers, memories on the register tree, repair against the built tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+export ECO_HOLD_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Global routing without its own repair: the repair for slew over the
+# partitions added 4,700 buffers that the regions could not legalize, and the
+# routed layout is repaired on extracted wires instead
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Routing and GDS, with the partition's layout merged in; the memories and the
+# PLL are black boxes here
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/../final/csi_partition.gds
+export GDS_ALLOW_EMPTY = fake.*|core_pll
+
+# Drop analysis belongs to sign-off, which is given the bumps as sources
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

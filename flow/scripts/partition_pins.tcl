@@ -11,9 +11,11 @@ foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ni { POWER GROUND } } { lappend ports [$bterm getName] }
 }
 
-# Size the cluster for M4 and M6 at two tracks each, three quarters full
-set pins_per_um [expr { 1 / (2 * 0.048) + 1 / (2 * 0.064) }]
-set span [expr { [llength $ports] / $pins_per_um / 0.75 }]
+# Size the cluster for M4 at two tracks, 85% full. M6 takes no pins because the
+# top flips two copies about x, and no flip keeps both M4 and M6 pins on the
+# top's tracks.
+set pins_per_um [expr { 1 / (2 * 0.048) }]
+set span [expr { [llength $ports] / $pins_per_um / 0.85 }]
 set start $::env(CORE_MARGIN)
 set end [expr { min($die_height - $::env(CORE_MARGIN), $start + $span) }]
 puts [format "pins: %d ports on the east edge from %.2f to %.2f um" [llength $ports] $start $end]
@@ -24,5 +26,5 @@ foreach prefix { chan_ beam_ power_ coef_ ctrl_ status_ scan_ } {
   if { [llength $group] } { set_io_pin_constraint -group -pin_names $group }
 }
 set_io_pin_constraint -pin_names $ports -region [format "right:%.3f-%.3f" $start $end]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance $::env(CORE_MARGIN) \
+place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance $::env(CORE_MARGIN) \
   -min_distance 2 -min_distance_in_tracks

@@ -2,8 +2,10 @@
 
 # Read the committed constraints, since the stage's own copy names the slow library's cells
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 1_2_yosys.sdc
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_design 6_final.odb 1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The driving cell of the clock port would count into every arc
 set_drive 0 [all_inputs]

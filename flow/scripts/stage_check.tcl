@@ -13,6 +13,9 @@ proc fail { message } {
 }
 
 # Read the committed constraints again so that names that match nothing are told
+# Budget the ports against the tree once it is built
+set tree_built [expr { $stage ni { floorplan place } }]
+set ::clock_tree_built $tree_built
 puts "check: reading $::env(SDC_FILE)"
 read_sdc $::env(SDC_FILE)
 
@@ -68,7 +71,7 @@ foreach net [$block getNets] {
 }
 
 # Placement: legal, every cell placed
-if { $stage eq "place" } {
+if { $stage ne "floorplan" } {
   set unplaced 0
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] in { NONE UNPLACED } } { incr unplaced }
@@ -77,9 +80,39 @@ if { $stage eq "place" } {
   set violations [check_placement -verbose]
   if { $violations ne "" && $violations != 0 } { fail "check_placement found $violations violations" }
 
-  # Report timing at placement, with ideal clocks
+}
+
+# Report timing at placement, with ideal clocks
+if { $stage eq "place" } {
   estimate_parasitics -placement
   puts [format "check: worst setup slack %.1f ps, total %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+}
+
+# Report timing on the built tree, with the parasitics of the stage
+if { $tree_built } {
+  set_propagated_clock [all_clocks]
+  switch $stage {
+    cts { estimate_parasitics -placement }
+    grt { estimate_parasitics -global_routing }
+    default {
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef $::env(RESULTS_DIR)/check_$stage.spef
+      read_spef $::env(RESULTS_DIR)/check_$stage.spef
+    }
+  }
+  puts [format "check: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# Routing: every signal net routed
+if { $stage in { route final } } {
+  set open_nets 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { POWER GROUND } || [$net isSpecial] } { continue }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
+    if { [$net getWire] eq "NULL" } { incr open_nets }
+  }
+  if { $open_nets } { fail "$open_nets signal nets have no wires" }
 }
 
 # Cells by threshold, SLVT at most 28% of the level's cells
@@ -87,7 +120,7 @@ set cells 0
 set flavours { L 0 R 0 SL 0 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master] } {
+  if { [regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master] } {
     incr cells
     dict incr flavours $flavour
   }

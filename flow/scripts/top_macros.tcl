@@ -11,10 +11,13 @@ proc macros_of { master_name } {
   return [lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }]
 }
 
-proc place_at { inst x y orientation } {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+proc place_at { inst x y orientation { exact 1 } } {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation {*}[expr { $exact ? "-exact" : "" }]
   $inst setPlacementStatus FIRM
-  puts [format "macros: %-40s %-5s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "macros: %-40s %-5s at %8.3f %8.3f" [$inst getName] $orientation \
+    [expr { double($placed_x) / $dbu }] [expr { double($placed_y) / $dbu }]]
 }
 
 proc size_of { inst } {
@@ -68,13 +71,14 @@ set strip_right [expr { $die_width - $margin - $partition_width }]
 set strip_bottom [expr { $margin + $partition_height }]
 set strip_top [expr { $die_height - $margin - $partition_height }]
 
-# Partitions in the quadrants, pins toward the centre strip
+# Partitions in the quadrants, pins toward the centre strip. The mirrored
+# copies are left to snap their pins onto the routing tracks.
 foreach inst $partitions {
   switch -glob -- [$inst getName] {
-    *partition0* { place_at $inst $margin $strip_top R0 }
-    *partition1* { place_at $inst $strip_right $strip_top MY }
-    *partition2* { place_at $inst $margin $margin MX }
-    *partition3* { place_at $inst $strip_right $margin R180 }
+    *partition0* { place_at $inst $margin $strip_top R0 0 }
+    *partition1* { place_at $inst $strip_right $strip_top MY 0 }
+    *partition2* { place_at $inst $margin $margin MX 0 }
+    *partition3* { place_at $inst $strip_right $margin R180 0 }
     default { error "macros: unexpected partition [$inst getName]" }
   }
 }
@@ -96,7 +100,9 @@ place_at [lindex $grid_banks 2] $x $bank_y MY
 set pll [lindex $plls 0]
 lassign [size_of $pll] pll_width pll_height
 set ring 8.0
-set pll_x [snap_down [expr { ($strip_left + $strip_right - $pll_width) / 2 }] 0.432]
+# The PLL's M5 pins stand 0.012 um off the 0.048 um grid of its origin, so the origin
+# takes that offset to put them on the M5 tracks
+set pll_x [expr { [snap_down [expr { ($strip_left + $strip_right - $pll_width) / 2 }] 0.432] + 0.012 }]
 set pll_y [snap_up [expr { $margin + $ring }] 0.048]
 place_at $pll $pll_x $pll_y R0
 
@@ -115,16 +121,17 @@ odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 cut_rows_under $block $x1 $y1 $x2 $y2
 set tech [[ord::get_db] getTech]
 
-# Leave M5 open above the PLL pins so that their wires can come down from the north
+# Leave M5 open over the PLL pins and above them, so that their wires can come down from the north
 set pin_left $x2
 set pin_right $x1
+set pll_top $y2
 foreach mterm [[$pll getMaster] getMTerms] {
   if { [$mterm getSigType] in { POWER GROUND } } { continue }
   set box [$mterm getBBox]
   set pin_left [expr { min($pin_left, round($pll_x * $dbu) + [$box xMin] - $dbu) }]
   set pin_right [expr { max($pin_right, round($pll_x * $dbu) + [$box xMax] + $dbu) }]
+  set pll_top [expr { min($pll_top, round($pll_y * $dbu) + [$box yMin]) }]
 }
-set pll_top [expr { round(($pll_y + $pll_height) * $dbu) }]
 foreach layer { M1 M2 M3 M4 M5 M6 M7 } {
   set routing_layer [$tech findLayer $layer]
   if { $layer eq "M5" } {

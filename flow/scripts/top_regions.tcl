@@ -43,8 +43,9 @@ proc snap_box { x1 y1 x2 y2 } {
 }
 
 proc make_region { name boxes members } {
+  # Inclusive, so that hold and repair buffers for the members can stand beside them
   set region [odb::dbRegion_create $::region_block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   set area 0.0
   foreach box $boxes {
     lassign [snap_box {*}$box] x1 y1 x2 y2

@@ -1,0 +1,60 @@
+# Timing repair on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design 5_2_route.odb 5_1_grt.sdc
+file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+
+# Time the routed wires against the committed constraints
+proc extract_for_timing { } {
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_for_timing
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: worst setup slack %.1f ps, hold %.1f ps before repair" $setup_before $hold_before]
+
+# Repair slew and load, then hold and setup, and route only what changed
+global_route -start_incremental
+repair_design -verbose
+if { [worst_slack -min] < 0 } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+if { [worst_slack -max] < 0 } {
+  repair_timing -setup -verbose
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+extract_for_timing
+
+# Route again the nets that the router left with violations
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set faulty {}
+if { [file exists $report] } {
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    foreach {match name} [regexp -all -inline {net:([^ ]+)} $line] { dict set faulty $name 1 }
+  }
+  close $stream
+}
+if { [dict size $faulty] } {
+  puts "eco: routing again [dict size $faulty] nets with violations: [join [lrange [dict keys $faulty] 0 9] {, }]"
+  foreach name [dict keys $faulty] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -output_drc $report -verbose 1
+  extract_for_timing
+}
+puts [format "eco: worst setup slack %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]
+if { ![design_is_routed] } {
+  error "eco: the repaired layout has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
