@@ -103,7 +103,7 @@ The saturation to ``±(2^15 - 1)`` matters only for a component that rounds to `
 
 The start vector is one matrix product from ``2^14 e_k``, where ``k`` is the column of the largest diagonal entry as loaded. The start slot runs the product and the normalization of a normal slot without inner products or update. Its breakdown test (below) sends a column too small to use to a restart slot.
 
-Every slot takes 40 cycles, whatever its kind (start, step, second pass or restart). Issues are decided one cycle ahead and registered, so the lanes see them in the cycle given. Products arrive four cycles after their issue. The tree adds two partial sums of the products in its first stage and those two in its second, and each coefficient takes one more stage in the scalar multipliers. Each multiplier registers the Booth digits of its ``R`` one cycle before the product, because ``R`` is known early and the inner product is not.
+Every slot takes 40 cycles, whatever its kind (start, step, second pass or restart). Issues are decided one cycle ahead and registered, so the lanes see them in the cycle given. Products arrive four cycles after their issue. The tree reduces the products to a carry-save pair in its first stage and adds the pair in its second. The scalar multipliers start from the pair beside the tree's second stage, in three stages of their own, so each coefficient still leaves them one stage after the tree. Each multiplier registers the Booth digits of its ``R`` one cycle before the pair, because ``R`` is known early and the inner product is not. Its second stage adds the carry into bit 15 of the pair's sum and takes away the wrap of the 32-bit product, both found from the tree's sum.
 
 .. list-table:: Slot schedule at LANES = 8
    :header-rows: 1

@@ -210,13 +210,11 @@ module covariance_store #(
       end
     end
 
-    // Path 0 fetches into the word register of the streamed reads
-    if (path == 0) begin : gen_stream_word
-      assign fetched[path] = word;
-    end else begin : gen_own_word
-      always_ff @(posedge clk) begin
-        fetched[path] <= bank_rdata[fetch_bank];
-      end
+    // Fetch into a register of the path's own, also on path 0 beside the word register of
+    // the streamed reads. That word also feeds the projection's stream, which pulls it away
+    // from the add and the bank ports.
+    always_ff @(posedge clk) begin
+      fetched[path] <= bank_rdata[fetch_bank];
     end
   end
 

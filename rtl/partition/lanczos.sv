@@ -656,14 +656,40 @@ module lanczos #(
   logic signed [51:0] tree_re;
   logic signed [51:0] tree_im;
 
-  // First stage: two partial sums of the eight products; inner products carry 2^14 so that
-  // h rounds half up. A conjugated product is inverted bit by bit and its ones come back
-  // with the constant row. The sums are plain additions so that synthesis builds each as one
-  // tree.
+  // First stage: the eight products and a constant row, reduced to a carry-save pair with four
+  // layers of 3:2 counters, so that the carries propagate only in the second stage. Inner
+  // products carry 2^14 so that h rounds half up. A conjugated product is inverted bit by bit
+  // and its ones come back with the constant row. The multipliers also read the pair.
+  function automatic logic [1:0][51:0] count(input logic [51:0] first, input logic [51:0] second,
+                                             input logic [51:0] third);
+    logic [1:0][51:0] pair;
+    pair[0] = first ^ second ^ third;
+    pair[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return pair;
+  endfunction
+
+  function automatic logic [1:0][51:0] carry_save(input logic [8:0][51:0] rows);
+    logic [1:0][51:0] first;
+    logic [1:0][51:0] second;
+    logic [1:0][51:0] third;
+    logic [1:0][51:0] fourth;
+    logic [1:0][51:0] fifth;
+    logic [1:0][51:0] sixth;
+    first = count(rows[0], rows[1], rows[2]);
+    second = count(rows[3], rows[4], rows[5]);
+    third = count(rows[6], rows[7], rows[8]);
+    fourth = count(first[0], first[1], second[0]);
+    fifth = count(second[1], third[0], third[1]);
+    sixth = count(fourth[0], fourth[1], fifth[0]);
+    return count(sixth[0], sixth[1], fifth[1]);
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic [51:0] rows_re [9];
-    logic [51:0] rows_im [9];
-    logic [3:0]  flips;
+    logic [8:0][51:0] rows_re;
+    logic [8:0][51:0] rows_im;
+    logic [1:0][51:0] pair_re;
+    logic [1:0][51:0] pair_im;
+    logic [3:0]       flips;
     if (advance) begin
       flips = '0;
       for (int c = 0; c < SIZE; c++) begin
@@ -673,14 +699,16 @@ module lanczos #(
       end
       rows_re[SIZE] = (kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0;
       rows_im[SIZE] = ((kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0) | 52'(flips);
-      save_re[0] <= rows_re[0] + rows_re[1] + rows_re[2] + rows_re[3] + rows_re[4];
-      save_re[1] <= rows_re[5] + rows_re[6] + rows_re[7] + rows_re[8];
-      save_im[0] <= rows_im[0] + rows_im[1] + rows_im[2] + rows_im[3] + rows_im[4];
-      save_im[1] <= rows_im[5] + rows_im[6] + rows_im[7] + rows_im[8];
+      pair_re = carry_save(rows_re);
+      pair_im = carry_save(rows_im);
+      save_re[0] <= pair_re[0];
+      save_re[1] <= pair_re[1];
+      save_im[0] <= pair_im[0];
+      save_im[1] <= pair_im[1];
     end
   end
 
-  // Second stage: the sum of both halves
+  // Second stage: the sum of the pair
   always_ff @(posedge clk) begin
     if (advance) begin
       tree_re <= save_re[0] + save_re[1];
@@ -701,12 +729,13 @@ module lanczos #(
   logic signed [51:0] row_value_im;
   logic [2:0]         unit_index;
   logic [51:0]        y_magnitude;
+  logic [51:0]        row_magnitude;
+  logic [4:0]         y_reach;
   logic [5:0]         y_length;
   logic [2:0]         gain_next;
   logic [2:0]         gain;
   logic               gain_step;
   logic [34:0]        norm;
-  logic [5:0]         length_held;
   logic               length_load;
   logic [1:0]         normalize_half;
   logic               x_clear;
@@ -729,15 +758,26 @@ module lanczos #(
     end
   end
 
+  // Register the bit length of y for the second-pass test at the end of the slot, long after
+  // the last row
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      y_length <= bit_length(y_magnitude);
+    end
+  end
+
+  // The gain is (48 - L) / 4 for a bit length L of y from 28 to 47, so it follows from the
+  // highest of bits 28, 32 to 44 that holds a one. Those tests are registered with the rows,
+  // because the gain selects the shift of all sixteen update sums in the next cycle.
+  assign row_magnitude = 52'(tree_re[51] ? ~tree_re : tree_re) | 52'(tree_im[51] ? ~tree_im : tree_im);
+
   always_comb begin
-    y_length = bit_length(y_magnitude);
     gain_step = state == S_SLOT && cycle == 6'(C_GAIN);
-    if (y_length >= 6'd48) begin
-      gain_next = 3'd0;
-    end else if (y_length >= 6'd28) begin
-      gain_next = 3'((6'd48 - y_length) >> 2);
-    end else begin
-      gain_next = 3'd5;
+    gain_next = 3'd5;
+    for (int k = 0; k < 5; k++) begin
+      if (y_reach[k]) begin
+        gain_next = 3'(4 - k);
+      end
     end
     if (slot_other) begin
       gain_next = 3'd5;
@@ -792,9 +832,11 @@ module lanczos #(
   end
 
   // Bit length of the update sums, from bit 25 up: a shorter sum holds a w'' under 2^11,
-  // which breaks down anyway
+  // which breaks down anyway. The shift, the bit length less 15, is held instead of the
+  // length, so that the breakdown test at the end of the slot starts from a register.
   logic [25:0] acc_magnitude;
   logic [5:0]  acc_length;
+  logic [5:0]  acc_shift;
 
   always_comb begin
     acc_magnitude = '0;
@@ -802,6 +844,7 @@ module lanczos #(
       acc_magnitude = acc_magnitude | (acc_re[c][50:25] ^ {26{acc_re[c][51]}}) | (acc_im[c][50:25] ^ {26{acc_im[c][51]}});
     end
     acc_length = (acc_magnitude == '0) ? 6'd0 : bit_length({26'd0, acc_magnitude}) + 6'd25;
+    acc_shift = (acc_magnitude == '0) ? 6'd0 : bit_length({26'd0, acc_magnitude}) + 6'd10;
   end
 
   // Normalization: eight shifters, entries 0 to 3 and then 4 to 7
@@ -825,7 +868,6 @@ module lanczos #(
   endfunction
 
   always_comb begin
-    shift_held = (length_held > 6'd15) ? length_held - 6'd15 : 6'd0;
     for (int u = 0; u < SIZE; u++) begin
       normalized[u] = normalize_part((u[0] == 1'b0) ? acc_re[4 * 32'(normalize_half[0]) + u / 2]
                                                    : acc_im[4 * 32'(normalize_half[0]) + u / 2], distance_held);
@@ -928,19 +970,23 @@ module lanczos #(
   logic signed [31:0] coef_im_next;
 
   scalar_multiplier u_first (
-    .clk    (clk),
-    .enable (advance),
-    .a      (tree_re[46:15]),
-    .b_next (multiplier_next),
-    .result (coef_re_next)
+    .clk         (clk),
+    .enable      (advance),
+    .first_part  (save_re[0][47:15]),
+    .second_part (save_re[1][47:15]),
+    .sum_part    (tree_re[47:15]),
+    .b_next      (multiplier_next),
+    .result      (coef_re_next)
   );
 
   scalar_multiplier u_second (
-    .clk    (clk),
-    .enable (advance),
-    .a      (tree_im[46:15]),
-    .b_next (multiplier_next),
-    .result (coef_im_next)
+    .clk         (clk),
+    .enable      (advance),
+    .first_part  (save_im[0][47:15]),
+    .second_part (save_im[1][47:15]),
+    .sum_part    (tree_im[47:15]),
+    .b_next      (multiplier_next),
+    .result      (coef_im_next)
   );
 
   // Keep the working vector of a step in its slot once the update has used it; clear the
@@ -949,12 +995,13 @@ module lanczos #(
                        || (state == S_SLOT && slot_kind == SLOT_STEP && step != 3'(SIZE - 1)
                            && cycle == 6'(C_COPY) + 6'(step));
 
-  // Slot whose inner product leaves the tree next sits at index 3
+  // The multipliers start from the tree's carry-save pair, so they take R from the slot whose
+  // inner product is in the tree's first stage, at index 4
   always_comb begin
-    if (3'(head_slot + 3'd3) == 3'(SIZE - 1)) begin
+    if (3'(head_slot + 3'd4) == 3'(SIZE - 1)) begin
       multiplier_next = (slot_kind == SLOT_STEP) ? divide_quotient : 28'd0;
     end else begin
-      multiplier_next = slot_valid[3] ? slot_inverse[3] : 28'd0;
+      multiplier_next = slot_valid[4] ? slot_inverse[4] : 28'd0;
     end
   end
 
@@ -1017,7 +1064,7 @@ module lanczos #(
   assign slot_other = slot_kind == SLOT_RESTART || slot_kind == SLOT_REPEAT;
 
   always_comb begin
-    length_now = (length_held > 6'd15) ? length_held - 6'd15 : 6'd0;
+    length_now = shift_held;
     effective_length = $signed({2'b00, length_now});
     if (slot_kind == SLOT_REPEAT) begin
       effective_length = $signed({2'b00, first_length}) + $signed({2'b00, length_now}) - 8'(REPEAT_SCALE);
@@ -1147,7 +1194,7 @@ module lanczos #(
         end
       end
       if (length_load) begin
-        length_held <= acc_length;
+        shift_held <= acc_shift;
         distance_held <= (acc_length < 6'd23) ? 5'd0 : ((acc_length > 6'd54) ? 5'd31 : 5'(acc_length - 6'd23));
       end
 
@@ -1197,12 +1244,16 @@ module lanczos #(
         S_SLOT: begin
           if (cycle == 6'd0) begin
             y_magnitude <= '0;
+            y_reach <= '0;
           end
           if (kind_pipe[5] == K_NORM) begin
             norm <= tree_re[34:0];
           end
           if (kind_pipe[5] == K_ROW) begin
-            y_magnitude <= y_magnitude | 52'(tree_re[51] ? ~tree_re : tree_re) | 52'(tree_im[51] ? ~tree_im : tree_im);
+            y_magnitude <= y_magnitude | row_magnitude;
+            for (int k = 0; k < 5; k++) begin
+              y_reach[k] <= y_reach[k] || (row_magnitude >> (28 + 4 * k)) != '0;
+            end
           end
           if (cycle == 6'd0 && slot_other) begin
             unit_force <= 1'b1;
