@@ -5,6 +5,27 @@ set ::clock_tree_built 1
 load_design 5_2_route.odb 5_1_grt.sdc
 file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
+# Route again the nets that the router left with violations, which would also stop
+# the extraction
+proc route_faulty_nets { } {
+  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  set faulty {}
+  if { [file exists $report] } {
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+      foreach {match name} [regexp -all -inline {net:([^ ]+)} $line] { dict set faulty $name 1 }
+    }
+    close $stream
+  }
+  if { ![dict size $faulty] } { return }
+  puts "eco: routing again [dict size $faulty] nets with violations: [join [lrange [dict keys $faulty] 0 9] {, }]"
+  foreach name [dict keys $faulty] {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_route -output_drc $report -verbose 1
+}
+
 # Time the routed wires against the committed constraints
 proc extract_for_timing { } {
   set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -14,6 +35,7 @@ proc extract_for_timing { } {
 }
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+route_faulty_nets
 extract_for_timing
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
@@ -32,27 +54,9 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+route_faulty_nets
 extract_for_timing
 
-# Route again the nets that the router left with violations
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set faulty {}
-if { [file exists $report] } {
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    foreach {match name} [regexp -all -inline {net:([^ ]+)} $line] { dict set faulty $name 1 }
-  }
-  close $stream
-}
-if { [dict size $faulty] } {
-  puts "eco: routing again [dict size $faulty] nets with violations: [join [lrange [dict keys $faulty] 0 9] {, }]"
-  foreach name [dict keys $faulty] {
-    set net [[ord::get_db_block] findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
-  }
-  detailed_route -output_drc $report -verbose 1
-  extract_for_timing
-}
 puts [format "eco: worst setup slack %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]
 if { ![design_is_routed] } {
   error "eco: the repaired layout has unrouted nets"

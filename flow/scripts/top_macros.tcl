@@ -113,9 +113,12 @@ set report_x [snap_down [expr { $strip_right - $gap - $report_width }] 0.432]
 set report_y [snap_down [expr { $strip_bottom - $gap - $report_height }] 0.048]
 place_at $report $report_x $report_y R0
 
-# Keep the PLL ring free of cells and of signal wires on M1 to M7
+# Keep the PLL ring free of cells and of signal wires on M1 to M7. Its north edge
+# goes up to the middle between two M4 tracks, since a via on the track that the
+# edge would otherwise touch reaches into the blockage.
+set ring_top [expr { ceil(($pll_y + $pll_height + $ring - 0.036) / 0.048) * 0.048 + 0.036 }]
 set ring_box [list [expr { $pll_x - $ring }] [expr { $pll_y - $ring }] \
-  [expr { $pll_x + $pll_width + $ring }] [expr { $pll_y + $pll_height + $ring }]]
+  [expr { $pll_x + $pll_width + $ring }] $ring_top]
 lassign [lmap value $ring_box { expr { round($value * $dbu) } }] x1 y1 x2 y2
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 cut_rows_under $block $x1 $y1 $x2 $y2
