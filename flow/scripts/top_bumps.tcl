@@ -92,3 +92,59 @@ foreach strap [boxes_on $vddpll $m9] {
 }
 if { $count != 2 } { error "bumps: VDDPLL has $count straps over the PLL, not 2" }
 puts "bumps: VDDPLL $count pins on M9"
+
+# Cut a supply net's shapes on the given layers out of a box, keeping the pieces
+# of each strap on either side of it, and remove the vias inside it that land on them
+proc cut_supply { net layers x1 y1 x2 y2 } {
+  set cut 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2 } { continue }
+      if { [$box isVia] } {
+        set via [expr { [$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
+        if { [[$via getBottomLayer] getName] in $layers || [[$via getTopLayer] getName] in $layers } {
+          odb::dbSBox_destroy $box
+          incr cut
+        }
+        continue
+      }
+      set layer [$box getTechLayer]
+      if { [$layer getName] ni $layers } { continue }
+      set pieces {}
+      if { [$box getDY] > [$box getDX] } {
+        lappend pieces [list [$box xMin] [$box yMin] [$box xMax] $y1] [list [$box xMin] $y2 [$box xMax] [$box yMax]]
+      } else {
+        lappend pieces [list [$box xMin] [$box yMin] $x1 [$box yMax]] [list $x2 [$box yMin] [$box xMax] [$box yMax]]
+      }
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr cut
+      foreach piece $pieces {
+        lassign $piece px1 py1 px2 py2
+        if { $px2 > $px1 && $py2 > $py1 } { odb::dbSBox_create $swire $layer $px1 $py1 $px2 $py2 $shape }
+      }
+    }
+  }
+  return $cut
+}
+
+# Keep VDD off the PLL and its ring, and keep the M5 straps out of the way of the
+# PLL's signal wires where they come down to the corridor above its pins
+set ring [expr { round(8.0 * $dbu) }]
+set ring_top [expr { round((ceil((double([$pll_box yMax] + $ring) / $dbu - 0.036) / 0.048) * 0.048 + 0.036) * $dbu) }]
+set count [cut_supply $vdd {M1 M2 M3 M4 M5 M6 M7 M8 M9} [expr { [$pll_box xMin] - $ring }] \
+  [expr { [$pll_box yMin] - $ring }] [expr { [$pll_box xMax] + $ring }] $ring_top]
+puts "bumps: $count VDD shapes cut away from the PLL and its ring"
+set pin_left [$pll_box xMax]
+set pin_right [$pll_box xMin]
+foreach mterm [[$pll getMaster] getMTerms] {
+  if { [$mterm getSigType] in { POWER GROUND } } { continue }
+  set box [$mterm getBBox]
+  set pin_left [expr { min($pin_left, [$pll_box xMin] + [$box xMin] - $dbu) }]
+  set pin_right [expr { max($pin_right, [$pll_box xMin] + [$box xMax] + $dbu) }]
+}
+set count 0
+foreach net [list $vdd $vss] {
+  incr count [cut_supply $net {M5} $pin_left $ring_top $pin_right [expr { $ring_top + 5 * $dbu }]]
+}
+puts "bumps: $count M5 supply shapes cut above the PLL pin corridor"
