@@ -58,3 +58,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
+
+# Inputs that the partition takes for the interface's sake and does not read
+[[allow]]
+what = "unread_input"
+names = ["beam_index", "beam_selected", "test_mode"]
+reason = "the partition tells grid beams from selected ones by its command and takes beams in order, so the label that the top sends with each beam is not read; test_mode would steer clock gates and the partition has none"
