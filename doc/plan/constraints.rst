@@ -360,3 +360,152 @@ What is not checked
 - ``scan_en``'s own transition is timed in neither mode, because both modes hold it.
 - The phase of ``clk_out_north`` and ``clk_out_east`` against the data of their interfaces is not bounded by any budget.
 - The partition budgets rest on the register banks standing beside their pins. The top's flat timing, with both levels' parasitics, is the check that the split holds.
+
+Flat timing
+~~~~~~~~~~~
+
+The flat timing run times the top with the four copies of ``csi_partition`` as their routed netlists instead of their Liberty views, so the links and the reset tree are timed end to end across each boundary. Each level is annotated with its own extracted parasitics, the partition's with ``read_spef -path`` once for every copy. Both modes are run at SS and at FF, one router session for each, with only that corner's libraries loaded. You run it after both levels are routed:
+
+.. code-block:: sh
+
+   scripts/flat_timing.sh
+
+The driver takes the router command from ``tools/tools.mk`` and runs ``flow/scripts/flat_timing.tcl`` on four threads. Each run writes its reports into ``MODE_CORNER`` below the output folder, and the driver writes ``summary.txt`` there with the slack table and the worst path across a partition boundary in each direction. The driver prints which parasitics it takes for each level and corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Input
+     - Default
+     - Variable
+   * - Partition netlist
+     - ``BUILD_DIR/csi_partition/final/csi_partition.v``
+     - ``PARTITION_NETLIST``
+   * - Top netlist
+     - ``BUILD_DIR/fils_csi/final/fils_csi.v``
+     - ``TOP_NETLIST``
+   * - Partition parasitics
+     - sign-off's ``SIGNOFF_DIR/csi_partition/parasitics/SS.spef`` (``FF.spef``), or else the flow's ``6_final.spef`` of the level
+     - ``PARTITION_SPEF_SS``, ``PARTITION_SPEF_FF``
+   * - Top parasitics
+     - as for the partition, for ``fils_csi``
+     - ``TOP_SPEF_SS``, ``TOP_SPEF_FF``
+   * - Constraints
+     - ``constraints``
+     - ``CONSTRAINTS_DIR``
+   * - Libraries
+     - the platform's slow or fast NLDM lists for LVT, RVT and SLVT, the three memory views and ``views/core_pll_ss.lib`` (``_ff``)
+     -
+   * - Output folder
+     - ``BUILD_DIR/flat_timing``
+     - ``FLAT_TIMING_DIR``
+
+``BUILD_DIR`` is ``build`` and ``SIGNOFF_DIR`` is ``BUILD_DIR/signoff`` unless you set them. The layout flow deletes a level's ``6_final.spef`` when it reruns an earlier stage, so the check stops on a missing input until that level is routed again. ``MODES`` and ``CORNERS`` select a subset of the runs, and ``NUM_CORES`` sets the threads.
+
+The ``func`` mode reads ``fils_csi.func.sdc`` and then ``fils_csi.sdc``, and the ``shift`` mode reads ``fils_csi.shift.sdc``, both against the built tree with every clock propagated. The top's files derate ``fakeram_256x128`` and ``fakeram_256x64`` by library cell, which also covers the partition's SRAMs, but not its ``fakeregfile_64x64``. The script therefore derates every memory cell in the design by 10% each way after the mode's constraints, as ``csi_partition.sdc`` does. Note that the port budgets now count from the mean clock arrival over all registers of the clock, the partitions' included. The partition registers sit earlier on the tree, so the top's own port paths are judged against an earlier reference than in the top's layout runs, which makes their hold checks harder.
+
+A path through a partition input pin is counted as into the partitions, and a path through an output pin as out of them. A path from one partition to another is counted both ways.
+
+A run fails, and the driver exits 1, on any of the following:
+
+- a missing netlist, parasitics file, library or constraints file, checked before the first run
+- a number of ``csi_partition`` instances other than four
+- a loaded driver without parasitics, listed in ``annotation.txt`` of the run
+- a figure that the driver can't read from ``result.txt``
+- a negative worst setup or hold slack
+
+Drivers that are unconnected or whose net has no load are in no SPEF and are not counted. There were 2741 of them in the run below, all unused carry outputs (``CON``) of full adders.
+
+Measured figures
+^^^^^^^^^^^^^^^^
+
+The figures below are from the routed top (netlist SHA-256 ``b5aa2612``) and partition (``a45fbe5e``) of the layout flow, each with the flow's ``6_final.spef``, because sign-off had not yet extracted these layouts. Slack is in ps, and each failing endpoint is counted once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 13 13 10 13 13 10
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Failing
+     - Hold WNS
+     - Hold TNS
+     - Failing
+   * - ``func``
+     - SS
+     - -71.0
+     - -1458.8
+     - 157
+     - 12.3
+     - 0
+     - 0
+   * - ``func``
+     - FF
+     - 172.8
+     - 0
+     - 0
+     - -8.1
+     - -646.3
+     - 318
+   * - ``shift``
+     - SS
+     - 3385.5
+     - 0
+     - 0
+     - 14.7
+     - 0
+     - 0
+   * - ``shift``
+     - FF
+     - 3655.7
+     - 0
+     - 0
+     - -6.7
+     - -276.9
+     - 187
+
+The worst slack of the paths that cross a partition boundary is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 14 14 14
+
+   * - Mode
+     - Corner
+     - Into, setup
+     - Out, setup
+     - Into, hold
+     - Out, hold
+   * - ``func``
+     - SS
+     - -27.5
+     - -1.0
+     - 157.8
+     - 116.4
+   * - ``func``
+     - FF
+     - 336.6
+     - 336.7
+     - 75.1
+     - 49.7
+   * - ``shift``
+     - SS
+     - 3499.2
+     - 3385.5
+     - 160.2
+     - 116.4
+   * - ``shift``
+     - FF
+     - 3712.1
+     - 3655.7
+     - 76.6
+     - 49.7
+
+In ``func`` at SS, 117 of the 157 failing setup endpoints are reached from the core reset synchronizer in ``clock_reset``. They are 113 registers in the partitions, two ``partition_link`` registers and the outputs ``chest_ready`` (-71.0 ps, the worst) and ``csi_valid``. Of the 113, 110 are reached through ``beam_valid``, which the synchronizer forces low through the top's gate, and 3 are ``chan_word_q[101]``. On the worst of them, at the enables of ``beam_data_q`` in ``u_partition0`` (-27.5 ps), the synchronizer's clock arrives 122 ps after that of the capturing register, and the top's side reaches the pin 331 ps after the capturing edge, where the partition budget allows 150 ps. The worst path out of a partition (-1.0 ps) also starts at the synchronizer. It enters ``u_partition0`` at ``rst_n``, leaves it at ``power_valid`` and ends in ``u_link0``. The other setup failures are inside the top, 37 in ``u_report_quantize`` and 3 from ``u_chest_ingress`` into the beam grid SRAMs.
+
+Every hold failure at FF is on a path from the ``chest_`` inputs into the port registers of ``u_chest_ingress``. No hold failure crosses a boundary, and the worst hold slack across one is 49.7 ps, from ``coef_word_q`` in a partition into ``partition_link``.
+
+Each run took 19 to 24 s and up to 3.0 GB. The TT corner and crosstalk are not covered, because the couplings of both SPEF files are timed as grounded capacitance.
