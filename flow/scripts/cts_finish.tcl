@@ -49,6 +49,28 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "tree: worst setup slack %.1f ps before repair, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
+# Delay each forwarded clock until it leaves no earlier than the mean clock at the
+# port registers, which its constraints ask. The tree builder does not balance a
+# clock that leaves as data.
+if { [info exists ::env(FORWARD_DELAY_CELL)] } {
+  foreach port [get_ports -quiet clk_out_*] {
+    set name [get_full_name $port]
+    set count 0
+    # The clock's output buffer is kept by the flow, so it is freed for each insertion and kept again
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+    while { [get_property $port slack_min] < $::env(FORWARD_HOLD_MARGIN)
+            && [get_property $port slack_max] > 2 * $::env(FORWARD_HOLD_MARGIN) && $count < 8 } {
+      unset_dont_touch $driver
+      insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $::env(FORWARD_DELAY_CELL) \
+        -buffer_name ${name}_delay -net_name ${name}_delay
+      set_dont_touch $driver
+      incr count
+      estimate_parasitics -placement
+    }
+    puts [format "tree: %s delayed by %d cells, hold slack %.1f ps" $name $count [get_property $port slack_min]]
+  }
+}
+
 # Repair setup and hold on the tree
 repair_timing_helper
 detailed_placement
