@@ -37,6 +37,9 @@ module csi_partition_tb;
 
   localparam int PROGRESS_CYCLES = 25000;
 
+  // Command 3 and a project of no group end within this many cycles of their handshake
+  localparam int QUICK_LIMIT = 8;
+
   // Cosine between the two layers of a subband
   localparam real ORTHO_TOLERANCE = 0.0039;
 
@@ -151,6 +154,7 @@ module csi_partition_tb;
   longint accept_cycle = 0;
   longint done_cycle = 0;
   int     current_command = 0;
+  bit     quick_open = 1'b0;
 
   bit     power_open = 1'b0;
   bit     power_partial = 1'b0;
@@ -283,6 +287,7 @@ module csi_partition_tb;
         end
         commands_open = commands_open - 1;
         done_cycle = cycle;
+        quick_open = 1'b0;
         $display("[%0d] command %0d done after %0d cycles", cycle, current_command, cycle - accept_cycle);
       end
       if (commands_open > 0 && cycle >= accept_cycle + 4 && !status_done && status_busy !== 1'b1) begin
@@ -290,6 +295,12 @@ module csi_partition_tb;
       end
       if (commands_open == 0 && cycle >= accept_cycle + 4 && cycle >= done_cycle + 4 && status_busy !== 1'b0) begin
         fail("status_busy is high with no command running");
+      end
+      if (quick_open && !status_done && cycle > accept_cycle + QUICK_LIMIT) begin
+        fail($sformatf("command %0d did not end at once", current_command));
+      end
+      if (quick_open && current_command == 3 && status_busy !== 1'b0) begin
+        fail("status_busy rose for command 3");
       end
       done_before = status_done;
     end else begin
@@ -516,6 +527,7 @@ module csi_partition_tb;
     current_command = command;
 
     // Open the expected results of this command
+    quick_open = command == 2'd3 || (command == 2'd1 && op[44:40] == 5'd0);
     if (command == 2'd1) begin
       power_open    = 1'b1;
       power_partial = op[8 + FLAG_PARTIAL];
@@ -536,6 +548,8 @@ module csi_partition_tb;
       coef_limit = coef_next + op[31:16];
       coef_got   = 0;
       $display("[%0d] solve rank %0d taken", cycle, op[48]);
+    end else if (command == 2'd3) begin
+      $display("[%0d] command 3 taken", cycle);
     end else begin
       $display("[%0d] clear taken", cycle);
     end
@@ -605,6 +619,7 @@ module csi_partition_tb;
     power_open = 1'b0;
     coef_open  = 1'b0;
     commands_open = 0;
+    quick_open = 1'b0;
     fork
       begin
         repeat (cycles) tick();

@@ -67,6 +67,13 @@ INFO_PROJECTION_BOUND = 2
 CLEAR = 0
 PROJECT = 1
 SOLVE = 2
+NOTHING = 3
+
+# Extreme codes of the sample and weight fields
+SAMPLE_MIN = -32768
+SAMPLE_MAX = 32767
+WEIGHT_MIN = -2048
+WEIGHT_MAX = 2047
 
 
 def load(name):
@@ -116,6 +123,16 @@ def steering(groups, beam, fraction=(0.0, 0.0)):
     angle1 = (member % 4 + rotation1 / over1 + fraction[0]) / 4
     angle2 = (member // 4 + rotation2 / over2 + fraction[1]) / 4
     return [cmath.exp(2j * math.pi * ((port % 4) * angle1 + (port // 4) * angle2)) for port in range(16)]
+
+
+def random_beams(rng, count):
+    """Beams with weights drawn over the whole 12-bit range, the extreme codes included."""
+    beams = []
+    for _ in range(count):
+        beams.append([(rng.choice([WEIGHT_MIN, WEIGHT_MAX, rng.randint(WEIGHT_MIN, WEIGHT_MAX)]),
+                       rng.choice([WEIGHT_MIN, WEIGHT_MAX, rng.randint(WEIGHT_MIN, WEIGHT_MAX)]))
+                      for _ in range(16)])
+    return beams
 
 
 def make_grid(groups):
@@ -233,13 +250,15 @@ class PartitionCase:
         self.groups = groups
         self.grid = make_grid(groups)
 
-    def project(self, groups, stall=False, measure=False, cut=None):
+    def project(self, groups, stall=False, measure=False, cut=None, presented=None):
+        """presented: the ctrl_groups value, which may exceed 16 or be 0 (default groups)."""
         if self.grid is None or len(self.grid) < 16 * groups:
             self.load_grid(groups)
         beams = self.grid[:16 * groups]
         count = 16 * groups
         flags = (PARTIAL if cut is not None else 0) | (MEASURE if measure else 0)
-        self.ops.append(op_word(P_CTRL, flags=flags, count=count, value=PROJECT | (groups << 8)))
+        presented = groups if presented is None else presented
+        self.ops.append(op_word(P_CTRL, flags=flags, count=count, value=PROJECT | (presented << 8)))
         self.ops.append(op_word(P_BEAMS, flags=STALL if stall else 0, count=count if cut is None else cut))
         for index, beam in enumerate(beams[:count if cut is None else cut]):
             self.beams.append(self.packets.beam_to_int(beam) | (index << 384))
@@ -289,6 +308,16 @@ class PartitionCase:
             self.load_grid(groups)
         return select_beams(self.model.project(self.grid[:16 * groups], groups), groups)
 
+    def empty_project(self):
+        """A project command with ctrl_groups 0, which ends at once without a result."""
+        self.ops.append(op_word(P_CTRL, value=PROJECT))
+        self.ops.append(op_word(P_WAIT_DONE))
+
+    def no_operation(self):
+        """Command 3, which does nothing and ends at once without status_busy."""
+        self.ops.append(op_word(P_CTRL, value=NOTHING))
+        self.ops.append(op_word(P_WAIT_DONE))
+
     def phase(self, number):
         self.ops.append(op_word(P_PHASE, value=number))
 
@@ -329,6 +358,48 @@ def two_path_channel(case, groups, beams, powers):
 # solve of the beams that the top would select, and leave the other subbands empty, for
 # which the solver sends zero layers right after the reduction.
 
+# Row 0 of the saturated subband: port, full RBs before the landing, the landing RB's I of the
+# port, and the value of Im R[0][port] after the last RB. The sums land exactly on -2^31 + 2^k,
+# where a carry runs out of the low bits, and on -2^31, which saturates.
+SATURATION_RBS = 65
+SATURATION_TARGETS = [
+    (1, 62, 62, -2 ** 31 + 2 ** 26),
+    (3, 64, 64, -(2 ** 31 - 1)),
+    (5, 63, 63, -2 ** 31 + 2 ** 25),
+    (7, 60, 60, -2 ** 31 + 2 ** 27),
+    (9, SATURATION_RBS, 0, -(2 ** 31 - 1)),
+]
+
+
+def saturation_samples(index):
+    """RB `index` of a subband driven to both limits of its covariance.
+
+    Port 0 holds the most negative code on every antenna, so that R[0][0] grows by exactly
+    2^25 an RB and passes 2^31 at the 64th. A port at (32767, -32768) moves Im R[0][port] by
+    -(2^25 - 512) an RB, and a port at (I, 0) by 512 I, so each target is reached exactly.
+    """
+    row = [(0, 0)] * 32
+    row[0] = (SAMPLE_MIN, SAMPLE_MIN)
+    for port, full, landing, _ in SATURATION_TARGETS:
+        if index < full:
+            row[port] = (SAMPLE_MAX, SAMPLE_MIN)
+        elif index == full:
+            row[port] = (landing, 0)
+    return [list(row) for _ in range(4)]
+
+
+def saturate_subband(case, subband):
+    for index in range(SATURATION_RBS):
+        case.rb(subband, saturation_samples(index))
+    matrix = case.model.covariance(subband)
+    found = [(matrix[0][0][0], 2 ** 31 - 1)] + [(matrix[0][port][1], target)
+                                                 for port, _, _, target in SATURATION_TARGETS]
+    found += [(matrix[port][0][1], -target) for port, _, _, target in SATURATION_TARGETS]
+    if any(value != target for value, target in found):
+        raise SystemExit("%s: the saturated entries are %s, not %s"
+                         % (case.name, [value for value, _ in found], [target for _, target in found]))
+
+
 def partition_projection(case):
     # Back-to-back RBs of one subband, with a clear and a project that meet RBs in flight,
     # then the full grid, measured. The first clear wipes the random start contents of the banks.
@@ -342,9 +413,18 @@ def partition_projection(case):
         case.rb(1, make_samples(case.rng, channel, noise=20.0))
     case.rb(0, make_samples(case.rng, other, noise=20.0))
     case.rb(3, make_samples(case.rng, other, noise=20.0))
-    case.rb(1, make_samples(case.rng, channel, noise=20.0), background=True)
+
+    # Drive subband 2 to both limits of the covariance
     case.phase(2)
-    case.project(16, measure=True)
+    saturate_subband(case, 2)
+
+    # The last group holds weights over the whole 12-bit range, and ctrl_groups above 16
+    # must count as 16
+    case.phase(3)
+    case.rb(1, make_samples(case.rng, channel, noise=20.0), background=True)
+    case.load_grid(16)
+    case.grid[240:] = random_beams(case.rng, 16)
+    case.project(16, measure=True, presented=31)
 
 
 def partition_rb_errors(case):
@@ -357,6 +437,9 @@ def partition_rb_errors(case):
         case.rb(2, make_samples(case.rng, channel, noise=20.0), stall=True)
     case.solve(case.selection(4), 0, stall=True)
     case.clear()
+    # Commands that end at once: command 3, and a project of no group
+    case.no_operation()
+    case.empty_project()
 
 
 def partition_resets(case):
