@@ -3,7 +3,7 @@
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: ci benches unit flow place views signoff signoff-early clean-flow
+.PHONY: ci benches unit flow place views equiv checks signoff signoff-early clean-flow
 
 # Everything that CI runs
 ci:
@@ -20,9 +20,33 @@ unit:
 	tests/unit_eigensolver.sh
 	tests/unit_top.sh
 
-# Layout flow of both levels, through detailed placement
-flow place:
+# Layout flow of both levels to GDS, with the partition's views
+flow views:
+	$(MAKE) --no-print-directory -f flow/flow.mk all
+
+# Both levels through detailed placement
+place:
 	$(MAKE) --no-print-directory -f flow/flow.mk place
+
+# Equivalence of both routed netlists
+equiv: flow
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=csi_partition equiv
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=fils_csi equiv
+
+# The project's own checks of the routed levels
+checks: flow
+	python3 scripts/check_floorplan.py --build build
+	python3 scripts/check_layout.py --build build
+	tests/scan_shift.sh
+	tests/reset_xcheck.sh
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=csi_partition clocks
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=fils_csi clocks
+	scripts/flat_timing.sh
+
+# Whole sign-off of both levels, rebuilt where their inputs changed, the partition first, and
+# the project's own checks; every step runs, and the target fails if any did
+signoff:
+	scripts/signoff.sh
 
 # Early sign-off of both placed levels
 signoff-early: place

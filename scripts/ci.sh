@@ -55,17 +55,56 @@ flow_level() {
   make --no-print-directory -f flow/flow.mk "$1" NUM_CORES="$cores"
 }
 
+# Worst setup and hold slack of the routed level, from the final stage check
+routed_slack() {
+  local line
+  line=$(grep 'check: worst setup slack' "build/$1/logs/final_check.log") || {
+    echo "no slack line in build/$1/logs/final_check.log"
+    return 1
+  }
+  echo "$line"
+  awk '{ setup = $5; hold = $13; exit !(setup >= 0 && hold >= 0) }' <<< "$line"
+}
+
+# Router DRC violations left in the routed level
+routed_drc() {
+  local count
+  count=$(cat "build/$1/route/drc_count") || return 1
+  echo "$count router DRC violations"
+  head -n 12 "build/$1/route/drc.rpt"
+  [ "$count" -eq 0 ]
+}
+
+clocks_level() {
+  make --no-print-directory -f flow/flow.mk LEVEL="$1" clocks NUM_CORES="$cores"
+}
+
+equiv_level() {
+  make --no-print-directory -f flow/flow.mk LEVEL="$1" equiv NUM_CORES="$cores"
+}
+
 early_level() {
   signoff run "signoff/$1.toml" --early "build/$1/place/$1.def" --out "build/signoff/$1.early"
 }
 
-# Layout flow of both levels, then the checks on the placed levels
+# Layout flow of both levels to GDS, then the checks on the placed and routed levels
 (
   step layout flow_csi_partition flow_level csi_partition
+  step layout csi_partition:routing routed_drc csi_partition
+  step layout csi_partition:slack routed_slack csi_partition
   step layout flow_fils_csi flow_level fils_csi
+  step layout fils_csi:routing routed_drc fils_csi
+  step layout fils_csi:slack routed_slack fils_csi
   step layout early_csi_partition early_level csi_partition
   step layout early_fils_csi early_level fils_csi
   step layout floorplan_check python3 scripts/check_floorplan.py --build build
+  step layout equiv_csi_partition equiv_level csi_partition
+  step layout equiv_fils_csi equiv_level fils_csi
+  step layout layout_check python3 scripts/check_layout.py --build build
+  step layout clocks_csi_partition clocks_level csi_partition
+  step layout clocks_fils_csi clocks_level fils_csi
+  step layout scan_shift tests/scan_shift.sh
+  step layout reset_xcheck tests/reset_xcheck.sh
 ) &
 layout_job=$!
 
@@ -77,6 +116,7 @@ mutants_job=$!
 # function checks, which run the benches in Verilator
 step checks bank_schedule python3 tests/check_bank_schedule.py
 step checks floorplan_check_cases python3 tests/cases/floorplan/test_check_floorplan.py
+step checks layout_check_cases python3 tests/cases/layout/test_check_layout.py
 step checks unit_clocking tests/unit_clocking.sh
 step checks unit_partition tests/unit_partition.sh
 step checks unit_eigensolver tests/unit_eigensolver.sh

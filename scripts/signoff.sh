@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Whole sign-off of both levels
+#
+# Every step runs even when an earlier one fails, so that one run shows all
+# that is open. The partition is signed off first, since the top's levels
+# check reads the partition's verdict.
+
+set -u
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+signoff_cores=${SIGNOFF_CORES:-4}
+logs=build/signoff_logs
+mkdir -p "$logs"
+results=()
+
+# Run one step and keep its outcome
+run_step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "signoff: $name"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    results+=("PASS  $name  $(( $(date +%s) - start )) s")
+  else
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+    results+=("FAIL  $name  $(( $(date +%s) - start )) s  (log $logs/$name.log)")
+  fi
+  echo "signoff: ${results[-1]}"
+}
+
+flow_all() {
+  make --no-print-directory -f flow/flow.mk all NUM_CORES="$cores"
+}
+
+equiv_level() {
+  make --no-print-directory -f flow/flow.mk LEVEL="$1" equiv NUM_CORES="$cores"
+}
+
+clocks_level() {
+  make --no-print-directory -f flow/flow.mk LEVEL="$1" clocks NUM_CORES="$cores"
+}
+
+# The command's verdict is its last line; only SIGNOFF PASS passes here
+signoff_level() {
+  signoff run "signoff/$1.toml" -j "$signoff_cores" --out "build/signoff/$1" | tee "$logs/verdict_$1.txt"
+  tail -n 1 "$logs/verdict_$1.txt" | grep -q '^SIGNOFF PASS'
+}
+
+# Build both levels to GDS, then judge them
+run_step flow flow_all
+run_step equiv_csi_partition equiv_level csi_partition
+run_step equiv_fils_csi equiv_level fils_csi
+run_step signoff_csi_partition signoff_level csi_partition
+run_step signoff_fils_csi signoff_level fils_csi
+
+# Run the project's own checks of the routed levels
+run_step floorplan_check python3 scripts/check_floorplan.py --build build
+run_step layout_check python3 scripts/check_layout.py --build build
+run_step scan_shift tests/scan_shift.sh
+run_step reset_xcheck tests/reset_xcheck.sh
+run_step clocks_csi_partition clocks_level csi_partition
+run_step clocks_fils_csi clocks_level fils_csi
+run_step flat_timing scripts/flat_timing.sh
+
+echo "signoff: summary"
+printf '  %s\n' "${results[@]}"
+failed=$(printf '%s\n' "${results[@]}" | grep -c '^FAIL')
+echo "signoff: $failed of ${#results[@]} steps failed"
+[ "$failed" -eq 0 ]
