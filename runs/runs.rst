@@ -1,7 +1,7 @@
 Fils-CSI runs
 =============
 
-Every run of the layout flow that decided something is listed here, failed ones too. R12 records the benches' run time and the partition's mutants, which have no layout figures. Slacks are at the SS corner with 5% derates and the specified uncertainty, by the flow's own timing at the stage reached (ideal clocks before the clock tree, wires estimated from placement). Hold, overflow and DRC counts are given from the stages that produce them. Each record names its commit; ``+`` marks a change on top of that commit that the record states.
+Every run of the layout flow that decided something is listed here, failed ones too. R12 records the benches' run time and the partition's mutants, which have no layout figures. Slacks are by the flow's own timing at the stage reached, with 5% derates and the specified uncertainty: at SS with ideal clocks and wires estimated from placement up to placement, and from the clock tree on at SS and FF together with propagated clocks, on wires extracted from the routed layout after routing. Each run from R16 on also has a DRC count from the router. Hold, overflow and DRC counts are given from the stages that produce them. Each record names its commit; ``+`` marks a change on top of that commit that the record states.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,113 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - -
      - -
      - 38,749 cells, die 756 x 378 um
+   * - R16
+     - 6a8407e
+     - partition, 3 lanes
+     - GDS
+     - (+39.7, no wires)
+     - 0
+     - (-23.4)
+     - 0
+     - 0
+     - 152,730 cells
+   * - R17
+     - 6a8407e
+     - partition, 3 lanes
+     - GDS
+     - +11.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 152,732 cells
+   * - R18
+     - 6a8407e
+     - top
+     - global route, stopped (pins off track)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R19
+     - 6a8407e
+     - partition, 3 lanes
+     - GDS
+     - +1.2 (+10.6 sign-off)
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 152,824 cells, die 324.9 x 166.3 um
+   * - R20
+     - 6a8407e
+     - top
+     - detailed route, stopped (PLL pins)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R21
+     - 6a8407e
+     - top
+     - GDS
+     - -28.4
+     - -717.9
+     - -65.7
+     - 0
+     - 2
+     - 47,427 cells
+   * - R22
+     - d279e83
+     - partition and top
+     - GDS
+     - +9.2, -13.0
+     - 0, -81.4
+     - +17.1, -40.7
+     - 0
+     - 0, 2
+     - 153,202 and 47,816 cells
+   * - R23
+     - f871824
+     - top
+     - routed repair, stopped (short)
+     - -
+     - -
+     - -
+     - -
+     - 1
+     - -
+   * - R24
+     - 0177170
+     - top
+     - GDS
+     - -27.1
+     - -428.0
+     - -10.2
+     - 0
+     - 0
+     - 48,794 cells
+   * - R25
+     - 0177170 (RTL 2e0e67e)
+     - partition and top
+     - GDS
+     - +4.7, -1.7
+     - 0, -2.2
+     - +12.9, -16.0
+     - 0
+     - 0, 0
+     - 162,581 and 48,886 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
+   * - R26
+     - 6745b8c (RTL 2e0e67e)
+     - partition and top
+     - GDS
+     - +4.7, -8.2
+     - 0, -9.5
+     - +12.9, +13.8
+     - 0
+     - 0, 0
+     - 162,581 and 48,940 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
