@@ -69,17 +69,17 @@ First review
      - At 72 um the north half of the vertical strip can't hold the three grid banks, two pin-register columns and the 532 ``chan_`` wires.
      - high
      - Banks against the north edge, pin registers in the lower 43 um, and a wider cross (B2).
-     - The first placed top and its congestion map (run records)
+     - Routed top of run R25: global routing uses 12.9% of the tracks, 145 gcell edges exceed the adjusted capacity with free tracks left, the tightest spot beside the north-west partition is at 105% of what detailed routing can fill, and detailed routing ends with no violation
    * - B2
      - 580 east-edge pins on M4 and M6 fill 94% of a 36 um strip.
      - medium
      - A 44 um horizontal strip (800 places) and, from the 2:1 outline, an 88 um vertical strip.
-     - The top's pin placement, held by the floorplan check
+     - The top's pin placement, held by the floorplan check, and its routing without violation in run R25
    * - B3
      - ``LANES`` matched to synthesized cells gives about 80,000 placed cells and more than 63% utilization.
      - medium
      - ``LANES`` is chosen by the placed count. The request to keep 8 lanes whenever the partition fits is not taken, because ``LANES`` is the requirements' sizing parameter. The Lanczos unit bench measures the step at 8 lanes.
-     - First synthesis and placement of the partition (run records)
+     - Counts of runs R1, R2 and R25: 137,532 cells synthesized and 149,794 placed at 3 lanes, the outline at 62.9% held by the floorplan and layout checks
    * - B4
      - The plan put the PLL about 120 um from the bus strip.
      - low
@@ -152,7 +152,7 @@ The fixes of S2 and S3 change the eigensolver of the plan: the breakdown no long
      - The forwarded clocks can reach the east pins 150 ps after the ``csi_`` registers' clock, a hold failure at the encoder that a budget against the mean ``core_clk`` arrival can't see.
      - medium
      - The forwarded clock ports become sinks of the core tree balanced to the port registers, with their skew checked.
-     - Clock tree and flat timing (not built yet)
+     - Run R26: after the tree the flow delays each forwarded clock until its hold budget against the mean arrival at the port registers is met (two buffers each); the routed top's worst hold is +13.8 ps, against -16.0 ps at ``clk_out_east`` in R25. Flat timing of R26 does not yet judge the forwarded clocks against the encoder's capture, so the row stays open
    * - C4
      - The lane section says a solver product is never summed, while the eigensolver keeps its update and Ritz sums in the lane.
      - medium

@@ -30,7 +30,29 @@ The engine is one top level and four copies of one hardened partition.
      - 72,000 each
      - eight ``fakeram_256x128`` (covariance banks), one ``fakeregfile_64x64`` (Lanczos basis)
 
-The total is about 316,000 cells and 40 SRAMs. The cell counts are estimates. The partition's size follows its one parameter, ``LANES``, the number of complex MAC lanes, which may be set from 3 to 9. Its value is chosen once from the first full synthesis: the value whose placed cell count comes nearest 72,000 is taken, and the counts are recorded in the run records. Nothing is added to or removed from the function to reach a count. The first full synthesis gave 252,126 cells at 8 lanes and 189,293 at 3 (runs R1 and R2), above the estimate at every accepted value, so ``LANES`` is 3. After the units were reduced the partition synthesizes to 131,604 cells at 3 lanes (run R13).
+The total is about 316,000 cells and 40 SRAMs. The cell counts are estimates. The partition's size follows its one parameter, ``LANES``, the number of complex MAC lanes, which may be set from 3 to 9. Its value is chosen once from the first full synthesis: the value whose placed cell count comes nearest 72,000 is taken, and the counts are recorded in the run records. Nothing is added to or removed from the function to reach a count. The first full synthesis gave 252,126 cells at 8 lanes and 189,293 at 3 (runs R1 and R2), above the estimate at every accepted value, so ``LANES`` is 3. After the units were reduced the partition synthesizes to 131,604 cells at 3 lanes (run R13). With the shorter multiplier paths of the RTL freeze it synthesizes to 137,532 cells (run R25).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2e0e67e``. A later change to it needs a reason from a sign-off report, a review finding or a failing test, and its run record names that reason. At the freeze the levels measure as follows (run R25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Partition cells, synthesized
+     - 137,532 at 3 lanes, 22,835 um2 at scan-flop size
+   * - Partition memories
+     - 11,470 um2 (eight ``fakeram_256x128`` and one ``fakeregfile_64x64``)
+   * - Partition outline at 63% utilization
+     - 330.048 x 168.480 um, core 327.888 x 166.320 um (62.9% filled)
+   * - Top die
+     - 773.280 x 386.640 um, exactly 2:1, long side east to west
+
+The top's outline follows from the partition's, two partitions and the vertical strip across and two partitions and the bus strip up, so a change of the partition's outline moves every figure of the top's floorplan.
 
 Normal operation
 ----------------

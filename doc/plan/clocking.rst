@@ -279,6 +279,50 @@ A write replaces the whole word. Read data is registered on the clock edge and h
 
 The behavioural models in ``tb/models`` follow these rules. Use them in every simulation in place of the kit's models, which OR the written data into the word.
 
+Clock trees
+~~~~~~~~~~~
+
+The layout flow builds every tree with the router's tree builder, from LVT buffers (``BUFx4f`` to ``BUFx12f``), with skew bounded to 25 ps and no tree delayed to match another. Before the tree is built, the memories' clock pins are taken off the clock net. Afterwards each is hung on the nearest leaf of the register tree, so that a memory is clocked with the registers around it rather than on a macro tree of its own. The constraints are then read again with the tree built, so that every port budget counts from the mean arrival at the port registers, and setup and hold are repaired against the propagated clocks.
+
+In the partition, ``core_clk`` enters at its pin on the east edge and drives 29,981 registers and the clock pins of nine memories (ten pins) through seven levels. The top's tree reaches each partition's ``core_clk`` pin early by the partition's own insertion delay, which the partition's timing view gives, so that the top's link registers at the partition pins are clocked with the partition's port registers. ``fe_clk`` runs from its west pin along the bus strip and is balanced over all three sample stations. ``ref_clk`` drives the PLL controller's registers beside the PLL.
+
+.. list-table:: Clock insertion delay at SS after routing (run R25)
+   :header-rows: 1
+   :widths: 22 18 14 14 14 18
+
+   * - Level and clock
+     - Sinks
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew at port registers (ps)
+   * - partition ``core_clk``
+     - 29,981 registers
+     - 252
+     - 281
+     - 335
+     - 22
+   * - top ``core_clk``
+     - 6,245 registers
+     - 535
+     - 596
+     - 668
+     - 23
+   * - top ``fe_clk``
+     - 1,348 registers
+     - 327
+     - 353
+     - 380
+     - 4
+   * - top ``ref_clk``
+     - 44 registers
+     - 74
+     - 81
+     - 88
+     - 1
+
+The figures come from ``flow/scripts/clock_report.tcl``, which ``make -f flow/flow.mk LEVEL=... clocks`` runs on the routed level one corner a session. It gives the mean of the early and late arrival, so derates are not counted as skew. It also holds each group of the top's link registers within 30 ps of the partition's port registers, from the partition pin's arrival plus the mean inside the partition. In R25 the link registers are 36 to 50 ps late on average at SS, and 72 ps at worst, so that check is open. The top's core tree is not yet the designed trunk, from the clock mux beside the PLL north to the centre and then four equal branches to the partition pins. The tree builder made it 25 levels deep.
+
 Simulation
 ~~~~~~~~~~
 
