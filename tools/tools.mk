@@ -17,8 +17,10 @@ SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 # Tree builder options of laypnr. Without -max_skew it spends skew on timing, which
 # spread the top's port registers over 290 ps, and without -no_tree_balance it
 # delays one clock's tree to the latency of another that it crosses into. The
-# level's CTS_BUF_LIST names the cells.
-PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -no_tree_balance -buf_list {$(CTS_BUF_LIST)}
+# level's CTS_BUF_LIST names the cells, and its CTS_SINK_SLEW, where set, limits the clock
+# slew at the registers (without it the tree builder fills leaf clusters up to 64 registers).
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -no_tree_balance \
+  $(if $(CTS_SINK_SLEW),-max_sink_slew $(CTS_SINK_SLEW) )-buf_list {$(CTS_BUF_LIST)}
 
 # The ORFS stages of one level, run by laypnr: $(1) config, $(2) work folder
 ORFS_RUN = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
