@@ -61,6 +61,10 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree of LVT buffers, memories on the register tree, repair against the built tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# Clock slew at the registers, ps at the slow corner, where the tree is built. Without a
+# limit the dense register file saw 76 ps at the typical corner, against 60 (run R26);
+# 75 ps here, aimed at 60, gave 8 ps less slack lost in the tree (run R27).
+export CTS_SINK_SLEW = 75
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1

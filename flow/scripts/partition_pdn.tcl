@@ -16,7 +16,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Memories take their M4 pins up to the M5 straps
+# The register files are 8.4 um wide, so the block's M5 straps cross each one
+# once or twice and feed its 18 M4 supply pins through a few dozen vias: the
+# sign-off drop analysis found its worst point there. Straps at a fifth of the
+# block's pitch over them give each pin six to eight vias on each supply.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+# The memories take their M4 pins up to the block's M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid memories -layers {M4 M5}
