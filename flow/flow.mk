@@ -144,8 +144,8 @@ $(LEVEL_DIR)/place/$(LEVEL).odb: $(LEVEL_DIR)/place/inputs.sha256
 	@cp $(RESULTS)/3_place.odb $@
 
 # Clock tree, with timing repair against the built tree
-CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC)
-CTS_SETTINGS = PNR_CTS_ARGS CTS_BUF_LIST FORWARD_DELAY_CELL FORWARD_HOLD_MARGIN SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT
+CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC) $(FLOW_REPO)/flow/scripts/clock_groups.tcl $(PARTITION_LATENCY)
+CTS_SETTINGS = PNR_CTS_ARGS CTS_BUF_LIST FORWARD_DELAY_CELL FORWARD_HOLD_MARGIN PARTITION_CLOCK_TOLERANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT
 $(LEVEL_DIR)/cts/inputs.sha256: $(LEVEL_DIR)/place/$(LEVEL).odb FORCE
 	$(call stamp,$@,$(LEVEL_DIR)/place/inputs.sha256 $(CTS_SCRIPTS),$(CTS_SETTINGS))
 
@@ -216,7 +216,8 @@ $(LEVEL_DIR)/final/$(LEVEL).gds: $(LEVEL_DIR)/final/inputs.sha256
 
 # Views of the routed block for the level above, one corner a session
 $(LEVEL_DIR)/views/inputs.sha256: $(LEVEL_DIR)/final/$(LEVEL).gds FORCE
-	$(call stamp,$@,$(LEVEL_DIR)/final/inputs.sha256 $(FLOW_REPO)/flow/scripts/partition_views.tcl,VIEW_CORNERS PNR_VERSION)
+	$(call stamp,$@,$(LEVEL_DIR)/final/inputs.sha256 $(FLOW_REPO)/flow/scripts/partition_views.tcl \
+	  $(FLOW_REPO)/flow/scripts/clock_groups.tcl,VIEW_CORNERS PNR_VERSION)
 
 $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/views/inputs.sha256
 	@echo "flow: $(LEVEL) views"

@@ -1,6 +1,7 @@
 # Clock insertion delay and skew of a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_REPO)/flow/scripts/clock_groups.tcl
 
 # Read a setting from the environment, or take its default
 proc setting { name default } {
@@ -29,14 +30,7 @@ set port_skew_limit 30.0
 
 # Group the clock pins of registers and macros
 set block [ord::get_db_block]
-set register_pins {}
-set register_of {}
-foreach pin [all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if { [[$inst getMaster] isBlock] } { continue }
-  lappend register_pins $pin
-  dict set register_of [$inst getName] [list $pin [get_property $pin lib_pin_name]]
-}
+set register_pins [index_registers]
 set macro_pins {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } { continue }
@@ -45,65 +39,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Walk from nets through logic to the first registers, forward to their data pins or back to their outputs.
-# The walk stops at clock gates and macros, because the timer's own fan-in would run on through the
-# clock tree into the enable logic of every gated register.
-proc registers_from { nets forward } {
-  global register_of
-  set found {}
-  set seen {}
-  while { [llength $nets] } {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if { $net eq "NULL" || [dict exists $seen [$net getName]] } { continue }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } { continue }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if { [dict exists $register_of $name] } {
-        lassign [dict get $register_of $name] pin clock_pin
-        if { !$forward || [[$iterm getMTerm] getName] ne $clock_pin } { dict set found $name $pin }
-        continue
-      }
-      set master [$inst getMaster]
-      if { [$master isBlock] || [string match ICG* [$master getName]] } { continue }
-      foreach other [$inst getITerms] {
-        if { $forward ? [$other isOutputSignal] : [$other isInputSignal] } { lappend nets [$other getNet] }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
-# Take the level's ports but the clocks, scan and test pins, and each partition's data pins
-set clock_sources {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
-}
-set inputs {}
-set outputs {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if { [$bterm getSigType] in { POWER GROUND } || [regexp {^(scan_|test_)} $name] || $name in $clock_sources } {
-    continue
-  }
-  if { [$bterm getIoType] eq "INPUT" } { lappend inputs [$bterm getNet] } else { lappend outputs [$bterm getNet] }
-}
-set groups [list registers $register_pins macros $macro_pins \
-  ports [lsort -unique [concat [registers_from $inputs 1] [registers_from $outputs 0]]]]
+# The level's port registers, and each partition's link registers
+set groups [list registers $register_pins macros $macro_pins ports [port_registers]]
 set checked {ports}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "csi_partition" } { continue }
-  set inputs {}
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if { [regexp {^(scan_|test_|rst_n|core_clk)} [[$iterm getMTerm] getName]] } { continue }
-    if { [$iterm isInputSignal] } { lappend outputs [$iterm getNet] }
-    if { [$iterm isOutputSignal] } { lappend inputs [$iterm getNet] }
-  }
   set checked [lsearch -all -inline -not $checked ports]
-  lappend groups "link [$inst getName]" [lsort -unique [concat [registers_from $inputs 1] [registers_from $outputs 0]]]
+  lappend groups "link [$inst getName]" [link_registers $inst]
   lappend checked "link [$inst getName]"
 }
 set failures {}
@@ -112,39 +54,7 @@ foreach {group pins} $groups {
   if { $group in $checked && ![llength $pins] } { lappend failures "no registers found for $group" }
 }
 
-# Collect the arrival of each clock's rising edge at each pin, by scene, in ps
 sta::find_timing
-proc arrivals { pins } {
-  set found {}
-  foreach pin $pins {
-    foreach vertex [$pin vertices] {
-      foreach transition { rise fall } {
-        foreach min_max { min max } {
-          set paths [$vertex path_iterator $transition $min_max]
-          while { [$paths has_next] } {
-            set path [$paths next]
-            if { ![regexp {^\S+ (\S+) \S+ (\S+) (\^|v) \(clock prop\)} [$path tag] -> scene clock edge] } {
-              continue
-            }
-            if { $edge ne "^" } { continue }
-            set arrival [expr { [$path arrival] * 1e12 }]
-            set key [list $scene $clock [get_full_name $pin]]
-            if { ![dict exists $found $key $min_max] } {
-              dict set found $key $min_max $arrival
-            } elseif { $min_max eq "max" } {
-              dict set found $key max [expr { max([dict get $found $key max], $arrival) }]
-            } else {
-              dict set found $key min [expr { min([dict get $found $key min], $arrival) }]
-            }
-          }
-          $paths finish
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # Sum up a group by scene and clock: earliest early, mean and spread of the underated arrival, latest late.
 # The plan's derates are the same early and late, so the underated arrival is the mean of the two, and the
 # skew leaves the derate to the timing checks, as the plan's budgets do.

@@ -71,6 +71,41 @@ if { [info exists ::env(FORWARD_DELAY_CELL)] } {
   }
 }
 
+# Delay each partition's clock pin until the partition's port registers arrive with the
+# top's link registers, which the plan asks within 30 ps. The tree builder places the
+# partition's registers from its view's clock tree paths, which span all of its
+# registers and memories, and left the port registers 37 to 52 ps early (run R26).
+if { [info exists ::env(PARTITION_LATENCY)] && $::env(PARTITION_LATENCY) ne "" } {
+  source $::env(FLOW_REPO)/flow/scripts/clock_groups.tcl
+  set handle [open $::env(PARTITION_LATENCY)]
+  if { ![regexp -line {^core_clk ports (\S+)} [read $handle] -> ::partition_latency] } {
+    error "tree: no port register latency in $::env(PARTITION_LATENCY)"
+  }
+  close $handle
+  index_registers
+  set scene [lindex $::env(CORNERS) 0]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "csi_partition" } { continue }
+    set name [$inst getName]
+    set links [link_registers $inst]
+    set clock_pin [get_pins $name/core_clk]
+    set count 0
+    while { 1 } {
+      set link_mean [nominal_mean [arrivals $links] $scene core_clk]
+      set pin_mean [nominal_mean [arrivals [list $clock_pin]] $scene core_clk]
+      if { $link_mean eq {} || $pin_mean eq {} } { error "tree: no core_clk arrival at $name or its link registers at $scene" }
+      set residual [expr { $link_mean - $pin_mean - $::partition_latency }]
+      if { $residual < $::env(PARTITION_CLOCK_TOLERANCE) || $count >= 8 } { break }
+      insert_buffer -load_pins [list $clock_pin] -buffer_cell $::env(FORWARD_DELAY_CELL) \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      incr count
+      estimate_parasitics -placement
+    }
+    puts [format "tree: %s clock delayed by %d cells, %d link registers %+.1f ps from its port registers at %s" \
+      $name $count [llength $links] $residual $scene]
+  }
+}
+
 # Repair setup and hold on the tree
 repair_timing_helper
 detailed_placement

@@ -16,6 +16,20 @@ file mkdir $views
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -corner $corner $views/$::env(DESIGN_NAME)_$corner.lib
 puts "views: wrote $views/$::env(DESIGN_NAME)_$corner.lib"
+
+# Mean clock arrival at the partition's port registers from its clock pin, which
+# the top's tree matches at its link registers
+source $::env(FLOW_REPO)/flow/scripts/clock_groups.tcl
+index_registers
+set ports [port_registers]
+set latency [nominal_mean [arrivals $ports] $corner core_clk]
+if { $latency eq {} } { error "views: no core_clk arrival at the port registers at $corner" }
+set handle [open $views/$::env(DESIGN_NAME)_$corner.latency w]
+puts $handle "# Mean core_clk arrival at the port registers from the clock pin, ps, at $corner (partition_views.tcl)"
+puts $handle [format "core_clk ports %.1f %d" $latency [llength $ports]]
+close $handle
+puts [format "views: wrote %s, %d port registers at %.1f ps" $views/$::env(DESIGN_NAME)_$corner.latency \
+  [llength $ports] $latency]
 if { $::env(VIEWS_LEF) } {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
   puts "views: wrote $views/$::env(DESIGN_NAME).lef"
