@@ -51,6 +51,14 @@ signoff_mutants() {
   timeout "$2" signoff run "signoff/$1.toml" --only mutants -j 6 --out "build/signoff/$1.mutants"
 }
 
+# Line and branch coverage of a level's bench, by the sign-off's coverage check
+signoff_coverage() {
+  local out="build/signoff/$1.coverage"
+  mkdir -p build/signoff
+  signoff run "signoff/$1.toml" --only coverage --out "$out" | tee "$out.log"
+  grep -q '^PASS  coverage' "$out.log"
+}
+
 flow_level() {
   make --no-print-directory -f flow/flow.mk "$1" NUM_CORES="$cores"
 }
@@ -112,6 +120,14 @@ layout_job=$!
 ( step mutants mutants_csi_partition signoff_mutants csi_partition 45m ) &
 mutants_job=$!
 
+# Coverage of both levels' benches, beside the rest; the step names are the
+# sign-off check's, so that a miss is listed by the same row
+(
+  step coverage csi_partition:coverage signoff_coverage csi_partition
+  step coverage fils_csi:coverage signoff_coverage fils_csi
+) &
+coverage_job=$!
+
 # Model, unit benches, the level benches in the simulator, and the sign-off's
 # function checks, which run the benches in Verilator
 step checks bank_schedule python3 tests/check_bank_schedule.py
@@ -127,6 +143,7 @@ step checks function_fils_csi signoff_function fils_csi
 
 wait $layout_job
 wait $mutants_job
+wait $coverage_job
 
 # The top's mutants are not run here: see signoff/pending
 if row=$(pending_row mutants_fils_csi); then
