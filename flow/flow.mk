@@ -128,8 +128,8 @@ $(LEVEL_DIR)/floorplan/$(LEVEL).odb: $(LEVEL_DIR)/floorplan/inputs.sha256
 	@cp $(RESULTS)/2_floorplan.odb $@
 
 # Placement: global placement, scan stitching, repair and detailed placement
-PLACE_SCRIPTS = $(POST_GLOBAL_PLACE_TCL)
-PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_CLOCK_SOURCES SCAN_ASYNC_SOURCES TNS_END_PERCENT \
+PLACE_SCRIPTS = $(sort $(POST_GLOBAL_PLACE_TCL) $(FLOW_REPO)/flow/scripts/scan_stitch.tcl)
+PLACE_SETTINGS = PLACE_DENSITY $(if $(PORT_BUFFER_CELL),PORT_BUFFER_CELL) SCAN_CHAINS SCAN_CLOCK_SOURCES SCAN_ASYNC_SOURCES TNS_END_PERCENT \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
 $(LEVEL_DIR)/place/inputs.sha256: $(LEVEL_DIR)/floorplan/$(LEVEL).odb FORCE
 	$(call stamp,$@,$(LEVEL_DIR)/floorplan/inputs.sha256 $(PLACE_SCRIPTS),$(PLACE_SETTINGS))
@@ -139,13 +139,13 @@ $(LEVEL_DIR)/place/$(LEVEL).odb: $(LEVEL_DIR)/place/inputs.sha256
 	@rm -f $(RESULTS)/3_*
 	@$(call ORFS_RUN,$(DESIGN_CONFIG),$(WORK)) do-place > $(LOGS)/place.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/place.log; false; }
-	@grep -E '^scan:' $(LOGS)/place.log
+	@grep -E '^(scan|ports):' $(LOGS)/place.log
 	$(call stage_check,place,3_place.odb,3_place.sdc)
 	@cp $(RESULTS)/3_place.odb $@
 
 # Clock tree, with timing repair against the built tree
 CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC) $(FLOW_REPO)/flow/scripts/clock_groups.tcl $(PARTITION_LATENCY)
-CTS_SETTINGS = PNR_CTS_ARGS CTS_BUF_LIST FORWARD_DELAY_CELL FORWARD_HOLD_MARGIN PARTITION_CLOCK_TOLERANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT
+CTS_SETTINGS = PNR_CTS_ARGS CTS_BUF_LIST MEMORY_CLOCK_BUFFERS FORWARD_DELAY_CELL FORWARD_HOLD_MARGIN PARTITION_CLOCK_TOLERANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT
 $(LEVEL_DIR)/cts/inputs.sha256: $(LEVEL_DIR)/place/$(LEVEL).odb FORCE
 	$(call stamp,$@,$(LEVEL_DIR)/place/inputs.sha256 $(CTS_SCRIPTS),$(CTS_SETTINGS))
 

@@ -56,7 +56,8 @@ export IO_PLACER_V = M5 M7
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export SCAN_CHAINS = core_clk:32-37 fe_clk:38 ref_clk:39
 export SCAN_CLOCK_SOURCES = core_clk=u_pll/clk_out fe_clk=fe_clk ref_clk=ref_clk
 export SCAN_ASYNC_SOURCES = u_pll/lock
@@ -67,6 +68,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export MEMORY_CLOCK_BUFFERS = 1
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20

@@ -37,10 +37,33 @@ foreach entry $::memory_clock_pins {
     puts "tree: [[$iterm getInst] getName] kept on $root, no register leaf found"
     continue
   }
+  if { $::env(MEMORY_CLOCK_BUFFERS) } {
+    # Give a far memory a buffer of its own beside the leaf's
+    # The grid banks stand 35 to 47 um from the nearest leaf, and their clock pins on that
+    # leaf slowed it to 214 ps of slew at the slow corner, 99 ps at the typical one against
+    # 60 on its registers. A twin of the leaf's buffer on the same parent net, at the
+    # memory's pin, keeps the memory at the registers' level.
+    set driver [leaf_driver_of $best]
+    set name [[$iterm getInst] getName]_clock
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set pin [$iterm getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr { [$pin xMin] - 3 * $micron }] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "tree: %s/%s on its own %s from the parent of %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$driver getMaster] getName] [$best getName] [expr { $distance / 1000.0 }]]
+    continue
+  }
   $iterm connect $best
   puts [format "tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] [expr { $distance / 1000.0 }]]
 }
+global_connect
 
 # Budget the ports against the built tree
 set ::clock_tree_built 1

@@ -42,8 +42,13 @@ set hold_before [worst_slack -min]
 puts [format "eco: worst setup slack %.1f ps, hold %.1f ps before repair" $setup_before $hold_before]
 
 # Repair slew and load, then hold and setup, and route only what changed
+# test_mode is freed for the repair of slew and load, since its cone switches in the
+# shift mode while the flow's constraints hold it at 0.
 global_route -start_incremental
+set test_mode [get_ports -quiet test_mode]
+if { [llength $test_mode] } { unset_case_analysis $test_mode }
 repair_design -verbose
+if { [llength $test_mode] } { set_case_analysis 0 $test_mode }
 if { [worst_slack -min] < 0 } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
