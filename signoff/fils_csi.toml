@@ -82,6 +82,13 @@ modes = ["func"]
 reason = "the synchronizer output forces the link handshakes and chest_ready low without a clock, as the specification asks; a beat that the ingress takes in that cycle is dropped by the reset, and core_rst_n_logic retimes the output on core_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_link*", "u_beam_broadcast.u_beam_station*"]
+modes = ["func"]
+reason = "the partitions' rst_n pins force their output handshakes low without a clock (their views carry arcs from rst_n to those outputs), so a link or beam station register can take a beat in the cycle of assertion; core_rst_n_logic clears the valid bits on the next edge, and the data registers are read only behind them"
+
+[[crossing]]
 scheme = "reset"
 from = ["ref_rst_n"]
 to = ["u_clock_reset.u_ref_reset_sync.*", "u_clock_reset.u_gate_sync.*"]
