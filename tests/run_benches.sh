@@ -5,6 +5,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BENCH_BUILD:-build/tb/benches}
+
+# Give the file lists the flow's cell models where the environment names none
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 TIMESCALE=1ns/1ps
 RUN_LIMIT_S=300
 
