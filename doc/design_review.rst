@@ -152,7 +152,7 @@ The fixes of S2 and S3 change the eigensolver of the plan: the breakdown no long
      - The forwarded clocks can reach the east pins 150 ps after the ``csi_`` registers' clock, a hold failure at the encoder that a budget against the mean ``core_clk`` arrival can't see.
      - medium
      - The forwarded clock ports become sinks of the core tree balanced to the port registers, with their skew checked.
-     - Run R26: after the tree the flow delays each forwarded clock until its hold budget against the mean arrival at the port registers is met (two buffers each); the routed top's worst hold is +13.8 ps, against -16.0 ps at ``clk_out_east`` in R25. Flat timing of R26 does not yet judge the forwarded clocks against the encoder's capture, so the row stays open
+     - Runs R26 and R27: after the tree the flow delays each forwarded clock until its hold budget against the mean arrival at the port registers is met (one to three buffers each). The top's sign-off run on R27 meets setup and hold at every port, forwarded clocks included (worst hold +1.8 ps over the top). Flat timing of R27 misses hold by 6.2 ps at ``clk_out_north`` and 1.2 ps at ``clk_out_east`` at FF against its own reference mean, so the row stays open
    * - C4
      - The lane section says a solver product is never summed, while the eigensolver keeps its update and Ritz sums in the lane.
      - medium
