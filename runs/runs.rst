@@ -267,3 +267,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0, 0
      - 162,581 and 48,940 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
+   * - R27
+     - dc8ea99 (RTL 2e0e67e)
+     - partition and top
+     - GDS
+     - +23.5, +6.0
+     - 0, 0
+     - +14.4, +3.4
+     - 0
+     - 0, 0
+     - 161,639 and 46,117 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
