@@ -89,7 +89,7 @@ The mutants check again caught 25 of 30 (83.3%, at least 85%). The five survivor
 Whole sign-off of the top
 -------------------------
 
-``signoff run signoff/fils_csi.toml -j 4 --record`` on the top of ``dc8ea99``. Every check but ``mutants`` and ``drc`` passed, or failed only on a ``signoff/pending`` row that is now gone. The worst slacks, from its timing reports:
+``signoff run signoff/fils_csi.toml -j 4 --record`` on the top of ``dc8ea99`` took 150 minutes and ended ``SIGNOFF FAIL``. Every one of its 24 failed checks failed only on a ``signoff/pending`` row that the run read at its start and that is now gone (``remove the row``), drc included. ``mutants`` ended in an error and ``levels`` stays open, because the partition is not signed off. The run wrote the top's figures to ``runs/signoff.csv``. Its lines are in ``runs/reports/R27-fils_csi-signoff.txt``. The worst slacks, from its timing reports:
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ Whole sign-off of the top
      - +6.5 ps
      - +1.8 ps
 
-The static drop is 1.19% on VDD and 1.88% on VSS against 2%, and 0.03% on VDDPLL. The bench runs took 467 s. The mutants check stopped again in its RTL reader after 15 minutes. Its ``drc`` check was also run on its own (``--only drc -j 8``, 65 minutes) and passed: the deck ran on 609 of the die's 3,042 windows, and its 361,814 markers lie in 16 rules that stock blocks break too, which the check does not judge.
+The static drop is 1.19% on VDD and 1.88% on VSS against 2%, and 0.03% on VDDPLL. Power is 52.1 mW, with the partitions counted by their Liberty views only. The bench runs took 467 s. The mutants check stopped again in its RTL reader after 15 minutes. Its ``drc`` check was also run on its own (``--only drc -j 8``, 65 minutes), to have it sooner, and passed there too: the deck ran on 609 of the die's 3,042 windows, and its 361,814 markers lie in 16 rules that stock blocks break too, which the check does not judge.
 
 .. code-block:: text
 
@@ -125,4 +125,4 @@ Not run or not judged
 ---------------------
 
 - The partition's whole sign-off was not repeated on R27, because the machine could not hold it beside the top's run. Its drop, mutants, rtl check and record stand as judged on R26, and its rtl check (a ``tool:`` row) was not tried again.
-- CI was rehearsed on a clean clone of ``dc4d574`` in 25 minutes 49 seconds: 28 steps passed and ``benches_simulator`` failed, because the clone's environment named no ``FLOW_HOME`` and the bench file lists took their cell models from it. The runner now defaults it, and the ten simulator runs then passed in that clone.
+- CI was rehearsed on a clean clone of ``dc4d574`` in 25 minutes 49 seconds: 28 steps passed and ``benches_simulator`` failed, because the clone's environment named no ``FLOW_HOME`` and the bench file lists took their cell models from it. The runner now defaults it. A second rehearsal, on a clean clone of ``3ba6bd0``, took 19 minutes 41 seconds and ended ``29 passed, 0 failed``.

@@ -1,0 +1,18 @@
+name,figure,value
+fils_csi,bench_cycles,279922
+fils_csi,bench_cycles_per_report,139961
+fils_csi,bench_input_beats,290
+fils_csi,bench_reports,2
+fils_csi,cell_area_um2,6390.75
+fils_csi,core_area_um2,293989
+fils_csi,die_area_um2,298981
+fils_csi,excepted_endpoints,1012
+fils_csi,exceptions,12
+fils_csi,hold_slack_ns,0.001837
+fils_csi,max_delays_ns,7.4414
+fils_csi,period_ns,26.041
+fils_csi,power_mw,52.0971
+fils_csi,setup_slack_ns,0.012281
+fils_csi,synth_cells,28679
+fils_csi,timed_endpoints,37080
+fils_csi,wire_length_um,990647
