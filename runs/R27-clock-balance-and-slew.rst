@@ -124,5 +124,5 @@ Flat timing (``runs/reports/R27-flat-timing.txt``) now meets setup in both modes
 Not run or not judged
 ---------------------
 
-- The partition's whole sign-off was not repeated on R27, because the machine could not hold it beside the top's run. Its drop, mutants, rtl check and record stand as judged on R26, and its rtl check (a ``tool:`` row) was not tried again.
+- The partition's whole sign-off was not repeated on R27, because the machine could not hold it beside the top's run. Its drop, mutants, rtl check and record stand as judged on R26, The rtl check (a ``tool:`` row) was tried again alone, with nothing else on the machine: its first reader was killed by the kernel at 47.7 GB, and its second still stops at ``mac_lane`` line 89.
 - CI was rehearsed on a clean clone of ``dc4d574`` in 25 minutes 49 seconds: 28 steps passed and ``benches_simulator`` failed, because the clone's environment named no ``FLOW_HOME`` and the bench file lists took their cell models from it. The runner now defaults it. A second rehearsal, on a clean clone of ``3ba6bd0``, took 19 minutes 41 seconds and ended ``29 passed, 0 failed``.
