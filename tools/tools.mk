@@ -33,6 +33,11 @@ ORFS_SCRIPT = $(call ORFS_RUN,$(1),$(2)) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$
 # Warnings of laypnr and gatesyn for a constraint that names nothing
 UNMATCHED_CONSTRAINT = \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)|\[SDC-002\]
 
+# Warnings of laypnr on timing a netlist from its views: nets that the SPEF lacks or
+# names otherwise (laypnr then finds them by their pins, OpenSTA drops them), and
+# cells with no module or no Liberty
+READBACK_WARNING = \[WARNING (STA-3366|STA-3499|STA-0198|ORD-2011)\]
+
 # Equivalence of a netlist against the RTL: LEVEL NETLIST WORK_DIR
 EQUIV_RUN = $(TOOLS_DIR)/equiv.sh
 
