@@ -130,6 +130,13 @@ Top ports
 
 The supplies are ``VDD``, ``VSS`` and ``VDDPLL`` (0.7 V, PLL only).
 
+Forwarded clocks
+----------------
+
+The channel estimator times ``chest_`` against ``clk_out_north``, and the uplink control encoder times ``csi_`` against ``clk_out_east``. Their budgets (370 ps into the block on ``chest_``, 330 ps out of it on ``csi_``, and the rest of the cycle on your side) count from the block's own clock at its port registers, so each forwarded clock stands for that clock at your side.
+
+Each forwarded clock leaves its port within 30 ps of the mean ``core_clk`` arrival at its interface's port registers, early or late, at SS and at FF. The interface's port registers are the first registers behind its inputs and the last ones ahead of its outputs (``chest_`` for ``clk_out_north``, ``csi_`` for ``clk_out_east``). The arrivals are taken without derate, midway between early and late. A clock that left later would move your capture edge by the same time and take it from the budget of data that the block sends, and one that left earlier would take it from the data that you send.
+
 Input packets
 -------------
 
