@@ -3,7 +3,7 @@
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: ci benches unit flow place views equiv checks signoff signoff-early clean-flow
+.PHONY: ci benches unit flow place views equiv checks budgets signoff signoff-early clean-flow
 
 # Everything that CI runs
 ci:
@@ -21,8 +21,12 @@ unit:
 	tests/unit_top.sh
 
 # Layout flow of both levels to GDS, with the partition's views
-flow views:
+flow:
 	$(MAKE) --no-print-directory -f flow/flow.mk all
+
+# Hand-off views of both routed levels, read back, on four threads unless NUM_CORES is given
+views: flow
+	$(MAKE) --no-print-directory -f flow/views.mk $(if $(filter file,$(origin NUM_CORES)),NUM_CORES=4)
 
 # Both levels through detailed placement
 place:
@@ -42,6 +46,10 @@ checks: flow
 	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=csi_partition clocks
 	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=fils_csi clocks
 	scripts/flat_timing.sh
+
+# Partition port budgets against the routed top and its sign-off parasitics
+budgets:
+	scripts/partition_budgets.sh
 
 # Whole sign-off of both levels, rebuilt where their inputs changed, the partition first, and
 # the project's own checks; every step runs, and the target fails if any did

@@ -50,6 +50,7 @@ signoff_level() {
 
 # Build both levels to GDS, then judge them
 run_step flow flow_all
+run_step views make --no-print-directory -f flow/views.mk NUM_CORES="$signoff_cores"
 run_step equiv_csi_partition equiv_level csi_partition
 run_step equiv_fils_csi equiv_level fils_csi
 run_step signoff_csi_partition signoff_level csi_partition
@@ -63,6 +64,7 @@ run_step reset_xcheck tests/reset_xcheck.sh
 run_step clocks_csi_partition clocks_level csi_partition
 run_step clocks_fils_csi clocks_level fils_csi
 run_step flat_timing scripts/flat_timing.sh
+run_step partition_budgets scripts/partition_budgets.sh
 
 echo "signoff: summary"
 printf '  %s\n' "${results[@]}"
