@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.025]
 figure = "projection_lane_cycles"
 value = "bench_projection_cycles * bench_lanes"
 max = 550000                   # about 524,288 lane-cycles for the projection pass
+
+[[goal]]
+figure = "die_area_um2"
+max = 55700                    # outline at 63% utilization: 330.048 x 168.480 um at RTL freeze

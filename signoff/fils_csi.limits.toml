@@ -65,3 +65,7 @@ output_ns = [0.0, 0.510]
 name = "fe_rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.460]
+
+[[goal]]
+figure = "die_area_um2"
+max = 299100                   # 2:1 outline of four partitions and the strips: 773.280 x 386.640 um at RTL freeze
