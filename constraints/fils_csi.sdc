@@ -96,12 +96,18 @@ set_output_delay {*}$reference -max 5208.2 [get_ports {scan_out[39]}]
 set_output_delay {*}$reference -min 0 [get_ports {scan_out[39]}]
 
 # Forwarded clocks
-# Each forwarded clock leaves through its own buffer after the lock gate.
-# Timing its pin as a core_clk output holds its insertion delay to the
-# period, as for the data of the same edge.
-set clock_out [get_ports {clk_out_north clk_out_east}]
-set_output_delay {*}$core -max 0 $clock_out
-set_output_delay {*}$core -min 0 $clock_out
+# Each forwarded clock must leave its port within 30 ps of the mean clock
+# arrival at its interface's port registers (interface document, Forwarded
+# clocks), which the layout's own clock check measures without derate. Here the
+# pin is timed as a core_clk output against the register of its interface that
+# lies nearest that mean: no earlier than 30 ps before it, and within the period.
+source [file join [file dirname [info script]] clock_reference.tcl]
+set north_clock [interface_reference core_clk {chest_*}]
+set_output_delay {*}$north_clock -max 30 [get_ports clk_out_north]
+set_output_delay {*}$north_clock -min 30 [get_ports clk_out_north]
+set east_clock [interface_reference core_clk {csi_*}]
+set_output_delay {*}$east_clock -max 30 [get_ports clk_out_east]
+set_output_delay {*}$east_clock -min 30 [get_ports clk_out_east]
 
 # Asynchronous resets
 # Both pins clear their synchronizers in clock_reset without a clock, and the
