@@ -66,7 +66,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 # 75 ps here, aimed at 60, gave 8 ps less slack lost in the tree (run R27).
 export CTS_SINK_SLEW = 75
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
-export MEMORY_CLOCK_BUFFERS = 0
+# Each SRAM's clock pin on a buffer of its own: on register leaves they slowed them to
+# 153 ps of slew at the slow corner, and 73 ps at the typical one on 184 pins (run R27)
+export MEMORY_CLOCK_BUFFERS = 1
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20

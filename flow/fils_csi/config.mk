@@ -15,6 +15,8 @@ DESIGN_JSON = $(FLOW_REPO)/design.json
 export VERILOG_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SDC_FILE ?= $(FLOW_REPO)/constraints/fils_csi.flow.sdc
+# Constraint files that the flow's SDC sources, stamped with it
+SDC_INCLUDES = $(FLOW_REPO)/constraints/fils_csi.sdc $(FLOW_REPO)/constraints/clock_reference.tcl
 export SYNTH_BLACKBOXES = csi_partition
 
 # Libraries: slow corner for synthesis, slow and fast for layout
@@ -73,9 +75,16 @@ export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export FORWARD_DELAY_CELL = BUFx2_ASAP7_75t_R
-export FORWARD_HOLD_MARGIN = 15
+export FORWARD_CLOCK_TCL = $(FLOW_SCRIPTS)/forward_clocks.tcl
+export FORWARD_PHASE_TARGET = 15
+export FORWARDED_CLOCKS = clk_out_north:chest_ clk_out_east:csi_
+export FORWARDED_CLOCK_TOLERANCE = 30
 export PARTITION_LATENCY = $(PARTITION_VIEWS)/csi_partition_slow.latency
-export PARTITION_CLOCK_TOLERANCE = 8
+# A partition's clock pin is delayed until its link registers arrive less than this after
+# its port registers. Routing then delays the pin against the link registers by 15 to 31 ps
+# more than the placement estimate of the tree step (runs R27 and R28), so the step stops
+# short of the middle of the 30 ps window.
+export PARTITION_CLOCK_TOLERANCE = 28
 export ECO_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 

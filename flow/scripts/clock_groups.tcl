@@ -121,3 +121,39 @@ proc nominal_mean { found scene clock } {
   if { ![llength $values] } { return {} }
   return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
 }
+
+# The registers at the ports of one interface, named by their prefix
+proc interface_registers { prefix } {
+  set inputs {}
+  set outputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![string match ${prefix}* [$bterm getName]] } { continue }
+    if { [$bterm getIoType] eq "INPUT" } { lappend inputs [$bterm getNet] } else { lappend outputs [$bterm getNet] }
+  }
+  return [lsort -unique [concat [registers_from $inputs 1] [registers_from $outputs 0]]]
+}
+
+# Phase of each forwarded clock against the mean arrival at its interface's port registers, at one
+# scene: a list of {port prefix registers phase} in ps, the phase empty where no arrival was found.
+# At the port the clock is the generated one, whose latency mixes the scenes of a session that
+# holds several. Such a session takes the core_clk arrival at the port's driver instead (at = driver),
+# which leaves out the last wire.
+proc forwarded_phases { scene { at port } } {
+  set rows {}
+  foreach entry $::env(FORWARDED_CLOCKS) {
+    lassign [split $entry :] port prefix
+    set registers [interface_registers $prefix]
+    set mean [nominal_mean [arrivals $registers] $scene core_clk]
+    set pin [sta::get_port_pin_error port [get_ports $port]]
+    set clock $port
+    if { $at eq "driver" } {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set clock core_clk
+    }
+    set leaving [nominal_mean [arrivals $pin] $scene $clock]
+    set phase {}
+    if { $mean ne {} && $leaving ne {} } { set phase [expr { $leaving - $mean }] }
+    lappend rows [list $port $prefix [llength $registers] $phase]
+  }
+  return $rows
+}

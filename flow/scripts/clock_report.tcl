@@ -165,6 +165,26 @@ foreach scene [expr { $partition_reports eq "" ? {} : $scenes }] {
   }
 }
 
+# Hold each forwarded clock to the mean arrival at its interface's port registers
+set phase_limit [setting FORWARDED_CLOCK_TOLERANCE 30]
+foreach scene [expr { [setting FORWARDED_CLOCKS ""] eq "" ? {} : $scenes }] {
+  foreach row [forwarded_phases $scene] {
+    lassign $row port prefix count phase
+    if { !$count || $phase eq {} } {
+      lappend failures "no core_clk arrival at $port or at the $count registers of ${prefix}* at $scene"
+      continue
+    }
+    set line [format "%s %s leaves %+.1f ps from the mean of its %d ${prefix}* port registers, within %.0f ps" \
+      $scene $port $phase $count $phase_limit]
+    puts $report $line
+    puts "clock: $line"
+    if { abs($phase) > $phase_limit } {
+      lappend failures [format "%s at %s: %+.1f ps from its interface's port registers, more than %.0f ps" \
+        $port $scene $phase $phase_limit]
+    }
+  }
+}
+
 foreach failure $failures {
   puts $report "FAIL $failure"
   puts "clock: FAIL $failure"

@@ -44,7 +44,7 @@ foreach entry $::memory_clock_pins {
     # 60 on its registers. A twin of the leaf's buffer on the same parent net, at the
     # memory's pin, keeps the memory at the registers' level.
     set driver [leaf_driver_of $best]
-    set name [[$iterm getInst] getName]_clock
+    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_clock
     set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -72,26 +72,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "tree: worst setup slack %.1f ps before repair, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
-# Delay each forwarded clock until it leaves no earlier than the mean clock at the
-# port registers, which its constraints ask. The tree builder does not balance a
-# clock that leaves as data.
-if { [info exists ::env(FORWARD_DELAY_CELL)] } {
-  foreach port [get_ports -quiet clk_out_*] {
-    set name [get_full_name $port]
-    set count 0
-    # The clock's output buffer is kept by the flow, so it is freed for each insertion and kept again
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
-    while { [get_property $port slack_min] < $::env(FORWARD_HOLD_MARGIN)
-            && [get_property $port slack_max] > 2 * $::env(FORWARD_HOLD_MARGIN) && $count < 8 } {
-      unset_dont_touch $driver
-      insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $::env(FORWARD_DELAY_CELL) \
-        -buffer_name ${name}_delay -net_name ${name}_delay
-      set_dont_touch $driver
-      incr count
-      estimate_parasitics -placement
-    }
-    puts [format "tree: %s delayed by %d cells, hold slack %.1f ps" $name $count [get_property $port slack_min]]
-  }
+# Tap the forwarded clocks, where the level has them
+if { [info exists ::env(FORWARD_CLOCK_TCL)] && $::env(FORWARD_CLOCK_TCL) ne "" } {
+  source $::env(FORWARD_CLOCK_TCL)
 }
 
 # Delay each partition's clock pin until the partition's port registers arrive with the
