@@ -1,19 +1,29 @@
 # Partition abstract and timing view
 
-# Read the committed constraints, since the stage's own copy names the slow library's cells
+# Read the committed constraints without their driving cells
+# The timing model would count the clock port's driving cell into every arc, and
+# set_drive does not take it off again, so the views read a copy without it.
 source $::env(SCRIPTS_DIR)/load.tcl
-set ::clock_tree_built 1
-load_design 6_final.odb 1_2_yosys.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
-
-# The driving cell of the clock port would count into every arc
-set_drive 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
-
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
 set views $::env(VIEWS_DIR)
 file mkdir $views
 set corner [lindex $::env(CORNERS) 0]
+set source [open $::env(SDC_FILE)]
+set constraints $views/views_$corner.sdc
+set copy [open $constraints w]
+foreach line [split [read $source] "\n"] {
+  if { ![regexp {^\s*set_driving_cell\M} $line] } { puts $copy $line }
+}
+close $source
+close $copy
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_clock_latency -source 0 [all_clocks]
+
 write_timing_model -corner $corner $views/$::env(DESIGN_NAME)_$corner.lib
 puts "views: wrote $views/$::env(DESIGN_NAME)_$corner.lib"
 
