@@ -16,12 +16,23 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 platform=$FLOW_HOME/platforms/asap7
 problems=()
 
-# Take the router's command from the tool settings
+# Time the functional mode with OpenSTA and the shift mode with the router's timer
+# The router's timer gives the full adders' sum arcs of the fast library negative
+# delays where OpenSTA gives 10 to 22 ps, which made a partition path miss hold by
+# 0.6 ps here that OpenSTA passes by 57 ps (run R28). OpenSTA in turn passes no clock
+# through the lock gate while scan_en holds it open, so it leaves the shift mode's
+# core_clk registers untimed, which the router's timer times.
+sta_timer=${STA_EXE:-$(command -v sta)}
 router=$(make -s --no-print-directory -f tools/tools.mk --eval 'print: ; @echo $(PNR_EXE)' print)
-if [ -z "$router" ] || ! [ -x "$router" ]; then
-  echo "flat: no router command in tools/tools.mk (got '$router')"
-  exit 1
-fi
+for timer in "$sta_timer" "$router"; do
+  if [ -z "$timer" ] || ! [ -x "$timer" ]; then
+    echo "flat: a timer is missing (OpenSTA '$sta_timer', router '$router')"
+    exit 1
+  fi
+done
+declare -A timer_of=([func]=$sta_timer [shift]=$router)
+forwarded_clocks=${FORWARDED_CLOCKS:-clk_out_north:chest_ clk_out_east:csi_}
+phase_limit=${FORWARDED_CLOCK_TOLERANCE:-30}
 
 require() {
   if ! [ -s "$1" ]; then
@@ -113,15 +124,16 @@ for mode in $modes; do
     run=$out/${mode}_$corner
     rm -rf "$run"
     mkdir -p "$run"
-    echo "flat: $mode $corner, reports in $run"
+    echo "flat: $mode $corner with $(basename "${timer_of[$mode]}"), reports in $run"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORT_DIR=$run \
       FLAT_LIB_FILES="${lib_files[$corner]}" \
       FLAT_NETLISTS="$partition_netlist $top_netlist" \
       FLAT_TOP_SPEF="${spef_files[fils_csi,$corner]}" \
       FLAT_PARTITION_SPEF="${spef_files[csi_partition,$corner]}" \
       FLAT_SDC_FILES="$sdc_files" \
+      FLAT_FORWARDED_CLOCKS="$([ "$mode" = func ] && echo "$forwarded_clocks")" \
       /usr/bin/time -f '%e %M' -o "$run/usage.txt" \
-      "$router" -no_splash -threads "$threads" -exit "$root/flow/scripts/flat_timing.tcl" > "$run/run.log" 2>&1
+      "${timer_of[$mode]}" -no_splash -threads "$threads" -exit "$root/flow/scripts/flat_timing.tcl" > "$run/run.log" 2>&1
     status=$?
     grep '^flat:' "$run/run.log"
     read -r seconds memory < <(tail -n 1 "$run/usage.txt")
@@ -157,6 +169,18 @@ for mode in $modes; do
     if [[ ${values[3]} == -[0-9]* ]]; then
       faults+=("negative hold slack")
     fi
+    # Hold each forwarded clock to its interface in the functional mode
+    if [ "$mode" = func ]; then
+      for entry in $forwarded_clocks; do
+        port=${entry%%:*}
+        phase=$(figure "$run" "phase_$port")
+        if ! number "$phase"; then
+          faults+=("no phase for $port")
+        elif awk -v p="$phase" -v l="$phase_limit" 'BEGIN { exit !(p > l || p < -l) }'; then
+          faults+=("$port $phase ps from its interface, beyond $phase_limit ps")
+        fi
+      done
+    fi
     verdict=met
     if [ ${#faults[@]} -gt 0 ]; then
       verdict=$(printf '%s, ' "${faults[@]}")
@@ -190,6 +214,14 @@ summary=$out/summary.txt
         line=$(grep "^$key " "$out/${mode}_$corner/result.txt" 2> /dev/null)
         echo "$mode $corner ${line:-$key missing}"
       done
+    done
+  done
+  echo
+  echo "Forwarded clocks against the mean of their interface's port registers, ps (at most $phase_limit either way)"
+  for corner in $corners; do
+    for entry in $forwarded_clocks; do
+      port=${entry%%:*}
+      echo "func $corner $port $(figure "$out/func_$corner" "phase_$port")"
     done
   done
 } > "$summary"

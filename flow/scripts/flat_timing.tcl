@@ -123,6 +123,22 @@ puts $result "hold_wns [slack_figure [worst_slack -min]]"
 puts $result "hold_tns [slack_figure [total_negative_slack -min]]"
 puts $result "hold_violators [violators min]"
 
+# Measure each forwarded clock against its interface's port registers
+# The top's constraints source the interface procedures. The clock at its port is the
+# generated one, whose latency is that of core_clk with one corner loaded.
+foreach entry [setting FLAT_FORWARDED_CLOCKS] {
+  lassign [split $entry :] port prefix
+  set found [interface_mean core_clk ${prefix}*]
+  set leaving [nominal_clock_arrival [sta::get_port_pin_error port [get_ports $port]] $port]
+  if { ![llength $found] || $leaving eq {} } {
+    puts $result "phase_$port none"
+    continue
+  }
+  set phase [expr { ([sta::time_sta_ui $leaving] - [sta::time_sta_ui [lindex $found 0]]) }]
+  puts $result [format "phase_%s %.1f %d" $port $phase [llength [interface_clock_pins ${prefix}*]]]
+  progress [format "%s leaves %+.1f ps from the mean of its %s* port registers" $port $phase $prefix]
+}
+
 # Report the paths that cross a partition boundary
 # A path between two partitions passes both ways and is listed in both.
 set boundary(into) [get_pins -of_objects $partitions -filter "direction == input"]
