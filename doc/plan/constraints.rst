@@ -75,7 +75,7 @@ Clocks
      - 25 ps
      - 8 ps
 
-``core_clk`` is created on the PLL's output pin rather than derived from ``ref_clk``, because the PLL view has no arc from ``ref_clk`` to ``clk_out``. The timer therefore treats the three clocks as unrelated, which they are, and carries no latency of the reference tree into the core tree. The clock mux in ``clock_reset`` is set by case analysis on ``test_mode``, so each mode sees one source. No data is timed against the forwarded clocks. The channel estimator and the uplink encoder budgets count from ``core_clk``'s mean arrival, as the locked limits state.
+``core_clk`` is created on the PLL's output pin rather than derived from ``ref_clk``, because the PLL view has no arc from ``ref_clk`` to ``clk_out``. The timer therefore treats the three clocks as unrelated, which they are, and carries no latency of the reference tree into the core tree. The clock mux in ``clock_reset`` is set by case analysis on ``test_mode``, so each mode sees one source. No data is timed against the forwarded clocks. The channel estimator and the uplink encoder budgets count from ``core_clk``'s mean arrival, as the locked limits state, and each forwarded clock is held to its interface instead. Its port is timed as a ``core_clk`` output against the port register of its interface (``chest_`` or ``csi_``) nearest that interface's mean arrival, found by ``constraints/clock_reference.tcl`` once the tree is built: no earlier than 30 ps before the register (``-min 30``) and within the period. The interface's bound of 30 ps either way, without derate, is measured by the top's clock report and by the flat timing.
 
 Drivers, loads and variation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +358,7 @@ What is not checked
 
 - The timer does not follow clear and preset arcs, so the asynchronous forcing of the handshake outputs is not timed. Its structure is listed for the crossing check only.
 - ``scan_en``'s own transition is timed in neither mode, because both modes hold it.
-- The phase of ``clk_out_north`` and ``clk_out_east`` against the data of their interfaces is not bounded by any budget.
+- The late side of the forwarded clocks' 30 ps bound is measured by the clock report and the flat timing, not by the timer: a setup check against it would also carry the 25 ps of setup uncertainty, which the interface's bound does not include.
 - The partition budgets rest on the register banks standing beside their pins. The top's flat timing, with both levels' parasitics, is the check that the split holds.
 
 Flat timing
