@@ -97,7 +97,7 @@ set_output_delay {*}$reference -min 0 [get_ports {scan_out[39]}]
 
 # Forwarded clocks
 # Each forwarded clock must leave its port within 30 ps of the mean clock
-# arrival at its interface's port registers (interface document, Forwarded
+# arrival at its interface's port registers (Fils-CSI interface, Forwarded
 # clocks), which the layout's own clock check measures without derate. Here the
 # pin is timed as a core_clk output against the register of its interface that
 # lies nearest that mean: no earlier than 30 ps before it, and within the period.

@@ -33,7 +33,7 @@ Core clock path
 
 ``clock_reset`` builds ``core_clk`` in two steps. A clock mux selects ``test_clk`` when ``test_mode`` is high and the PLL output otherwise. An integrated clock gate, the lock gate, then passes the selected clock only while the PLL has been locked long enough. Its enable is ``lock_stable`` from ``pll_control``, synchronized by two flip-flops on the selected clock ahead of the gate, so the gate's latch always sees a settled enable and the gated clock can't glitch. The gate opens on the third rising edge of the selected clock after ``lock_stable`` rises, and closes after two more rising edges once it falls.
 
-The forwarded clocks ``clk_out_north`` and ``clk_out_east`` are taken after the lock gate through one clock buffer each, so they stop whenever the core is held by the gate. Each must leave its port within 30 ps of the mean arrival at its interface's port registers (interface, Forwarded clocks). The tree builder hangs the clock buffer on a leaf like a register, which left the clocks 44 to 131 ps late (run R27), so after the tree the flow moves the buffer's input up the tree to the level at which the clock leaves nearest 15 ps after that mean, and adds delay cells where they bring it nearer.
+The forwarded clocks ``clk_out_north`` and ``clk_out_east`` are taken after the lock gate through one clock buffer each, so they stop whenever the core is held by the gate. Each must leave its port within 30 ps of the mean arrival at its interface's port registers (Fils-CSI interface, Forwarded clocks). The tree builder hangs the clock buffer on a leaf like a register, which left the clocks 44 to 131 ps late (run R27), so after the tree the flow moves the buffer's input up the tree to the level at which the clock leaves nearest 15 ps after that mean, and adds delay cells where they bring it nearer.
 
 The kit has no multiplexer cell, so the source mux is an AND-OR cell with an inverter on its select. It can glitch when its select changes, so ``test_mode`` must be treated as static and changed only while both clocks are stopped or the core is in reset. Synthesis must keep every instantiated clock cell (``dont_touch``).
 
