@@ -52,7 +52,10 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Stitch the chains, then buffer the ports left bare: chain 0 ended on a flop whose
+# output also feeds logic, and scan_out[0] had no buffer (sign-off electrical, R28)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
 export SCAN_CHAINS = core_clk:0-7
 export SCAN_CLOCK_SOURCES = core_clk=core_clk
 export TNS_END_PERCENT = 100

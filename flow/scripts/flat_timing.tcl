@@ -47,8 +47,9 @@ foreach line [split $annotation \n] {
     lappend unannotated $name
     continue
   }
+  # OpenSTA gives NULL for the net of a pin that has none, where the router gives nothing
   set net [get_nets -quiet -of_objects $pin]
-  if { ![llength $net] } {
+  if { ![llength $net] || $net eq "NULL" } {
     incr unloaded
     continue
   }
@@ -126,7 +127,7 @@ puts $result "hold_violators [violators min]"
 # Measure each forwarded clock against its interface's port registers
 # The top's constraints source the interface procedures. The clock at its port is the
 # generated one, whose latency is that of core_clk with one corner loaded.
-foreach entry [setting FLAT_FORWARDED_CLOCKS] {
+foreach entry [expr { [info exists ::env(FLAT_FORWARDED_CLOCKS)] ? $::env(FLAT_FORWARDED_CLOCKS) : {} }] {
   lassign [split $entry :] port prefix
   set found [interface_mean core_clk ${prefix}*]
   set leaving [nominal_clock_arrival [sta::get_port_pin_error port [get_ports $port]] $port]

@@ -1,4 +1,4 @@
-# Top placement hook
+# Placement hook: scan chains and port buffers
 
 source $::env(FLOW_REPO)/flow/scripts/scan_stitch.tcl
 
@@ -37,10 +37,10 @@ foreach bterm [$block getBTerms] {
 puts "ports: [llength $buffered] ports buffered after port buffering: [join $buffered {, }]"
 
 # Repair the test_mode net as well
-# The flow's constraints hold test_mode at 0, so repair sees no transition on its cone,
+# Where the flow's constraints hold test_mode at 0 (TEST_MODE_HELD), repair sees no transition on its cone,
 # and an inverter was left driving two far reset muxes at 325 ps of slew against 320.
 set test_mode [get_ports -quiet test_mode]
-if { [llength $test_mode] } {
+if { [llength $test_mode] && [info exists ::env(TEST_MODE_HELD)] && $::env(TEST_MODE_HELD) } {
   unset_case_analysis $test_mode
   estimate_parasitics -placement
   repair_design
