@@ -43,7 +43,8 @@
       "+test=rb_errors +seed=1",
       "+test=rb_errors +seed=2",
       "+test=resets",
-      "+test=layers"
+      "+test=layers",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,6 +20,7 @@ CSI_PARTITION_RUNS=(
   "+test=rb_errors +seed=2"
   "+test=resets"
   "+test=layers"
+  "+test=rounding"
 )
 
 FILS_CSI_RUNS=(

@@ -497,11 +497,153 @@ def solve_checked(case, kinds):
     case.clear()
 
 
+# Rounding run
+# Each subband's first Lanczos step puts one product of the coefficient multiplier just above or
+# below its rounding point, so a shift of that product by 2^8 or 2^14 (one bit of a Booth row, or
+# the one of a negated row) moves the coefficient by one. A subband holds two nearly
+# orthogonal beam vectors of equal power with weak ones beside them. The start vector is then
+# nearly an eigenvector, the next vector magnifies the first step's coefficients, and a change
+# of one in them reaches the layers.
+#
+# The selector beams carry a single weight each, so A[k][l] = 1024 round(R[k][l] / 64) on the
+# ports below. The samples were placed with the model. Small changes to the weak samples move
+# |x_0|^2 and so R, and the second RB of a subband moves only diagonal entries off the start
+# column, which sets the real product.
+SELECTOR_PORTS = [0, 5, 10, 15, 16, 21, 26, 31]
+SELECTOR_WEIGHT = 1024
+ROUNDING_POINT = 26
+
+
+def knob_rb(first_port, first_value, second_port, second_value):
+    rows = [[(0, 0)] * 8 for _ in range(4)]
+    rows[0][first_port] = (first_value, 0)
+    rows[1][second_port] = (second_value, 0)
+    return rows
+
+
+# part: 0 for the real product, 1 for the imaginary one. above: the product lies less than
+# 2^reach above a rounding point (a shift down carries), else less than 2^reach below one.
+ROUNDING_SUBBANDS = [
+    dict(part=1, above=False, reach=8, rbs=[[
+        [(7611, 26088), (4, 2634), (21746, 22697), (4309, 28671), (-12248, -23598), (8532, 7899), (-6164, 17963), (26870, -16267)],
+        [(-4, 2634), (7611, -26088), (-4309, 28671), (21746, -22697), (-8532, 7899), (-12248, 23598), (-26870, -16267), (-6164, -17963)],
+        [(-2903, -9251), (285, 2073), (-1999, -1047), (-4332, -30), (2416, 6329), (-72, -5795), (2217, -1235), (-2506, 4311)],
+        [(7062, 4083), (-1988, -213), (3378, -4798), (-752, 2982), (-451, 7), (8353, 3901), (-3413, 12684), (-7359, 1151)],
+    ]]),
+    dict(part=0, above=False, reach=8, rbs=[[
+        [(-127, -2194), (11204, -10102), (-11895, -16834), (-10538, 15949), (-2497, -5101), (-3771, -13865), (8463, -18252), (-7796, -12369)],
+        [(2296, 6329), (-13228, -18919), (11796, -538), (-19307, -1891), (4157, 7042), (13387, -1642), (-15572, -14574), (5973, 6826)],
+        [(81, 38), (-114, 70), (-49, 163), (-14, 58), (61, -103), (-66, 40), (-29, -6), (66, -72)],
+        [(-76, 10), (81, 126), (-121, 50), (-68, -96), (-139, 3), (-113, -93), (75, -34), (-243, 17)],
+    ], knob_rb(1, 6411, 5, 17169)]),
+    dict(part=0, above=True, reach=8, rbs=[[
+        [(-10611, 8004), (-10321, -8632), (-28517, 2964), (18645, 23258), (7848, 9777), (9452, -25326), (-12569, -10385), (-11376, 5339)],
+        [(2293, 767), (-31817, 25409), (-6732, -56), (2879, 17622), (1504, -891), (-10915, 17171), (6911, -15270), (15232, -20542)],
+        [(-143, 161), (109, 94), (-4, -65), (-144, -113), (-14, -178), (-74, -77), (104, -243), (-204, 274)],
+        [(85, -11), (-80, -154), (46, 69), (2, -49), (148, -143), (-65, 337), (-31, -36), (-94, 93)],
+    ], knob_rb(7, 15349, 4, 28545)]),
+    dict(part=1, above=True, reach=14, rbs=[[
+        [(4351, 10257), (-6292, 14648), (4720, 12576), (10301, 17679), (2587, -1162), (-3289, -3926), (-15415, -614), (3121, 4064)],
+        [(6292, 14648), (4351, -10257), (-10301, 17679), (4720, -12576), (3289, -3926), (2587, 1162), (-3121, 4064), (-15415, 614)],
+        [(0, 0), (0, -64), (-2072, -512), (155, -87), (0, -4736), (-96, 0), (16, -480), (0, 64)],
+        [(212, 32), (293, 13), (0, 0), (117, -18), (-502, 317), (113, -194), (-9, -32), (75, -225)],
+    ]]),
+]
+
+
+def selector_beams():
+    beams = []
+    for port in SELECTOR_PORTS[:4]:
+        beam = [(0, 0)] * 16
+        beam[port] = (SELECTOR_WEIGHT, 0)
+        beams.append(beam)
+    return beams
+
+
+def port_samples(rows):
+    samples = []
+    for row in rows:
+        full = [(0, 0)] * 32
+        for port, value in zip(SELECTOR_PORTS, row):
+            full[port] = value
+        samples.append(full)
+    return samples
+
+
+def first_step(matrix, part=0, nudge=0):
+    """Layers of a subband, and the product h R + 2^25 of one part of its first step's coefficient.
+
+    The model's slot is wrapped so that it reports the first step and can move that coefficient
+    by nudge, with the update sums moved to match.
+    """
+    lanczos = importlib.import_module("lanczos")
+    from model.eigensolver import solve_subband
+    original = lanczos.slot
+    seen = []
+
+    def slot(y, basis, inverse):
+        coefs, acc = original(y, basis, inverse)
+        if not seen:
+            if len(basis) != 1:
+                raise SystemExit("rounding: the first slot of a subband is a restart, not the first step")
+            x = basis[0]
+            total = sum(lanczos.cmul_conj(y[c], x[c])[part] for c in range(lanczos.SIZE))
+            seen.append(lanczos.round_up(total, lanczos.COEF_SHIFT) * inverse[0] + (1 << (ROUNDING_POINT - 1)))
+            if nudge:
+                coefs = list(coefs)
+                moved = list(coefs[0])
+                moved[part] += nudge
+                coefs[0] = tuple(moved)
+                step = (nudge, 0) if part == 0 else (0, nudge)
+                acc = [(value[0] - lanczos.cmul(step, x[c])[0], value[1] - lanczos.cmul(step, x[c])[1])
+                       for c, value in enumerate(acc)]
+        return coefs, acc
+
+    lanczos.slot = slot
+    try:
+        layers = solve_subband(matrix, 1)
+    finally:
+        lanczos.slot = original
+    return layers, seen[0]
+
+
+def partition_rounding(case):
+    case.clear()
+    for subband, entry in enumerate(ROUNDING_SUBBANDS):
+        for rows in entry["rbs"]:
+            case.rb(subband, port_samples(rows))
+    case.grid = selector_beams()
+
+    # Check that each product sits where the run needs it and that one step of its coefficient
+    # reaches the layers
+    for subband, entry in enumerate(ROUNDING_SUBBANDS):
+        matrix = case.model.reduce(case.grid, subband)
+        layers, product = first_step(matrix, entry["part"])
+        offset = product % (1 << ROUNDING_POINT)
+        if entry["above"]:
+            placed = offset < (1 << entry["reach"])
+        else:
+            placed = offset >= (1 << ROUNDING_POINT) - (1 << entry["reach"])
+        nudged, _ = first_step(matrix, entry["part"], -1 if entry["above"] else 1)
+        if not placed or nudged == layers:
+            raise SystemExit("rounding: subband %d no longer puts its product at the rounding point "
+                             "(offset %d) or its layers do not depend on it" % (subband, offset))
+
+    layers = case.solve([0, 1, 2, 3], 1)
+    found = ["".join("z" if layer["zero"] else "u" for layer in layers if layer["subband"] == subband)
+             for subband in range(4)]
+    if found != ["uu"] * 4:
+        raise SystemExit("rounding: the model gives layers %s, the run expects usable ones" % found)
+    case.expect_layers(found)
+    case.clear()
+
+
 PARTITION_RUNS = {
     "projection": partition_projection,
     "rb_errors": partition_rb_errors,
     "resets": partition_resets,
     "layers": partition_layers,
+    "rounding": partition_rounding,
 }
 
 
