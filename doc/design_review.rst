@@ -203,47 +203,47 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - Severity
      - Fix
      - Test or run
-   * - L1
+   * - F1
      - The sign-off RTL check reads the partition's RTL into simple gates before it compares. Its reader was killed at 47.7 GB on the partition alone (run R27), and the eigensolver alone was still in its process passes after 8.5 minutes, while every other unit read in 1 to 6 s. A second reader stopped at a ``return`` inside a function (``mac_lane``).
      - high
      - The eigensolver's processes that loop over tables, evaluate constant functions per element and select dynamically are written so that they elaborate cheaply, with the same function, proved equal to the old RTL by the equivalence tool; every file parses in both readers.
      - The partition's rtl check, run alone
-   * - L2
+   * - F2
      - The eight SRAMs' clock pins hang on register leaves and slow them to 153 ps of slew at SS; sign-off reads 73.3 ps at TT on 184 clock pins against 60 ps (run R27).
      - medium
      - Each SRAM clock pin gets a buffer of its own beside the leaf's, on the same parent net.
      - The partition's clocks check (passes on run R28)
-   * - L3
+   * - F3
      - Static drop 1.72% on VDD at the eigensolver's register file against 1% for the partition (run R26).
      - medium
      - M5 straps over the register file at a fifth of the block's pitch (run R27).
      - The partition's ir check: 0.73% on VDD and VSS (run R28)
-   * - L4
+   * - F4
      - Two code-bit mutants of ``scalar_multiplier`` move one product by 2^14 or 2^8. Random channels reach a rounded coefficient with it about once in 2^15 to 2^18 inner products, so the bench did not catch them.
      - medium
      - A directed run built from the model, whose products take the affected codes above the rounding point.
-     - The partition's mutants check
-   * - L5
+     - ``csi_partition_tb:rounding``; the partition's mutants check
+   * - F5
      - The top's drop run took each partition's power from its Liberty view alone (52.1 mW for the whole die, run R27), while the partition's own run gives 134.7 mW for each.
      - medium
      - The partition's whole sign-off run is recorded, so that the top's drop run takes its power.
      - The top's ir check after the partition's recorded run
-   * - L6
+   * - F6
      - Flat timing missed hold by 0.6 ps inside each partition at ``u_lane[0].u_mac.s2_real[48]`` (run R27), a path that sign-off passes. The router's timer, with the fast library alone, gives the full adders' sum arcs negative delays where OpenSTA gives 10 to 22 ps.
      - low
      - The functional mode of the flat timing runs in OpenSTA, the timer of the sign-off runs, and the shift mode stays on the router's timer, because OpenSTA passes no clock through the lock gate while ``scan_en`` holds it open.
      - Flat timing
-   * - L7
+   * - F7
      - The phase of ``clk_out_north`` and ``clk_out_east`` against their interfaces' data was bounded by nothing: on run R27 they left 85 and 132 ps (SS) after the mean clock at their interfaces' port registers, and every check passed.
      - high
      - The interface bounds each forwarded clock to 30 ps of the mean arrival at its interface's port registers. The flow taps each clock's output buffer from the tree level that meets it, the constraints time the pin against the interface's register, and the top's clock report and the flat timing measure the bound at SS and FF.
      - The top's clock report, which fails on run R27 (+85.0 and +131.6 ps at SS) and passes on R28 (+21.6 and +12.8 ps at SS, +10.6 and +4.0 ps at FF); flat timing
-   * - L8
+   * - F8
      - The partition's timing views were written from constraints that set a driving cell on every input, which the timing model counts into every arc, clock port included; ``set_drive 0`` did not take it off.
      - medium
      - The views read a copy of the constraints without ``set_driving_cell``.
      - The hand-off views' read-back; the top's sign-off and flat timing
-   * - L9
+   * - F9
      - The partition was closed to input delays of 150 ps and output delays of 100 ps, but the top's link paths, through the forcing gates and buffers to the partition pins, take up to 330 ps at SS (partition budget table, run R28).
      - high
      - Open: the budgets and the top's link paths must be brought together, either by registers at the pins with nothing after them or by budgets that the partition is closed to again.

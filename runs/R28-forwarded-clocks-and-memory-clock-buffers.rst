@@ -88,4 +88,4 @@ Flat timing of R27 had missed hold by 0.6 ps inside each partition. Timed alone,
 Partition budgets
 -----------------
 
-``make budgets`` now tables each partition port group against the routed top. On R28 51 of 136 rows fail, all at SS setup in the functional mode or in shift: the top's link paths take up to 330 ps against the 150 ps input budget (worst -211.5 ps at ``beam_data[247]`` of ``u_partition3``), the outputs up to 280 ps against 100, and the scan ports miss the shift budget of 1,200 ps by up to 178 ps. ``status_busy`` and ``status_done`` drive nothing at the top, so their rows have no timed pin. Hold meets everywhere at FF. Flat timing meets these paths because the partition's own port paths have slack. The item stays open (design review L9).
+``make budgets`` now tables each partition port group against the routed top. On R28 51 of 136 rows fail, all at SS setup in the functional mode or in shift: the top's link paths take up to 330 ps against the 150 ps input budget (worst -211.5 ps at ``beam_data[247]`` of ``u_partition3``), the outputs up to 280 ps against 100, and the scan ports miss the shift budget of 1,200 ps by up to 178 ps. ``status_busy`` and ``status_done`` drive nothing at the top, so their rows have no timed pin. Hold meets everywhere at FF. Flat timing meets these paths because the partition's own port paths have slack. The item stays open (design review F9).

@@ -277,3 +277,23 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0, 0
      - 161,639 and 46,117 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
+   * - R28
+     - cd3ab80 (RTL 2e0e67e)
+     - partition and top
+     - GDS
+     - +12.9, +13.2
+     - 0, 0
+     - +15.7, +7.4
+     - 0
+     - 0, 0
+     - 164,882 and about 45,900 cells
+   * - R29
+     - a4af6e7 (RTL 2e0e67e)
+     - partition and top
+     - GDS
+     - +25.9, +13.5
+     - 0, 0
+     - +2.5, +17.9
+     - 0
+     - 0, 0
+     - 158,993 and 46,983 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
