@@ -152,7 +152,7 @@ The fixes of S2 and S3 change the eigensolver of the plan: the breakdown no long
      - The forwarded clocks can reach the east pins 150 ps after the ``csi_`` registers' clock, a hold failure at the encoder that a budget against the mean ``core_clk`` arrival can't see.
      - medium
      - The forwarded clock ports become sinks of the core tree balanced to the port registers, with their skew checked.
-     - Runs R26 and R27: after the tree the flow delays each forwarded clock until its hold budget against the mean arrival at the port registers is met (one to three buffers each). The top's sign-off run on R27 meets setup and hold at every port, forwarded clocks included (worst hold +1.8 ps over the top). Flat timing of R27 misses hold by 6.2 ps at ``clk_out_north`` and 1.2 ps at ``clk_out_east`` at FF against its own reference mean, so the row stays open
+     - The top's clock report and the flat timing hold each forwarded clock to 30 ps of its interface's port registers (F7): R27 fails (+85.0 and +131.6 ps at SS), R29 passes (+20.9 and +17.0 ps at SS in the clock report, +22.7 and +17.1 ps in the flat timing), and the flat timing of R29 meets hold in both modes
    * - C4
      - The lane section says a solver product is never summed, while the eigensolver keeps its update and Ritz sums in the lane.
      - medium
@@ -227,7 +227,7 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - The top's drop run took each partition's power from its Liberty view alone (52.1 mW for the whole die, run R27), while the partition's own run gives 134.7 mW for each.
      - medium
      - The partition's whole sign-off run is recorded, so that the top's drop run takes its power.
-     - The top's ir check after the partition's recorded run
+     - The top's ir check on R29 with the recorded power: 5.71% on VDD and 6.33% on VSS against 2%, open
    * - F6
      - Flat timing missed hold by 0.6 ps inside each partition at ``u_lane[0].u_mac.s2_real[48]`` (run R27), a path that sign-off passes. The router's timer, with the fast library alone, gives the full adders' sum arcs negative delays where OpenSTA gives 10 to 22 ps.
      - low

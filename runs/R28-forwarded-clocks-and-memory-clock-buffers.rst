@@ -1,5 +1,5 @@
 R28: forwarded clocks held to their interfaces, a clock buffer for each partition SRAM
-=====================================================================================
+======================================================================================
 
 Commit ``cd3ab80`` (RTL of the freeze, ``2e0e67e``), both levels on 8 threads from the R27 build folder.
 
