@@ -468,6 +468,8 @@ Views
 
 ``make views`` writes the views of each level into ``build/LEVEL/handoff/``, where ``LEVEL`` is ``fils_csi`` or ``csi_partition``.
 
+The files are ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib`` and ``LEVEL_fast.lib``, ``LEVEL.v`` and ``LEVEL_physical.v``, ``LEVEL_slow.spef``, ``LEVEL_typical.spef`` and ``LEVEL_fast.spef``, and ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, which read the committed constraint files copied beside them. The partition's Liberty and LEF are the views that the top was built and signed off with. ASAP7 has one set of extraction rules, so the three SPEF files differ only by rounding. The target reads every view back (the top's timing with the partition's Liberty at each corner, each SPEF, the netlists, and every cell of the merged GDS) and fails on a missing or empty view. The constraints source the sign-off command's ``sdc.tcl`` for the mean clock arrival, so you need that file to read them as they are.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 24 52
