@@ -97,11 +97,12 @@ module covariance_store #(
     below = (high == -5'sd16 && !carry_out && negative)
             || (low_zero && ((high == -5'sd16 && carry_out == negative) || (high == -5'sd15 && !carry_out && negative)));
     if (above) begin
-      return 32'sd2147483647;
+      add_saturate = 32'sd2147483647;
     end else if (below) begin
-      return -32'sd2147483647;
+      add_saturate = -32'sd2147483647;
+    end else begin
+      add_saturate = {high_sum, low};
     end
-    return {high_sum, low};
   endfunction
 
   logic [127:0] bank_rdata [BANKS];
@@ -266,7 +267,11 @@ module covariance_store #(
       end
     end
 
-    single_access: assert property (@(posedge clk) disable iff (!rst_n) users <= 4'd1);
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (users <= 4'd1);
+      end
+    end
   end
 
   sram_256x128 u_bank0 (.clk(clk), .ce(bank_ce[0]), .we(bank_we[0]), .addr(bank_address[0]), .wdata(bank_wdata[0]), .rdata(bank_rdata[0]));

@@ -95,14 +95,14 @@ module lanczos #(
 
   function automatic int tap(input int lane);
     case (lane)
-      0: return 0;
-      1: return 12;
-      2: return 13;
-      3: return 20;
-      4: return 22;
-      5: return 28;
-      6: return 31;
-      default: return 36;
+      0: tap = 0;
+      1: tap = 12;
+      2: tap = 13;
+      3: tap = 20;
+      4: tap = 22;
+      5: tap = 28;
+      6: tap = 31;
+      default: tap = 36;
     endcase
   endfunction
 
@@ -117,7 +117,7 @@ module lanczos #(
         end
       end
     end
-    return found;
+    first_use = found;
   endfunction
 
   function automatic int last_use(input int b);
@@ -130,25 +130,25 @@ module lanczos #(
         end
       end
     end
-    return found;
+    last_use = found;
   endfunction
 
   // Upper triangle entry of row r, column c (r <= c)
   function automatic int entry_index(input int r, input int c);
-    return r * SIZE - (r * (r - 1)) / 2 + (c - r);
+    entry_index = r * SIZE - (r * (r - 1)) / 2 + (c - r);
   endfunction
 
   // Register file word of the element at base b, or -1
   function automatic int element_word(input int b);
-    if (first_use(b) < 0) begin
-      return -1;
+    element_word = -1;
+    if (first_use(b) >= 0) begin
+      element_word = entry_index(first_use(b), last_use(b));
     end
-    return entry_index(first_use(b), last_use(b));
   endfunction
 
   // The lane meets the element for its second row: conjugate, and read x at the first
   function automatic logic lane_lower(input int lane, input int t);
-    return first_use((tap(lane) - t + RING) % RING) != t;
+    lane_lower = first_use((tap(lane) - t + RING) % RING) != t;
   endfunction
 
   // Position of the turning x that lane p reads in matrix cycle t
@@ -157,8 +157,65 @@ module lanczos #(
     int other;
     b = (tap(lane) - t + RING) % RING;
     other = lane_lower(lane, t) ? first_use(b) : last_use(b);
-    return (other - t + SIZE) % SIZE;
+    lane_offset = (other - t + SIZE) % SIZE;
   endfunction
+
+  // Tables of the ring geometry, evaluated once at elaboration. Logic indexes them only
+  // with loop constants or through a compare per entry, so that no reader builds a shifter
+  // over a whole table. The tables and the variables that build them are flat vectors,
+  // because one reader indexes a typedef of a packed array of arrays as a single vector and
+  // another fails on arrays of arrays in a constant function.
+  function automatic logic [6*SIZE-1:0] tap_table();
+    logic [6*SIZE-1:0] positions;
+    for (int lane = 0; lane < SIZE; lane++) begin
+      positions[6 * lane +: 6] = 6'(tap(lane));
+    end
+    tap_table = positions;
+  endfunction
+
+  function automatic logic [SIZE*SIZE-1:0] lower_table();
+    logic [SIZE*SIZE-1:0] lower;
+    for (int lane = 0; lane < SIZE; lane++) begin
+      for (int t = 0; t < SIZE; t++) begin
+        lower[SIZE * lane + t] = lane_lower(lane, t);
+      end
+    end
+    lower_table = lower;
+  endfunction
+
+  function automatic logic [3*SIZE*SIZE-1:0] offset_table();
+    logic [3*SIZE*SIZE-1:0] offsets;
+    for (int lane = 0; lane < SIZE; lane++) begin
+      for (int t = 0; t < SIZE; t++) begin
+        offsets[3 * (SIZE * lane + t) +: 3] = 3'(lane_offset(lane, t));
+      end
+    end
+    offset_table = offsets;
+  endfunction
+
+  function automatic logic [6*RING-1:0] element_table();
+    logic [6*RING-1:0] words;
+    for (int b = 0; b < RING; b++) begin
+      words[6 * b +: 6] = (element_word(b) >= 0) ? 6'(element_word(b)) : 6'd0;
+    end
+    element_table = words;
+  endfunction
+
+  function automatic logic [RING-1:0] element_used_table();
+    logic [RING-1:0] used;
+    for (int b = 0; b < RING; b++) begin
+      used[b] = element_word(b) >= 0;
+    end
+    element_used_table = used;
+  endfunction
+
+  // Tap of lane c at [6c +: 6], lower flag of lane c in matrix cycle t at [8c + t], x offset of
+  // lane c in cycle t at [3(8c + t) +: 3], word of the element at base b at [6b +: 6]
+  localparam logic [6*SIZE-1:0]      TAP = tap_table();
+  localparam logic [SIZE*SIZE-1:0]   LOWER = lower_table();
+  localparam logic [3*SIZE*SIZE-1:0] OFFSET = offset_table();
+  localparam logic [6*RING-1:0]      ELEMENT_WORD = element_table();
+  localparam logic [RING-1:0]        ELEMENT_USED = element_used_table();
 
   function automatic logic [5:0] bit_length(input logic [51:0] value);
     logic [5:0] length;
@@ -168,17 +225,17 @@ module lanczos #(
         length = 6'(bit_index + 1);
       end
     end
-    return length;
+    bit_length = length;
   endfunction
 
   function automatic logic signed [31:0] saturate32(input logic signed [33:0] value);
     if (value > 34'sd2147483647) begin
-      return 32'sd2147483647;
+      saturate32 = 32'sd2147483647;
+    end else if (value < -34'sd2147483647) begin
+      saturate32 = -32'sd2147483647;
+    end else begin
+      saturate32 = value[31:0];
     end
-    if (value < -34'sd2147483647) begin
-      return -32'sd2147483647;
-    end
-    return value[31:0];
   endfunction
 
   state_t state;
@@ -332,9 +389,10 @@ module lanczos #(
   function automatic logic signed [31:0] unpack_part(input logic signed [29:0] mantissa,
                                                      input logic signed [6:0] distance);
     if (distance >= 0) begin
-      return 32'(mantissa >>> distance[4:0]);
+      unpack_part = 32'(mantissa >>> distance[4:0]);
+    end else begin
+      unpack_part = saturate32(34'(mantissa) <<< 5'(-distance));
     end
-    return saturate32(34'(mantissa) <<< 5'(-distance));
   endfunction
 
   // Base of the element read now, injected two cycles later at position 0
@@ -343,8 +401,8 @@ module lanczos #(
     stream_word = '0;
     stream_used = 1'b0;
     for (int b = 0; b < RING; b++) begin
-      if (stream_base == 6'(b) && element_word(b) >= 0) begin
-        stream_word = 6'(element_word(b));
+      if (stream_base == 6'(b) && ELEMENT_USED[b]) begin
+        stream_word = ELEMENT_WORD[6 * b +: 6];
         stream_used = 1'b1;
       end
     end
@@ -360,8 +418,10 @@ module lanczos #(
     unpack_used <= read_used;
   end
 
-  logic signed [31:0] ring_re [RING];
-  logic signed [31:0] ring_im [RING];
+  // Shift registers are packed arrays, because a reader takes every unpacked array as a
+  // memory and builds a read multiplexer over all its words for each fixed tap
+  logic [RING-1:0][31:0] ring_re;
+  logic [RING-1:0][31:0] ring_im;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -379,16 +439,16 @@ module lanczos #(
   // The slot ring turns once a cycle; index i holds slot (cycle - 1 + i) mod 8, slot 7 stands
   // for the working vector and is never written.
 
-  logic signed [15:0] x_re [SIZE];
-  logic signed [15:0] x_im [SIZE];
-  logic signed [15:0] slot_re [SIZE][SIZE];
-  logic signed [15:0] slot_im [SIZE][SIZE];
-  logic [27:0]        slot_inverse [SIZE];
-  logic               slot_valid [SIZE];
-  logic               slot_insert;
-  logic [2:0]         head_slot;
-  logic [2:0]         step;
-  logic [27:0]        inverse_now;
+  logic [SIZE-1:0][15:0]           x_re;
+  logic [SIZE-1:0][15:0]           x_im;
+  logic [SIZE-1:0][SIZE-1:0][15:0] slot_re;
+  logic [SIZE-1:0][SIZE-1:0][15:0] slot_im;
+  logic [SIZE-1:0][27:0]           slot_inverse;
+  logic [SIZE-1:0]                 slot_valid;
+  logic                            slot_insert;
+  logic [2:0]                      head_slot;
+  logic [2:0]                      step;
+  logic [27:0]                     inverse_now;
 
   assign head_slot = 3'(cycle[2:0] - 3'd1);
 
@@ -405,8 +465,10 @@ module lanczos #(
       slot_inverse[SIZE - 1] <= slot_inverse[0];
       slot_valid[SIZE - 1] <= slot_valid[0];
       if (slot_insert) begin
-        slot_re[0] <= x_re;
-        slot_im[0] <= x_im;
+        for (int c = 0; c < SIZE; c++) begin
+          slot_re[0][c] <= x_re[c];
+          slot_im[0][c] <= x_im[c];
+        end
         slot_inverse[0] <= inverse_now;
         slot_valid[0] <= state == S_SLOT;
       end
@@ -468,12 +530,14 @@ module lanczos #(
   // Operand selects of every lane, registered with the issue so that the lanes' ports see
   // one level of gating behind registers
   function automatic logic turn_used(input int lane, input int position);
+    logic used;
+    used = 1'b0;
     for (int t = 0; t < SIZE; t++) begin
-      if (lane_offset(lane, t) == position) begin
-        return 1'b1;
+      if (OFFSET[3 * (SIZE * lane + t) +: 3] == 3'(position)) begin
+        used = 1'b1;
       end
     end
-    return 1'b0;
+    turn_used = used;
   endfunction
 
   logic [SIZE-1:0] take_tap;
@@ -483,8 +547,21 @@ module lanczos #(
   logic [SIZE-1:0] b_slot;
   logic [SIZE-1:0] b_turn [SIZE];
   logic            head_next_working;
+  logic [SIZE-1:0] lower_next;
 
   assign head_next_working = cycle[2:0] == 3'(SIZE - 1);
+
+  // Look up the lanes that meet their element for its second row in the next matrix cycle
+  always_comb begin
+    lower_next = '0;
+    for (int c = 0; c < SIZE; c++) begin
+      for (int t = 0; t < SIZE; t++) begin
+        if (issue_kind_next == K_ROW && issue_index_next == 3'(t)) begin
+          lower_next[c] = LOWER[SIZE * c + t];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -502,9 +579,8 @@ module lanczos #(
         take_acc[c] <= issue_kind_next == K_INNER;
         take_broadcast[c] <= issue_kind_next == K_UPDATE || issue_kind_next == K_RITZ;
         b_slot[c] <= (issue_kind_next == K_INNER || issue_kind_next == K_UPDATE) && !head_next_working;
-        lane_conj[c] <= issue_kind_next == K_NORM || issue_kind_next == K_INNER
-                        || (issue_kind_next == K_ROW && lane_lower_at(c, issue_index_next));
-        row_lower[c] <= issue_kind_next == K_ROW && lane_lower_at(c, issue_index_next);
+        lane_conj[c] <= issue_kind_next == K_NORM || issue_kind_next == K_INNER || lower_next[c];
+        row_lower[c] <= lower_next[c];
       end
     end
   end
@@ -514,11 +590,23 @@ module lanczos #(
     for (genvar c = 0; c < SIZE; c++) begin : g_turn
       for (genvar q = 0; q < SIZE; q++) begin : g_position
         if (turn_used(c, q) || q == c) begin : g_used
+          logic turn_next;
+
+          always_comb begin
+            turn_next = 1'b0;
+            for (int t = 0; t < SIZE; t++) begin
+              if (issue_kind_next == K_ROW && issue_index_next == 3'(t)
+                  && OFFSET[3 * (SIZE * c + t) +: 3] == 3'(q)) begin
+                turn_next = 1'b1;
+              end
+            end
+          end
+
           always_ff @(posedge clk) begin
             if (!rst_n) begin
               b_turn[c][q] <= 1'b0;
             end else if (advance) begin
-              b_turn[c][q] <= (issue_kind_next == K_ROW && offset_at(c, issue_index_next) == 3'(q))
+              b_turn[c][q] <= turn_next
                               || (q == c && (issue_kind_next == K_NORM || issue_kind_next == K_RITZ
                                              || ((issue_kind_next == K_INNER || issue_kind_next == K_UPDATE)
                                                  && head_next_working)));
@@ -531,37 +619,15 @@ module lanczos #(
     end
   endgenerate
 
-  function automatic logic lane_lower_at(input int lane, input logic [2:0] t_value);
-    logic result;
-    result = 1'b0;
-    for (int t = 0; t < SIZE; t++) begin
-      if (t_value == 3'(t)) begin
-        result = lane_lower(lane, t);
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [2:0] offset_at(input int lane, input logic [2:0] t_value);
-    logic [2:0] result;
-    result = '0;
-    for (int t = 0; t < SIZE; t++) begin
-      if (t_value == 3'(t)) begin
-        result = 3'(lane_offset(lane, t));
-      end
-    end
-    return result;
-  endfunction
-
   // Operands of virtual lane c
   always_comb begin
     for (int c = 0; c < SIZE; c++) begin
-      lane_a_re[c] = ({32{take_tap[c]}} & ring_re[tap(c)])
-                   | ({32{take_x[c]}} & 32'(x_re[c]))
+      lane_a_re[c] = ({32{take_tap[c]}} & ring_re[TAP[6 * c +: 6]])
+                   | ({32{take_x[c]}} & 32'($signed(x_re[c])))
                    | ({32{take_acc[c]}} & acc_re[c][46:15])
                    | ({32{take_broadcast[c]}} & broadcast_re);
-      lane_a_im[c] = ({32{take_tap[c]}} & ring_im[tap(c)])
-                   | ({32{take_x[c]}} & 32'(x_im[c]))
+      lane_a_im[c] = ({32{take_tap[c]}} & ring_im[TAP[6 * c +: 6]])
+                   | ({32{take_x[c]}} & 32'($signed(x_im[c])))
                    | ({32{take_acc[c]}} & acc_im[c][46:15])
                    | ({32{take_broadcast[c]}} & broadcast_im);
       lane_b_re[c] = {16{b_slot[c]}} & slot_re[0][c];
@@ -591,9 +657,9 @@ module lanczos #(
   end
 
   // Product tags follow the lanes' latency, then two tree stages and the multipliers
-  logic [2:0]      kind_pipe [7];
-  logic [2:0]      index_pipe [7];
-  logic [SIZE-1:0] lower_pipe [4];
+  logic [6:0][2:0]      kind_pipe;
+  logic [6:0][2:0]      index_pipe;
+  logic [3:0][SIZE-1:0] lower_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -631,28 +697,31 @@ module lanczos #(
       end
     end else begin : g_delayed
       localparam int DEPTH = 5 * ROUNDS - 5;
-      logic [95:0] delayed [LANES][DEPTH];
+
+      // Product k of lane p at [96 (DEPTH p + k) +: 96]. The delay line is one vector,
+      // because a reader takes no packed array of arrays inside a generate block.
+      logic [LANES*DEPTH*96-1:0] delayed;
 
       always_ff @(posedge clk) begin
         for (int p = 0; p < LANES; p++) begin
-          delayed[p][0] <= mul_product[p*96 +: 96];
+          delayed[96 * DEPTH * p +: 96] <= mul_product[p*96 +: 96];
           for (int k = 1; k < DEPTH; k++) begin
-            delayed[p][k] <= delayed[p][k - 1];
+            delayed[96 * (DEPTH * p + k) +: 96] <= delayed[96 * (DEPTH * p + k - 1) +: 96];
           end
         end
       end
 
       always_comb begin
         for (int c = 0; c < SIZE; c++) begin
-          product_re[c] = delayed[c % LANES][DEPTH - 1 - c / LANES][47:0];
-          product_im[c] = delayed[c % LANES][DEPTH - 1 - c / LANES][95:48];
+          product_re[c] = delayed[96 * (DEPTH * (c % LANES) + DEPTH - 1 - c / LANES) +: 48];
+          product_im[c] = delayed[96 * (DEPTH * (c % LANES) + DEPTH - 1 - c / LANES) + 48 +: 48];
         end
       end
     end
   endgenerate
 
-  logic [51:0]        save_re [2];
-  logic [51:0]        save_im [2];
+  logic [1:0][51:0]   save_re;
+  logic [1:0][51:0]   save_im;
   logic signed [51:0] tree_re;
   logic signed [51:0] tree_im;
 
@@ -660,51 +729,55 @@ module lanczos #(
   // layers of 3:2 counters, so that the carries propagate only in the second stage. Inner
   // products carry 2^14 so that h rounds half up. A conjugated product is inverted bit by bit
   // and its ones come back with the constant row. The multipliers also read the pair.
-  function automatic logic [1:0][51:0] count(input logic [51:0] first, input logic [51:0] second,
-                                             input logic [51:0] third);
+  function automatic logic [103:0] count(input logic [51:0] first, input logic [51:0] second,
+                                         input logic [51:0] third);
     logic [1:0][51:0] pair;
     pair[0] = first ^ second ^ third;
     pair[1] = ((first & second) | (first & third) | (second & third)) << 1;
-    return pair;
+    count = pair;
   endfunction
 
-  function automatic logic [1:0][51:0] carry_save(input logic [8:0][51:0] rows);
+  function automatic logic [103:0] carry_save(input logic [9*52-1:0] bits);
+    logic [8:0][51:0] rows;
     logic [1:0][51:0] first;
     logic [1:0][51:0] second;
     logic [1:0][51:0] third;
     logic [1:0][51:0] fourth;
     logic [1:0][51:0] fifth;
     logic [1:0][51:0] sixth;
+    rows = bits;
     first = count(rows[0], rows[1], rows[2]);
     second = count(rows[3], rows[4], rows[5]);
     third = count(rows[6], rows[7], rows[8]);
     fourth = count(first[0], first[1], second[0]);
     fifth = count(second[1], third[0], third[1]);
     sixth = count(fourth[0], fourth[1], fifth[0]);
-    return count(sixth[0], sixth[1], fifth[1]);
+    carry_save = count(sixth[0], sixth[1], fifth[1]);
   endfunction
 
+  logic [8:0][51:0] rows_re;
+  logic [8:0][51:0] rows_im;
+  logic [1:0][51:0] pair_re;
+  logic [1:0][51:0] pair_im;
+  logic [3:0]       flips;
+
+  always_comb begin
+    flips = '0;
+    for (int c = 0; c < SIZE; c++) begin
+      rows_re[c] = 52'(product_re[c]);
+      rows_im[c] = 52'(product_im[c]) ^ {52{lower_pipe[3][c]}};
+      flips = flips + 4'(lower_pipe[3][c]);
+    end
+    rows_re[SIZE] = (kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0;
+    rows_im[SIZE] = ((kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0) | 52'(flips);
+    pair_re = carry_save(rows_re);
+    pair_im = carry_save(rows_im);
+  end
+
   always_ff @(posedge clk) begin
-    logic [8:0][51:0] rows_re;
-    logic [8:0][51:0] rows_im;
-    logic [1:0][51:0] pair_re;
-    logic [1:0][51:0] pair_im;
-    logic [3:0]       flips;
     if (advance) begin
-      flips = '0;
-      for (int c = 0; c < SIZE; c++) begin
-        rows_re[c] = 52'(product_re[c]);
-        rows_im[c] = 52'(product_im[c]) ^ {52{lower_pipe[3][c]}};
-        flips = flips + 4'(lower_pipe[3][c]);
-      end
-      rows_re[SIZE] = (kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0;
-      rows_im[SIZE] = ((kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0) | 52'(flips);
-      pair_re = carry_save(rows_re);
-      pair_im = carry_save(rows_im);
-      save_re[0] <= pair_re[0];
-      save_re[1] <= pair_re[1];
-      save_im[0] <= pair_im[0];
-      save_im[1] <= pair_im[1];
+      save_re <= pair_re;
+      save_im <= pair_im;
     end
   end
 
@@ -787,19 +860,28 @@ module lanczos #(
   // y = y_full / 2^(21 - 4 gain), floored
   function automatic logic signed [31:0] extract(input logic signed [51:0] value, input logic [2:0] gain_code);
     case (gain_code)
-      3'd0: return 32'(value >>> 21);
-      3'd1: return 32'(value >>> 17);
-      3'd2: return 32'(value >>> 13);
-      3'd3: return 32'(value >>> 9);
-      3'd4: return 32'(value >>> 5);
-      default: return 32'(value >>> 1);
+      3'd0: extract = 32'(value >>> 21);
+      3'd1: extract = 32'(value >>> 17);
+      3'd2: extract = 32'(value >>> 13);
+      3'd3: extract = 32'(value >>> 9);
+      3'd4: extract = 32'(value >>> 5);
+      default: extract = 32'(value >>> 1);
     endcase
   endfunction
 
   // The update sums subtract in two halves of 26 bits; the borrow of the low half reaches
   // the high half one cycle later, so a sum is settled one cycle after its last product
-  logic borrow_re [SIZE];
-  logic borrow_im [SIZE];
+  logic                  borrow_re [SIZE];
+  logic                  borrow_im [SIZE];
+  logic [SIZE-1:0][31:0] extracted_re;
+  logic [SIZE-1:0][31:0] extracted_im;
+
+  always_comb begin
+    for (int c = 0; c < SIZE; c++) begin
+      extracted_re[c] = extract(acc_re[c], gain_next);
+      extracted_im[c] = extract(acc_im[c], gain_next);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -809,8 +891,8 @@ module lanczos #(
           acc_im[c] <= row_value_im;
         end
         if (gain_step) begin
-          acc_re[c] <= {{5{extract(acc_re[c], gain_next)[31]}}, extract(acc_re[c], gain_next), 15'd0};
-          acc_im[c] <= {{5{extract(acc_im[c], gain_next)[31]}}, extract(acc_im[c], gain_next), 15'd0};
+          acc_re[c] <= {{5{extracted_re[c][31]}}, extracted_re[c], 15'd0};
+          acc_im[c] <= {{5{extracted_im[c][31]}}, extracted_im[c], 15'd0};
         end
         if (kind_pipe[3] == K_UPDATE || kind_pipe[3] == K_RITZ) begin
           {borrow_re[c], acc_re[c][25:0]} <= {1'b0, acc_re[c][25:0]} - {1'b0, product_re[c][25:0]};
@@ -859,18 +941,22 @@ module lanczos #(
     window = (value >>> 7) >>> distance;
     rounded = (18'($signed(window[16:0])) + 18'sd1) >>> 1;
     if (rounded > 18'sd32767) begin
-      return 16'sd32767;
+      normalize_part = 16'sd32767;
+    end else if (rounded < -18'sd32767) begin
+      normalize_part = -16'sd32767;
+    end else begin
+      normalize_part = rounded[15:0];
     end
-    if (rounded < -18'sd32767) begin
-      return -16'sd32767;
-    end
-    return rounded[15:0];
   endfunction
 
+  // Shifter u takes entry u / 2 of the half, the real part at even u
   always_comb begin
     for (int u = 0; u < SIZE; u++) begin
-      normalized[u] = normalize_part((u[0] == 1'b0) ? acc_re[4 * 32'(normalize_half[0]) + u / 2]
-                                                   : acc_im[4 * 32'(normalize_half[0]) + u / 2], distance_held);
+      if (u % 2 == 0) begin
+        normalized[u] = normalize_part(normalize_half[0] ? acc_re[4 + u / 2] : acc_re[u / 2], distance_held);
+      end else begin
+        normalized[u] = normalize_part(normalize_half[0] ? acc_im[4 + u / 2] : acc_im[u / 2], distance_held);
+      end
     end
   end
 
@@ -883,11 +969,10 @@ module lanczos #(
           x_im[c] <= '0;
         end
       end else if (normalize_half[1]) begin
-        for (int u = 0; u < SIZE; u++) begin
-          if (u[0] == 1'b0) begin
-            x_re[4 * 32'(normalize_half[0]) + u / 2] <= normalized[u];
-          end else begin
-            x_im[4 * 32'(normalize_half[0]) + u / 2] <= normalized[u];
+        for (int c = 0; c < SIZE; c++) begin
+          if (normalize_half[0] == (c >= 4)) begin
+            x_re[c] <= normalized[2 * (c % 4)];
+            x_im[c] <= normalized[2 * (c % 4) + 1];
           end
         end
       end else if (issue_kind == K_ROW || emit_turn != 3'd0 || (unit_force && unit_repeat)) begin

@@ -69,12 +69,13 @@ module mac_lane (
   localparam int SUM = 50;
   localparam int ROWS = 17;
 
-  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
-  typedef logic [7:0][2:0]            digits_t;
+  // Rows and digits go through the functions as flat vectors, because a reader that takes a
+  // typedef of a packed array of arrays indexes it as a single vector
+  localparam int ROW_BITS = ROWS * WIDTH;
 
   // Encode radix-4 Booth digits as {negative, two, one}
-  function automatic digits_t booth_digits(input logic [15:0] b, input int count, input logic negate);
-    digits_t    digits;
+  function automatic logic [23:0] booth_digits(input logic [15:0] b, input int count, input logic negate);
+    logic [7:0][2:0] digits;
     logic [2:0] window;
 
     digits = '0;
@@ -86,23 +87,27 @@ module mac_lane (
         digits[digit][2] = window[2] ^ negate;
       end
     end
-    return digits;
+    booth_digits = digits;
   endfunction
 
   // Place the partial products of first_a x first_b + second_a x second_b in 2 count + 1 rows.
   // Each row's sign bit is inverted and the constant that this takes away is added in the
   // last row, so no row is sign-extended. The two last digits' negation bits share a column,
   // so their sum goes into that row as two bits.
-  function automatic rows_t product_rows(input logic [31:0] first_a, input digits_t first_b,
-                                         input logic [31:0] second_a, input digits_t second_b,
-                                         input int count);
-    rows_t            rows;
-    logic [WIDTH-1:0] correction;
-    logic [31:0]      a;
-    logic [2:0]       digit_code;
-    logic             bit_value;
-    logic             lower_bit;
+  function automatic logic [ROW_BITS-1:0] product_rows(input logic [31:0] first_a, input logic [23:0] first_codes,
+                                                        input logic [31:0] second_a, input logic [23:0] second_codes,
+                                                        input int count);
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [7:0][2:0]            first_b;
+    logic [7:0][2:0]            second_b;
+    logic [WIDTH-1:0]           correction;
+    logic [31:0]                a;
+    logic [2:0]                 digit_code;
+    logic                       bit_value;
+    logic                       lower_bit;
 
+    first_b = first_codes;
+    second_b = second_codes;
     rows = '0;
     correction = '0;
     for (int product = 0; product < 2; product++) begin
@@ -129,55 +134,73 @@ module mac_lane (
     correction[2 * count - 2] = first_b[count - 1][2] ^ second_b[count - 1][2];
     correction[2 * count - 1] = first_b[count - 1][2] && second_b[count - 1][2];
     rows[2 * count] = correction;
-    return rows;
+    product_rows = rows;
   endfunction
 
-  // Reduce rows to keep rows with layers of 3:2 counters, and four rows to two with a 4:2 compressor
-  function automatic rows_t reduce(input rows_t rows, input int count, input int keep);
-    rows_t            layer;
-    rows_t            next;
-    logic [WIDTH-1:0] partial;
-    logic [WIDTH-1:0] carry_in;
-    int               size;
-    int               used;
-    int               index;
+  // Counters of one level of a reduction to keep rows: as many as there are whole groups of
+  // three, but no more than the rows above keep
+  function automatic int level_counters(input int size, input int keep);
+    level_counters = 0;
+    if (size > keep && !(size == 4 && keep == 2)) begin
+      level_counters = (size / 3 < size - keep) ? size / 3 : size - keep;
+    end
+  endfunction
 
-    layer = rows;
+  // Rows at the start of a level
+  function automatic int level_rows(input int count, input int keep, input int level);
+    int size;
     size = count;
-    for (int level = 0; level < 6; level++) begin
+    for (int step = 0; step < level; step++) begin
       if (size == 4 && keep == 2) begin
-        partial = layer[0] ^ layer[1] ^ layer[2];
-        carry_in = ((layer[0] & layer[1]) | (layer[0] & layer[2]) | (layer[1] & layer[2])) << 1;
-        next = '0;
-        next[0] = (layer[0] ^ layer[1]) ^ (layer[2] ^ layer[3]) ^ carry_in;
-        next[1] = ((partial & layer[3]) | (partial & carry_in) | (layer[3] & carry_in)) << 1;
-        layer = next;
         size = 2;
-      end else if (size > keep) begin
-        next = '0;
-        used = 0;
-        index = 0;
-        for (int group = 0; group < ROWS / 3; group++) begin
-          if (index + 3 <= size && size - group > keep) begin
-            next[used] = layer[index] ^ layer[index + 1] ^ layer[index + 2];
-            next[used + 1] = ((layer[index] & layer[index + 1]) | (layer[index] & layer[index + 2])
-                              | (layer[index + 1] & layer[index + 2])) << 1;
-            used += 2;
-            index += 3;
-          end
-        end
-        for (int rest = 0; rest < ROWS; rest++) begin
-          if (index < size) begin
-            next[used] = layer[index];
-            used++;
-            index++;
-          end
-        end
-        layer = next;
-        size = used;
+      end else begin
+        size = size - level_counters(size, keep);
       end
     end
-    return layer;
+    level_rows = size;
+  endfunction
+
+  // Reduce rows to keep rows with layers of 3:2 counters, and four rows to two with a 4:2
+  // compressor. Every row index follows from the loop indices and the constant sizes, so
+  // that the readers place the counters at elaboration.
+  function automatic logic [ROW_BITS-1:0] reduce(input logic [ROW_BITS-1:0] rows, input int count, input int keep);
+    logic [ROWS-1:0][WIDTH-1:0] layer;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    logic [WIDTH-1:0]           partial;
+    logic [WIDTH-1:0]           carry_in;
+    int                         size;
+    int                         counters;
+    logic                       compress;
+
+    layer = rows;
+    for (int level = 0; level < 6; level++) begin
+      size = level_rows(count, keep, level);
+      counters = level_counters(size, keep);
+      compress = size == 4 && keep == 2;
+      partial = layer[0] ^ layer[1] ^ layer[2];
+      carry_in = ((layer[0] & layer[1]) | (layer[0] & layer[2]) | (layer[1] & layer[2])) << 1;
+      next = '0;
+      for (int group = 0; group < ROWS / 3; group++) begin
+        if (group < counters) begin
+          next[2 * group] = layer[3 * group] ^ layer[3 * group + 1] ^ layer[3 * group + 2];
+          next[2 * group + 1] = ((layer[3 * group] & layer[3 * group + 1]) | (layer[3 * group] & layer[3 * group + 2])
+                                 | (layer[3 * group + 1] & layer[3 * group + 2])) << 1;
+        end
+      end
+      for (int row = 0; row < ROWS; row++) begin
+        if (!compress && row >= 3 * counters && row < size) begin
+          next[row - counters] = layer[row];
+        end
+      end
+      if (compress) begin
+        next[0] = (layer[0] ^ layer[1]) ^ (layer[2] ^ layer[3]) ^ carry_in;
+        next[1] = ((partial & layer[3]) | (partial & carry_in) | (layer[3] & carry_in)) << 1;
+      end
+      if (compress || size > keep) begin
+        layer = next;
+      end
+    end
+    reduce = layer;
   endfunction
 
   // Add with a Sklansky prefix tree, so that every carry takes log2(WIDTH) levels
@@ -199,7 +222,7 @@ module mac_lane (
         end
       end
     end
-    return half ^ {carry[WIDTH-2:0], 1'b0};
+    prefix_add = half ^ {carry[WIDTH-2:0], 1'b0};
   endfunction
 
   // Select the operands. Each source's b is encoded ahead of the select, so that the
@@ -208,10 +231,10 @@ module mac_lane (
   logic signed [31:0] next_a_imag;
   logic [15:0]        cov_b_real;
   logic [15:0]        cov_b_imag;
-  digits_t            mul_digits [3];
-  digits_t            stream_digits [3];
-  digits_t            cov_digits [3];
-  digits_t            next_digits [3];
+  logic [2:0][23:0]   mul_digits;
+  logic [2:0][23:0]   stream_digits;
+  logic [2:0][23:0]   cov_digits;
+  logic [2:0][23:0]   next_digits;
 
   assign cov_b_real = cov_valid ? cov_b[15:0] : 16'd0;
   assign cov_b_imag = cov_valid ? cov_b[31:16] : 16'd0;
@@ -257,10 +280,10 @@ module mac_lane (
   logic               s0_entry;
   logic signed [31:0] s0_a_real;
   logic signed [31:0] s0_a_imag;
-  digits_t            s0_digits_real;
-  digits_t            s0_digits_imag;
-  digits_t            s0_digits_real_copy;
-  digits_t            s0_digits_imag_negated;
+  logic [23:0]        s0_digits_real;
+  logic [23:0]        s0_digits_imag;
+  logic [23:0]        s0_digits_real_copy;
+  logic [23:0]        s0_digits_imag_negated;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,15 +331,15 @@ module mac_lane (
 
   // Multiply, first stage: Re and Im each as six carry-save rows.
   // Re = ar br - ai bi and Im = ar bi + ai br, and for a conjugated b the signs of bi turn.
-  rows_t               real_rows;
-  rows_t               imag_rows;
-  logic [5:0][SUM-1:0] s1_real;
-  logic [5:0][SUM-1:0] s1_imag;
-  logic                s1_valid;
-  logic                s1_stream;
-  logic                s1_first;
-  logic                s1_last;
-  logic                s1_entry;
+  logic [ROWS-1:0][WIDTH-1:0] real_rows;
+  logic [ROWS-1:0][WIDTH-1:0] imag_rows;
+  logic [5:0][SUM-1:0]        s1_real;
+  logic [5:0][SUM-1:0]        s1_imag;
+  logic                       s1_valid;
+  logic                       s1_stream;
+  logic                       s1_first;
+  logic                       s1_last;
+  logic                       s1_entry;
 
   always_comb begin
     real_rows = reduce(product_rows(s0_a_real, s0_digits_real, s0_a_imag, s0_digits_imag, 8), 17, 6);
@@ -335,18 +358,18 @@ module mac_lane (
   end
 
   // Multiply, second stage: each part as a carry-save pair
-  rows_t                 real_stage;
-  rows_t                 imag_stage;
-  rows_t                 real_pair;
-  rows_t                 imag_pair;
-  logic [1:0][SUM-1:0]   s2_real;
-  logic [1:0][SUM-1:0]   s2_imag;
-  logic                  s2_valid;
-  logic                  s2_stream;
-  logic [3:0]            s2_first_real;
-  logic [3:0]            s2_first_imag;
-  logic                  s2_last;
-  logic                  s2_entry;
+  logic [ROWS-1:0][WIDTH-1:0] real_stage;
+  logic [ROWS-1:0][WIDTH-1:0] imag_stage;
+  logic [ROWS-1:0][WIDTH-1:0] real_pair;
+  logic [ROWS-1:0][WIDTH-1:0] imag_pair;
+  logic [1:0][SUM-1:0]        s2_real;
+  logic [1:0][SUM-1:0]        s2_imag;
+  logic                       s2_valid;
+  logic                       s2_stream;
+  logic [3:0]                 s2_first_real;
+  logic [3:0]                 s2_first_imag;
+  logic                       s2_last;
+  logic                       s2_entry;
 
   always_comb begin
     real_stage = '0;
@@ -384,19 +407,19 @@ module mac_lane (
   // Accumulate the products of one sum. The loop registers drive only the adder, and a
   // second copy of the sum feeds the solver and the rounding, so that the loop carries no
   // wire load. The first flag has four copies a part, because it clears 50 bits.
-  logic signed [49:0] loop_real;
-  logic signed [49:0] loop_imag;
-  logic signed [49:0] base_real;
-  logic signed [49:0] base_imag;
-  logic signed [49:0] next_real;
-  logic signed [49:0] next_imag;
-  logic signed [49:0] sum_real;
-  logic signed [49:0] sum_imag;
-  logic               sum_done;
-  logic               sum_stream;
-  logic               sum_entry;
-  rows_t              real_terms;
-  rows_t              imag_terms;
+  logic signed [49:0]         loop_real;
+  logic signed [49:0]         loop_imag;
+  logic signed [49:0]         base_real;
+  logic signed [49:0]         base_imag;
+  logic signed [49:0]         next_real;
+  logic signed [49:0]         next_imag;
+  logic signed [49:0]         sum_real;
+  logic signed [49:0]         sum_imag;
+  logic                       sum_done;
+  logic                       sum_stream;
+  logic                       sum_entry;
+  logic [ROWS-1:0][WIDTH-1:0] real_terms;
+  logic [ROWS-1:0][WIDTH-1:0] imag_terms;
 
   // Keep the hand-written 3:2 layer and prefix tree here. A plain sum of three operands
   // was built with a ripple tail and placed 30 ps slower.
@@ -446,7 +469,7 @@ module mac_lane (
   function automatic logic signed [26:0] round_shift_8(input logic signed [34:0] value);
     logic round_up;
     round_up = value[7] && (!value[34] || value[6:0] != 7'd0);
-    return 27'(prefix_add(WIDTH'(value[34:8]), WIDTH'(round_up)));
+    round_shift_8 = 27'(prefix_add(WIDTH'(value[34:8]), WIDTH'(round_up)));
   endfunction
 
   // The limits are compared with the sum itself rather than with the rounded value, so
@@ -462,11 +485,12 @@ module mac_lane (
     below = value[49] && (value[48:47] != 2'b11
                           || (value[46:16] == '0 && (!value[15] || value[14:0] == 15'd0)));
     if (above) begin
-      return 32'sd2147483647;
+      round_saturate_16 = 32'sd2147483647;
     end else if (below) begin
-      return -32'sd2147483647;
+      round_saturate_16 = -32'sd2147483647;
+    end else begin
+      round_saturate_16 = value[47:16] + 32'(round_up);
     end
-    return value[47:16] + 32'(round_up);
   endfunction
 
   logic signed [26:0] update_real;
@@ -542,8 +566,8 @@ module mac_lane (
 
   // Register the closing operand as Booth digits
   logic        c0_valid;
-  digits_t     c0_digits_real;
-  digits_t     c0_digits_imag;
+  logic [23:0] c0_digits_real;
+  logic [23:0] c0_digits_imag;
   logic [2:0]  c0_target;
   logic        c0_first;
 
@@ -555,11 +579,11 @@ module mac_lane (
   end
 
   // Closing multiply, first stage: the 13 rows of both products reduced to six
-  rows_t                 close_rows;
-  logic [5:0][WIDTH-1:0] c1_rows;
-  logic                  c1_valid;
-  logic [2:0]            c1_target;
-  logic                  c1_first;
+  logic [ROWS-1:0][WIDTH-1:0] close_rows;
+  logic [5:0][WIDTH-1:0]      c1_rows;
+  logic                       c1_valid;
+  logic [2:0]                 c1_target;
+  logic                       c1_first;
 
   assign close_rows = reduce(product_rows(row_real, c0_digits_real, row_imag, c0_digits_imag, 6), 13, 6);
 
@@ -575,13 +599,17 @@ module mac_lane (
   logic signed [50:0] total [8];
 
   // Closing multiply, second stage: the term as a carry-save pair, and the sum it goes to
-  rows_t                 term_pair;
-  logic [1:0][WIDTH-1:0] c2_term;
-  logic signed [50:0]    c2_base;
-  logic                  c2_valid;
-  logic [2:0]            c2_target;
+  logic [ROWS-1:0][WIDTH-1:0] term_pair;
+  logic [1:0][WIDTH-1:0]      c2_term;
+  logic signed [50:0]         c2_base;
+  logic                       c2_valid;
+  logic [2:0]                 c2_target;
 
-  assign term_pair = reduce(rows_t'(c1_rows), 6, 2);
+  always_comb begin
+    term_pair = '0;
+    term_pair[5:0] = c1_rows;
+    term_pair = reduce(term_pair, 6, 2);
+  end
 
   always_ff @(posedge clk) begin
     c2_term <= term_pair[1:0];
@@ -602,8 +630,8 @@ module mac_lane (
   end
 
   // Add to the closing sums: P0 and P1 in projection, A entries in reduction
-  rows_t              total_terms;
-  logic signed [50:0] total_next;
+  logic [ROWS-1:0][WIDTH-1:0] total_terms;
+  logic signed [50:0]         total_next;
 
   // The sum is read a cycle ahead of its write. Products in flight together always go to
   // different sums, which the assertion below checks.
@@ -616,7 +644,11 @@ module mac_lane (
     total_next = prefix_add(total_terms[0], total_terms[1]);
   end
 
-  distinct_sums: assert property (@(posedge clk) disable iff (!rst_n) c1_valid && c2_valid |-> c1_target != c2_target);
+  always @(posedge clk) begin
+    if (rst_n && c1_valid && c2_valid) begin
+      distinct_sums: assert (c1_target != c2_target);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (c2_valid) begin

@@ -351,11 +351,17 @@ module projection_control #(
     end
   end
 
-  // Hold the selected weights of a row from its last entry until the next row ends
+  // Hold the selected weights of a row from its last entry until the next row ends. The
+  // weight is picked by a compare per row, which a reader builds as sixteen words and not as
+  // a shifter over the whole beam.
   always_ff @(posedge clk) begin
     if (issue_valid[1] && issue_column[1] == 4'd15) begin
       for (int beam = 0; beam < 4; beam++) begin
-        close_weights[24 * beam +: 24] <= selected[beam][24 * issue_row[1] +: 24];
+        for (int row = 0; row < 16; row++) begin
+          if (issue_row[1] == 4'(row)) begin
+            close_weights[24 * beam +: 24] <= selected[beam][24 * row +: 24];
+          end
+        end
       end
     end
   end
@@ -372,7 +378,15 @@ module projection_control #(
   assign power_busy = power_wait != 4'd0 || power_active;
   assign unload_select = reduce ? unload_entry : 2'd0;
   assign pair_lane = reduce ? unload_lane : power_lane;
-  assign pair = unload_pairs[102 * int'(pair_lane) +: 102];
+  // Lanes past the last read as unknown, as a part-select past the end does
+  always_comb begin
+    pair = 'x;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pair_lane == 4'(lane)) begin
+        pair = unload_pairs[102 * lane +: 102];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -416,7 +430,7 @@ module projection_control #(
         end
       end
     end
-    return total_power[50] ? 48'd0 : total_power[50:3] ^ carry;
+    power_code = total_power[50] ? 48'd0 : total_power[50:3] ^ carry;
   endfunction
 
   // Register the lane's sums before scaling them

@@ -34,24 +34,31 @@ module sample_buffer #(
   localparam int DRAIN_BITS = $clog2(DRAIN + 1);
 
   function automatic int gcd(input int first, input int second);
-    int left = first;
-    int right = second;
+    int left;
+    int right;
     int rest;
-    for (int step = 0; step < 32 && right != 0; step++) begin
-      rest = left % right;
-      left = right;
-      right = rest;
-    end
-    return left;
-  endfunction
-
-  function automatic int inverse(input int value, input int modulus);
-    for (int factor = 1; factor < modulus; factor++) begin
-      if ((value * factor) % modulus == 1) begin
-        return factor;
+    left = first;
+    right = second;
+    for (int step = 0; step < 32; step++) begin
+      if (right != 0) begin
+        rest = left % right;
+        left = right;
+        right = rest;
       end
     end
-    return 1;
+    gcd = left;
+  endfunction
+
+  // The first factor that inverts value, or 1
+  function automatic int inverse(input int value, input int modulus);
+    int found;
+    found = 0;
+    for (int factor = modulus - 1; factor >= 1; factor--) begin
+      if ((value * factor) % modulus == 1) begin
+        found = factor;
+      end
+    end
+    inverse = (found == 0) ? 1 : found;
   endfunction
 
   // Ring geometry. Lane 0 meets the pairs w0 mod 16 = j LANES mod 16 in turn, so the pairs
@@ -66,7 +73,7 @@ module sample_buffer #(
   localparam int PREROLL = 3;
 
   function automatic int ring_column(input int ring, input int position);
-    return 2 * (((position / 8) * LANES + ring) % 16) + (position / 4) % 2;
+    ring_column = 2 * (((position / 8) * LANES + ring) % 16) + (position / 4) % 2;
   endfunction
 
   // Lane n = k + RINGS u reads ring k where its pair comes u rounds of its ring after
@@ -74,14 +81,15 @@ module sample_buffer #(
   function automatic int lane_tap(input int lane);
     int shift;
     shift = ((lane / RINGS) * inverse(LANES / RINGS, PERIOD)) % PERIOD;
-    return (8 * shift + LENGTH - lane) % LENGTH;
+    lane_tap = (8 * shift + LENGTH - lane) % LENGTH;
   endfunction
 
   // Tail turns of a position, after the ring stops with lane 0's last operand. A lane
   // that still has n operands to take keeps the n positions above its tap turning,
   // each only as long as it still feeds the tap.
   function automatic int tail_stop(input int ring, input int position);
-    int stop = 0;
+    int stop;
+    stop = 0;
     for (int lane = 1; lane < LANES; lane++) begin
       if (lane % RINGS == ring && (ROUNDS - 1) * LANES + lane < WORDS) begin
         for (int offset = 0; offset < lane; offset++) begin
@@ -91,7 +99,7 @@ module sample_buffer #(
         end
       end
     end
-    return stop;
+    tail_stop = stop;
   endfunction
 
   // Load beats
@@ -317,20 +325,21 @@ module sample_buffer #(
   // words on, and lane 0 moves LANES words on at the end of a round. The distance stays
   // within -LANES and 33 + LANES while a capture is due, so it is kept modulo 128.
   function automatic int capture_change(input int code);
-    int change = 0;
+    int change;
+    change = 0;
     if (code[2]) begin
       change = code[1] ? 17 : 33;
     end
     if (code[0]) begin
       change = change - LANES;
     end
-    return change;
+    capture_change = change;
   endfunction
 
   // Distance at which a lane takes the capture word in the next cycle, before this
   // cycle's change
   function automatic int capture_target(input int lane, input int code);
-    return (code[3] ? lane - LANES : lane) - capture_change(code);
+    capture_target = (code[3] ? lane - LANES : lane) - capture_change(code);
   endfunction
 
   logic [2:0] change_code;
@@ -373,13 +382,14 @@ module sample_buffer #(
   end
 
   function automatic logic [6:0] capture_target_of(input int lane, input logic [3:0] code);
-    logic [6:0] target = '0;
+    logic [6:0] target;
+    target = '0;
     for (int value = 0; value < 16; value++) begin
       if (code == 4'(value)) begin
         target = 7'(capture_target(lane, value));
       end
     end
-    return target;
+    capture_target_of = target;
   endfunction
 
   always_comb begin
@@ -424,7 +434,17 @@ module sample_buffer #(
     logic [31:0] row;
 
     assign buffer = lane_word[10 * lane + 4 +: 2];
-    assign row = rows[32 * (4 * buffer + ROW_TAP) +: 32];
+
+    // Select the row by a compare per buffer, which a reader builds as four words and not
+    // as a shifter over all sixteen
+    always_comb begin
+      row = '0;
+      for (int index = 0; index < 4; index++) begin
+        if (buffer == 2'(index)) begin
+          row = rows[32 * (4 * index + ROW_TAP) +: 32];
+        end
+      end
+    end
 
     if (lane == 0) begin : gen_first
       assign cov_a[31:0] = first_word == 10'd0 && !step[2] ? column[31:0] : row;

@@ -16,7 +16,10 @@ module scalar_multiplier (
   localparam int ROWS = 2 * DIGITS + 1;
   localparam int KEEP = 7;
 
-  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
+  // Rows and codes go through the functions as flat vectors, because a reader that takes a
+  // typedef of a packed array of arrays indexes it as a single vector
+  localparam int ROW_BITS = ROWS * WIDTH;
+  localparam int CODE_BITS = 4 * DIGITS;
 
   // The multiplier runs beside the tree's second stage. There a = (first + second + c) mod 2^32,
   // with first and second bits 46:15 of the tree's carry-save pair and c the carry into bit 15
@@ -27,14 +30,13 @@ module scalar_multiplier (
   // Booth digits of b, registered one cycle ahead of the parts, once for the rows of each part
   // to halve their fan-out. Each digit selects a, -a - 1, 2a or -2a - 1 by a one-hot code, so
   // that a row bit takes one AND-OR gate and no XOR behind the late part.
-  typedef logic [DIGITS-1:0][3:0] codes_t;
-
   localparam int PLUS_ONE = 0;
   localparam int MINUS_ONE = 1;
   localparam int PLUS_TWO = 2;
   localparam int MINUS_TWO = 3;
 
-  codes_t      codes [2];
+  // Packed, so that no reader takes the codes for a memory with a write port per bit
+  logic [1:0][DIGITS-1:0][3:0] codes;
   logic [27:0] b_early;
   logic [27:0] b_late;
 
@@ -61,16 +63,21 @@ module scalar_multiplier (
   // constant that this takes away goes into the last row with the rounding bit, so no row is
   // sign-extended. A negative row is inverted, and its one sits in the free column of the next
   // row. The last digits of both parts share one column, so their ones go in as one bit above it.
-  function automatic rows_t product_rows(input logic [31:0] first, input logic [31:0] second,
-                                         input codes_t first_codes, input codes_t second_codes);
-    rows_t            rows;
-    logic [WIDTH-1:0] correction;
-    logic [31:0]      value;
-    logic [3:0]       code;
-    logic             negated;
-    logic             bit_value;
-    logic             lower_bit;
+  function automatic logic [ROW_BITS-1:0] product_rows(input logic [31:0] first, input logic [31:0] second,
+                                                        input logic [CODE_BITS-1:0] first_bits,
+                                                        input logic [CODE_BITS-1:0] second_bits);
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [DIGITS-1:0][3:0]     first_codes;
+    logic [DIGITS-1:0][3:0]     second_codes;
+    logic [WIDTH-1:0]           correction;
+    logic [31:0]                value;
+    logic [3:0]                 code;
+    logic                       negated;
+    logic                       bit_value;
+    logic                       lower_bit;
 
+    first_codes = first_bits;
+    second_codes = second_bits;
     rows = '0;
     correction = WIDTH'(1) << 25;
     for (int part = 0; part < 2; part++) begin
@@ -98,69 +105,79 @@ module scalar_multiplier (
     end
     correction[2 * DIGITS - 1] = first_codes[DIGITS - 1][MINUS_ONE] || first_codes[DIGITS - 1][MINUS_TWO];
     rows[ROWS - 1] = correction;
-    return rows;
+    product_rows = rows;
+  endfunction
+
+  // Rows at the start of a level of a reduction to keep rows. A level takes every whole
+  // group of three rows.
+  function automatic int level_rows(input int count, input int keep, input int level);
+    int size;
+    size = count;
+    for (int step = 0; step < level; step++) begin
+      if (size == 4 && keep == 2) begin
+        size = 2;
+      end else if (size > keep) begin
+        size = size - size / 3;
+      end
+    end
+    level_rows = size;
   endfunction
 
   // Reduce rows with layers of 3:2 counters until at most keep rows are left, and four rows to
-  // two with a 4:2 compressor
-  function automatic rows_t reduce(input rows_t rows, input int count, input int keep);
-    rows_t            layer;
-    rows_t            next;
-    logic [WIDTH-1:0] partial;
-    logic [WIDTH-1:0] carry_in;
-    int               size;
-    int               used;
-    int               index;
+  // two with a 4:2 compressor. Every row index follows from the loop indices and the constant
+  // sizes, so that the readers place the counters at elaboration.
+  function automatic logic [ROW_BITS-1:0] reduce(input logic [ROW_BITS-1:0] rows, input int count, input int keep);
+    logic [ROWS-1:0][WIDTH-1:0] layer;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    logic [WIDTH-1:0]           partial;
+    logic [WIDTH-1:0]           carry_in;
+    int                         size;
+    int                         counters;
+    logic                       compress;
 
     layer = rows;
-    size = count;
     for (int level = 0; level < 8; level++) begin
-      if (size == 4 && keep == 2) begin
-        partial = layer[0] ^ layer[1] ^ layer[2];
-        carry_in = ((layer[0] & layer[1]) | (layer[0] & layer[2]) | (layer[1] & layer[2])) << 1;
-        next = '0;
+      size = level_rows(count, keep, level);
+      counters = (size > keep && !(size == 4 && keep == 2)) ? size / 3 : 0;
+      compress = size == 4 && keep == 2;
+      partial = layer[0] ^ layer[1] ^ layer[2];
+      carry_in = ((layer[0] & layer[1]) | (layer[0] & layer[2]) | (layer[1] & layer[2])) << 1;
+      next = '0;
+      for (int group = 0; group < ROWS / 3; group++) begin
+        if (group < counters) begin
+          next[2 * group] = layer[3 * group] ^ layer[3 * group + 1] ^ layer[3 * group + 2];
+          next[2 * group + 1] = ((layer[3 * group] & layer[3 * group + 1]) | (layer[3 * group] & layer[3 * group + 2])
+                                 | (layer[3 * group + 1] & layer[3 * group + 2])) << 1;
+        end
+      end
+      for (int row = 0; row < ROWS; row++) begin
+        if (!compress && row >= 3 * counters && row < size) begin
+          next[row - counters] = layer[row];
+        end
+      end
+      if (compress) begin
         next[0] = partial ^ layer[3] ^ carry_in;
         next[1] = ((partial & layer[3]) | (partial & carry_in) | (layer[3] & carry_in)) << 1;
+      end
+      if (compress || size > keep) begin
         layer = next;
-        size = 2;
-      end else if (size > keep) begin
-        next = '0;
-        used = 0;
-        index = 0;
-        for (int group = 0; group < ROWS / 3; group++) begin
-          if (index + 3 <= size) begin
-            next[used] = layer[index] ^ layer[index + 1] ^ layer[index + 2];
-            next[used + 1] = ((layer[index] & layer[index + 1]) | (layer[index] & layer[index + 2])
-                              | (layer[index + 1] & layer[index + 2])) << 1;
-            used += 2;
-            index += 3;
-          end
-        end
-        for (int rest = 0; rest < ROWS; rest++) begin
-          if (index < size) begin
-            next[used] = layer[index];
-            used++;
-            index++;
-          end
-        end
-        layer = next;
-        size = used;
       end
     end
-    return layer;
+    reduce = layer;
   endfunction
 
   // First stage: the rows of both parts, reduced to seven. The bits that the second stage needs
   // to find c and w from the tree's sum are kept beside them.
+  logic [ROWS-1:0][WIDTH-1:0] reduced;
   logic [KEEP-1:0][WIDTH-1:0] kept;
   logic                       low_parity;
   logic                       high_parity;
   logic [1:0]                 part_signs;
 
+  assign reduced = reduce(product_rows(first_part[31:0], second_part[31:0], codes[0], codes[1]), ROWS, KEEP);
+
   always_ff @(posedge clk) begin
-    rows_t reduced;
     if (enable) begin
-      reduced = reduce(product_rows(first_part[31:0], second_part[31:0], codes[0], codes[1]), ROWS, KEEP);
       kept <= reduced[KEEP-1:0];
       low_parity <= first_part[0] ^ second_part[0];
       high_parity <= first_part[32] ^ second_part[32];
@@ -200,17 +217,21 @@ module scalar_multiplier (
     end
   end
 
+  logic [ROWS-1:0][WIDTH-1:0] stage_rows;
+  logic [ROWS-1:0][WIDTH-1:0] stage_pair;
+
+  always_comb begin
+    stage_rows = '0;
+    stage_rows[KEEP-1:0] = kept;
+    stage_rows[KEEP] = carry_row;
+    stage_rows[KEEP + 1] = wrap_row;
+    stage_pair = reduce(stage_rows, KEEP + 2, 2);
+  end
+
   always_ff @(posedge clk) begin
-    rows_t rows;
-    rows_t pair;
     if (enable) begin
-      rows = '0;
-      rows[KEEP-1:0] = kept;
-      rows[KEEP] = carry_row;
-      rows[KEEP + 1] = wrap_row;
-      pair = reduce(rows, KEEP + 2, 2);
-      pair_sum <= pair[0];
-      pair_carry <= pair[1][WIDTH-1:1];
+      pair_sum <= stage_pair[0];
+      pair_carry <= stage_pair[1][WIDTH-1:1];
     end
   end
 
@@ -233,7 +254,7 @@ module scalar_multiplier (
         end
       end
     end
-    return half ^ {carry[WIDTH-2:0], 1'b0};
+    prefix_add = half ^ {carry[WIDTH-2:0], 1'b0};
   endfunction
 
   logic [WIDTH-1:0] sum;

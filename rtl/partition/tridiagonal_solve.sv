@@ -78,29 +78,23 @@ module tridiagonal_solve (
   function automatic instruction_t ins(input opcode_t op, input logic [4:0] d, input logic [4:0] a,
                                       input logic [4:0] b, input logic [5:0] base, input logic [1:0] index,
                                       input logic [6:0] target);
-    instruction_t i;
-    i.op = op;
-    i.d = d;
-    i.a = a;
-    i.b = b;
-    i.base = base;
-    i.index = index;
-    i.target = target;
-    return i;
+    // Fill the fields by a concatenation in their order, because a reader drops member
+    // writes to a local structure
+    ins = {op, d, a, b, base, index, target};
   endfunction
 
   function automatic instruction_t alu(input opcode_t op, input logic [4:0] d, input logic [4:0] a,
                                       input logic [4:0] b);
-    return ins(op, d, a, b, 6'd0, I_NONE, 7'd0);
+    alu = ins(op, d, a, b, 6'd0, I_NONE, 7'd0);
   endfunction
 
   function automatic instruction_t memory(input opcode_t op, input logic [5:0] base, input logic [1:0] index,
                                          input logic [4:0] high, input logic [4:0] low);
-    return ins(op, 5'd0, high, low, base, index, 7'd0);
+    memory = ins(op, 5'd0, high, low, base, index, 7'd0);
   endfunction
 
   function automatic instruction_t jump(input opcode_t op, input logic [4:0] a, input logic [6:0] target);
-    return ins(op, 5'd0, a, 5'd0, 6'd0, I_NONE, target);
+    jump = ins(op, 5'd0, a, 5'd0, 6'd0, I_NONE, target);
   endfunction
 
   // Program: inputs, then per layer bisection, factorization, inverse iteration and weights
@@ -111,183 +105,183 @@ module tridiagonal_solve (
   function automatic instruction_t program_word(input logic [6:0] pc);
     case (pc)
       // alpha_k, beta^2_(k-1) = n_k / n_(k-1) 2^(2 scale), 1/sqrt(n_k)
-      7'd0:   return jump(O_KSET, 5'd0, 7'd0);
-      7'd1:   return memory(O_LDN, M_NORM, I_K, 5'd0, 5'd0);
-      7'd2:   return alu(O_CVTN, R_T1, 5'd0, 5'd0);
-      7'd3:   return jump(O_JKZ, 5'd0, 7'd9);
-      7'd4:   return alu(O_MOV, R_T2, S_ZERO, 5'd0);
-      7'd5:   return jump(O_JBROKEN, 5'd0, 7'd8);
-      7'd6:   return alu(O_DIV, R_T2, R_T1, R_G4);
-      7'd7:   return alu(O_SCALE, R_T2, R_T2, 5'd0);
-      7'd8:   return memory(O_ST, M_ALPHA, I_K_BEFORE, R_T2, R_G5);
-      7'd9:   return alu(O_MOV, R_G4, R_T1, 5'd0);
-      7'd10:  return jump(O_CALL, 5'd0, P_RSQRT);
-      7'd11:  return memory(O_ST, M_NORM, I_K, S_ZERO, R_Y);
-      7'd12:  return memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
-      7'd13:  return alu(O_CVTA, R_G5, 5'd0, 5'd0);
-      7'd14:  return jump(O_KLOOP, 5'd8, 7'd1);
-      7'd15:  return memory(O_ST, M_ALPHA, I_K_BEFORE, S_ZERO, R_G5);
+      7'd0:   program_word = jump(O_KSET, 5'd0, 7'd0);
+      7'd1:   program_word = memory(O_LDN, M_NORM, I_K, 5'd0, 5'd0);
+      7'd2:   program_word = alu(O_CVTN, R_T1, 5'd0, 5'd0);
+      7'd3:   program_word = jump(O_JKZ, 5'd0, 7'd9);
+      7'd4:   program_word = alu(O_MOV, R_T2, S_ZERO, 5'd0);
+      7'd5:   program_word = jump(O_JBROKEN, 5'd0, 7'd8);
+      7'd6:   program_word = alu(O_DIV, R_T2, R_T1, R_G4);
+      7'd7:   program_word = alu(O_SCALE, R_T2, R_T2, 5'd0);
+      7'd8:   program_word = memory(O_ST, M_ALPHA, I_K_BEFORE, R_T2, R_G5);
+      7'd9:   program_word = alu(O_MOV, R_G4, R_T1, 5'd0);
+      7'd10:  program_word = jump(O_CALL, 5'd0, P_RSQRT);
+      7'd11:  program_word = memory(O_ST, M_NORM, I_K, S_ZERO, R_Y);
+      7'd12:  program_word = memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
+      7'd13:  program_word = alu(O_CVTA, R_G5, 5'd0, 5'd0);
+      7'd14:  program_word = jump(O_KLOOP, 5'd8, 7'd1);
+      7'd15:  program_word = memory(O_ST, M_ALPHA, I_K_BEFORE, S_ZERO, R_G5);
 
       // Bisection between -2^35 and 2^35: mid in z0, term in z1, beta^2_(k-1) in z2,
       // last in g6 and the one before in g7
-      7'd16:  return alu(O_SUB, R_G4, S_ZERO, S_BOUND);
-      7'd17:  return alu(O_MOV, R_G5, S_BOUND, 5'd0);
-      7'd18:  return jump(O_NSET, 5'd0, 7'd24);
-      7'd19:  return alu(O_ADD, R_T1, R_G4, R_G5);
-      7'd20:  return alu(O_HALF, 5'd0, R_T1, 5'd0);
-      7'd21:  return jump(O_CINIT, 5'd0, 7'd0);
-      7'd22:  return alu(O_MOV, R_G7, S_ZERO, 5'd0);
-      7'd23:  return alu(O_MOV, R_G6, S_ONE, 5'd0);
-      7'd24:  return memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
-      7'd25:  return alu(O_SUB, 5'd1, S_LOW, 5'd0);
-      7'd26:  return alu(O_MUL, 5'd1, 5'd1, R_G6);
-      7'd27:  return jump(O_JKZ, 5'd0, 7'd30);
-      7'd28:  return alu(O_MUL, R_T2, 5'd2, R_G7);
-      7'd29:  return alu(O_SUB, 5'd1, 5'd1, R_T2);
-      7'd30:  return alu(O_MOV, R_G7, R_G6, 5'd0);
-      7'd31:  return jump(O_STURM, 5'd0, 7'd0);
-      7'd32:  return alu(O_MOV, 5'd2, S_HIGH, 5'd0);
-      7'd33:  return jump(O_KLOOP, 5'd8, 7'd24);
-      7'd34:  return jump(O_BISECT, 5'd0, 7'd0);
-      7'd35:  return jump(O_NLOOP, 5'd0, 7'd19);
-      7'd36:  return alu(O_ADD, R_T1, R_G4, R_G5);
-      7'd37:  return alu(O_HALF, R_G4, R_T1, 5'd0);
-      7'd38:  return jump(O_USABLE, 5'd0, 7'd0);
-      7'd39:  return jump(O_JNUSABLE, 5'd0, 7'd103);
+      7'd16:  program_word = alu(O_SUB, R_G4, S_ZERO, S_BOUND);
+      7'd17:  program_word = alu(O_MOV, R_G5, S_BOUND, 5'd0);
+      7'd18:  program_word = jump(O_NSET, 5'd0, 7'd24);
+      7'd19:  program_word = alu(O_ADD, R_T1, R_G4, R_G5);
+      7'd20:  program_word = alu(O_HALF, 5'd0, R_T1, 5'd0);
+      7'd21:  program_word = jump(O_CINIT, 5'd0, 7'd0);
+      7'd22:  program_word = alu(O_MOV, R_G7, S_ZERO, 5'd0);
+      7'd23:  program_word = alu(O_MOV, R_G6, S_ONE, 5'd0);
+      7'd24:  program_word = memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
+      7'd25:  program_word = alu(O_SUB, 5'd1, S_LOW, 5'd0);
+      7'd26:  program_word = alu(O_MUL, 5'd1, 5'd1, R_G6);
+      7'd27:  program_word = jump(O_JKZ, 5'd0, 7'd30);
+      7'd28:  program_word = alu(O_MUL, R_T2, 5'd2, R_G7);
+      7'd29:  program_word = alu(O_SUB, 5'd1, 5'd1, R_T2);
+      7'd30:  program_word = alu(O_MOV, R_G7, R_G6, 5'd0);
+      7'd31:  program_word = jump(O_STURM, 5'd0, 7'd0);
+      7'd32:  program_word = alu(O_MOV, 5'd2, S_HIGH, 5'd0);
+      7'd33:  program_word = jump(O_KLOOP, 5'd8, 7'd24);
+      7'd34:  program_word = jump(O_BISECT, 5'd0, 7'd0);
+      7'd35:  program_word = jump(O_NLOOP, 5'd0, 7'd19);
+      7'd36:  program_word = alu(O_ADD, R_T1, R_G4, R_G5);
+      7'd37:  program_word = alu(O_HALF, R_G4, R_T1, 5'd0);
+      7'd38:  program_word = jump(O_USABLE, 5'd0, 7'd0);
+      7'd39:  program_word = jump(O_JNUSABLE, 5'd0, 7'd103);
 
       // LDL^T at sigma: 1/d_k in g5, beta_k in g6, l_k in g7
-      7'd40:  return jump(O_KSET, 5'd0, 7'd0);
-      7'd41:  return memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
-      7'd42:  return alu(O_SUB, R_T1, S_LOW, R_G4);
-      7'd43:  return jump(O_JKZ, 5'd0, 7'd46);
-      7'd44:  return alu(O_MUL, R_T2, R_G6, R_G7);
-      7'd45:  return alu(O_SUB, R_T1, R_T1, R_T2);
-      7'd46:  return alu(O_CLAMP, R_T1, R_T1, 5'd0);
-      7'd47:  return alu(O_DIV, R_G5, S_ONE, R_T1);
-      7'd48:  return jump(O_JK7, 5'd0, 7'd57);
-      7'd49:  return alu(O_MOV, R_G6, S_ZERO, 5'd0);
-      7'd50:  return alu(O_MOV, R_T1, S_HIGH, 5'd0);
-      7'd51:  return jump(O_JZERO, R_T1, 7'd54);
-      7'd52:  return jump(O_CALL, 5'd0, P_RSQRT);
-      7'd53:  return alu(O_MUL, R_G6, R_T1, R_Y);
-      7'd54:  return alu(O_MUL, R_G7, R_G6, R_G5);
-      7'd55:  return memory(O_ST, M_FACTOR, I_K, R_G7, R_G5);
-      7'd56:  return jump(O_KLOOP, 5'd8, 7'd41);
-      7'd57:  return memory(O_ST, M_FACTOR, I_K, S_ZERO, R_G5);
+      7'd40:  program_word = jump(O_KSET, 5'd0, 7'd0);
+      7'd41:  program_word = memory(O_LD, M_ALPHA, I_K, 5'd0, 5'd0);
+      7'd42:  program_word = alu(O_SUB, R_T1, S_LOW, R_G4);
+      7'd43:  program_word = jump(O_JKZ, 5'd0, 7'd46);
+      7'd44:  program_word = alu(O_MUL, R_T2, R_G6, R_G7);
+      7'd45:  program_word = alu(O_SUB, R_T1, R_T1, R_T2);
+      7'd46:  program_word = alu(O_CLAMP, R_T1, R_T1, 5'd0);
+      7'd47:  program_word = alu(O_DIV, R_G5, S_ONE, R_T1);
+      7'd48:  program_word = jump(O_JK7, 5'd0, 7'd57);
+      7'd49:  program_word = alu(O_MOV, R_G6, S_ZERO, 5'd0);
+      7'd50:  program_word = alu(O_MOV, R_T1, S_HIGH, 5'd0);
+      7'd51:  program_word = jump(O_JZERO, R_T1, 7'd54);
+      7'd52:  program_word = jump(O_CALL, 5'd0, P_RSQRT);
+      7'd53:  program_word = alu(O_MUL, R_G6, R_T1, R_Y);
+      7'd54:  program_word = alu(O_MUL, R_G7, R_G6, R_G5);
+      7'd55:  program_word = memory(O_ST, M_FACTOR, I_K, R_G7, R_G5);
+      7'd56:  program_word = jump(O_KLOOP, 5'd8, 7'd41);
+      7'd57:  program_word = memory(O_ST, M_FACTOR, I_K, S_ZERO, R_G5);
 
       // Inverse iteration from a fixed start
-      7'd58:  return jump(O_KSET, 5'd0, 7'd0);
-      7'd59:  return alu(O_MOV, R_ZK, S_START, 5'd0);
-      7'd60:  return jump(O_KLOOP, 5'd8, 7'd59);
-      7'd61:  return jump(O_JL0, 5'd0, 7'd63);
-      7'd62:  return jump(O_CALL, 5'd0, P_ORTHOGONALIZE);
-      7'd63:  return jump(O_NSET, 5'd0, 7'd3);
-      7'd64:  return jump(O_KSET, 5'd0, 7'd1);
-      7'd65:  return memory(O_LD, M_FACTOR, I_K_BEFORE, 5'd0, 5'd0);
-      7'd66:  return alu(O_MUL, R_T2, S_HIGH, R_ZK_BEFORE);
-      7'd67:  return alu(O_SUB, R_ZK, R_ZK, R_T2);
-      7'd68:  return jump(O_KLOOP, 5'd8, 7'd65);
-      7'd69:  return memory(O_LD, M_FACTOR, I_K_BEFORE, 5'd0, 5'd0);
-      7'd70:  return alu(O_MUL, 5'd7, 5'd7, S_LOW);
-      7'd71:  return jump(O_KSET, 5'd0, 7'd6);
-      7'd72:  return memory(O_LD, M_FACTOR, I_K, 5'd0, 5'd0);
-      7'd73:  return alu(O_MUL, R_T1, R_ZK, S_LOW);
-      7'd74:  return alu(O_MUL, R_T2, S_HIGH, R_ZK_AFTER);
-      7'd75:  return alu(O_SUB, R_ZK, R_T1, R_T2);
-      7'd76:  return jump(O_KDLOOP, 5'd0, 7'd72);
-      7'd77:  return jump(O_TOP, R_ZK, 7'd0);
-      7'd78:  return jump(O_KLOOP, 5'd8, 7'd77);
-      7'd79:  return jump(O_KSET, 5'd0, 7'd0);
-      7'd80:  return alu(O_RESCALE, R_ZK, R_ZK, 5'd0);
-      7'd81:  return jump(O_KLOOP, 5'd8, 7'd80);
-      7'd82:  return jump(O_JL0, 5'd0, 7'd84);
-      7'd83:  return jump(O_CALL, 5'd0, P_ORTHOGONALIZE);
-      7'd84:  return jump(O_NLOOP, 5'd0, 7'd64);
+      7'd58:  program_word = jump(O_KSET, 5'd0, 7'd0);
+      7'd59:  program_word = alu(O_MOV, R_ZK, S_START, 5'd0);
+      7'd60:  program_word = jump(O_KLOOP, 5'd8, 7'd59);
+      7'd61:  program_word = jump(O_JL0, 5'd0, 7'd63);
+      7'd62:  program_word = jump(O_CALL, 5'd0, P_ORTHOGONALIZE);
+      7'd63:  program_word = jump(O_NSET, 5'd0, 7'd3);
+      7'd64:  program_word = jump(O_KSET, 5'd0, 7'd1);
+      7'd65:  program_word = memory(O_LD, M_FACTOR, I_K_BEFORE, 5'd0, 5'd0);
+      7'd66:  program_word = alu(O_MUL, R_T2, S_HIGH, R_ZK_BEFORE);
+      7'd67:  program_word = alu(O_SUB, R_ZK, R_ZK, R_T2);
+      7'd68:  program_word = jump(O_KLOOP, 5'd8, 7'd65);
+      7'd69:  program_word = memory(O_LD, M_FACTOR, I_K_BEFORE, 5'd0, 5'd0);
+      7'd70:  program_word = alu(O_MUL, 5'd7, 5'd7, S_LOW);
+      7'd71:  program_word = jump(O_KSET, 5'd0, 7'd6);
+      7'd72:  program_word = memory(O_LD, M_FACTOR, I_K, 5'd0, 5'd0);
+      7'd73:  program_word = alu(O_MUL, R_T1, R_ZK, S_LOW);
+      7'd74:  program_word = alu(O_MUL, R_T2, S_HIGH, R_ZK_AFTER);
+      7'd75:  program_word = alu(O_SUB, R_ZK, R_T1, R_T2);
+      7'd76:  program_word = jump(O_KDLOOP, 5'd0, 7'd72);
+      7'd77:  program_word = jump(O_TOP, R_ZK, 7'd0);
+      7'd78:  program_word = jump(O_KLOOP, 5'd8, 7'd77);
+      7'd79:  program_word = jump(O_KSET, 5'd0, 7'd0);
+      7'd80:  program_word = alu(O_RESCALE, R_ZK, R_ZK, 5'd0);
+      7'd81:  program_word = jump(O_KLOOP, 5'd8, 7'd80);
+      7'd82:  program_word = jump(O_JL0, 5'd0, 7'd84);
+      7'd83:  program_word = jump(O_CALL, 5'd0, P_ORTHOGONALIZE);
+      7'd84:  program_word = jump(O_NLOOP, 5'd0, 7'd64);
 
       // Unit norm, the first vector and the weights -s_k / sqrt(n_k)
-      7'd85:  return jump(O_KSET, 5'd0, 7'd0);
-      7'd86:  return alu(O_MOV, R_G4, S_ZERO, 5'd0);
-      7'd87:  return alu(O_MUL, R_T2, R_ZK, R_ZK);
-      7'd88:  return alu(O_ADD, R_G4, R_G4, R_T2);
-      7'd89:  return jump(O_KLOOP, 5'd8, 7'd87);
-      7'd90:  return jump(O_JZERO, R_G4, 7'd104);
-      7'd91:  return alu(O_MOV, R_T1, R_G4, 5'd0);
-      7'd92:  return jump(O_CALL, 5'd0, P_RSQRT);
-      7'd93:  return jump(O_KSET, 5'd0, 7'd0);
-      7'd94:  return alu(O_MUL, R_ZK, R_ZK, R_Y);
-      7'd95:  return jump(O_JL1, 5'd0, 7'd97);
-      7'd96:  return memory(O_ST, M_FIRST, I_K, S_ZERO, R_ZK);
-      7'd97:  return memory(O_LD, M_NORM, I_K, 5'd0, 5'd0);
-      7'd98:  return alu(O_MUL, R_T2, R_ZK, S_LOW);
-      7'd99:  return alu(O_TOFIX, 5'd0, R_T2, 5'd0);
-      7'd100: return memory(O_ST, M_NORM, I_K, S_FIX, S_LOW);
-      7'd101: return jump(O_KLOOP, 5'd8, 7'd94);
-      7'd102: return jump(O_DONE, 5'd0, 7'd0);
-      7'd103: return jump(O_DONE, 5'd0, 7'd0);
-      7'd104: return jump(O_CLRUSABLE, 5'd0, 7'd0);
-      7'd105: return jump(O_DONE, 5'd0, 7'd0);
+      7'd85:  program_word = jump(O_KSET, 5'd0, 7'd0);
+      7'd86:  program_word = alu(O_MOV, R_G4, S_ZERO, 5'd0);
+      7'd87:  program_word = alu(O_MUL, R_T2, R_ZK, R_ZK);
+      7'd88:  program_word = alu(O_ADD, R_G4, R_G4, R_T2);
+      7'd89:  program_word = jump(O_KLOOP, 5'd8, 7'd87);
+      7'd90:  program_word = jump(O_JZERO, R_G4, 7'd104);
+      7'd91:  program_word = alu(O_MOV, R_T1, R_G4, 5'd0);
+      7'd92:  program_word = jump(O_CALL, 5'd0, P_RSQRT);
+      7'd93:  program_word = jump(O_KSET, 5'd0, 7'd0);
+      7'd94:  program_word = alu(O_MUL, R_ZK, R_ZK, R_Y);
+      7'd95:  program_word = jump(O_JL1, 5'd0, 7'd97);
+      7'd96:  program_word = memory(O_ST, M_FIRST, I_K, S_ZERO, R_ZK);
+      7'd97:  program_word = memory(O_LD, M_NORM, I_K, 5'd0, 5'd0);
+      7'd98:  program_word = alu(O_MUL, R_T2, R_ZK, S_LOW);
+      7'd99:  program_word = alu(O_TOFIX, 5'd0, R_T2, 5'd0);
+      7'd100: program_word = memory(O_ST, M_NORM, I_K, S_FIX, S_LOW);
+      7'd101: program_word = jump(O_KLOOP, 5'd8, 7'd94);
+      7'd102: program_word = jump(O_DONE, 5'd0, 7'd0);
+      7'd103: program_word = jump(O_DONE, 5'd0, 7'd0);
+      7'd104: program_word = jump(O_CLRUSABLE, 5'd0, 7'd0);
+      7'd105: program_word = jump(O_DONE, 5'd0, 7'd0);
 
       // z = z - (z . f) f
-      7'd106: return jump(O_KSET, 5'd0, 7'd0);
-      7'd107: return alu(O_MOV, R_G4, S_ZERO, 5'd0);
-      7'd108: return memory(O_LD, M_FIRST, I_K, 5'd0, 5'd0);
-      7'd109: return alu(O_MUL, R_T2, R_ZK, S_LOW);
-      7'd110: return alu(O_ADD, R_G4, R_G4, R_T2);
-      7'd111: return jump(O_KLOOP, 5'd8, 7'd108);
-      7'd112: return jump(O_KSET, 5'd0, 7'd0);
-      7'd113: return memory(O_LD, M_FIRST, I_K, 5'd0, 5'd0);
-      7'd114: return alu(O_MUL, R_T2, R_G4, S_LOW);
-      7'd115: return alu(O_SUB, R_ZK, R_ZK, R_T2);
-      7'd116: return jump(O_KLOOP, 5'd8, 7'd113);
-      7'd117: return jump(O_RET, 5'd0, 7'd0);
+      7'd106: program_word = jump(O_KSET, 5'd0, 7'd0);
+      7'd107: program_word = alu(O_MOV, R_G4, S_ZERO, 5'd0);
+      7'd108: program_word = memory(O_LD, M_FIRST, I_K, 5'd0, 5'd0);
+      7'd109: program_word = alu(O_MUL, R_T2, R_ZK, S_LOW);
+      7'd110: program_word = alu(O_ADD, R_G4, R_G4, R_T2);
+      7'd111: program_word = jump(O_KLOOP, 5'd8, 7'd108);
+      7'd112: program_word = jump(O_KSET, 5'd0, 7'd0);
+      7'd113: program_word = memory(O_LD, M_FIRST, I_K, 5'd0, 5'd0);
+      7'd114: program_word = alu(O_MUL, R_T2, R_G4, S_LOW);
+      7'd115: program_word = alu(O_SUB, R_ZK, R_ZK, R_T2);
+      7'd116: program_word = jump(O_KLOOP, 5'd8, 7'd113);
+      7'd117: program_word = jump(O_RET, 5'd0, 7'd0);
 
       // y = 1/sqrt(t1): table seed, then three steps y (3 - t1 y^2) / 2
-      7'd118: return alu(O_SEED, R_Y, R_T1, 5'd0);
-      7'd119: return jump(O_NSET, 5'd0, 7'd3);
-      7'd120: return alu(O_MUL, R_T2, R_Y, R_Y);
-      7'd121: return alu(O_MUL, R_T2, R_T1, R_T2);
-      7'd122: return alu(O_SUB, R_T2, S_THREE, R_T2);
-      7'd123: return alu(O_MUL, R_T2, R_Y, R_T2);
-      7'd124: return alu(O_HALF, R_Y, R_T2, 5'd0);
-      7'd125: return jump(O_NLOOP, 5'd0, 7'd120);
-      7'd126: return jump(O_RET, 5'd0, 7'd0);
-      default: return jump(O_DONE, 5'd0, 7'd0);
+      7'd118: program_word = alu(O_SEED, R_Y, R_T1, 5'd0);
+      7'd119: program_word = jump(O_NSET, 5'd0, 7'd3);
+      7'd120: program_word = alu(O_MUL, R_T2, R_Y, R_Y);
+      7'd121: program_word = alu(O_MUL, R_T2, R_T1, R_T2);
+      7'd122: program_word = alu(O_SUB, R_T2, S_THREE, R_T2);
+      7'd123: program_word = alu(O_MUL, R_T2, R_Y, R_T2);
+      7'd124: program_word = alu(O_HALF, R_Y, R_T2, 5'd0);
+      7'd125: program_word = jump(O_NLOOP, 5'd0, 7'd120);
+      7'd126: program_word = jump(O_RET, 5'd0, 7'd0);
+      default: program_word = jump(O_DONE, 5'd0, 7'd0);
     endcase
   endfunction
 
   // Seed of 1/sqrt: eight bits on three mantissa bits and the exponent's parity
   function automatic logic [7:0] seed_mantissa(input logic [3:0] index);
     case (index)
-      4'd0:  return 8'hf8;
-      4'd1:  return 8'hea;
-      4'd2:  return 8'hdf;
-      4'd3:  return 8'hd5;
-      4'd4:  return 8'hcc;
-      4'd5:  return 8'hc5;
-      4'd6:  return 8'hbe;
-      4'd7:  return 8'hb7;
-      4'd8:  return 8'haf;
-      4'd9:  return 8'ha6;
-      4'd10: return 8'h9e;
-      4'd11: return 8'h96;
-      4'd12: return 8'h90;
-      4'd13: return 8'h8b;
-      4'd14: return 8'h86;
-      default: return 8'h82;
+      4'd0:  seed_mantissa = 8'hf8;
+      4'd1:  seed_mantissa = 8'hea;
+      4'd2:  seed_mantissa = 8'hdf;
+      4'd3:  seed_mantissa = 8'hd5;
+      4'd4:  seed_mantissa = 8'hcc;
+      4'd5:  seed_mantissa = 8'hc5;
+      4'd6:  seed_mantissa = 8'hbe;
+      4'd7:  seed_mantissa = 8'hb7;
+      4'd8:  seed_mantissa = 8'haf;
+      4'd9:  seed_mantissa = 8'ha6;
+      4'd10: seed_mantissa = 8'h9e;
+      4'd11: seed_mantissa = 8'h96;
+      4'd12: seed_mantissa = 8'h90;
+      4'd13: seed_mantissa = 8'h8b;
+      4'd14: seed_mantissa = 8'h86;
+      default: seed_mantissa = 8'h82;
     endcase
   endfunction
 
   // Start of the inverse iteration: 5, -7, 3, 8, -2, 6, -4, 1 over 8
   function automatic logic [36:0] start_value(input logic [2:0] index);
     case (index)
-      3'd0: return {1'b0, -12'sd24, 24'ha00000};
-      3'd1: return {1'b1, -12'sd24, 24'he00000};
-      3'd2: return {1'b0, -12'sd25, 24'hc00000};
-      3'd3: return {1'b0, -12'sd23, 24'h800000};
-      3'd4: return {1'b1, -12'sd25, 24'h800000};
-      3'd5: return {1'b0, -12'sd24, 24'hc00000};
-      3'd6: return {1'b1, -12'sd24, 24'h800000};
-      default: return {1'b0, -12'sd26, 24'h800000};
+      3'd0: start_value = {1'b0, -12'sd24, 24'ha00000};
+      3'd1: start_value = {1'b1, -12'sd24, 24'he00000};
+      3'd2: start_value = {1'b0, -12'sd25, 24'hc00000};
+      3'd3: start_value = {1'b0, -12'sd23, 24'h800000};
+      3'd4: start_value = {1'b1, -12'sd25, 24'h800000};
+      3'd5: start_value = {1'b0, -12'sd24, 24'hc00000};
+      3'd6: start_value = {1'b1, -12'sd24, 24'h800000};
+      default: start_value = {1'b0, -12'sd26, 24'h800000};
     endcase
   endfunction
 
@@ -301,21 +295,18 @@ module tridiagonal_solve (
     a_smaller = ($signed(a[35:24]) < $signed(b[35:24]))
                 || (a[35:24] == b[35:24] && a[23:0] < b[23:0]);
     if (a_zero && b_zero) begin
-      return 1'b0;
+      less = 1'b0;
+    end else if (a_zero) begin
+      less = !b[36];
+    end else if (b_zero) begin
+      less = a[36];
+    end else if (a[36] != b[36]) begin
+      less = a[36];
+    end else if (a[36]) begin
+      less = !a_smaller && a[35:0] != b[35:0];
+    end else begin
+      less = a_smaller;
     end
-    if (a_zero) begin
-      return !b[36];
-    end
-    if (b_zero) begin
-      return a[36];
-    end
-    if (a[36] != b[36]) begin
-      return a[36];
-    end
-    if (a[36]) begin
-      return !a_smaller && a[35:0] != b[35:0];
-    end
-    return a_smaller;
   endfunction
 
   // Words hold two floats as {sign, exponent + 151 in 8 bits, 23 mantissa bits}
@@ -323,16 +314,18 @@ module tridiagonal_solve (
     logic signed [11:0] biased;
     biased = $signed(value[35:24]) + 12'sd151;
     if (value[23:0] == '0 || biased < 12'sd1) begin
-      return '0;
+      pack = '0;
+    end else begin
+      pack = {value[36], biased[7:0], value[22:0]};
     end
-    return {value[36], biased[7:0], value[22:0]};
   endfunction
 
   function automatic logic [36:0] unpack(input logic [31:0] word);
     if (word[30:23] == '0) begin
-      return '0;
+      unpack = '0;
+    end else begin
+      unpack = {word[31], 12'($signed({4'd0, word[30:23]}) - 12'sd151), 1'b1, word[22:0]};
     end
-    return {word[31], 12'($signed({4'd0, word[30:23]}) - 12'sd151), 1'b1, word[22:0]};
   endfunction
 
   // State
@@ -366,10 +359,10 @@ module tridiagonal_solve (
 
   function automatic logic [3:0] z_of(input logic [4:0] code, input logic [3:0] k_value);
     case (code)
-      R_ZK: return {1'b0, k_value[2:0]};
-      R_ZK_AFTER: return {1'b0, 3'(k_value + 4'd1)};
-      R_ZK_BEFORE: return {1'b0, 3'(k_value - 4'd1)};
-      default: return code[3:0];
+      R_ZK: z_of = {1'b0, k_value[2:0]};
+      R_ZK_AFTER: z_of = {1'b0, 3'(k_value + 4'd1)};
+      R_ZK_BEFORE: z_of = {1'b0, 3'(k_value - 4'd1)};
+      default: z_of = code[3:0];
     endcase
   endfunction
 
@@ -377,14 +370,14 @@ module tridiagonal_solve (
   function automatic logic [36:0] source(input logic [4:0] code, input logic [3:0] k_value,
                                          input logic [63:0] word_value);
     case (code)
-      S_LOW: return unpack(word_value[31:0]);
-      S_HIGH: return unpack(word_value[63:32]);
-      S_ZERO: return ZERO;
-      S_ONE: return ONE;
-      S_BOUND: return BOUND;
-      S_THREE: return THREE;
-      S_START: return start_value(k_value[2:0]);
-      default: return register_file[z_of(code, k_value)];
+      S_LOW: source = unpack(word_value[31:0]);
+      S_HIGH: source = unpack(word_value[63:32]);
+      S_ZERO: source = ZERO;
+      S_ONE: source = ONE;
+      S_BOUND: source = BOUND;
+      S_THREE: source = THREE;
+      S_START: source = start_value(k_value[2:0]);
+      default: source = register_file[z_of(code, k_value)];
     endcase
   endfunction
 
@@ -517,7 +510,7 @@ module tridiagonal_solve (
     // Weight: -t2 2^44, rounded half up
     t2_value = register_file[R_T2[3:0]];
     fix_shift = -($signed(t2_value[35:24]) + 12'sd44);
-    fix_window = t2_value[36] ? 33'(t2_value[23:0]) : -33'(t2_value[23:0]);
+    fix_window = t2_value[36] ? 33'(t2_value[23:0]) : -(33'(t2_value[23:0]));
     if (fix_zero) begin
       fix_rounded = '0;
     end else if (fix_left) begin
