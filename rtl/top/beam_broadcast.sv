@@ -184,8 +184,10 @@ module beam_broadcast (
   );
 
   // Check that the four partitions take each beam in the same cycle
-  lockstep : assert property (
-    @(posedge clk) disable iff (!rst_n) busy == 4'b0000 || busy == 4'b1111
-  );
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (busy == 4'b0000 || busy == 4'b1111);
+    end
+  end
 
 endmodule

@@ -44,6 +44,10 @@ module beam_grid (
   );
 
   // Check that loads and broadcast reads never meet
-  port_shared : assert property (@(posedge clk) disable iff (!rst_n) !(write && read));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write && read));
+    end
+  end
 
 endmodule

@@ -240,12 +240,13 @@ module beam_select (
   end
 
   // Check that the four partitions answer in the same cycle
-  lockstep : assert property (
-    @(posedge clk) disable iff (!rst_n)
-      (|result_valid) |-> (&result_valid)
-        && result_index[1] == result_index[0]
-        && result_index[2] == result_index[0]
-        && result_index[3] == result_index[0]
-  );
+  always @(posedge clk) begin
+    if (rst_n && (|result_valid)) begin
+      assert ((&result_valid)
+              && result_index[1] == result_index[0]
+              && result_index[2] == result_index[0]
+              && result_index[3] == result_index[0]);
+    end
+  end
 
 endmodule

@@ -182,7 +182,7 @@ module chest_ingress (
   assign framing_error = hold_first || (hold_last != data_final);
   assign target_free   = rb_free[target];
   assign take_end      = kind == KIND_END && end_ready && (&rb_free);
-  assign end_valid     = hold_valid && hold_first && state inside {STATE_IDLE, STATE_DROP}
+  assign end_valid     = hold_valid && hold_first && (state == STATE_IDLE || state == STATE_DROP)
                          && header_good && kind == KIND_END && (&rb_free);
 
   always_comb begin
@@ -353,12 +353,13 @@ module chest_ingress (
   assign end_errors = errors;
 
   // Check the hold register's empty cycles
-  ready_when_empty : assert property (
-    @(posedge clk) disable iff (!rst_n) ready_q |-> !hold_valid
-  );
-
-  map_before_data : assert property (
-    @(posedge clk) disable iff (!rst_n) map_load |-> !hold_valid
-  );
+  always @(posedge clk) begin
+    if (rst_n && ready_q) begin
+      assert (!hold_valid);
+    end
+    if (rst_n && map_load) begin
+      assert (!hold_valid);
+    end
+  end
 
 endmodule

@@ -169,16 +169,16 @@ module partition_link (
   assign coef_ready = coef_ready_q && port_rst_n;
 
   // Check that a station is loaded only while empty
-  rb_load_empty : assert property (
-    @(posedge clk) disable iff (!rst_n) rb_load |-> !chan_valid_q
-  );
-
-  coef_ready_empty : assert property (
-    @(posedge clk) disable iff (!rst_n) coef_ready_q |-> !layer_valid
-  );
-
-  command_load_empty : assert property (
-    @(posedge clk) disable iff (!rst_n) command_load |-> !ctrl_valid_q
-  );
+  always @(posedge clk) begin
+    if (rst_n && rb_load) begin
+      assert (!chan_valid_q);
+    end
+    if (rst_n && coef_ready_q) begin
+      assert (!layer_valid);
+    end
+    if (rst_n && command_load) begin
+      assert (!ctrl_valid_q);
+    end
+  end
 
 endmodule

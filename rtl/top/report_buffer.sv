@@ -62,7 +62,7 @@ module report_buffer (
   logic [63:0]       sram_rdata;
 
   function automatic logic [7:0] slot_base(input logic [2:0] slot);
-    return 8'(slot) * 8'(SLOT_WORDS);
+    slot_base = {5'd0, slot} * SLOT_WORDS;
   endfunction
 
   assign write_base = slot_base(write_slot);
@@ -258,9 +258,11 @@ module report_buffer (
   end
 
   // Check that a field never lands outside an open slot
-  field_in_slot : assert property (
-    @(posedge clk) disable iff (!rst_n) field_valid |-> filling && fields_left != 6'd0
-  );
+  always @(posedge clk) begin
+    if (rst_n && field_valid) begin
+      assert (filling && fields_left != 6'd0);
+    end
+  end
 
 endmodule
 

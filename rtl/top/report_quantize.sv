@@ -295,9 +295,10 @@ module report_quantize (
   end
 
   // Check that a layer's second beat is its last
-  layer_pairs : assert property (
-    @(posedge clk) disable iff (!rst_n)
-      layer_take[source] && second_beat |-> layer_last[source]
-  );
+  always @(posedge clk) begin
+    if (rst_n && layer_take[source] && second_beat) begin
+      assert (layer_last[source]);
+    end
+  end
 
 endmodule
