@@ -23,38 +23,54 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+# Link budgets
+# The top's register stations reach the partition pins through its forcing
+# gates, port buffers and up to 300 um of wire: the routed top (run R29, at SS)
+# takes up to 417 ps after the mean clock arrival at the partition's port
+# registers on the inputs and 251 ps before it on the outputs. Inputs are
+# therefore closed at 450 ps and outputs at 300 ps, which leaves the partition
+# the rest of the cycle for its own port paths, and makes the budget table of
+# the integration guide hold with some tens of picoseconds to spare. The seven
+# handshake outputs pass the gate that holds them low in reset, so rst_n
+# (350 ps) reaches them within the cycle: they are closed at 250 ps, which
+# the routed top meets with 28 ps to spare (power_valid, 221.7 ps).
+
 # Channel link
 set chan_in [get_ports {chan_valid chan_last chan_error chan_data[*] chan_subband[*]}]
-set_input_delay {*}$core -max 150 $chan_in
+set_input_delay {*}$core -max 450 $chan_in
 set_input_delay {*}$core -min 10 $chan_in
-set_output_delay {*}$core -max 100 [get_ports chan_ready]
+set_output_delay {*}$core -max 250 [get_ports chan_ready]
 set_output_delay {*}$core -min -30 [get_ports chan_ready]
 
 # Beam link
 set beam_in [get_ports {beam_valid beam_selected beam_index[*] beam_data[*]}]
-set_input_delay {*}$core -max 150 $beam_in
+set_input_delay {*}$core -max 450 $beam_in
 set_input_delay {*}$core -min 10 $beam_in
-set_output_delay {*}$core -max 100 [get_ports beam_ready]
+set_output_delay {*}$core -max 250 [get_ports beam_ready]
 set_output_delay {*}$core -min -30 [get_ports beam_ready]
 
 # Power results
-set power_out [get_ports {power_valid power_index[*] power_pol0[*] power_pol1[*]}]
-set_output_delay {*}$core -max 100 $power_out
+set power_out [get_ports {power_index[*] power_pol0[*] power_pol1[*]}]
+set_output_delay {*}$core -max 300 $power_out
 set_output_delay {*}$core -min -30 $power_out
+set_output_delay {*}$core -max 250 [get_ports power_valid]
+set_output_delay {*}$core -min -30 [get_ports power_valid]
 
 # Coefficient link
-set coef_out [get_ports {coef_valid coef_layer coef_last coef_zero coef_data[*] coef_exponent[*] coef_subband[*]}]
-set_output_delay {*}$core -max 100 $coef_out
+set coef_out [get_ports {coef_layer coef_last coef_zero coef_data[*] coef_exponent[*] coef_subband[*]}]
+set_output_delay {*}$core -max 300 $coef_out
 set_output_delay {*}$core -min -30 $coef_out
-set_input_delay {*}$core -max 150 [get_ports coef_ready]
+set_output_delay {*}$core -max 250 [get_ports coef_valid]
+set_output_delay {*}$core -min -30 [get_ports coef_valid]
+set_input_delay {*}$core -max 450 [get_ports coef_ready]
 set_input_delay {*}$core -min 10 [get_ports coef_ready]
 
 # Control and status
 set ctrl_in [get_ports {ctrl_valid ctrl_rank ctrl_command[*] ctrl_groups[*]}]
-set_input_delay {*}$core -max 150 $ctrl_in
+set_input_delay {*}$core -max 450 $ctrl_in
 set_input_delay {*}$core -min 10 $ctrl_in
 set status_out [get_ports {ctrl_ready status_busy status_done}]
-set_output_delay {*}$core -max 100 $status_out
+set_output_delay {*}$core -max 250 $status_out
 set_output_delay {*}$core -min -30 $status_out
 
 # Core reset

@@ -32,9 +32,9 @@ set core [at_mean_arrival core_clk]
 # Links to the top's register stations
 set link_in [get_ports {chan_valid chan_last chan_error chan_data[*] chan_subband[*] beam_valid beam_selected beam_index[*] beam_data[*] coef_ready ctrl_valid ctrl_rank ctrl_command[*] ctrl_groups[*]}]
 set link_out [get_ports {chan_ready beam_ready power_valid power_index[*] power_pol0[*] power_pol1[*] coef_valid coef_layer coef_last coef_zero coef_data[*] coef_exponent[*] coef_subband[*] ctrl_ready status_busy status_done}]
-set_input_delay {*}$core -max 150 $link_in
+set_input_delay {*}$core -max 450 $link_in
 set_input_delay {*}$core -min 10 $link_in
-set_output_delay {*}$core -max 100 $link_out
+set_output_delay {*}$core -max 300 $link_out
 set_output_delay {*}$core -min -30 $link_out
 
 # Core reset
@@ -42,7 +42,7 @@ set_input_delay {*}$core -max 350 [get_ports rst_n]
 set_input_delay {*}$core -min 10 [get_ports rst_n]
 
 # Scan chains
-set_input_delay {*}$core -max 1200 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 1600 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 1200 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 1600 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

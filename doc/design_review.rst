@@ -246,5 +246,5 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
    * - F9
      - The partition was closed to input delays of 150 ps and output delays of 100 ps, but the top's link paths, through the forcing gates and buffers to the partition pins, take up to 330 ps at SS (partition budget table, run R28).
      - high
-     - Open: the budgets and the top's link paths must be brought together, either by registers at the pins with nothing after them or by budgets that the partition is closed to again.
-     - ``make budgets``
+     - The partition is closed again to budgets taken from the routed top (R29: inputs up to 417 ps, outputs up to 251 ps, scan in shift up to 1,328.5 ps): inputs 450 ps, data outputs 300 ps, the seven reset-forced handshake outputs 250 ps, so that ``rst_n`` (350 ps) still reaches them within the cycle, and scan in ``shift`` 1,600 ps. The partition keeps the rest of the cycle, which asks more of it, not less (plan, Constraints).
+     - ``make budgets`` on run R30

@@ -446,8 +446,8 @@ Each partition's ports are registered inside it, and the top end of each link is
      - Output window
    * - ``chan_``, ``beam_``, ``power_``, ``coef_``, ``ctrl_``, ``status_``
      - both
-     - 10 to 150 ps
-     - -30 to 100 ps
+     - 10 to 450 ps
+     - -30 to 300 ps
    * - ``rst_n``
      - both
      - 10 to 350 ps
@@ -458,8 +458,8 @@ Each partition's ports are registered inside it, and the top end of each link is
      - 0 to 500 ps
    * - ``scan_in``, ``scan_out``
      - shift
-     - 0 to 1,200 ps
-     - 0 to 1,200 ps
+     - 0 to 1,600 ps
+     - 0 to 1,600 ps
 
 In run R27 the partition's port registers are clocked 292.6 ps (SS), 219.9 ps (TT) and 179.2 ps (FF) after its ``core_clk`` pin on average. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R27 the worst link register group is 26.4 ps from them at SS and 15.2 ps at FF.
 

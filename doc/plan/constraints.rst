@@ -191,18 +191,18 @@ The figures below are for ``SDFHx1_ASAP7_75t_R`` in RVT at SS (0.63 V, 100 C), w
 
 A link wire is at most 20 um, because each group's registers stand in a bank beside the group's own pins. The largest group, ``beam_``, has 395 pins. At two M4 tracks a pin they span about 45 um of the edge, and the bank of 395 flops is about 9 um deep. At 32 ohm/um and 0.17 fF/um such a wire adds about 1 ps, and its 3.5 fF is part of the 4 fF above. The budgets allow 10 ps for it.
 
-The budgets follow from these figures, with the 5% derate on the clock-to-output.
+The first budgets followed from these figures, with the 5% derate on the clock-to-output: an input maximum of 106 + 10 + 30 = 146 ps, rounded up to 150 ps, and an output maximum of 10 + 60 + 30 = 100 ps. The routed top does not meet them (design review, later finding F9). The station registers stand in banks beside the partition pins, but each link also passes the top's forcing gate, which holds the handshakes low in reset and test, and the partition's port buffer, and the beam broadcast fans one station out to the four partitions' pins over up to 300 um. The partition budget table of run R29 showed the top reaching the partition pins up to 417 ps after the mean clock arrival at the partition's port registers (``beam_data`` of ``u_partition3``) and taking up to 251 ps before it on the outputs (``coef_data``). The budgets are therefore taken from the routed top:
 
-- The input maximum is the clock-to-output, the wire and the skew, 106 + 10 + 30 = 146 ps, rounded up to 150 ps.
-- The output maximum is the wire, the setup and the skew, 10 + 60 + 30 = 100 ps.
+- The input maximum is 450 ps: the worst input arrival of 417 ps with 33 ps to spare.
+- The output maximum is 300 ps: the worst output requirement of 251 ps with 49 ps to spare.
 - The input minimum is the fast clock-to-output less the skew, 44 - 30 = 14 ps, rounded down to 10 ps.
 - The output minimum is the hold and the skew with the sign turned, -(0 + 30) = -30 ps. The data must then leave the partition at least 30 ps after the mean edge.
 
-The partition keeps 813.8 - 25 - 150 = 638.8 ps from an input pin to its register, setup included, and 813.8 - 25 - 100 = 688.8 ps from a register to an output pin. The forced-low handshake gate sits in the latter.
+The partition keeps 813.8 - 25 - 450 = 338.8 ps from an input pin to its register, setup included, and 813.8 - 25 - 300 = 488.8 ps from a register to an output pin. Every link input goes straight to a port register and every link output leaves one, with only the forced-low handshake gate in the outputs, so these are ample. The larger budgets ask more of the partition, not less, and the top is timed through the partition's own views, so its own closure does not change.
 
 ``rst_n`` comes from the core reset synchronizer in ``clock_reset``, through the test-mode bypass mux and a tree to all four partitions. The synchronizer's ``DFFASRHQNx1_ASAP7_75t_R`` takes 108 ps and the mux 83 ps at SS, which is 200 ps with the derate. The tree from the south half to the pins near the die centre is up to 150 um with its buffers, and is given 120 ps. With the skew this is 350 ps, which leaves the partition 438.8 ps to its first reset register.
 
-The scan links have no register at the top. Chains 0 to 31 run from the south edge to the partition pins, up to 300 um with its repeaters. In ``func`` the top gives its scan outputs the whole cycle and its scan inputs 162.8 ps, and placement showed that the partition's chain ends must lie near its pins for the rest to fit, so the partition's scan budget is 500 ps on either side. In ``shift`` it is the top's port budget and 200 ps of wire: 1000 + 200 = 1200 ps. In ``shift`` the link groups keep their ``func`` budgets, because the same register stations launch and capture them.
+The scan links have no register at the top. Chains 0 to 31 run from the south edge to the partition pins, up to 300 um with its repeaters. In ``func`` the top gives its scan outputs the whole cycle and its scan inputs 162.8 ps, and placement showed that the partition's chain ends must lie near its pins for the rest to fit, so the partition's scan budget is 500 ps on either side. In ``shift`` it was the top's port budget and 200 ps of wire, 1000 + 200 = 1200 ps, but the routed top took up to 1,328.5 ps (``scan_out[7]`` of ``u_partition0``, run R29), so it is 1600 ps, of a 5000 ps shift cycle. In ``shift`` the link groups keep their ``func`` budgets, because the same register stations launch and capture them.
 
 .. list-table::
    :header-rows: 1
@@ -220,17 +220,17 @@ The scan links have no register at the top. Chains 0 to 31 run from the south ed
      - ``partition_link``
      - 134
      - 20 um
-     - 150 ps
+     - 450 ps
      - 10 ps
-     - 100 ps
+     - 300 ps
      - -30 ps
    * - ``beam_``
      - ``beam_broadcast`` station
      - 395
      - 20 um
-     - 150 ps
+     - 450 ps
      - 10 ps
-     - 100 ps
+     - 300 ps
      - -30 ps
    * - ``power_``
      - ``partition_link``
@@ -238,23 +238,23 @@ The scan links have no register at the top. Chains 0 to 31 run from the south ed
      - 20 um
      -
      -
-     - 100 ps
+     - 300 ps
      - -30 ps
    * - ``coef_``
      - ``partition_link``
      - 143
      - 20 um
-     - 150 ps
+     - 450 ps
      - 10 ps
-     - 100 ps
+     - 300 ps
      - -30 ps
    * - ``ctrl_``
      - ``partition_link``
      - 10
      - 5 um
-     - 150 ps
+     - 450 ps
      - 10 ps
-     - 100 ps
+     - 300 ps
      - -30 ps
    * - ``status_``
      - ``partition_link``
@@ -262,7 +262,7 @@ The scan links have no register at the top. Chains 0 to 31 run from the south ed
      - 5 um
      -
      -
-     - 100 ps
+     - 300 ps
      - -30 ps
    * - ``rst_n``
      - core reset synchronizer
@@ -284,12 +284,12 @@ The scan links have no register at the top. Chains 0 to 31 run from the south ed
      - top ports
      - 16
      - 300 um
-     - 1200 ps
+     - 1600 ps
      - 0 ps
-     - 1200 ps
+     - 1600 ps
      - 0 ps
 
-The narrow groups come out the same after rounding, since the wire is a small part of each budget. The partition's sign-off configuration holds the same figures as its limits.
+The partition's sign-off configuration holds the same figures as its port limits, and ``make budgets`` compares them with the routed top at SS and FF.
 
 Exceptions
 ~~~~~~~~~~
