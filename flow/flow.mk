@@ -177,7 +177,7 @@ $(LEVEL_DIR)/grt/$(LEVEL).odb: $(LEVEL_DIR)/grt/inputs.sha256
 # Detailed routing, timing repair on the routed wires, and fillers. The count of the
 # router's DRC violations is kept for CI, which fails on it unless it is listed.
 ROUTE_SCRIPTS = $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(FLOW_REPO)/flow/scripts/route_eco.tcl
-ROUTE_SETTINGS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS ECO_HOLD_MARGIN
+ROUTE_SETTINGS = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_ROUNDS
 $(LEVEL_DIR)/route/inputs.sha256: $(LEVEL_DIR)/grt/$(LEVEL).odb FORCE
 	$(call stamp,$@,$(LEVEL_DIR)/grt/inputs.sha256 $(ROUTE_SCRIPTS),$(ROUTE_SETTINGS))
 

@@ -76,6 +76,8 @@ export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_ROUNDS = 2
 export SETUP_SLACK_MARGIN = 0
 
 # Routing and GDS, the memories have no layout of their own

@@ -87,6 +87,8 @@ export PARTITION_LATENCY = $(PARTITION_VIEWS)/csi_partition_slow.latency
 # short of the middle of the 30 ps window.
 export PARTITION_CLOCK_TOLERANCE = 28
 export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_ROUNDS = 2
 export SETUP_SLACK_MARGIN = 0
 
 # Global routing without its own repair: the repair for slew over the

@@ -41,26 +41,69 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: worst setup slack %.1f ps, hold %.1f ps before repair" $setup_before $hold_before]
 
-# Repair slew and load, then hold and setup, and route only what changed
-# test_mode is freed for the repair of slew and load, since its cone switches in the
-# shift mode while the flow's constraints hold it at 0.
-global_route -start_incremental
-set test_mode [get_ports -quiet test_mode]
-if { [llength $test_mode] } { unset_case_analysis $test_mode }
-repair_design -verbose
-if { [llength $test_mode] } { set_case_analysis 0 $test_mode }
-if { [worst_slack -min] < 0 } {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# The repair leaves hold misses at output ports whose last gate feeds the port
+# buffer straight (the reset-forced handshakes). Put a delay cell ahead of each
+# such port buffer, at most three a port, until the port meets hold with the
+# repair's margin.
+proc mend_output_hold { } {
+  set mended 0
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set ports {}
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      set port [get_ports -quiet $name]
+      if { [llength $port] && [get_property $port direction] eq "output" } { lappend ports $port }
+    }
+    if { ![llength $ports] } { break }
+    foreach port $ports {
+      set port_name [get_full_name $port]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+      if { [llength $driver] != 1 } { error "eco: output $port_name has no single driver" }
+      set buffer_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if { [llength $buffer_input] != 1 } { continue }
+      set label [regsub -all {[^A-Za-z0-9_]} $port_name _]
+      insert_buffer -load_pins [list [get_full_name $buffer_input]] -buffer_cell $::env(ECO_HOLD_CELL) \
+        -buffer_name ${label}_hold_delay -net_name ${label}_hold_delay
+      incr mended
+    }
+    estimate_parasitics -placement
+  }
+  puts "eco: $mended delay cells ahead of output port buffers for hold"
 }
-if { [worst_slack -max] < 0 } {
-  repair_timing -setup -verbose
+# One round: repair slew and load, then hold and setup, and route only what
+# changed. Output ports get their delay cells first, so that the hold repair
+# does not spend buffers and resizes on them. test_mode is freed for the repair
+# of slew and load, since its cone switches in the shift mode while the flow's
+# constraints hold it at 0.
+proc eco_round { round } {
+  global_route -start_incremental
+  set test_mode [get_ports -quiet test_mode]
+  if { [llength $test_mode] } { unset_case_analysis $test_mode }
+  repair_design -verbose
+  if { [llength $test_mode] } { set_case_analysis 0 $test_mode }
+  if { [worst_slack -min] < 0 } {
+    mend_output_hold
+  }
+  if { [worst_slack -min] < 0 } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  if { [worst_slack -max] < 0 } {
+    repair_timing -setup -verbose
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  route_faulty_nets
+  extract_for_timing
+  puts [format "eco: round %d ends at setup slack %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
 }
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-route_faulty_nets
-extract_for_timing
+
+# Rerouting moves slack a little, so a second round takes what the first left
+for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  if { [worst_slack -max] >= 0 && [worst_slack -min] >= 0 } { break }
+  eco_round $round
+}
 
 puts [format "eco: worst setup slack %.1f ps, hold %.1f ps after repair" [worst_slack -max] [worst_slack -min]]
 if { ![design_is_routed] } {
