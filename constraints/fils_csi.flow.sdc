@@ -24,3 +24,14 @@ set_input_delay {*}$reference -min 0 -add_delay $scan_enable
 set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks {fe_clk ref_clk}]
 set_false_path -from [get_clocks fe_clk] -through $scan_enable -to [get_clocks {core_clk ref_clk}]
 set_false_path -from [get_clocks ref_clk] -through $scan_enable -to [get_clocks {core_clk fe_clk}]
+
+# Die input margin
+# Flat timing counts the die's port budgets from the mean core_clk arrival at
+# all registers, the partitions' included, and that mean lies up to 35 ps after
+# the mean of the top's own registers, which the top's sign-off counts from
+# (run R29: 643.2 against about 608 ps at SS). A later reference makes the
+# inputs arrive later, so the flow closes the core_clk inputs 45 ps later than
+# their budgets, and flat timing meets them too. Outputs and hold only gain
+# from the later reference.
+set_input_delay {*}$core -max [expr { 370 + 45 }] $chest_in
+set_input_delay {*}$core -max [expr { 300 + 45 }] [get_ports csi_ready]
