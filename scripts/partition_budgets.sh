@@ -151,7 +151,8 @@ table=$out/partition_budgets.txt
   echo "delay that the top leaves it, both counted from the mean clock arrival at the"
   echo "partition's port registers, with the clock network timed without derate."
   echo "Slack is budget less actual for setup, and actual less budget for hold. Idle"
-  echo "pins are held by case analysis, tied or left open at the top."
+  echo "pins are held by case analysis, tied or left open at the top. An output group"
+  echo "that the top leaves open on every pin is unused there and has no budget to meet."
   echo
   printf '%-5s %-6s %-5s %-8s %-3s %-12s %4s %7s %7s %7s  %-22s %s\n' \
     Mode Corner Check Group Dir Instance Pins Budget Actual Slack "Worst pin" Verdict
@@ -163,7 +164,7 @@ table=$out/partition_budgets.txt
 } > "$out/partition_budgets.csv"
 
 rows=$(grep -c . "$out/rows.tsv")
-faults=$(awk -F '\t' '$12 !~ /^(met|held)/' "$out/rows.tsv" | wc -l)
+faults=$(awk -F '\t' '$12 !~ /^(met|held|unused at the top)/' "$out/rows.tsv" | wc -l)
 worst=$(awk -F '\t' '$10 ~ /^-?[0-9]/ && (best == "" || $10 + 0 < best + 0) { best = $10; where = $11 " of " $6 " in " $1 " " $2 " " $3 }
   END { if (best == "") print "none"; else print best " ps at " where }' "$out/rows.tsv")
 summary="budgets: $rows rows, $faults failing, worst slack $worst"

@@ -343,11 +343,17 @@ foreach instance $partitions {
       # Name the row's verdict, faults first
       set held_only [expr { ![llength $faults] && $timed == 0
                             && [llength [lsearch -all -inline -not -regexp $idle {^\S+=[01]$}]] == 0 }]
+      # An output group that the top leaves open everywhere is unused there, as the
+      # plan's top section says of status_; an input left open is no such case
+      set open_only [expr { ![llength $faults] && $timed == 0 && $direction eq "out"
+                            && [llength [lsearch -all -inline -not -regexp $idle {^\S+ open$}]] == 0 }]
       if { [llength $faults] } {
         set verdict [lindex $faults 0]
         if { [llength $faults] > 1 } { append verdict " and [expr { [llength $faults] - 1 }] more faults" }
       } elseif { $held_only } {
         set verdict "held ([join $idle {, }])"
+      } elseif { $open_only } {
+        set verdict "unused at the top ([join $idle {, }])"
       } elseif { $timed == 0 } {
         set verdict "no timed pin ([join $idle {, }])"
       } elseif { [lindex $worst 0] < 0 } {
