@@ -237,10 +237,10 @@ equiv: $(LEVEL_DIR)/final/$(LEVEL).gds
 CLOCK_PARTITION_DIR = $(if $(filter fils_csi,$(LEVEL)),REPORT_PARTITION_DIR=$(BUILD_DIR)/csi_partition/reports/clocks)
 clocks: $(LEVEL_DIR)/final/$(LEVEL).gds
 	@echo "flow: $(LEVEL) clock report"
-	@$(foreach corner,$(CORNERS),$(call ORFS_SCRIPT,$(DESIGN_CONFIG),$(WORK),$(FLOW_REPO)/flow/scripts/clock_report.tcl,clocks_$(corner)) \
+	@failed=0; $(foreach corner,$(CORNERS),$(call ORFS_SCRIPT,$(DESIGN_CONFIG),$(WORK),$(FLOW_REPO)/flow/scripts/clock_report.tcl,clocks_$(corner)) \
 	  CORNERS=$(corner) REPORT_DIR=$(LEVEL_DIR)/reports/clocks $(CLOCK_PARTITION_DIR) \
-	  > $(LOGS)/clocks_$(corner).log 2>&1 || { tail -n 20 $(LOGS)/clocks_$(corner).log; false; }; \
-	  grep '^clock:' $(LOGS)/clocks_$(corner).log;) true
+	  > $(LOGS)/clocks_$(corner).log 2>&1 || { tail -n 20 $(LOGS)/clocks_$(corner).log; failed=1; }; \
+	  grep '^clock:' $(LOGS)/clocks_$(corner).log;) test $$failed = 0
 
 # Worst paths of a saved stage, for reading by hand
 STAGE ?= place

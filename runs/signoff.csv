@@ -1,19 +1,19 @@
 name,figure,value
 csi_partition,bench_lanes,3
 csi_partition,bench_projection_cycles,176654
-csi_partition,cell_area_um2,24700.9
+csi_partition,cell_area_um2,24552.1
 csi_partition,core_area_um2,54534.3
 csi_partition,die_area_um2,55606.5
 csi_partition,excepted_endpoints,0
 csi_partition,exceptions,4
-csi_partition,hold_slack_ns,0.00524
+csi_partition,hold_slack_ns,0.004703
 csi_partition,period_ns,0.8138
-csi_partition,power_mw,134.095
+csi_partition,power_mw,134.73
 csi_partition,projection_lane_cycles,529962
-csi_partition,setup_slack_ns,0.031803
-csi_partition,synth_cells,136883
+csi_partition,setup_slack_ns,0.008635
+csi_partition,synth_cells,136767
 csi_partition,timed_endpoints,121650
-csi_partition,wire_length_um,1.13157e+06
+csi_partition,wire_length_um,1.15009e+06
 fils_csi,bench_cycles,279922
 fils_csi,bench_cycles_per_report,139961
 fils_csi,bench_input_beats,290
