@@ -207,7 +207,7 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - The sign-off RTL check reads the partition's RTL into simple gates before it compares. Its reader was killed at 47.7 GB on the partition alone (run R27), and the eigensolver alone was still in its process passes after 8.5 minutes, while every other unit read in 1 to 6 s. A second reader stopped at a ``return`` inside a function (``mac_lane``).
      - high
      - The eigensolver's processes that loop over tables, evaluate constant functions per element and select dynamically are written so that they elaborate cheaply, with the same function, proved equal to the old RTL by the equivalence tool; every file parses in both readers.
-     - The partition's rtl check, run alone
+     - The partition's rtl check, run alone on R30: 21 min, 4.8 GB, and passing in the whole sign-off run
    * - F2
      - The eight SRAMs' clock pins hang on register leaves and slow them to 153 ps of slew at SS; sign-off reads 73.3 ps at TT on 184 clock pins against 60 ps (run R27).
      - medium
@@ -247,4 +247,24 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - The partition was closed to input delays of 150 ps and output delays of 100 ps, but the top's link paths, through the forcing gates and buffers to the partition pins, take up to 330 ps at SS (partition budget table, run R28).
      - high
      - The partition is closed again to budgets taken from the routed top (R29: inputs up to 417 ps, outputs up to 251 ps, scan in shift up to 1,328.5 ps): inputs 450 ps, data outputs 300 ps, the seven reset-forced handshake outputs 250 ps, so that ``rst_n`` (350 ps) still reaches them within the cycle, and scan in ``shift`` 1,600 ps. The partition keeps the rest of the cycle, which asks more of it, not less (plan, Constraints).
-     - ``make budgets`` on run R30
+     - ``make budgets`` on run R30: 136 rows, none failing, worst +20.3 ps
+   * - F10
+     - The rtl check finds that 40 registers of the tridiagonal solver's program fetch (``current``, ``pc``) have next states that differ from the RTL's from some start states (run R30). Synthesis reworks that fetch, and the check compares register by register.
+     - low
+     - The flow's equivalence check proves the routed netlist equal to the RTL from reset at all 252 outputs and 1,256 macro inputs, and the registers are listed as retimed in the partition's configuration, where their fan-out rests on the check's random runs.
+     - The flow's equivalence check; the partition's rtl check on R30
+   * - F11
+     - Seven partition handshake outputs pass the gate that holds them low in reset, so ``rst_n`` reaches them in the same cycle. With 350 ps on ``rst_n`` and 300 ps on the outputs the partition missed setup by 10.5 ps at ``beam_ready``, and its hold repair could not mend the short feedthrough at FF (-0.9 ps at ``coef_valid``).
+     - medium
+     - The handshake outputs are closed at 250 ps, and the routed-layout repair puts a delay cell ahead of the port buffer of each output that misses hold, before the general hold repair, with a second round for what rerouting moves.
+     - The partition's slack check on R30 (+8.6 ps, hold +4.7 ps)
+   * - F12
+     - The own clock report stopped at the first corner that failed, so the partition's fast-corner report was missing and the top's report at FF failed for want of it rather than on its figures.
+     - low
+     - The report runs every corner, one session each, and fails at the end.
+     - ``make clocks`` on R30
+   * - F13
+     - The sign-off drop check at the top puts each partition's whole current (192.5 mA) into one node at the middle of each of its 31 supply straps, and reads 5.74% on VDD and 6.36% on VSS against 2% (run R30), while the partition's cells draw that current along the straps.
+     - medium
+     - Listed as a fault of the command. An own check runs the same solver with the partition's straps cut into 5.4 um pieces: 1.20% and 1.89% on the top's grid, and at most 1.96% and 2.60% at the partitions with their own drop added, which stays open on VSS.
+     - ``make drop`` on R30, which reproduces the command's figures with the straps left whole

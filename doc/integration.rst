@@ -175,19 +175,19 @@ The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at
      - Measured
    * - Static drop on ``VDD``, top
      - 2.0%
-     - 1.19% (run R27)
+     - sign-off check 5.74% (run R30), with each partition's current in one node at the middle of each supply strap; own check with the current along the straps 1.20% on the top's grid, at most 1.96% at the partitions with their own drop (run R30)
    * - Static drop on ``VSS``, top
      - 2.0%
-     - 1.88% (run R27)
+     - sign-off check 6.36% (run R30), as above; own check 1.89% on the top's grid, at the PLL, and at most 2.60% at the partitions with their own drop (run R30), open
    * - Static drop on ``VDDPLL``
      - 2%
      - 0.03% (run R27)
-   * - Static drop on ``VDD``, partition
+   * - Static drop on ``VDD`` and ``VSS``, partition
      - 1.0%
-     - 1.72% (run R26), not judged since the straps over the register file were added in run R27
+     - 0.76% and 0.71% (run R30)
    * - Power of the block
      - no limit
-     - 52.1 mW (run R27), with the partitions counted by their timing views only
+     - 591.3 mW (run R30), each partition at 134.7 mW from its own sign-off run
 
 Clocks
 ------
@@ -461,7 +461,7 @@ Each partition's ports are registered inside it, and the top end of each link is
      - 0 to 1,600 ps
      - 0 to 1,600 ps
 
-In run R27 the partition's port registers are clocked 292.6 ps (SS), 219.9 ps (TT) and 179.2 ps (FF) after its ``core_clk`` pin on average. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R27 the worst link register group is 26.4 ps from them at SS and 15.2 ps at FF.
+In run R30 the partition's port registers are clocked 292.6 ps (SS), 220.4 ps (TT) and 180.1 ps (FF) after its ``core_clk`` pin on average. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R30 the worst link register is 9.0 ps from them at SS and 9.1 ps at FF. The budgets above hold against the routed top of run R30 with 20.3 ps to spare at worst (``power_valid``, SS).
 
 Views
 -----
@@ -502,7 +502,7 @@ Estimates
 The kit's memory views (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_64x64``) are abstracts without layout, with a typical timing corner only. The following figures rest on them and are estimates.
 
 - The timing of paths into or out of a memory, at both levels and at all corners. These cells are derated by 10% each way to stand in for the missing corners, and any slack that such a path sets is an estimate.
-- The power of the block (52.1 mW in run R27) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
+- The power of the block (591.3 mW in run R30) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
 - The design rule and layout-versus-schematic checks, which stop at the abstracts of the memories and of the PLL.
 - The outline, because it is sized with the memories' abstracts.
 

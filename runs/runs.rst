@@ -297,3 +297,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0, 0
      - 158,993 and 46,983 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
+   * - R30
+     - 7112265 (RTL 27f1785)
+     - partition and top
+     - GDS
+     - +1.0, 0.0
+     - 0, 0
+     - +3.9, +16.8
+     - 0
+     - 0, 0
+     - 159,542 and 45,724 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
