@@ -93,6 +93,21 @@ foreach strap [boxes_on $vddpll $m9] {
 if { $count != 2 } { error "bumps: VDDPLL has $count straps over the PLL, not 2" }
 puts "bumps: VDDPLL $count pins on M9"
 
+# Two bumps feed the PLL's own ground straps, one on each, so that its ground
+# current need not cross the ring to the die's grid first: with the joins
+# above the ring alone, the PLL's ground rose 1.89% (own drop check, run R30)
+set count 0
+foreach strap [boxes_on $vss $m9] {
+  if { [$strap xMin] < [$pll_box xMin] || [$strap xMax] > [$pll_box xMax] || [$strap yMax] > [$pll_box yMax] } {
+    continue
+  }
+  set middle [expr { ([$strap yMin] + [$strap yMax]) / 2 }]
+  add_pin $block $vss [$strap xMin] [expr { $middle - $length / 2 }] [$strap xMax] [expr { $middle + $length / 2 }] $m9
+  incr count
+}
+if { $count != 2 } { error "bumps: VSS has $count straps over the PLL, not 2" }
+puts "bumps: VSS $count pins on M9 over the PLL"
+
 # Cut a supply net's shapes on the given layers out of a box, keeping the pieces
 # of each strap on either side of it, and remove the vias inside it that land on them
 proc cut_supply { net layers x1 y1 x2 y2 } {
