@@ -266,5 +266,5 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
    * - F13
      - The sign-off drop check at the top puts each partition's whole current (192.5 mA) into one node at the middle of each of its 31 supply straps, and reads 5.74% on VDD and 6.36% on VSS against 2% (run R30), while the partition's cells draw that current along the straps.
      - medium
-     - Listed as a fault of the command. An own check runs the same solver with the partition's straps cut into 5.4 um pieces: 1.20% and 1.89% on the top's grid, and at most 1.96% and 2.60% at the partitions with their own drop added, which stays open on VSS.
-     - ``make drop`` on R30, which reproduces the command's figures with the straps left whole
+     - Listed as a fault of the command. An own check runs the same solver with the partition's straps cut into 5.4 um pieces: 1.20% and 1.89% on the top's grid (R30), the latter at the PLL, whose ground reached the die's only across its ring. With a ground bump on each of the PLL's straps, 1.20% and 1.28% on the grid and at most 1.96% and 1.99% at the partitions with their own drop added (R30b).
+     - ``make drop`` on R30 and R30b; with the straps left whole it reproduces the command's figures and fails

@@ -130,8 +130,8 @@ The block has three supplies. ``VDD`` and ``VSS`` feed the core from a bump arra
      - On the ``VDD`` straps of M9, 16 um of strap each, one every 43.2 um along a strap, staggered by half of that from strap to strap
    * - ``VSS``
      - 0 V
-     - 287
-     - As for ``VDD``, on the ``VSS`` straps
+     - 289
+     - 287 as for ``VDD``, on the ``VSS`` straps, and two over the PLL on its own ground straps, 4 x 16 um each, centred at (378.348, 31.776) and (398.348, 31.776) um
    * - ``VDDPLL``
      - 0.7 V
      - 2
@@ -162,7 +162,7 @@ The block has three supplies. ``VDD`` and ``VSS`` feed the core from a bump arra
      - 20.0 um
      - Two ``VDDPLL`` and two ``VSS`` straps joined to the PLL's M8 pins
 
-Below M7 the top has rails on M1 and M2 and straps on M5 and M6 in the strips, and each partition has its own grid on M1, M2, M5 and M6. The ``VDD`` straps stop at the PLL ring on all layers. The two ``VSS`` straps over the PLL (x = 378.348 and 398.348 um) are carried north across the ring on M9 and joined to the die's ``VSS`` grid on M8 at y = 58.160 um.
+Below M7 the top has rails on M1 and M2 and straps on M5 and M6 in the strips, and each partition has its own grid on M1, M2, M5 and M6. The ``VDD`` straps stop at the PLL ring on all layers. The two ``VSS`` straps over the PLL (x = 378.348 and 398.348 um) each carry a bump of their own, and are carried north across the ring on M9 and joined to the die's ``VSS`` grid on M8 at y = 58.160 um.
 
 The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at the top and 1% in a partition, and 2% on ``VDDPLL``. The drop analysis is static, with the bump pins as ideal sources. It takes the logic's switching activity from a bench run without cell delays, and it draws fixed loads at the macros, with the memories at one access per cycle. These are 2.5 mW for each ``fakeram_256x128``, 1.5 mW for the ``fakeram_256x64`` and 3 mW for the PLL at the top, and 1.0 mW for each ``fakeregfile_64x64`` in a partition.
 
@@ -175,10 +175,10 @@ The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at
      - Measured
    * - Static drop on ``VDD``, top
      - 2.0%
-     - sign-off check 5.74% (run R30), with each partition's current in one node at the middle of each supply strap; own check with the current along the straps 1.20% on the top's grid, at most 1.96% at the partitions with their own drop (run R30)
+     - sign-off check 5.74% (run R30), with each partition's current in one node at the middle of each supply strap; own check with the current along the straps 1.20% on the top's grid, at most 1.96% at the partitions with their own drop (runs R30 and R30b)
    * - Static drop on ``VSS``, top
      - 2.0%
-     - sign-off check 6.36% (run R30), as above; own check 1.89% on the top's grid, at the PLL, and at most 2.60% at the partitions with their own drop (run R30), open
+     - sign-off check 6.36% (run R30), as above; own check 1.28% on the top's grid and at most 1.99% at the partitions with their own drop, after two ground bumps were put on the PLL's straps (run R30b; 1.89% at the PLL before them)
    * - Static drop on ``VDDPLL``
      - 2%
      - 0.03% (run R27)

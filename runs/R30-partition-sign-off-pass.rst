@@ -103,7 +103,19 @@ The top's sign-off ``power`` and ``ir`` checks, with each partition at the 134.7
 - Own check (``scripts/top_drop.sh``, ``make drop``): the same solver in OpenROAD, on the routed top, with the same instance powers (the top's cells from the check's power run, the memories and the PLL with the limits' added loads, the partitions at their recorded power), the kit's resistances, and a run-time copy of the partition's abstract whose M6 supply straps are cut into 5.4 um pieces. Results: 1.20% on VDD (at a grid bank) and 1.89% on VSS (at the PLL) on the top's grid. With the straps left whole it gives 5.73% and 6.36%, the command's figures, and fails.
 - The solver reports one node of each partition's pins, not its worst, so the own check bounds the partitions by the worst drop anywhere on the top's grid plus the partition's own drop: 1.96% on VDD (met) and 2.60% on VSS (missed). Listed as ``top_drop``. The VSS worst is at the PLL, whose 3 mW ground joins the die's only through the straps above its ring; more ground joins there, or a ground bump on the PLL's own straps, are the next changes.
 
-The top grid was not changed in this run.
+R30b: ground bumps on the PLL's straps
+--------------------------------------
+
+Commit ``48c1055``. The own check's worst ground point was the PLL (1.89%), whose two ``VSS`` straps on M9 reached the die's ground only across the ring, through the joins to the first M8 ground strap north of it. Each of them now carries a 16 um bump over the PLL, as each ``VDDPLL`` strap does. The top was rebuilt from its floorplan on 8 threads (R30's top ran on 6): its netlist is identical to R30's, and its DEF differs only in the two new ``VSS`` pins, so R30's timing, flat timing, budget, clock and layout figures hold for it. The layout and floorplan checks pass again.
+
+.. code-block:: text
+
+   VDD  top's cells and macros: 1.20% at u_beam_grid.u_bank2.u_macro (389.4, 342.4 um), at most 2%: met
+   VDD  partitions: at most 1.20% on the top's grid + the partition's own 0.76% = 1.96%, at most 2%: met
+   VSS  top's cells and macros: 1.28% at _40948_ (399.1, 383.9 um), at most 2%: met
+   VSS  partitions: at most 1.28% on the top's grid + the partition's own 0.71% = 1.99%, at most 2%: met
+
+The own check passes, with 0.01% to spare on ``VSS`` at its bound, which adds the partition's worst drop to the grid's worst anywhere. The sign-off ir check on R30b: R30B_IR.
 
 Not run
 -------

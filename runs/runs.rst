@@ -307,3 +307,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0, 0
      - 159,542 and 45,724 cells, dies 330.0 x 168.5 and 773.3 x 386.6 um
+   * - R30b
+     - 48c1055
+     - top
+     - GDS
+     - 0.0
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 45,724 cells; R30's netlist, with two ground bumps over the PLL

@@ -262,7 +262,7 @@ Power grid
 
 The vias from M6 to M7 are cut at a 0.078 um pitch and those from M8 to M9 at 0.114 um, because the kit's default via arrays break the deck's cut spacing there. The M9 supply pins stand for the bump array. Each is 16 um of strap, one every 43.2 um along each strap, and the rows of neighbouring straps are staggered by half of that.
 
-``VDDPLL`` has a grid of its own over the PLL, two ``VDDPLL`` and two ``VSS`` straps on M9, 4 um wide at a 20 um pitch, joined to the PLL's M8 pins. Each ``VDDPLL`` strap carries one 16 um pin, the PLL's two dedicated bumps. The top's straps stop at the PLL's 8 um ring on M7, M8 and M9, so no ``VDD`` strap reaches it. Because the ground is shared, each ``VSS`` strap over the PLL is carried north across the ring on M9 to the first ``VSS`` strap on M8, and joined there by a via.
+``VDDPLL`` has a grid of its own over the PLL, two ``VDDPLL`` and two ``VSS`` straps on M9, 4 um wide at a 20 um pitch, joined to the PLL's M8 pins. Each ``VDDPLL`` strap carries one 16 um pin, the PLL's two dedicated bumps. The top's straps stop at the PLL's 8 um ring on M7, M8 and M9, so no ``VDD`` strap reaches it. Because the ground is shared, each ``VSS`` strap over the PLL is carried north across the ring on M9 to the first ``VSS`` strap on M8, and joined there by a via. Each also carries a 16 um ground bump over the PLL: with the joins alone the PLL's 3 mW raised its ground by 1.89% in the top's drop (run R30), and with the bumps the worst point of the top's ground grid is 1.28% (run R30b).
 
 Scan
 ~~~~
