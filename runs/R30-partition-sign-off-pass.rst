@@ -115,7 +115,7 @@ Commit ``48c1055``. The own check's worst ground point was the PLL (1.89%), whos
    VSS  top's cells and macros: 1.28% at _40948_ (399.1, 383.9 um), at most 2%: met
    VSS  partitions: at most 1.28% on the top's grid + the partition's own 0.71% = 1.99%, at most 2%: met
 
-The own check passes, with 0.01% to spare on ``VSS`` at its bound, which adds the partition's worst drop to the grid's worst anywhere. The sign-off ir check on R30b: R30B_IR.
+The own check passes, with 0.01% to spare on ``VSS`` at its bound, which adds the partition's worst drop to the grid's worst anywhere. The sign-off ir check on R30b (VSS now over its 289 bump pins) still reads 5.74% on VDD and 6.36% on VSS, at the partitions' centres, as its model of the partitions' load predicts.
 
 Not run
 -------
