@@ -120,4 +120,9 @@ The own check passes, with 0.01% to spare on ``VSS`` at its bound, which adds th
 Not run
 -------
 
-The top's whole sign-off was not run on R30 (its last whole run is R27), nor its mutants check. The hand-off views (``make views``) were written on R30 by the flow, but their read-back target was not run.
+The top's whole sign-off was not run on R30 (its last whole run is R27), nor its mutants check. ``make views`` on R30 wrote and read back the partition's views, then stopped at the top's slow Liberty: the top's flow constraints source ``constraints/clock_reference.tcl`` beside them, and the views' work copy of the constraints lacks it. Listed as ``views``.
+
+Release run
+-----------
+
+``signoff run signoff/csi_partition.toml -j 4 --release`` on R30 (1 h 14 min, 18.9 GB at its largest process) ends ``SIGNOFF PASS csi_partition: 29 passed``, with the record check comparing all 17 recorded figures. Excerpt: ``runs/reports/R30-csi_partition-release.txt``.
