@@ -51,7 +51,11 @@ MODE_SDCS = $(sort $(foreach mode,$(MODES),$(call mode_files,$(mode))))
 
 VIEW_FILES = $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).lef $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL)_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).lib $(HANDOFF)/$(LEVEL)_$(corner).spef) \
-  $(addprefix $(HANDOFF)/,$(MODE_SDCS)) $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc)
+  $(addprefix $(HANDOFF)/,$(MODE_SDCS)) $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc) \
+  $(patsubst $(FLOW_REPO)/%,$(HANDOFF)/%,$(SDC_INCLUDES))
+
+# Tcl files that the constraints source beside them
+SDC_INCLUDES = $(wildcard $(FLOW_REPO)/constraints/*.tcl)
 
 handoff: readback
 
@@ -87,10 +91,14 @@ endif
 # Strip the driving cells from the timing model's constraints, because write_timing_model
 # would count the input driver into every arc and set_drive 0 does not override it
 MODEL_SDC_DIR = $(HANDOFF_WORK)/constraints
-MODEL_SDCS = $(patsubst $(FLOW_REPO)/constraints/%,$(MODEL_SDC_DIR)/%,$(wildcard $(FLOW_REPO)/constraints/$(LEVEL).*sdc))
+MODEL_SDCS = $(patsubst $(FLOW_REPO)/constraints/%,$(MODEL_SDC_DIR)/%,$(wildcard $(FLOW_REPO)/constraints/$(LEVEL).*sdc) \
+  $(SDC_INCLUDES))
 $(MODEL_SDC_DIR)/%.sdc: $(FLOW_REPO)/constraints/%.sdc
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+$(MODEL_SDC_DIR)/%.tcl: $(FLOW_REPO)/constraints/%.tcl
+	@mkdir -p $(@D)
+	@cp -p $< $@
 
 # Write the parasitics, and the timing model where the flow wrote none, one corner a session
 $(CORNER_VIEWS): $(FINAL_ODB) $(FLOW_SCRIPTS)/write_views.tcl $(if $(filter 1,$(WRITE_MODEL)),$(MODEL_SDCS))
@@ -143,6 +151,9 @@ lefs:
 
 # Copy the constraints of each mode, and write an SDC that reads them in the sign-off's order
 $(HANDOFF)/constraints/%.sdc: $(FLOW_REPO)/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp -p $< $@
+$(HANDOFF)/constraints/%.tcl: $(FLOW_REPO)/constraints/%.tcl
 	@mkdir -p $(@D)
 	cp -p $< $@
 
