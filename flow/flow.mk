@@ -145,7 +145,7 @@ $(LEVEL_DIR)/place/$(LEVEL).odb: $(LEVEL_DIR)/place/inputs.sha256
 
 # Clock tree, with timing repair against the built tree
 CTS_SCRIPTS = $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FORWARD_CLOCK_TCL) $(FLOW_SDC) $(SDC_INCLUDES) $(FLOW_REPO)/flow/scripts/clock_groups.tcl $(PARTITION_LATENCY)
-CTS_SETTINGS = PNR_CTS_ARGS CTS_BUF_LIST MEMORY_CLOCK_BUFFERS FORWARD_DELAY_CELL FORWARD_PHASE_TARGET FORWARDED_CLOCKS PARTITION_CLOCK_TOLERANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT
+CTS_SETTINGS = PNR_CTS_ARGS CTS_BUF_LIST MEMORY_CLOCK_BUFFERS PORT_REGISTER_TOLERANCE PORT_REGISTER_RADIUS PORT_REGISTER_LEAF_LOAD FORWARD_DELAY_CELL FORWARD_PHASE_TARGET FORWARDED_CLOCKS PARTITION_CLOCK_TOLERANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT
 $(LEVEL_DIR)/cts/inputs.sha256: $(LEVEL_DIR)/place/$(LEVEL).odb FORCE
 	$(call stamp,$@,$(LEVEL_DIR)/place/inputs.sha256 $(CTS_SCRIPTS),$(CTS_SETTINGS))
 
@@ -252,6 +252,14 @@ paths:
 	  REPORT_STAGE=$(STAGE) REPORT_ODB=$(STAGE_DATABASE).odb REPORT_SDC=$(STAGE_DATABASE).sdc REPORT_DIR=$(LEVEL_DIR)/reports \
 	  > $(LOGS)/paths.log 2>&1 || { tail -n 20 $(LOGS)/paths.log; false; }
 	@grep 'report:' $(LOGS)/paths.log
+
+# One script of one's own on the level's work folder, for reading a database by hand
+.PHONY: probe
+probe:
+	@test -f "$(PROBE_SCRIPT)" || { echo "flow: PROBE_SCRIPT names no file"; false; }
+	@$(call ORFS_SCRIPT,$(DESIGN_CONFIG),$(WORK),$(abspath $(PROBE_SCRIPT)),probe) > $(LOGS)/probe.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/probe.log; false; }
+	@grep '^probe:' $(LOGS)/probe.log
 
 FORCE:
 

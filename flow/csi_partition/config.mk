@@ -72,6 +72,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 # Each SRAM's clock pin on a buffer of its own: on register leaves they slowed them to
 # 153 ps of slew at the slow corner, and 73 ps at the typical one on 184 pins (run R27)
 export MEMORY_CLOCK_BUFFERS = 1
+# Port registers more than 8 ps from their mean after the tree go to a leaf within 30 um whose
+# registers arrive within 4 ps of it and that drives fewer than 48 pins (cts_finish.tcl)
+export PORT_REGISTER_TOLERANCE = 8
+export PORT_REGISTER_RADIUS = 30
+export PORT_REGISTER_LEAF_LOAD = 48
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20

@@ -72,6 +72,96 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "tree: worst setup slack %.1f ps before repair, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
+# Move each port register that the tree left far from the port registers' mean to a nearby
+# leaf whose registers arrive nearer to it. The tree builder's skew bound holds the whole tree
+# (registers within 41 ps at SS on R30), not the port registers apart, which the plan holds
+# within 30 ps; on R30 one port register sat on a late leaf 15 ps above their mean at this
+# stage and ended 27.5 ps above it, routed, 33.2 ps from the earliest.
+if { [info exists ::env(PORT_REGISTER_TOLERANCE)] && $::env(PORT_REGISTER_TOLERANCE) ne "" } {
+  source $::env(FLOW_REPO)/flow/scripts/clock_groups.tcl
+  set scene [lindex $::env(CORNERS) 0]
+  set tolerance $::env(PORT_REGISTER_TOLERANCE)
+  set radius [expr { $::env(PORT_REGISTER_RADIUS) * [$block getDbUnitsPerMicron] }]
+  set register_pins [index_registers]
+  set port_pins [port_registers]
+  # Underated arrival of each register's clock pin, and the mean of each leaf's registers
+  set nominal {}
+  dict for {key value} [arrivals $register_pins] {
+    lassign $key key_scene key_clock pin
+    if { $key_scene ne $scene || $key_clock ne "core_clk" } { continue }
+    if { ![dict exists $value min] || ![dict exists $value max] } { continue }
+    dict set nominal $pin [expr { ([dict get $value min] + [dict get $value max]) / 2.0 }]
+  }
+  set leaf_sum {}
+  set leaf_count {}
+  set leaf_place {}
+  foreach pin $register_pins {
+    set name [get_full_name $pin]
+    if { ![dict exists $nominal $name] } { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net eq "NULL" } { continue }
+    set driver [leaf_driver_of $net]
+    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } { continue }
+    dict incr leaf_count [$net getName]
+    dict set leaf_sum [$net getName] [expr { [dict get $nominal $name] + \
+      ([dict exists $leaf_sum [$net getName]] ? [dict get $leaf_sum [$net getName]] : 0.0) }]
+    dict set leaf_place [$net getName] [$driver getLocation]
+  }
+  set values {}
+  foreach pin $port_pins {
+    if { [dict exists $nominal [get_full_name $pin]] } { lappend values [dict get $nominal [get_full_name $pin]] }
+  }
+  if { ![llength $values] } { error "tree: no core_clk arrival at the port registers at $scene" }
+  set port_mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  set spread [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]
+  puts [format "tree: %d port registers at %s, mean %.1f ps, spread %.1f ps before balancing" \
+    [llength $values] $scene $port_mean $spread]
+  set moved 0
+  foreach pin $port_pins {
+    set name [get_full_name $pin]
+    if { ![dict exists $nominal $name] } { continue }
+    set offset [expr { [dict get $nominal $name] - $port_mean }]
+    if { abs($offset) <= $tolerance } { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    set current [[$iterm getNet] getName]
+    lassign [[$iterm getInst] getLocation] x y
+    # The nearest leaf, within the radius, whose registers arrive within the tolerance of the mean
+    set best {}
+    set best_distance {}
+    dict for {leaf count} $leaf_count {
+      if { $leaf eq $current || $count >= $::env(PORT_REGISTER_LEAF_LOAD) } { continue }
+      set leaf_offset [expr { [dict get $leaf_sum $leaf] / $count - $port_mean }]
+      if { abs($leaf_offset) > $tolerance / 2.0 } { continue }
+      lassign [dict get $leaf_place $leaf] leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $distance > $radius } { continue }
+      if { $best_distance eq {} || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if { $best eq {} } {
+      puts [format "tree: %s %+.1f ps from the port registers' mean, no leaf nearer to it within reach" $name $offset]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    dict incr leaf_count $best
+    incr moved
+    puts [format "tree: %s %+.1f ps from the port registers' mean, moved from %s to %s (%.1f um)" $name $offset \
+      $current $best [expr { $best_distance / double([$block getDbUnitsPerMicron]) }]]
+  }
+  estimate_parasitics -placement
+  set values {}
+  dict for {key value} [arrivals $port_pins] {
+    if { [lindex $key 0] ne $scene || [lindex $key 1] ne "core_clk" } { continue }
+    lappend values [expr { ([dict get $value min] + [dict get $value max]) / 2.0 }]
+  }
+  puts [format "tree: %d port registers moved, spread %.1f ps after balancing" $moved \
+    [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]]
+}
+
 # Tap the forwarded clocks, where the level has them
 if { [info exists ::env(FORWARD_CLOCK_TCL)] && $::env(FORWARD_CLOCK_TCL) ne "" } {
   source $::env(FORWARD_CLOCK_TCL)
