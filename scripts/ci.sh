@@ -116,8 +116,11 @@ early_level() {
 ) &
 layout_job=$!
 
-# Mutants of the partition, beside the rest
-( step mutants mutants_csi_partition signoff_mutants csi_partition 45m ) &
+# Mutants of both levels, beside the rest
+(
+  step mutants mutants_csi_partition signoff_mutants csi_partition 45m
+  step mutants mutants_fils_csi signoff_mutants fils_csi 45m
+) &
 mutants_job=$!
 
 # Coverage of both levels' benches, beside the rest; the step names are the
@@ -144,11 +147,6 @@ step checks function_fils_csi signoff_function fils_csi
 wait $layout_job
 wait $mutants_job
 wait $coverage_job
-
-# The top's mutants are not run here: see signoff/pending
-if row=$(pending_row mutants_fils_csi); then
-  echo "ci: mutants_fils_csi not run, listed in signoff/pending: ${row#mutants_fils_csi}"
-fi
 
 passed=$(cat "$logs"/*.counts | grep -c '^passed$')
 failed=$(cat "$logs"/*.counts | grep -c '^failed$')

@@ -42,9 +42,10 @@ clocks_level() {
   make --no-print-directory -f flow/flow.mk LEVEL="$1" clocks NUM_CORES="$cores"
 }
 
-# The command's verdict is its last line; only SIGNOFF PASS passes here
+# The command's verdict is its last line; only SIGNOFF PASS passes here.
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv
 signoff_level() {
-  signoff run "signoff/$1.toml" -j "$signoff_cores" --out "build/signoff/$1" | tee "$logs/verdict_$1.txt"
+  signoff run "signoff/$1.toml" -j "$signoff_cores" --out "build/signoff/$1" ${SIGNOFF_RECORD:+--record} | tee "$logs/verdict_$1.txt"
   tail -n 1 "$logs/verdict_$1.txt" | grep -q '^SIGNOFF PASS'
 }
 
