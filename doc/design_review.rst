@@ -268,3 +268,18 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - medium
      - Listed as a fault of the command. An own check runs the same solver with the partition's straps cut into 5.4 um pieces: 1.20% and 1.89% on the top's grid (R30), the latter at the PLL, whose ground reached the die's only across its ring. With a ground bump on each of the PLL's straps, 1.20% and 1.28% on the grid and at most 1.96% and 1.99% at the partitions with their own drop added (R30b).
      - ``make drop`` on R30 and R30b; with the straps left whole it reproduces the command's figures and fails
+   * - F14
+     - The tree builder's skew bound holds the whole tree, not the port registers apart: on R30 one port register of the covariance store (``gen_path[0].sum_valid``, behind ``rst_n``) sat on a leaf 15 ps above the port registers' mean after the tree and ended 27.5 ps above it, routed, so the port registers spread over 33.2 ps at SS against the plan's 30 ps.
+     - medium
+     - After the tree, each port register more than 8 ps from the port registers' mean moves to a leaf within 30 um whose registers arrive within 4 ps of it (26 moved, spread 17.6 to 10.7 ps at the tree's estimate).
+     - The partition's own clock report: 33.2 ps at SS on R30 (fails), 21.4 ps at SS and 21.0 ps at FF on R31
+   * - F15
+     - ``make views`` stopped at the top's slow Liberty, because the top's constraints source ``constraints/clock_reference.tcl`` beside them and the views' copies of the constraints lacked it.
+     - low
+     - The views copy every Tcl file of ``constraints/`` beside the constraints, in the work folder and in the hand-off.
+     - ``make views`` on R30 (read-back in ``runs/reports/R30-views.txt``) and in the whole sign-off run R31
+   * - F16
+     - The top's flow times its link paths through the partition's own arcs, not against the partition's budgets: on R31 the path from ``u_partition3/power_valid`` to about 100 result-register enables of ``u_link3`` takes 303.5 ps of the cycle at SS against the 250 ps that the partition was closed to, on two buffers of 49 and 48 loads, while the top's own timing shows 115 ps of slack and flat timing meets.
+     - medium
+     - Open: the top's flow is to hold each partition pin's path to its budget, so that repair sees the miss.
+     - ``make budgets`` on R31 (fails, listed as ``partition_budgets``)

@@ -175,19 +175,19 @@ The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at
      - Measured
    * - Static drop on ``VDD``, top
      - 2.0%
-     - sign-off check 5.74% (run R30), with each partition's current in one node at the middle of each supply strap; own check with the current along the straps 1.20% on the top's grid, at most 1.96% at the partitions with their own drop (runs R30 and R30b)
+     - sign-off check 5.75% (run R31), with each partition's current in one node at the middle of each supply strap; own check with the current along the straps 1.20% on the top's grid, at most 1.96% at the partitions with their own drop (run R31)
    * - Static drop on ``VSS``, top
      - 2.0%
-     - sign-off check 6.36% (run R30), as above; own check 1.28% on the top's grid and at most 1.99% at the partitions with their own drop, after two ground bumps were put on the PLL's straps (run R30b; 1.89% at the PLL before them)
+     - sign-off check 6.37% (run R31), as above; own check 1.29% on the top's grid and at most 2.01% at the partitions with their own drop, a bound that takes the grid's worst anywhere and misses 2% by 0.01% (run R31; 1.89% at the PLL before two ground bumps were put on the PLL's straps, run R30)
    * - Static drop on ``VDDPLL``
      - 2%
      - 0.03% (run R27)
    * - Static drop on ``VDD`` and ``VSS``, partition
      - 1.0%
-     - 0.76% and 0.71% (run R30)
+     - 0.75% and 0.72% (run R31)
    * - Power of the block
      - no limit
-     - 591.3 mW (run R30), each partition at 134.7 mW from its own sign-off run
+     - 592.6 mW (run R31), each partition at 134.95 mW from its own sign-off run
 
 Clocks
 ------
@@ -461,7 +461,7 @@ Each partition's ports are registered inside it, and the top end of each link is
      - 0 to 1,600 ps
      - 0 to 1,600 ps
 
-In run R30 the partition's port registers are clocked 292.6 ps (SS), 220.4 ps (TT) and 180.1 ps (FF) after its ``core_clk`` pin on average. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R30 the worst link register is 9.0 ps from them at SS and 9.1 ps at FF. The budgets above hold against the routed top of run R30 with 20.3 ps to spare at worst (``power_valid``, SS).
+In run R31 the partition's port registers are clocked 292.7 ps (SS), 220.5 ps (TT) and 180.1 ps (FF) after its ``core_clk`` pin on average, within 21.4 ps of each other. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R31 the worst link register is 14.7 ps from them at SS and 10.7 ps at FF. Against the routed top of run R31 every budget above holds but one: ``power_valid`` of ``u_partition3`` takes 303.5 ps of the cycle at the top, 53.5 ps more than its 250 ps (SS), which the block's open items list (run R30 met every budget, with 20.3 ps to spare at worst).
 
 Views
 -----
@@ -502,7 +502,7 @@ Estimates
 The kit's memory views (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_64x64``) are abstracts without layout, with a typical timing corner only. The following figures rest on them and are estimates.
 
 - The timing of paths into or out of a memory, at both levels and at all corners. These cells are derated by 10% each way to stand in for the missing corners, and any slack that such a path sets is an estimate.
-- The power of the block (591.3 mW in run R30) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
+- The power of the block (592.6 mW in run R31) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
 - The design rule and layout-versus-schematic checks, which stop at the abstracts of the memories and of the PLL.
 - The outline, because it is sized with the memories' abstracts.
 

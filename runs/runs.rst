@@ -317,3 +317,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0
      - 45,724 cells; R30's netlist, with two ground bumps over the PLL
+   * - R31
+     - a4aef05 (RTL 27f1785)
+     - partition and top
+     - GDS
+     - +12.4, +11.0
+     - 0, 0
+     - +2.6, +16.1
+     - 0
+     - 0, 0
+     - 159,914 and 45,988 cells; the partition's port registers balanced after its tree, the top rebuilt on its views
