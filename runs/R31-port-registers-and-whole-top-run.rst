@@ -3,6 +3,8 @@ R31: partition port registers balanced, both levels' whole sign-off runs
 
 Commit ``a4aef05`` (RTL ``27f1785``, unchanged since R30). The partition was rebuilt from its clock tree stage and the top from its floorplan on 8 threads, each stage restarted where its inputs' content had changed. The whole sign-off of both levels ran in one ``make signoff`` (``SIGNOFF_RECORD=1``, ``-j 4``), the partition first and nothing heavy beside it; the own checks of the routed levels ran beside the top's run, after its timing checks.
 
+The ``make signoff`` run (14:06 to 18:42 UTC) ended with 3 of its 15 steps failing: the top's sign-off (``SIGNOFF OPEN``, ``ir``), the budget table and the own drop check, each below and each listed in ``signoff/pending``. Excerpt: ``runs/reports/R31-make-signoff.txt``. Its flat timing, budget and drop steps repeated the figures that the same checks, run by hand beside the top's sign-off run, had given, and the figures below are from both.
+
 Views
 -----
 
@@ -113,7 +115,7 @@ Each level's sign-off parasitics of R31, the functional mode in OpenSTA. Excerpt
    shift  SS        3405.5         0.0      0      39.2         0.0      0
    shift  FF        3644.6         0.0      0       8.0         0.0      0
 
-The forwarded clocks lie +13.1 and +17.4 ps (SS) and +3.7 and +6.4 ps (FF) from their interfaces. The functional runs took 18 and 19 minutes each here, beside the top's sign-off run (R30: about 2 minutes a corner on a quiet machine).
+The forwarded clocks lie +13.1 and +17.4 ps (SS) and +3.7 and +6.4 ps (FF) from their interfaces. The functional runs took 18 and 19 minutes each here, beside the top's sign-off run, and 16 minutes at SS in the ``make signoff`` run after it, with nothing beside it.
 
 Budgets
 -------
