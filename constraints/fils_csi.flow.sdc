@@ -35,3 +35,12 @@ set_false_path -from [get_clocks ref_clk] -through $scan_enable -to [get_clocks 
 # from the later reference.
 set_input_delay {*}$core -max [expr { 370 + 45 }] $chest_in
 set_input_delay {*}$core -max [expr { 300 + 45 }] [get_ports csi_ready]
+
+# Partition budgets
+# Once the tree is built, the flow holds the top's link paths to the partitions'
+# port budgets. The hand-off timing views are written one corner a session and
+# keep the partitions' own arcs.
+if { [info exists ::env(PARTITION_BUDGET_SDC)] && [info exists ::clock_tree_built] && $::clock_tree_built
+     && [llength $::env(CORNERS)] > 1 } {
+  source $::env(FLOW_REPO)/flow/scripts/partition_budget_arcs.tcl
+}

@@ -16,7 +16,10 @@ export VERILOG_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SDC_FILE ?= $(FLOW_REPO)/constraints/fils_csi.flow.sdc
 # Constraint files that the flow's SDC sources, stamped with it
-SDC_INCLUDES = $(FLOW_REPO)/constraints/fils_csi.sdc $(FLOW_REPO)/constraints/clock_reference.tcl
+SDC_INCLUDES = $(FLOW_REPO)/constraints/fils_csi.sdc $(FLOW_REPO)/constraints/clock_reference.tcl \
+               $(PARTITION_BUDGET_SDC) $(FLOW_REPO)/flow/scripts/partition_budget_arcs.tcl
+# The partitions' budgets, which the flow holds the link paths to after the tree
+export PARTITION_BUDGET_SDC = $(FLOW_REPO)/constraints/csi_partition.sdc
 export SYNTH_BLACKBOXES = csi_partition
 
 # Libraries: slow corner for synthesis, slow and fast for layout
@@ -89,6 +92,7 @@ export PARTITION_CLOCK_TOLERANCE = 28
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_ROUNDS = 2
+export ECO_REPAIR_AFTER_HOLD = 1
 export SETUP_SLACK_MARGIN = 0
 
 # Global routing without its own repair: the repair for slew over the

@@ -90,6 +90,14 @@ proc eco_round { round } {
   if { [worst_slack -max] < 0 } {
     repair_timing -setup -verbose
   }
+
+  # Repair slew once more where asked. Hold repair puts weak delay cells ahead
+  # of memory pins, and one of them drove 16 fF at 0.38 ns of slew (R32).
+  if { [info exists ::env(ECO_REPAIR_AFTER_HOLD)] && $::env(ECO_REPAIR_AFTER_HOLD) } {
+    if { [llength $test_mode] } { unset_case_analysis $test_mode }
+    repair_design -verbose
+    if { [llength $test_mode] } { set_case_analysis 0 $test_mode }
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
