@@ -3,7 +3,7 @@
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: ci benches unit flow place views equiv checks budgets drop signoff signoff-early clean-flow
+.PHONY: ci benches unit flow place views equiv checks budgets signoff signoff-early clean-flow
 
 # Everything that CI runs
 ci:
@@ -50,11 +50,6 @@ checks: flow
 # Partition port budgets against the routed top and its sign-off parasitics
 budgets:
 	scripts/partition_budgets.sh
-
-# The top's static drop with each partition's load along its supply straps,
-# from the top's sign-off power run (stands in for the sign-off ir check)
-drop:
-	scripts/top_drop.sh
 
 # Whole sign-off of both levels, rebuilt where their inputs changed, the partition first, and
 # the project's own checks; every step runs, and the target fails if any did

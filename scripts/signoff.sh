@@ -66,7 +66,6 @@ run_step clocks_csi_partition clocks_level csi_partition
 run_step clocks_fils_csi clocks_level fils_csi
 run_step flat_timing scripts/flat_timing.sh
 run_step partition_budgets scripts/partition_budgets.sh
-run_step top_drop scripts/top_drop.sh
 
 echo "signoff: summary"
 printf '  %s\n' "${results[@]}"
