@@ -266,8 +266,8 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
    * - F13
      - The sign-off drop check at the top puts each partition's whole current (192.5 mA) into one node at the middle of each of its 31 supply straps, and reads 5.74% on VDD and 6.36% on VSS against 2% (run R30), while the partition's cells draw that current along the straps.
      - medium
-     - Listed as a fault of the command. An own check runs the same solver with the partition's straps cut into 5.4 um pieces: 1.20% and 1.89% on the top's grid (R30), the latter at the PLL, whose ground reached the die's only across its ring. With a ground bump on each of the PLL's straps, 1.20% and 1.28% on the grid and at most 1.96% and 1.99% at the partitions with their own drop added (R30b).
-     - ``make drop`` on R30 and R30b; with the straps left whole it reproduces the command's figures and fails
+     - The partition's abstract gives each supply strap as pieces, each reaching halfway to the next of the partition's own M5 straps of its net, where the partition's current rises to the pin. The outline of every pin is unchanged, and no piece ends under one of the top's M7 straps of its net (1.86 um from the nearest strap edge on R32). Before that, an own check ran the same solver on a copy of the abstract with the straps cut, and showed that the PLL's ground reached the die's only across its ring (1.89%, R30), which a ground bump on each of the PLL's straps mended (R30b).
+     - The top's ir check on R32: 1.20% on VDD, 1.29% on VSS, 0.03% on VDDPLL; 5.75% and 6.37% with whole straps (R31)
    * - F14
      - The tree builder's skew bound holds the whole tree, not the port registers apart: on R30 one port register of the covariance store (``gen_path[0].sum_valid``, behind ``rst_n``) sat on a leaf 15 ps above the port registers' mean after the tree and ended 27.5 ps above it, routed, so the port registers spread over 33.2 ps at SS against the plan's 30 ps.
      - medium
@@ -281,5 +281,10 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
    * - F16
      - The top's flow times its link paths through the partition's own arcs, not against the partition's budgets: on R31 the path from ``u_partition3/power_valid`` to about 100 result-register enables of ``u_link3`` takes 303.5 ps of the cycle at SS against the 250 ps that the partition was closed to, on two buffers of 49 and 48 loads, while the top's own timing shows 115 ps of slack and flat timing meets.
      - medium
-     - Open: the top's flow is to hold each partition pin's path to its budget, so that repair sees the miss.
-     - ``make budgets`` on R31 (fails, listed as ``partition_budgets``)
+     - After the tree, the top's flow gives each partition output arc the latest arrival that its budget allows and each input check the earliest required time of its budget, counted from the partition's port registers (3,188 arcs). Repair then sees the miss, at -85 ps on R31's layout. The test controls keep their own arcs, since they change only while the clocks stand.
+     - ``make budgets`` on R31 (fails, -53.5 ps) and R32 (136 rows, none failing)
+   * - F17
+     - The routed-layout hold repair put weak delay cells ahead of a memory's inputs, and one drove 16 fF at 0.38 ns of slew at SS against 0.32 ns (R32's first layout, sign-off electrical check), since nothing repaired slew after it.
+     - low
+     - The top's routed-layout repair runs the slew and load repair again after hold and setup (``ECO_REPAIR_AFTER_HOLD``), which resized or buffered the two cells.
+     - The top's electrical check on R32: fails on the first layout, passes after the change

@@ -164,7 +164,7 @@ The block has three supplies. ``VDD`` and ``VSS`` feed the core from a bump arra
 
 Below M7 the top has rails on M1 and M2 and straps on M5 and M6 in the strips, and each partition has its own grid on M1, M2, M5 and M6. The ``VDD`` straps stop at the PLL ring on all layers. The two ``VSS`` straps over the PLL (x = 378.348 and 398.348 um) each carry a bump of their own, and are carried north across the ring on M9 and joined to the die's ``VSS`` grid on M8 at y = 58.160 um.
 
-The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at the top and 1% in a partition, and 2% on ``VDDPLL``. The drop analysis is static, with the bump pins as ideal sources. It takes the logic's switching activity from a bench run without cell delays, and it draws fixed loads at the macros, with the memories at one access per cycle. These are 2.5 mW for each ``fakeram_256x128``, 1.5 mW for the ``fakeram_256x64`` and 3 mW for the PLL at the top, and 1.0 mW for each ``fakeregfile_64x64`` in a partition.
+The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at the top and 1% in a partition, and 2% on ``VDDPLL``. The drop analysis is static, with the bump pins as ideal sources. The partition's abstract gives each supply strap as pieces, one for each of the partition's own M5 straps of its net, so that an analysis that feeds each pin shape of a hardened block at its middle takes the partition's current along the straps, where its cells draw it. The pieces abut, so each strap is still one pin shape to a router. It takes the logic's switching activity from a bench run without cell delays, and it draws fixed loads at the macros, with the memories at one access per cycle. These are 2.5 mW for each ``fakeram_256x128``, 1.5 mW for the ``fakeram_256x64`` and 3 mW for the PLL at the top, and 1.0 mW for each ``fakeregfile_64x64`` in a partition.
 
 .. list-table::
    :header-rows: 1
@@ -175,19 +175,19 @@ The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at
      - Measured
    * - Static drop on ``VDD``, top
      - 2.0%
-     - sign-off check 5.75% (run R31), with each partition's current in one node at the middle of each supply strap; own check with the current along the straps 1.20% on the top's grid, at most 1.96% at the partitions with their own drop (run R31)
+     - 1.20% at grid bank 2 (run R32)
    * - Static drop on ``VSS``, top
      - 2.0%
-     - sign-off check 6.37% (run R31), as above; own check 1.29% on the top's grid and at most 2.01% at the partitions with their own drop, a bound that takes the grid's worst anywhere and misses 2% by 0.01% (run R31; 1.89% at the PLL before two ground bumps were put on the PLL's straps, run R30)
+     - 1.29% at grid bank 2's clock buffer (run R32)
    * - Static drop on ``VDDPLL``
      - 2%
-     - 0.03% (run R27)
+     - 0.03% (run R32)
    * - Static drop on ``VDD`` and ``VSS``, partition
      - 1.0%
      - 0.75% and 0.72% (run R31)
    * - Power of the block
      - no limit
-     - 592.6 mW (run R31), each partition at 134.95 mW from its own sign-off run
+     - 592.6 mW (run R32), each partition at 134.95 mW from its own sign-off run (R31)
 
 Clocks
 ------
@@ -461,7 +461,7 @@ Each partition's ports are registered inside it, and the top end of each link is
      - 0 to 1,600 ps
      - 0 to 1,600 ps
 
-In run R31 the partition's port registers are clocked 292.7 ps (SS), 220.5 ps (TT) and 180.1 ps (FF) after its ``core_clk`` pin on average, within 21.4 ps of each other. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R31 the worst link register is 14.7 ps from them at SS and 10.7 ps at FF. Against the routed top of run R31 every budget above holds but one: ``power_valid`` of ``u_partition3`` takes 303.5 ps of the cycle at the top, 53.5 ps more than its 250 ps (SS), which the block's open items list (run R30 met every budget, with 20.3 ps to spare at worst).
+In run R31 the partition's port registers are clocked 292.7 ps (SS), 220.5 ps (TT) and 180.1 ps (FF) after its ``core_clk`` pin on average, within 21.4 ps of each other. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R32 the worst link register is 14.9 ps from them at SS and 11.1 ps at FF. Against the routed top of run R32 every budget above holds, with 27.7 ps to spare at worst (``chan_data[66]`` of ``u_partition0``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
 
 Views
 -----
@@ -502,7 +502,7 @@ Estimates
 The kit's memory views (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_64x64``) are abstracts without layout, with a typical timing corner only. The following figures rest on them and are estimates.
 
 - The timing of paths into or out of a memory, at both levels and at all corners. These cells are derated by 10% each way to stand in for the missing corners, and any slack that such a path sets is an estimate.
-- The power of the block (592.6 mW in run R31) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
+- The power of the block (592.6 mW in run R32) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
 - The design rule and layout-versus-schematic checks, which stop at the abstracts of the memories and of the PLL.
 - The outline, because it is sized with the memories' abstracts.
 

@@ -327,3 +327,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0, 0
      - 159,914 and 45,988 cells; the partition's port registers balanced after its tree, the top rebuilt on its views
+   * - R32
+     - 2f1f529 (RTL 27f1785)
+     - top
+     - GDS
+     - +9.1
+     - 0
+     - +16.5
+     - 0
+     - 0
+     - 46,025 cells; the partition budgets held by the flow after the tree, slew repaired after the routed hold repair, the partition's supply pins in pieces

@@ -18,16 +18,16 @@ fils_csi,bench_cycles,279922
 fils_csi,bench_cycles_per_report,139961
 fils_csi,bench_input_beats,290
 fils_csi,bench_reports,2
-fils_csi,cell_area_um2,6447.14
+fils_csi,cell_area_um2,6452.79
 fils_csi,core_area_um2,293989
 fils_csi,die_area_um2,298981
 fils_csi,excepted_endpoints,1012
 fils_csi,exceptions,12
-fils_csi,hold_slack_ns,0.017847
+fils_csi,hold_slack_ns,0.017379
 fils_csi,max_delays_ns,7.4414
 fils_csi,period_ns,26.041
-fils_csi,power_mw,592.615
-fils_csi,setup_slack_ns,0.017543
+fils_csi,power_mw,592.6
+fils_csi,setup_slack_ns,0.015671
 fils_csi,synth_cells,28952
 fils_csi,timed_endpoints,37080
-fils_csi,wire_length_um,1.0027e+06
+fils_csi,wire_length_um,1.00015e+06
