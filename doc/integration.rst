@@ -506,4 +506,4 @@ The kit's memory views (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfil
 - The design rule and layout-versus-schematic checks, which stop at the abstracts of the memories and of the PLL.
 - The outline, because it is sized with the memories' abstracts.
 
-The estimates among the PLL figures are marked in the Fils-CSI PLL views document. The block is not signed off, and ``signoff/pending`` lists the open items with their figures.
+The estimates among the PLL figures are marked in the Fils-CSI PLL views document. Both levels have passed their whole sign-off runs (the partition in run R31, the top in run R32), but the block is not released, and ``signoff/pending`` lists the open items with their figures.
