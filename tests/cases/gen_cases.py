@@ -607,6 +607,170 @@ def first_step(matrix, part=0, nudge=0):
     return layers, seen[0]
 
 
+# The second multiplier forms a = first + second + c from bits 46:15 of the tree's carry-save
+# pair, with c the carry into bit 15 of their sum. c is set in about a third of the imaginary
+# products, but a change of one in such a product seldom reaches the layers: CARRY_SEED draws a
+# one-path channel in which it does.
+CARRY_SEED = 872
+PAIR_MASK = (1 << 52) - 1
+
+
+def counter(first, second, third, mask):
+    """3:2 counter on whole rows: sum and carry."""
+    return (first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1 & mask)
+
+
+def tree_pair(rows):
+    """Carry-save pair of the first tree stage: eight products and the constant row."""
+    def count(first, second, third):
+        return counter(first, second, third, PAIR_MASK)
+
+    rows = [row & PAIR_MASK for row in rows]
+    first = count(*rows[0:3])
+    second = count(*rows[3:6])
+    third = count(*rows[6:9])
+    fourth = count(first[0], first[1], second[0])
+    fifth = count(second[1], third[0], third[1])
+    sixth = count(fourth[0], fourth[1], fifth[0])
+    return count(sixth[0], sixth[1], fifth[1])
+
+
+def carry_dropped(matrix, rank):
+    """Layers of a subband with every imaginary inner product one lower where its pair carries
+    into bit 15, and the number of such products."""
+    lanczos = importlib.import_module("lanczos")
+    from model.eigensolver import solve_subband
+    original = lanczos.slot
+    carried = []
+
+    def slot(y, basis, inverse):
+        coefs, acc = original(y, basis, inverse)
+        coefs = list(coefs)
+        for k, x in enumerate(basis):
+            rows = [lanczos.cmul_conj(y[c], x[c])[1] for c in range(lanczos.SIZE)] + [1 << 14]
+            pair = tree_pair(rows)
+            if ((pair[0] & 0x7FFF) + (pair[1] & 0x7FFF)) >> 15:
+                carried.append(k)
+                total = sum(lanczos.cmul_conj(y[c], x[c])[1] for c in range(lanczos.SIZE))
+                h = lanczos.round_up(total, lanczos.COEF_SHIFT) - 1
+                coefs[k] = (coefs[k][0], (h * inverse[k] + (1 << (lanczos.COEF_ROUND - 1))) >> lanczos.COEF_ROUND)
+        acc = [(y[c][0] << lanczos.COEF_SHIFT, y[c][1] << lanczos.COEF_SHIFT) for c in range(lanczos.SIZE)]
+        for d, x in zip(coefs, basis):
+            acc = [(value[0] - lanczos.cmul(d, x[c])[0], value[1] - lanczos.cmul(d, x[c])[1])
+                   for c, value in enumerate(acc)]
+        return coefs, acc
+
+    lanczos.slot = slot
+    try:
+        layers = solve_subband(matrix, rank)
+    finally:
+        lanczos.slot = original
+    return layers, len(carried)
+
+
+# The second multiplier adds its carry-save pair with a prefix adder, and the coefficient is bits
+# 57:26 of the sum. A carry into bit 26 that starts below bit 7 and runs through bits 7 to 25 is
+# the only one that needs bit 7 of the adder's half sum, and random channels give it about once
+# in 2^20 products. FINAL_CARRY_ROWS is the fourth rounding subband with eleven samples moved
+# with the model: its first step has h = -1 and R = 3 2^25 - 4, so h R + 2^25 lies 4 above a
+# rounding point, and the pair carries that way.
+FINAL_CARRY_ROWS = [
+    [(4353, 10249), (-6292, 14649), (4720, 12576), (10301, 17679), (2587, -1162), (-3287, -3926), (-15415, -614), (3121, 4064)],
+    [(6292, 14648), (4351, -10257), (-10301, 17678), (4720, -12576), (3289, -3926), (2587, 1162), (-3121, 4064), (-15415, 613)],
+    [(0, 0), (-3, -64), (-2073, -520), (461, -337), (0, -4736), (-96, 0), (16, -477), (0, 64)],
+    [(212, 32), (293, 13), (0, 8), (117, -18), (-502, 320), (113, -194), (-9, -32), (75, -225)],
+]
+PRODUCT_MASK = (1 << 58) - 1
+PART_MASK = (1 << 33) - 1
+BOOTH_DIGITS = 15
+
+
+def reduce_rows(rows, keep):
+    """Reduce rows as the multiplier does: a 3:2 counter on each whole group of three rows, and
+    four rows to two with a 4:2 compressor."""
+    rows = list(rows)
+    while len(rows) > keep:
+        if len(rows) == 4 and keep == 2:
+            partial, carry = counter(rows[0], rows[1], rows[2], PRODUCT_MASK)
+            rows = list(counter(partial, rows[3], carry, PRODUCT_MASK))
+        else:
+            groups = len(rows) // 3
+            reduced = []
+            for group in range(groups):
+                reduced.extend(counter(*rows[3 * group:3 * group + 3], PRODUCT_MASK))
+            rows = reduced + rows[3 * groups:]
+    return rows
+
+
+def booth_rows(first, second, inverse):
+    """Rows of first R + second R + 2^25 with their sign bits inverted and the constant row last."""
+    rows = [0] * (2 * BOOTH_DIGITS)
+    constant = 1 << 25
+    for part, value in enumerate((first, second)):
+        value = (value & 0xFFFFFFFF) - ((value & 0x80000000) << 1)
+        for digit in range(BOOTH_DIGITS):
+            # Select a, -a - 1, 2a or -2a - 1 by the digit's window of R
+            window = ((inverse << 1) >> (2 * digit)) & 7
+            negated = window in (4, 5, 6)
+            multiple = {0: 0, 1: value, 2: value, 3: 2 * value, 4: 2 * value, 5: value, 6: value, 7: 0}[window]
+            row = (~multiple if negated else multiple) & PART_MASK
+            rows[BOOTH_DIGITS * part + digit] |= ((row ^ (1 << 32)) << (2 * digit)) & PRODUCT_MASK
+            if negated and digit + 1 < BOOTH_DIGITS:
+                rows[BOOTH_DIGITS * part + digit + 1] |= 1 << (2 * digit)
+            constant -= 1 << (2 * digit + 32)
+    if ((inverse << 1) >> (2 * BOOTH_DIGITS - 2)) & 7 in (4, 5, 6):
+        constant |= 1 << (2 * BOOTH_DIGITS - 1)
+    return rows + [constant & PRODUCT_MASK]
+
+
+def adder_pair(pair, inverse):
+    """Pair that the second multiplier's prefix adder takes, from the tree's imaginary pair and R."""
+    first = (pair[0] >> 15) & PART_MASK
+    second = (pair[1] >> 15) & PART_MASK
+    total = (((pair[0] + pair[1]) & PAIR_MASK) >> 15) & PART_MASK
+
+    # Reduce the rows of both parts to seven
+    kept = reduce_rows(booth_rows(first, second, inverse), 7)
+
+    # Add c R and take away the wrap w 2^32 R
+    carries = total ^ first ^ second
+    rise = (carries >> 32 & 1) + (total >> 31 & 1)
+    fall = (first >> 31 & 1) + (second >> 31 & 1)
+    wrap_up = rise == (fall + 1) % 4
+    wrap_down = fall == (rise + 1) % 4
+    carry_row = (inverse if carries & 1 else 0) | (int(wrap_up) << 32)
+    wrap_row = 0
+    if wrap_up:
+        wrap_row = (~inverse & ((1 << 26) - 1)) << 32
+    if wrap_down:
+        wrap_row = (inverse & ((1 << 26) - 1)) << 32
+    return reduce_rows(kept + [carry_row, wrap_row], 2)
+
+
+def carries_through_bit_7(matrix):
+    """Whether the second multiplier's pair for the first step's imaginary coefficient carries from
+    below bit 7 through bits 7 to 25."""
+    lanczos = importlib.import_module("lanczos")
+    from model.eigensolver import solve_subband
+    original = lanczos.slot
+    seen = []
+
+    def slot(y, basis, inverse):
+        if not seen:
+            rows = [lanczos.cmul_conj(y[c], basis[0][c])[1] for c in range(lanczos.SIZE)] + [1 << 14]
+            seen.append(adder_pair(tree_pair(rows), inverse[0]))
+        return original(y, basis, inverse)
+
+    lanczos.slot = slot
+    try:
+        solve_subband(matrix, 1)
+    finally:
+        lanczos.slot = original
+    low, high = seen[0]
+    propagate = (low ^ high) >> 7 & ((1 << 19) - 1)
+    return ((low & 0x7F) + (high & 0x7F)) >> 7 == 1 and propagate == (1 << 19) - 1
+
+
 def partition_rounding(case):
     case.clear()
     for subband, entry in enumerate(ROUNDING_SUBBANDS):
@@ -636,6 +800,43 @@ def partition_rounding(case):
         raise SystemExit("rounding: the model gives layers %s, the run expects usable ones" % found)
     case.expect_layers(found)
     case.clear()
+
+    # A second solve of one subband, whose imaginary inner products carry into bit 15 of the pair
+    rng = random.Random(CARRY_SEED)
+    case.rb(1, make_samples(rng, [path(rng, 4, rng.randrange(64))], noise=20.0))
+    selection = case.selection(4)
+    matrix = case.model.reduce([case.grid[index] for index in selection], 1)
+    from model.eigensolver import solve_subband
+    dropped, carried = carry_dropped(matrix, 1)
+    if dropped == solve_subband(matrix, 1):
+        raise SystemExit("rounding: the carry into bit 15 of the imaginary pair (%d products) no longer "
+                         "reaches the layers of the second solve" % carried)
+    layers = case.solve(selection, 1)
+    found = ["".join("z" if layer["zero"] else "u" for layer in layers if layer["subband"] == subband)
+             for subband in range(4)]
+    if found != ["zz", "uu", "zz", "zz"]:
+        raise SystemExit("rounding: the second solve gives layers %s" % found)
+    case.expect_layers(found)
+    case.clear()
+
+    # Solve one subband whose first step carries through bits 7 to 25 of the adder
+    case.rb(0, port_samples(FINAL_CARRY_ROWS))
+    case.grid = selector_beams()
+    matrix = case.model.reduce(case.grid, 0)
+    if not carries_through_bit_7(matrix):
+        raise SystemExit("rounding: the third solve's first step no longer carries through bits 7 to 25 "
+                         "of the second multiplier's adder")
+    layers, _ = first_step(matrix, 1)
+    lowered, _ = first_step(matrix, 1, -1)
+    if lowered == layers:
+        raise SystemExit("rounding: a step of -1 in the third solve's first imaginary coefficient no longer "
+                         "reaches the layers")
+    layers = case.solve([0, 1, 2, 3], 1)
+    found = ["".join("z" if layer["zero"] else "u" for layer in layers if layer["subband"] == subband)
+             for subband in range(4)]
+    if found != ["uu", "zz", "zz", "zz"]:
+        raise SystemExit("rounding: the third solve gives layers %s" % found)
+    case.expect_layers(found)
 
 
 PARTITION_RUNS = {
@@ -752,6 +953,48 @@ def top_channel(case, beams, powers, groups=4):
 # one subband of each partition, because a partition solves its subbands one after the other
 # and sends zero layers for the empty ones.
 
+# Draws of the two channels of the second short occasion, which set the partitions' solve times
+SPARE_SEEDS = (858, 840)
+
+# A change of 2^6 in the imaginary part of an entry of A moves its 32-bit mantissa by about 2^-25,
+# which seldom changes a report field. RING_SEED draws a channel for partition 1 in which clearing
+# bit 6 of every imaginary mantissa changes one.
+RING_SEED = 3328
+
+
+def check_ring_bit(case):
+    """Fails unless clearing bit 6 of the imaginary mantissas of partition 1's subband 0 changes its report fields."""
+    lanczos = importlib.import_module("lanczos")
+    from model.beam_select import select
+    from model.eigensolver import solve_subband
+    quantize = load("quantize")
+    beams = [case.packets.int_to_beam(value) for value in case.model.grid[:64]]
+    selection = select([partition.project(beams, 4) for partition in case.model.partitions], 4)
+    matrix = case.model.partitions[1].reduce([beams[index] for index in selection["beams"]], 0)
+    original = lanczos.normalize_a
+
+    def normalize_a(entries):
+        mantissas, shift = original(entries)
+        for row in range(lanczos.SIZE if mantissas else 0):
+            for column in range(row + 1, lanczos.SIZE):
+                real, imaginary = mantissas[row][column]
+                mantissas[row][column] = (real, imaginary & ~64)
+                mantissas[column][row] = (real, -(imaginary & ~64))
+        return mantissas, shift
+
+    def fields(layers):
+        return [quantize.pack_layer(quantize.quantize_layer(layer["coef"], layer["zero"])) for layer in layers]
+
+    found = fields(solve_subband(matrix, 1))
+    lanczos.normalize_a = normalize_a
+    try:
+        cleared = fields(solve_subband(matrix, 1))
+    finally:
+        lanczos.normalize_a = original
+    if found == cleared:
+        raise SystemExit("short_occasion: bit 6 of the imaginary entries of partition 1 no longer reaches its report fields")
+
+
 def top_short_occasion(case):
     # The strong path leaks into the neighbouring beams of every other group
     channel = top_channel(case, [37, 42], [1.0, 0.3])
@@ -768,6 +1011,25 @@ def top_short_occasion(case):
         case.idle(40)
     case.wait_reports()
     case.ops.append(op_word(T_SELECT, value=42))
+
+    # Second occasion: one path with equal power on both polarizations in subband 0 of partitions
+    # 0 and 3. Partition 3 ends its solve about 60 cycles before partition 0, so the quantizer is
+    # still busy with partition 3's zero layers of each later subband when partition 0 sends its
+    # own, and partition 0's fourth beat must wait in its spare word.
+    case.phase(2)
+    for subband, seed in ((0, SPARE_SEEDS[0]), (12, SPARE_SEEDS[1])):
+        rng = random.Random(seed)
+        channel = [path(rng, 4, rng.randrange(64), pol=CROSS_POL)]
+        case.rb(rb_index(subband, rng.randrange(16)), make_samples(rng, channel))
+
+    # Subband 0 of partition 1: two paths whose layers quantize differently with bit 6 of the
+    # imaginary part of every entry of A cleared
+    rng = random.Random(RING_SEED)
+    channel = [path(rng, 4, rng.randrange(64)), path(rng, 4, rng.randrange(64), 0.5)]
+    case.rb(rb_index(4), make_samples(rng, channel, noise=20.0))
+    check_ring_bit(case)
+    case.end()
+    case.wait_reports()
 
 
 def top_workload(case):
