@@ -8,6 +8,8 @@
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sync_cell.sv",
+    "rtl/partition/booth_rows.sv",
+    "rtl/partition/carry_save_reduce.sv",
     "rtl/partition/mac_lane.sv",
     "rtl/partition/sample_buffer.sv",
     "rtl/partition/covariance_store.sv",

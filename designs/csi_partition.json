@@ -4,6 +4,8 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/regfile_64x64.sv",
     "rtl/common/sram_256x128.sv",
+    "rtl/partition/booth_rows.sv",
+    "rtl/partition/carry_save_reduce.sv",
     "rtl/partition/mac_lane.sv",
     "rtl/partition/sample_buffer.sv",
     "rtl/partition/covariance_store.sv",

@@ -6,6 +6,8 @@ rtl/common/regfile_64x64.sv
 rtl/common/sram_256x128.sv
 rtl/common/sram_256x64.sv
 rtl/common/sync_cell.sv
+rtl/partition/booth_rows.sv
+rtl/partition/carry_save_reduce.sv
 rtl/partition/covariance_store.sv
 rtl/partition/csi_partition.sv
 rtl/partition/float_unit.sv

@@ -42,6 +42,7 @@ fi
 cat > "$build/lanczos.f" <<EOF
 $root/tb/models/fakeregfile_64x64.v
 $root/rtl/common/regfile_64x64.sv
+$root/rtl/partition/carry_save_reduce.sv
 $root/rtl/partition/scalar_multiplier.sv
 $root/rtl/partition/float_unit.sv
 $root/rtl/partition/tridiagonal_solve.sv

@@ -63,7 +63,7 @@ run_bench() {
   fi
 }
 
-run_bench mac_lane_tb mac_lane_tb "" rtl/partition/mac_lane.sv tb/unit/mac_lane_tb.sv
+run_bench mac_lane_tb mac_lane_tb "" rtl/partition/booth_rows.sv rtl/partition/carry_save_reduce.sv rtl/partition/mac_lane.sv tb/unit/mac_lane_tb.sv
 for lanes in 3 8 9; do
   run_bench covariance_store_tb covariance_store_tb "$lanes" tb/models/fakeram_256x128.v rtl/common/sram_256x128.sv \
     rtl/partition/covariance_store.sv tb/unit/covariance_store_tb.sv

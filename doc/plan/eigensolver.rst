@@ -3,7 +3,7 @@ Eigensolver
 
 The eigensolver takes the reduced matrix ``A`` of one local subband and returns one or two coefficient layers. It runs eight steps of the Lanczos recursion with full reorthogonalization, solves the resulting tridiagonal matrix for its two largest eigenpairs, and forms the Ritz vectors from the working vectors. The lanes do every product of vectors and return products only. Every sum is held in the solver: the tree that adds the eight products of one issue, and one 52-bit update sum per entry for I and Q, which serves the update of the step and, after the solve, the Ritz sums. The solver also holds ``A`` in a ring of registers, the working vector, a ring of the written vectors, two scalar multipliers and the 64 x 64 register file, which it shares with the tridiagonal solve.
 
-The module is ``lanczos`` in ``rtl/partition``. Its submodules are ``tridiagonal_solve``, ``float_unit`` and ``scalar_multiplier``. The reference model is ``model/eigensolver.py`` with ``model/lanczos.py`` and ``model/tridiagonal.py``, and it is bit-exact to the RTL at every step.
+The module is ``lanczos`` in ``rtl/partition``. Its submodules are ``tridiagonal_solve``, ``float_unit`` and ``scalar_multiplier``, which reduces its partial-product rows with ``carry_save_reduce``. The reference model is ``model/eigensolver.py`` with ``model/lanczos.py`` and ``model/tridiagonal.py``, and it is bit-exact to the RTL at every step.
 
 Operation
 ---------

@@ -18,7 +18,7 @@ The partition ``csi_partition`` holds the covariance of four subbands and does a
      - ``sram_256x128`` banks ``u_bank0`` to ``u_bank7``, one read-modify-write path for all banks (two at 9 lanes), clear, streamed reads
    * - ``u_lane[n].u_mac``
      - ``mac_lane``
-     - One complex multiplier, the sum of a row or an entry, the closing multiplier and eight closing sums
+     - One complex multiplier, the sum of a row or an entry, the closing multiplier and eight closing sums; the multipliers' partial-product rows come from ``booth_rows`` and are reduced by ``carry_save_reduce``
    * - ``u_projection``
      - ``projection_control``
      - Beam loading, entry stream, power results, reduction passes, eigensolver sequencing
@@ -66,7 +66,7 @@ A lane has one complex multiplier of a 32-bit by a 16-bit operand, which gives t
 
 The beam register holds the lane's 16 weights with weight 0 at its head and turns by one weight on every streamed entry, so the head always holds ``b[j]`` and a row leaves it where it started. ``mul_valid`` has priority over both other operand sources, which the solver relies on while it owns the lanes.
 
-Pipeline. An operand pair that reaches the lane in cycle ``t`` is registered at the end of ``t``, with ``b`` as radix-4 Booth digits, one set for the real and one for the imaginary part. The complex product takes four real products, ``Re = ar br - ai bi`` and ``Im = ar bi + ai br``, with the sign of ``bi`` turned for a conjugated ``b``. The first multiplier stage reduces each part's 17 partial-product rows to six with layers of 3:2 counters, and the second stage reduces the six to a carry-save pair. The sum stage adds the pair to the sum, or to zero for the first product, with one layer of 3:2 counters and one carry-propagate adder, in cycle ``t+3``. Rows are formed modulo 2^51 and the product's registers keep 50 bits, the width of the sums; every product of the accumulating modes fits 48 bits. With no operand in a cycle, the lane multiplies by zero and keeps the sum, so the sum register needs no enable. A solver product starts a sum of its own, so the sum register also holds ``mul_product`` (bits 47:0), which you can read in cycle ``t+4`` (``MUL_LATENCY``). The cycle after the last product of a sum rounds it, to 27 bits for an accumulation entry and to ``saturate(round_shift(y, 16), 32)`` for a row; the saturation limits are compared with the unrounded sum, at ``2^47 - 2^15`` and ``-2^47 + 2^15``, which gives the same result.
+Pipeline. An operand pair that reaches the lane in cycle ``t`` is registered at the end of ``t``, with ``b`` as radix-4 Booth digits, one set for the real and one for the imaginary part. The complex product takes four real products, ``Re = ar br - ai bi`` and ``Im = ar bi + ai br``, with the sign of ``bi`` turned for a conjugated ``b``. The first multiplier stage reduces each part's 17 partial-product rows to six with layers of 3:2 counters, and the second stage reduces the six to a carry-save pair. The sum stage adds the pair to the sum, or to zero for the first product, with one layer of 3:2 counters and one carry-propagate adder, in cycle ``t+3``. Rows are formed modulo 2^64, one machine word each in a simulation, and only their low bits reach a register: 50 in the product's registers, the width of the sums, and 51 in the closing path; every product of the accumulating modes fits 48 bits. Synthesis drops the bits above. With no operand in a cycle, the lane multiplies by zero and keeps the sum, so the sum register needs no enable. A solver product starts a sum of its own, so the sum register also holds ``mul_product`` (bits 47:0), which you can read in cycle ``t+4`` (``MUL_LATENCY``). The cycle after the last product of a sum rounds it, to 27 bits for an accumulation entry and to ``saturate(round_shift(y, 16), 32)`` for a row; the saturation limits are compared with the unrounded sum, at ``2^47 - 2^15`` and ``-2^47 + 2^15``, which gives the same result.
 
 Closing. When a row is rounded, the lane issues its closing products, one a cycle: one in projection (the real part for ``P[p]``) and eight in reduction (real and imaginary part for each of the four selected beams, the imaginary part as ``Re(conj(j w) z')``). Each product passes an operand register, then the two real 32 x 13 multipliers and their sum in one stage, and then the closing sum. In projection the lane latches its own ``b[i]`` with the last entry of the row, because the next row's entries already turn the beam register. In reduction all lanes close with the same four weights ``s_k[i mod 16]``, so ``u_projection`` holds them once for all lanes (``close_weights``), from the last entry of row ``i`` until the last entry of the next row. Closing sums 0 and 1 are 51 bits, and in projection they are ``P[0]`` and ``P[1]``. In reduction sums ``2k`` and ``2k+1`` are the real and imaginary parts of ``A[4h+k][l]``, which never need more than 48 bits, so sums 2 to 7 are kept at 48 bits and sign-extended on the output. ``unload_select`` picks one pair of them.
 

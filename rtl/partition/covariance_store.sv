@@ -42,11 +42,35 @@ module covariance_store #(
 
   // Saturating add of one 27-bit update to a 32-bit entry. Above bit 26 the sum can only
   // differ from the entry by one step, so both limits are found from the carry out of bit 26
-  // and a zero test of the low bits that needs no carries. A Sklansky prefix tree gives that carry.
+  // and a zero test of the low bits that needs no carries. A Sklansky prefix tree gives that
+  // carry; in each of its levels the last position of every lower half block feeds the whole
+  // upper half.
+  // Masks are flat vectors, because the second RTL reader of sign-off crashes on a packed
+  // array of arrays in a constant function and can't parse one as a parameter's type
+  function automatic logic [5*28-1:0] prefix_masks(input logic upper);
+    logic [5*28-1:0] masks;
+    masks = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int position = 0; position < 28; position++) begin
+        if (upper) begin
+          masks[28 * level + position] = position[level];
+        end else begin
+          masks[28 * level + position] = position % (2 << level) == (1 << level) - 1;
+        end
+      end
+    end
+    prefix_masks = masks;
+  endfunction
+
+  localparam logic [5*28-1:0] UPPER_HALVES = prefix_masks(1'b1);
+  localparam logic [5*28-1:0] SOURCES = prefix_masks(1'b0);
+
   function automatic logic [31:0] add_saturate(input logic signed [31:0] entry, input logic signed [26:0] update);
     logic [27:0]        half;
     logic [27:0]        carry;
     logic [27:0]        propagate;
+    logic [27:0]        carry_spread;
+    logic [27:0]        propagate_spread;
     logic [26:0]        low;
     logic               low_zero;
     logic               carry_out;
@@ -57,29 +81,27 @@ module covariance_store #(
     logic signed [4:0]  high_sum;
     logic               above;
     logic               below;
-    int                 source;
 
     // Add the low 27 bits
     half = {1'b0, entry[26:0] ^ update[26:0]};
     carry = {1'b0, entry[26:0] & update[26:0]};
     propagate = half;
     for (int level = 0; level < 5; level++) begin
-      for (int position = 0; position < 28; position++) begin
-        if (position[level]) begin
-          source = ((position >> level) << level) - 1;
-          carry[position] = carry[position] | (propagate[position] & carry[source]);
-          propagate[position] = propagate[position] & propagate[source];
-        end
+      carry_spread = (carry & SOURCES[28 * level +: 28]) << 1;
+      propagate_spread = (propagate & SOURCES[28 * level +: 28]) << 1;
+      for (int step = 0; step < level; step++) begin
+        carry_spread |= carry_spread << (1 << step);
+        propagate_spread |= propagate_spread << (1 << step);
       end
+      carry |= propagate & carry_spread;
+      propagate &= propagate_spread | ~UPPER_HALVES[28 * level +: 28];
     end
     low = half[26:0] ^ {carry[25:0], 1'b0};
     carry_out = carry[26];
 
-    // Test the low sum for zero bit by bit
-    low_zero = (entry[0] ^ update[0]) == 1'b0;
-    for (int position = 1; position < 27; position++) begin
-      low_zero &= (entry[position] ^ update[position]) == (entry[position - 1] | update[position - 1]);
-    end
+    // Test the low sum for zero bit by bit: each bit's half sum must equal the carry that
+    // a zero sum would need from the bit below
+    low_zero = (entry[26:0] ^ update[26:0]) == {entry[25:0] | update[25:0], 1'b0};
 
     // Step the high bits, both ways ahead of the carry, and find the limits
     negative = update[26];

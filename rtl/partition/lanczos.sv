@@ -729,22 +729,26 @@ module lanczos #(
   // layers of 3:2 counters, so that the carries propagate only in the second stage. Inner
   // products carry 2^14 so that h rounds half up. A conjugated product is inverted bit by bit
   // and its ones come back with the constant row. The multipliers also read the pair.
-  function automatic logic [103:0] count(input logic [51:0] first, input logic [51:0] second,
-                                         input logic [51:0] third);
-    logic [1:0][51:0] pair;
+  // The rows stand in 64-bit slots, one machine word each in a simulation, and are formed
+  // under the pair's enable, so that a simulator skips them while the pair holds. Only
+  // their low 52 bits reach the pair.
+  function automatic logic [127:0] count(input logic [63:0] first, input logic [63:0] second,
+                                         input logic [63:0] third);
+    logic [1:0][63:0] pair;
     pair[0] = first ^ second ^ third;
     pair[1] = ((first & second) | (first & third) | (second & third)) << 1;
     count = pair;
   endfunction
 
-  function automatic logic [103:0] carry_save(input logic [9*52-1:0] bits);
-    logic [8:0][51:0] rows;
-    logic [1:0][51:0] first;
-    logic [1:0][51:0] second;
-    logic [1:0][51:0] third;
-    logic [1:0][51:0] fourth;
-    logic [1:0][51:0] fifth;
-    logic [1:0][51:0] sixth;
+  function automatic logic [103:0] carry_save(input logic [9*64-1:0] bits);
+    logic [8:0][63:0] rows;
+    logic [1:0][63:0] first;
+    logic [1:0][63:0] second;
+    logic [1:0][63:0] third;
+    logic [1:0][63:0] fourth;
+    logic [1:0][63:0] fifth;
+    logic [1:0][63:0] sixth;
+    logic [1:0][63:0] last;
     rows = bits;
     first = count(rows[0], rows[1], rows[2]);
     second = count(rows[3], rows[4], rows[5]);
@@ -752,32 +756,28 @@ module lanczos #(
     fourth = count(first[0], first[1], second[0]);
     fifth = count(second[1], third[0], third[1]);
     sixth = count(fourth[0], fourth[1], fifth[0]);
-    carry_save = count(sixth[0], sixth[1], fifth[1]);
+    last = count(sixth[0], sixth[1], fifth[1]);
+    carry_save = {last[1][51:0], last[0][51:0]};
   endfunction
 
-  logic [8:0][51:0] rows_re;
-  logic [8:0][51:0] rows_im;
-  logic [1:0][51:0] pair_re;
-  logic [1:0][51:0] pair_im;
-  logic [3:0]       flips;
-
-  always_comb begin
-    flips = '0;
-    for (int c = 0; c < SIZE; c++) begin
-      rows_re[c] = 52'(product_re[c]);
-      rows_im[c] = 52'(product_im[c]) ^ {52{lower_pipe[3][c]}};
-      flips = flips + 4'(lower_pipe[3][c]);
-    end
-    rows_re[SIZE] = (kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0;
-    rows_im[SIZE] = ((kind_pipe[3] == K_INNER) ? 52'd16384 : 52'd0) | 52'(flips);
-    pair_re = carry_save(rows_re);
-    pair_im = carry_save(rows_im);
-  end
-
+  // The row vectors are flat, because one reader takes no packed array of arrays declared
+  // inside a process
   always_ff @(posedge clk) begin
+    logic [9*64-1:0] rows_re;
+    logic [9*64-1:0] rows_im;
+    logic [3:0]      flips;
+
     if (advance) begin
-      save_re <= pair_re;
-      save_im <= pair_im;
+      flips = '0;
+      for (int c = 0; c < SIZE; c++) begin
+        rows_re[64 * c +: 64] = 64'(product_re[c]);
+        rows_im[64 * c +: 64] = 64'(product_im[c]) ^ {64{lower_pipe[3][c]}};
+        flips = flips + 4'(lower_pipe[3][c]);
+      end
+      rows_re[64 * SIZE +: 64] = (kind_pipe[3] == K_INNER) ? 64'd16384 : 64'd0;
+      rows_im[64 * SIZE +: 64] = ((kind_pipe[3] == K_INNER) ? 64'd16384 : 64'd0) | 64'(flips);
+      save_re <= carry_save(rows_re);
+      save_im <= carry_save(rows_im);
     end
   end
 

@@ -61,166 +61,91 @@ module mac_lane (
   end
 
   // Multiply with four real products, so that no pre-add stands before the Booth encoders.
-  // Rows are formed modulo 2^51, the width of the closing sums, and the complex product keeps
-  // them modulo 2^50, the width of its sums, so that every carry-save pair can go into its sum
-  // unresolved. A product of the accumulating modes fits 48 bits, and the solver reads only
-  // bits 47:0.
+  // The closing sums keep 51 bits and the complex product 50, so that every carry-save pair
+  // can go into its sum unresolved. A product of the accumulating modes fits 48 bits, and the
+  // solver reads only bits 47:0.
   localparam int WIDTH = 51;
   localparam int SUM = 50;
   localparam int ROWS = 17;
 
-  // Rows and digits go through the functions as flat vectors, because a reader that takes a
-  // typedef of a packed array of arrays indexes it as a single vector
-  localparam int ROW_BITS = ROWS * WIDTH;
+  // Form the carry-save rows modulo 2^64 rather than 2^51. Each row is then one machine word
+  // in a simulation of the lane, where a 51-bit row would straddle words. No bit above 51
+  // reaches a register or a sum, so synthesis drops them.
+  localparam int ROW = 64;
 
-  // Encode radix-4 Booth digits as {negative, two, one}
+  // Encode radix-4 Booth digits as {negative, two, one}. Digit d reads the window
+  // b[2d+1:2d-1], which lands on bits 3d+2:3d once the pairs of b are spread from a stride of
+  // two bits to three. The spread takes three constant shifts, so every digit is found with
+  // word-wide operations and synthesis sees only wires ahead of the gates.
+  localparam logic [23:0] DIGIT_ONE = 24'h249249;
+  localparam logic [23:0] DIGIT_TWO = 24'h492492;
+  localparam logic [23:0] DIGIT_SIGN = 24'h924924;
+
   function automatic logic [23:0] booth_digits(input logic [15:0] b, input int count, input logic negate);
-    logic [7:0][2:0] digits;
-    logic [2:0] window;
+    logic [23:0] spread;
+    logic [23:0] windows;
+    logic [23:0] flips;
+    logic [23:0] digits;
 
-    digits = '0;
-    for (int digit = 0; digit < 8; digit++) begin
-      if (digit < count) begin
-        window = {b[2 * digit + 1], b[2 * digit], digit == 0 ? 1'b0 : b[2 * digit - 1]};
-        digits[digit][0] = window[1] ^ window[0];
-        digits[digit][1] = window == 3'b100 || window == 3'b011;
-        digits[digit][2] = window[2] ^ negate;
-      end
-    end
-    booth_digits = digits;
+    // Move pair d of b up by d positions: by four, two, then one
+    spread = 24'(b);
+    spread = (spread & 24'h0000ff) | ((spread & 24'h00ff00) << 4);
+    spread = (spread & ~24'h0f00f0) | ((spread & 24'h0f00f0) << 2);
+    spread = (spread & ~24'h30c30c) | ((spread & 24'h30c30c) << 1);
+
+    // Place b[2d+1:2d] at bits 3d+2:3d+1 and b[2d-1] at bit 3d
+    windows = spread << 1;
+    windows = windows | ((windows << 1) & DIGIT_ONE);
+
+    // Take one from a change below the middle bit, two from a change above it alone
+    flips = windows ^ (windows >> 1);
+    digits = (flips & DIGIT_ONE) | (flips & ~(flips << 1) & DIGIT_TWO) | ((windows ^ {24{negate}}) & DIGIT_SIGN);
+    booth_digits = digits & ((24'd1 << (3 * count)) - 24'd1);
   endfunction
 
-  // Place the partial products of first_a x first_b + second_a x second_b in 2 count + 1 rows.
-  // Each row's sign bit is inverted and the constant that this takes away is added in the
-  // last row, so no row is sign-extended. The two last digits' negation bits share a column,
-  // so their sum goes into that row as two bits.
-  function automatic logic [ROW_BITS-1:0] product_rows(input logic [31:0] first_a, input logic [23:0] first_codes,
-                                                        input logic [31:0] second_a, input logic [23:0] second_codes,
-                                                        input int count);
-    logic [ROWS-1:0][WIDTH-1:0] rows;
-    logic [7:0][2:0]            first_b;
-    logic [7:0][2:0]            second_b;
-    logic [WIDTH-1:0]           correction;
-    logic [31:0]                a;
-    logic [2:0]                 digit_code;
-    logic                       bit_value;
-    logic                       lower_bit;
+  // Add with a Sklansky prefix tree, so that every carry takes log2(WIDTH) levels. In each
+  // level the last position of every lower half block feeds the whole upper half.
+  localparam int LEVELS = $clog2(WIDTH);
 
-    first_b = first_codes;
-    second_b = second_codes;
-    rows = '0;
-    correction = '0;
-    for (int product = 0; product < 2; product++) begin
-      a = product == 0 ? first_a : second_a;
-      for (int digit = 0; digit < 8; digit++) begin
-        if (digit < count) begin
-          digit_code = product == 0 ? first_b[digit] : second_b[digit];
-          for (int position = 0; position <= 32; position++) begin
-            bit_value = position < 32 ? a[position] : a[31];
-            lower_bit = position == 0 ? 1'b0 : a[position - 1];
-            bit_value = ((digit_code[0] && bit_value) || (digit_code[1] && lower_bit)) ^ digit_code[2];
-            if (position == 32) begin
-              bit_value = !bit_value;
-            end
-            rows[count * product + digit][2 * digit + position] = bit_value;
-          end
-          correction = correction - (WIDTH'(1) << (2 * digit + 32));
-          if (digit + 1 < count) begin
-            rows[count * product + digit + 1][2 * digit] = digit_code[2];
-          end
+  // Masks are flat vectors, because the second RTL reader of sign-off crashes on a packed
+  // array of arrays in a constant function and can't parse one as a parameter's type
+  function automatic logic [LEVELS*WIDTH-1:0] prefix_masks(input logic upper);
+    logic [LEVELS*WIDTH-1:0] masks;
+    masks = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int position = 0; position < WIDTH; position++) begin
+        if (upper) begin
+          masks[WIDTH * level + position] = position[level];
+        end else begin
+          masks[WIDTH * level + position] = position % (2 << level) == (1 << level) - 1;
         end
       end
     end
-    correction[2 * count - 2] = first_b[count - 1][2] ^ second_b[count - 1][2];
-    correction[2 * count - 1] = first_b[count - 1][2] && second_b[count - 1][2];
-    rows[2 * count] = correction;
-    product_rows = rows;
+    prefix_masks = masks;
   endfunction
 
-  // Counters of one level of a reduction to keep rows: as many as there are whole groups of
-  // three, but no more than the rows above keep
-  function automatic int level_counters(input int size, input int keep);
-    level_counters = 0;
-    if (size > keep && !(size == 4 && keep == 2)) begin
-      level_counters = (size / 3 < size - keep) ? size / 3 : size - keep;
-    end
-  endfunction
+  localparam logic [LEVELS*WIDTH-1:0] UPPER_HALVES = prefix_masks(1'b1);
+  localparam logic [LEVELS*WIDTH-1:0] SOURCES = prefix_masks(1'b0);
 
-  // Rows at the start of a level
-  function automatic int level_rows(input int count, input int keep, input int level);
-    int size;
-    size = count;
-    for (int step = 0; step < level; step++) begin
-      if (size == 4 && keep == 2) begin
-        size = 2;
-      end else begin
-        size = size - level_counters(size, keep);
-      end
-    end
-    level_rows = size;
-  endfunction
-
-  // Reduce rows to keep rows with layers of 3:2 counters, and four rows to two with a 4:2
-  // compressor. Every row index follows from the loop indices and the constant sizes, so
-  // that the readers place the counters at elaboration.
-  function automatic logic [ROW_BITS-1:0] reduce(input logic [ROW_BITS-1:0] rows, input int count, input int keep);
-    logic [ROWS-1:0][WIDTH-1:0] layer;
-    logic [ROWS-1:0][WIDTH-1:0] next;
-    logic [WIDTH-1:0]           partial;
-    logic [WIDTH-1:0]           carry_in;
-    int                         size;
-    int                         counters;
-    logic                       compress;
-
-    layer = rows;
-    for (int level = 0; level < 6; level++) begin
-      size = level_rows(count, keep, level);
-      counters = level_counters(size, keep);
-      compress = size == 4 && keep == 2;
-      partial = layer[0] ^ layer[1] ^ layer[2];
-      carry_in = ((layer[0] & layer[1]) | (layer[0] & layer[2]) | (layer[1] & layer[2])) << 1;
-      next = '0;
-      for (int group = 0; group < ROWS / 3; group++) begin
-        if (group < counters) begin
-          next[2 * group] = layer[3 * group] ^ layer[3 * group + 1] ^ layer[3 * group + 2];
-          next[2 * group + 1] = ((layer[3 * group] & layer[3 * group + 1]) | (layer[3 * group] & layer[3 * group + 2])
-                                 | (layer[3 * group + 1] & layer[3 * group + 2])) << 1;
-        end
-      end
-      for (int row = 0; row < ROWS; row++) begin
-        if (!compress && row >= 3 * counters && row < size) begin
-          next[row - counters] = layer[row];
-        end
-      end
-      if (compress) begin
-        next[0] = (layer[0] ^ layer[1]) ^ (layer[2] ^ layer[3]) ^ carry_in;
-        next[1] = ((partial & layer[3]) | (partial & carry_in) | (layer[3] & carry_in)) << 1;
-      end
-      if (compress || size > keep) begin
-        layer = next;
-      end
-    end
-    reduce = layer;
-  endfunction
-
-  // Add with a Sklansky prefix tree, so that every carry takes log2(WIDTH) levels
   function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b);
     logic [WIDTH-1:0] half;
     logic [WIDTH-1:0] carry;
     logic [WIDTH-1:0] propagate;
-    int               source;
+    logic [WIDTH-1:0] carry_spread;
+    logic [WIDTH-1:0] propagate_spread;
 
     half = a ^ b;
     carry = a & b;
     propagate = half;
-    for (int level = 0; (1 << level) < WIDTH; level++) begin
-      for (int position = 0; position < WIDTH; position++) begin
-        if (position[level]) begin
-          source = ((position >> level) << level) - 1;
-          carry[position] = carry[position] | (propagate[position] & carry[source]);
-          propagate[position] = propagate[position] & propagate[source];
-        end
+    for (int level = 0; level < LEVELS; level++) begin
+      carry_spread = (carry & SOURCES[WIDTH * level +: WIDTH]) << 1;
+      propagate_spread = (propagate & SOURCES[WIDTH * level +: WIDTH]) << 1;
+      for (int step = 0; step < level; step++) begin
+        carry_spread |= carry_spread << (1 << step);
+        propagate_spread |= propagate_spread << (1 << step);
       end
+      carry |= propagate & carry_spread;
+      propagate &= propagate_spread | ~UPPER_HALVES[WIDTH * level +: WIDTH];
     end
     prefix_add = half ^ {carry[WIDTH-2:0], 1'b0};
   endfunction
@@ -331,8 +256,10 @@ module mac_lane (
 
   // Multiply, first stage: Re and Im each as six carry-save rows.
   // Re = ar br - ai bi and Im = ar bi + ai br, and for a conjugated b the signs of bi turn.
-  logic [ROWS-1:0][WIDTH-1:0] real_rows;
-  logic [ROWS-1:0][WIDTH-1:0] imag_rows;
+  logic [ROWS-1:0][ROW-1:0]   real_products;
+  logic [ROWS-1:0][ROW-1:0]   imag_products;
+  logic [5:0][ROW-1:0]        real_rows;
+  logic [5:0][ROW-1:0]        imag_rows;
   logic [5:0][SUM-1:0]        s1_real;
   logic [5:0][SUM-1:0]        s1_imag;
   logic                       s1_valid;
@@ -341,10 +268,31 @@ module mac_lane (
   logic                       s1_last;
   logic                       s1_entry;
 
-  always_comb begin
-    real_rows = reduce(product_rows(s0_a_real, s0_digits_real, s0_a_imag, s0_digits_imag, 8), 17, 6);
-    imag_rows = reduce(product_rows(s0_a_imag, s0_digits_real_copy, s0_a_real, s0_digits_imag_negated, 8), 17, 6);
-  end
+  booth_rows #(.WIDTH(ROW), .COUNT(8)) u_real_products (
+    .first_a       (s0_a_real),
+    .first_digits  (s0_digits_real),
+    .second_a      (s0_a_imag),
+    .second_digits (s0_digits_imag),
+    .rows          (real_products)
+  );
+
+  booth_rows #(.WIDTH(ROW), .COUNT(8)) u_imag_products (
+    .first_a       (s0_a_imag),
+    .first_digits  (s0_digits_real_copy),
+    .second_a      (s0_a_real),
+    .second_digits (s0_digits_imag_negated),
+    .rows          (imag_products)
+  );
+
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(ROWS), .KEEP(6)) u_real_rows (
+    .rows (real_products),
+    .kept (real_rows)
+  );
+
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(ROWS), .KEEP(6)) u_imag_rows (
+    .rows (imag_products),
+    .kept (imag_rows)
+  );
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 6; index++) begin
@@ -358,10 +306,10 @@ module mac_lane (
   end
 
   // Multiply, second stage: each part as a carry-save pair
-  logic [ROWS-1:0][WIDTH-1:0] real_stage;
-  logic [ROWS-1:0][WIDTH-1:0] imag_stage;
-  logic [ROWS-1:0][WIDTH-1:0] real_pair;
-  logic [ROWS-1:0][WIDTH-1:0] imag_pair;
+  logic [5:0][ROW-1:0]        real_stage;
+  logic [5:0][ROW-1:0]        imag_stage;
+  logic [1:0][ROW-1:0]        real_pair;
+  logic [1:0][ROW-1:0]        imag_pair;
   logic [1:0][SUM-1:0]        s2_real;
   logic [1:0][SUM-1:0]        s2_imag;
   logic                       s2_valid;
@@ -371,16 +319,20 @@ module mac_lane (
   logic                       s2_last;
   logic                       s2_entry;
 
-  always_comb begin
-    real_stage = '0;
-    imag_stage = '0;
-    for (int index = 0; index < 6; index++) begin
-      real_stage[index] = WIDTH'(s1_real[index]);
-      imag_stage[index] = WIDTH'(s1_imag[index]);
-    end
-    real_pair = reduce(real_stage, 6, 2);
-    imag_pair = reduce(imag_stage, 6, 2);
+  for (genvar index = 0; index < 6; index++) begin : gen_stage
+    assign real_stage[index] = ROW'(s1_real[index]);
+    assign imag_stage[index] = ROW'(s1_imag[index]);
   end
+
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(6), .KEEP(2)) u_real_pair (
+    .rows (real_stage),
+    .kept (real_pair)
+  );
+
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(6), .KEEP(2)) u_imag_pair (
+    .rows (imag_stage),
+    .kept (imag_pair)
+  );
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
@@ -411,38 +363,47 @@ module mac_lane (
   logic signed [49:0]         loop_imag;
   logic signed [49:0]         base_real;
   logic signed [49:0]         base_imag;
-  logic signed [49:0]         next_real;
-  logic signed [49:0]         next_imag;
   logic signed [49:0]         sum_real;
   logic signed [49:0]         sum_imag;
   logic                       sum_done;
   logic                       sum_stream;
   logic                       sum_entry;
-  logic [ROWS-1:0][WIDTH-1:0] real_terms;
-  logic [ROWS-1:0][WIDTH-1:0] imag_terms;
+  logic [2:0][ROW-1:0]        real_terms;
+  logic [2:0][ROW-1:0]        imag_terms;
+  logic [1:0][ROW-1:0]        real_next_pair;
+  logic [1:0][ROW-1:0]        imag_next_pair;
+  logic [SUM-1:0]             first_mask_real;
+  logic [SUM-1:0]             first_mask_imag;
 
   // Keep the hand-written 3:2 layer and prefix tree here. A plain sum of three operands
   // was built with a ripple tail and placed 30 ps slower.
-  always_comb begin
-    for (int position = 0; position < SUM; position++) begin
-      base_real[position] = loop_real[position] && !s2_first_real[position / 13];
-      base_imag[position] = loop_imag[position] && !s2_first_imag[position / 13];
-    end
-    real_terms = '0;
-    imag_terms = '0;
-    real_terms[0] = WIDTH'(base_real);
-    imag_terms[0] = WIDTH'(base_imag);
-    for (int index = 0; index < 2; index++) begin
-      real_terms[index + 1] = WIDTH'(s2_real[index]);
-      imag_terms[index + 1] = WIDTH'(s2_imag[index]);
-    end
-    real_terms = reduce(real_terms, 3, 2);
-    imag_terms = reduce(imag_terms, 3, 2);
-    next_real = SUM'(prefix_add(real_terms[0], real_terms[1]));
-    next_imag = SUM'(prefix_add(imag_terms[0], imag_terms[1]));
-  end
+  assign first_mask_real = {{11{s2_first_real[3]}}, {13{s2_first_real[2]}}, {13{s2_first_real[1]}}, {13{s2_first_real[0]}}};
+  assign first_mask_imag = {{11{s2_first_imag[3]}}, {13{s2_first_imag[2]}}, {13{s2_first_imag[1]}}, {13{s2_first_imag[0]}}};
+  assign base_real = loop_real & ~first_mask_real;
+  assign base_imag = loop_imag & ~first_mask_imag;
+  assign real_terms = {ROW'(s2_real[1]), ROW'(s2_real[0]), ROW'(base_real)};
+  assign imag_terms = {ROW'(s2_imag[1]), ROW'(s2_imag[0]), ROW'(base_imag)};
 
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(3), .KEEP(2)) u_real_terms (
+    .rows (real_terms),
+    .kept (real_next_pair)
+  );
+
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(3), .KEEP(2)) u_imag_terms (
+    .rows (imag_terms),
+    .kept (imag_next_pair)
+  );
+
+  // Run each prefix add inside the process of the registers that take it, and under their
+  // enable where they have one. A simulator then keeps the tree's levels in locals and skips
+  // the add while the registers hold, where a continuous assignment would cost it a stored
+  // variable a level in every cycle.
   always_ff @(posedge clk) begin
+    logic signed [49:0] next_real;
+    logic signed [49:0] next_imag;
+
+    next_real = SUM'(prefix_add(WIDTH'(real_next_pair[0]), WIDTH'(real_next_pair[1])));
+    next_imag = SUM'(prefix_add(WIDTH'(imag_next_pair[0]), WIDTH'(imag_next_pair[1])));
     loop_real <= next_real;
     loop_imag <= next_imag;
     sum_real <= next_real;
@@ -493,18 +454,18 @@ module mac_lane (
     end
   endfunction
 
-  logic signed [26:0] update_real;
-  logic signed [26:0] update_imag;
   logic [53:0]        update_entry [2];
   logic signed [31:0] row_real;
   logic signed [31:0] row_imag;
   logic               close_launch;
 
-  assign update_real = round_shift_8(sum_real[34:0]);
-  assign update_imag = round_shift_8(sum_imag[34:0]);
-
   always_ff @(posedge clk) begin
+    logic signed [26:0] update_real;
+    logic signed [26:0] update_imag;
+
     if (sum_done && !sum_stream) begin
+      update_real = round_shift_8(sum_real[34:0]);
+      update_imag = round_shift_8(sum_imag[34:0]);
       update_entry[sum_entry] <= {update_imag, update_real};
     end
   end
@@ -579,16 +540,30 @@ module mac_lane (
   end
 
   // Closing multiply, first stage: the 13 rows of both products reduced to six
-  logic [ROWS-1:0][WIDTH-1:0] close_rows;
+  logic [12:0][ROW-1:0]       close_products;
+  logic [5:0][ROW-1:0]        close_rows;
   logic [5:0][WIDTH-1:0]      c1_rows;
   logic                       c1_valid;
   logic [2:0]                 c1_target;
   logic                       c1_first;
 
-  assign close_rows = reduce(product_rows(row_real, c0_digits_real, row_imag, c0_digits_imag, 6), 13, 6);
+  booth_rows #(.WIDTH(ROW), .COUNT(6)) u_close_products (
+    .first_a       (row_real),
+    .first_digits  (c0_digits_real),
+    .second_a      (row_imag),
+    .second_digits (c0_digits_imag),
+    .rows          (close_products)
+  );
+
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(13), .KEEP(6)) u_close_rows (
+    .rows (close_products),
+    .kept (close_rows)
+  );
 
   always_ff @(posedge clk) begin
-    c1_rows <= close_rows[5:0];
+    for (int index = 0; index < 6; index++) begin
+      c1_rows[index] <= close_rows[index][WIDTH-1:0];
+    end
     c1_target <= c0_target;
     c1_first <= c0_first;
   end
@@ -599,20 +574,26 @@ module mac_lane (
   logic signed [50:0] total [8];
 
   // Closing multiply, second stage: the term as a carry-save pair, and the sum it goes to
-  logic [ROWS-1:0][WIDTH-1:0] term_pair;
+  logic [5:0][ROW-1:0]        close_stage;
+  logic [1:0][ROW-1:0]        term_pair;
   logic [1:0][WIDTH-1:0]      c2_term;
   logic signed [50:0]         c2_base;
   logic                       c2_valid;
   logic [2:0]                 c2_target;
 
-  always_comb begin
-    term_pair = '0;
-    term_pair[5:0] = c1_rows;
-    term_pair = reduce(term_pair, 6, 2);
+  for (genvar index = 0; index < 6; index++) begin : gen_close_stage
+    assign close_stage[index] = ROW'(c1_rows[index]);
   end
 
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(6), .KEEP(2)) u_term_pair (
+    .rows (close_stage),
+    .kept (term_pair)
+  );
+
   always_ff @(posedge clk) begin
-    c2_term <= term_pair[1:0];
+    for (int index = 0; index < 2; index++) begin
+      c2_term[index] <= term_pair[index][WIDTH-1:0];
+    end
     c2_base <= c1_first ? 51'sd0 : total[c1_target];
     c2_target <= c1_target;
   end
@@ -630,19 +611,17 @@ module mac_lane (
   end
 
   // Add to the closing sums: P0 and P1 in projection, A entries in reduction
-  logic [ROWS-1:0][WIDTH-1:0] total_terms;
-  logic signed [50:0]         total_next;
+  logic [2:0][ROW-1:0]        total_terms;
+  logic [1:0][ROW-1:0]        total_pair;
 
   // The sum is read a cycle ahead of its write. Products in flight together always go to
   // different sums, which the assertion below checks.
-  always_comb begin
-    total_terms = '0;
-    total_terms[0] = c2_base;
-    total_terms[1] = c2_term[0];
-    total_terms[2] = c2_term[1];
-    total_terms = reduce(total_terms, 3, 2);
-    total_next = prefix_add(total_terms[0], total_terms[1]);
-  end
+  assign total_terms = {ROW'(c2_term[1]), ROW'(c2_term[0]), ROW'(c2_base)};
+
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(3), .KEEP(2)) u_total_pair (
+    .rows (total_terms),
+    .kept (total_pair)
+  );
 
   always @(posedge clk) begin
     if (rst_n && c1_valid && c2_valid) begin
@@ -651,7 +630,10 @@ module mac_lane (
   end
 
   always_ff @(posedge clk) begin
+    logic signed [50:0] total_next;
+
     if (c2_valid) begin
+      total_next = prefix_add(WIDTH'(total_pair[0]), WIDTH'(total_pair[1]));
       if (c2_target[2:1] == 2'd0) begin
         power_total[c2_target[0]] <= total_next;
       end else begin

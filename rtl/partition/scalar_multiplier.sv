@@ -16,10 +16,9 @@ module scalar_multiplier (
   localparam int ROWS = 2 * DIGITS + 1;
   localparam int KEEP = 7;
 
-  // Rows and codes go through the functions as flat vectors, because a reader that takes a
-  // typedef of a packed array of arrays indexes it as a single vector
-  localparam int ROW_BITS = ROWS * WIDTH;
-  localparam int CODE_BITS = 4 * DIGITS;
+  // Form the rows between the registers modulo 2^64, so that each is one machine word in a
+  // simulation; a 58-bit row would straddle words. Synthesis drops the bits above 57.
+  localparam int ROW = 64;
 
   // The multiplier runs beside the tree's second stage. There a = (first + second + c) mod 2^32,
   // with first and second bits 46:15 of the tree's carry-save pair and c the carry into bit 15
@@ -37,23 +36,48 @@ module scalar_multiplier (
 
   // Packed, so that no reader takes the codes for a memory with a write port per bit
   logic [1:0][DIGITS-1:0][3:0] codes;
-  logic [27:0] b_early;
-  logic [27:0] b_late;
+  logic [DIGITS-1:0][3:0]      codes_next;
+  logic [27:0]                 b_early;
+  logic [27:0]                 b_late;
+
+  // Digit d reads the window b[2d+1:2d-1], which lands on bits 4d+2:4d once the pairs of b
+  // are spread from a stride of two bits to four. The spread takes four constant shifts, so
+  // every code is found with word-wide operations and synthesis sees only wires ahead of
+  // the gates.
+  localparam logic [63:0] DIGIT_BASE = 64'h0111_1111_1111_1111;
+
+  logic [63:0] spread;
+  logic [63:0] windows;
+  logic [63:0] window_low;
+  logic [63:0] window_middle;
+  logic [63:0] window_high;
+
+  always_comb begin
+    // Move pair d of b up by 2d positions: by 16, 8, 4, then 2
+    spread = 64'(b_next);
+    spread = (spread & 64'h0000_0000_0000_ffff) | ((spread & 64'h0000_0000_ffff_0000) << 16);
+    spread = (spread & ~64'h0000_ff00_0000_ff00) | ((spread & 64'h0000_ff00_0000_ff00) << 8);
+    spread = (spread & ~64'h00f0_00f0_00f0_00f0) | ((spread & 64'h00f0_00f0_00f0_00f0) << 4);
+    spread = (spread & ~64'h0c0c_0c0c_0c0c_0c0c) | ((spread & 64'h0c0c_0c0c_0c0c_0c0c) << 2);
+
+    // Place b[2d+1:2d] at bits 4d+2:4d+1 and b[2d-1] at bit 4d
+    windows = spread << 1;
+    windows = windows | ((windows << 2) & DIGIT_BASE);
+
+    // Decode each window at its base bit into the four codes above it
+    window_low = windows & DIGIT_BASE;
+    window_middle = (windows >> 1) & DIGIT_BASE;
+    window_high = (windows >> 2) & DIGIT_BASE;
+    codes_next = 60'((~window_high & (window_middle ^ window_low)) << PLUS_ONE)
+                 | 60'((window_high & (window_middle ^ window_low)) << MINUS_ONE)
+                 | 60'((~window_high & window_middle & window_low) << PLUS_TWO)
+                 | 60'((window_high & ~window_middle & ~window_low) << MINUS_TWO);
+  end
 
   always_ff @(posedge clk) begin
-    logic [29:0] b_bits;
-    logic [2:0]  window;
     if (enable) begin
-      b_bits = {2'b00, b_next};
-      for (int part = 0; part < 2; part++) begin
-        for (int digit = 0; digit < DIGITS; digit++) begin
-          window = {b_bits[2 * digit + 1], b_bits[2 * digit], (digit == 0) ? 1'b0 : b_bits[2 * digit - 1]};
-          codes[part][digit][PLUS_ONE] <= window == 3'b001 || window == 3'b010;
-          codes[part][digit][MINUS_ONE] <= window == 3'b101 || window == 3'b110;
-          codes[part][digit][PLUS_TWO] <= window == 3'b011;
-          codes[part][digit][MINUS_TWO] <= window == 3'b100;
-        end
-      end
+      codes[0] <= codes_next;
+      codes[1] <= codes_next;
       b_early <= b_next;
       b_late <= b_early;
     end
@@ -63,122 +87,64 @@ module scalar_multiplier (
   // constant that this takes away goes into the last row with the rounding bit, so no row is
   // sign-extended. A negative row is inverted, and its one sits in the free column of the next
   // row. The last digits of both parts share one column, so their ones go in as one bit above it.
-  function automatic logic [ROW_BITS-1:0] product_rows(input logic [31:0] first, input logic [31:0] second,
-                                                        input logic [CODE_BITS-1:0] first_bits,
-                                                        input logic [CODE_BITS-1:0] second_bits);
-    logic [ROWS-1:0][WIDTH-1:0] rows;
-    logic [DIGITS-1:0][3:0]     first_codes;
-    logic [DIGITS-1:0][3:0]     second_codes;
-    logic [WIDTH-1:0]           correction;
-    logic [31:0]                value;
-    logic [3:0]                 code;
-    logic                       negated;
-    logic                       bit_value;
-    logic                       lower_bit;
-
-    first_codes = first_bits;
-    second_codes = second_bits;
-    rows = '0;
-    correction = WIDTH'(1) << 25;
-    for (int part = 0; part < 2; part++) begin
-      value = (part == 0) ? first : second;
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        code = (part == 0) ? first_codes[digit] : second_codes[digit];
-        negated = code[MINUS_ONE] || code[MINUS_TWO];
-        for (int position = 0; position <= 32; position++) begin
-          bit_value = (position < 32) ? value[position] : value[31];
-          lower_bit = (position == 0) ? 1'b0 : value[position - 1];
-          bit_value = (code[PLUS_ONE] && bit_value) || (code[MINUS_ONE] && !bit_value)
-                      || (code[PLUS_TWO] && lower_bit) || (code[MINUS_TWO] && !lower_bit);
-          if (position == 32) begin
-            bit_value = !bit_value;
-          end
-          if (2 * digit + position < WIDTH) begin
-            rows[DIGITS * part + digit][2 * digit + position] = bit_value;
-          end
-        end
-        correction = correction - (WIDTH'(1) << (2 * digit + 32));
-        if (digit + 1 < DIGITS) begin
-          rows[DIGITS * part + digit + 1][2 * digit] = negated;
-        end
-      end
+  function automatic logic [WIDTH-1:0] sign_constant();
+    sign_constant = WIDTH'(1) << 25;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      sign_constant = sign_constant - (WIDTH'(2) << (2 * digit + 32));
     end
-    correction[2 * DIGITS - 1] = first_codes[DIGITS - 1][MINUS_ONE] || first_codes[DIGITS - 1][MINUS_TWO];
-    rows[ROWS - 1] = correction;
-    product_rows = rows;
   endfunction
 
-  // Rows at the start of a level of a reduction to keep rows. A level takes every whole
-  // group of three rows.
-  function automatic int level_rows(input int count, input int keep, input int level);
-    int size;
-    size = count;
-    for (int step = 0; step < level; step++) begin
-      if (size == 4 && keep == 2) begin
-        size = 2;
-      end else if (size > keep) begin
-        size = size - size / 3;
+  localparam logic [WIDTH-1:0] SIGNS = sign_constant();
+
+  logic [ROWS-1:0][ROW-1:0]   product_rows;
+  logic [1:0][DIGITS-1:0]     negated;
+
+  for (genvar part = 0; part < 2; part++) begin : gen_part
+    logic [32:0] single;
+    logic [32:0] double;
+
+    assign single = part == 0 ? {first_part[31], first_part[31:0]} : {second_part[31], second_part[31:0]};
+    assign double = part == 0 ? {first_part[31:0], 1'b0} : {second_part[31:0], 1'b0};
+
+    for (genvar digit = 0; digit < DIGITS; digit++) begin : gen_digit
+      logic [3:0]  code;
+      logic [32:0] partial;
+
+      assign code = codes[part][digit];
+      assign negated[part][digit] = code[MINUS_ONE] || code[MINUS_TWO];
+      assign partial = (({33{code[PLUS_ONE]}} & single) | ({33{code[MINUS_ONE]}} & ~single)
+                        | ({33{code[PLUS_TWO]}} & double) | ({33{code[MINUS_TWO]}} & ~double))
+                       ^ (33'd1 << 32);
+
+      if (digit == 0) begin : gen_first
+        assign product_rows[DIGITS * part + digit] = ROW'(partial);
+      end else begin : gen_next
+        assign product_rows[DIGITS * part + digit] = ROW'({partial, {(2 * digit){1'b0}}})
+                                                     | (ROW'(negated[part][digit - 1]) << (2 * digit - 2));
       end
     end
-    level_rows = size;
-  endfunction
+  end
 
-  // Reduce rows with layers of 3:2 counters until at most keep rows are left, and four rows to
-  // two with a 4:2 compressor. Every row index follows from the loop indices and the constant
-  // sizes, so that the readers place the counters at elaboration.
-  function automatic logic [ROW_BITS-1:0] reduce(input logic [ROW_BITS-1:0] rows, input int count, input int keep);
-    logic [ROWS-1:0][WIDTH-1:0] layer;
-    logic [ROWS-1:0][WIDTH-1:0] next;
-    logic [WIDTH-1:0]           partial;
-    logic [WIDTH-1:0]           carry_in;
-    int                         size;
-    int                         counters;
-    logic                       compress;
-
-    layer = rows;
-    for (int level = 0; level < 8; level++) begin
-      size = level_rows(count, keep, level);
-      counters = (size > keep && !(size == 4 && keep == 2)) ? size / 3 : 0;
-      compress = size == 4 && keep == 2;
-      partial = layer[0] ^ layer[1] ^ layer[2];
-      carry_in = ((layer[0] & layer[1]) | (layer[0] & layer[2]) | (layer[1] & layer[2])) << 1;
-      next = '0;
-      for (int group = 0; group < ROWS / 3; group++) begin
-        if (group < counters) begin
-          next[2 * group] = layer[3 * group] ^ layer[3 * group + 1] ^ layer[3 * group + 2];
-          next[2 * group + 1] = ((layer[3 * group] & layer[3 * group + 1]) | (layer[3 * group] & layer[3 * group + 2])
-                                 | (layer[3 * group + 1] & layer[3 * group + 2])) << 1;
-        end
-      end
-      for (int row = 0; row < ROWS; row++) begin
-        if (!compress && row >= 3 * counters && row < size) begin
-          next[row - counters] = layer[row];
-        end
-      end
-      if (compress) begin
-        next[0] = partial ^ layer[3] ^ carry_in;
-        next[1] = ((partial & layer[3]) | (partial & carry_in) | (layer[3] & carry_in)) << 1;
-      end
-      if (compress || size > keep) begin
-        layer = next;
-      end
-    end
-    reduce = layer;
-  endfunction
+  assign product_rows[ROWS - 1] = ROW'(SIGNS) | (ROW'(negated[0][DIGITS - 1]) << (2 * DIGITS - 1));
 
   // First stage: the rows of both parts, reduced to seven. The bits that the second stage needs
   // to find c and w from the tree's sum are kept beside them.
-  logic [ROWS-1:0][WIDTH-1:0] reduced;
+  logic [KEEP-1:0][ROW-1:0]   reduced;
   logic [KEEP-1:0][WIDTH-1:0] kept;
   logic                       low_parity;
   logic                       high_parity;
   logic [1:0]                 part_signs;
 
-  assign reduced = reduce(product_rows(first_part[31:0], second_part[31:0], codes[0], codes[1]), ROWS, KEEP);
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(ROWS), .KEEP(KEEP)) u_reduced (
+    .rows (product_rows),
+    .kept (reduced)
+  );
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      kept <= reduced[KEEP-1:0];
+      for (int row = 0; row < KEEP; row++) begin
+        kept[row] <= reduced[row][WIDTH-1:0];
+      end
       low_parity <= first_part[0] ^ second_part[0];
       high_parity <= first_part[32] ^ second_part[32];
       part_signs <= {first_part[31], second_part[31]};
@@ -217,42 +183,71 @@ module scalar_multiplier (
     end
   end
 
-  logic [ROWS-1:0][WIDTH-1:0] stage_rows;
-  logic [ROWS-1:0][WIDTH-1:0] stage_pair;
+  logic [KEEP+1:0][ROW-1:0]   stage_rows;
+  logic [1:0][ROW-1:0]        stage_pair;
 
-  always_comb begin
-    stage_rows = '0;
-    stage_rows[KEEP-1:0] = kept;
-    stage_rows[KEEP] = carry_row;
-    stage_rows[KEEP + 1] = wrap_row;
-    stage_pair = reduce(stage_rows, KEEP + 2, 2);
+  for (genvar row = 0; row < KEEP; row++) begin : gen_stage
+    assign stage_rows[row] = ROW'(kept[row]);
   end
+
+  assign stage_rows[KEEP] = ROW'(carry_row);
+  assign stage_rows[KEEP + 1] = ROW'(wrap_row);
+
+  carry_save_reduce #(.WIDTH(ROW), .COUNT(KEEP + 2), .KEEP(2)) u_stage_pair (
+    .rows (stage_rows),
+    .kept (stage_pair)
+  );
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      pair_sum <= stage_pair[0];
+      pair_sum <= stage_pair[0][WIDTH-1:0];
       pair_carry <= stage_pair[1][WIDTH-1:1];
     end
   end
 
-  // Third stage: add the pair with a Sklansky prefix tree; d = (a b + 2^25) >> 26
+  // Third stage: add the pair with a Sklansky prefix tree; d = (a b + 2^25) >> 26. In each
+  // level the last position of every lower half block feeds the whole upper half.
+  localparam int LEVELS = $clog2(WIDTH);
+
+  // Masks are flat vectors, because the second RTL reader of sign-off crashes on a packed
+  // array of arrays in a constant function and can't parse one as a parameter's type
+  function automatic logic [LEVELS*WIDTH-1:0] prefix_masks(input logic upper);
+    logic [LEVELS*WIDTH-1:0] masks;
+    masks = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int position = 0; position < WIDTH; position++) begin
+        if (upper) begin
+          masks[WIDTH * level + position] = position[level];
+        end else begin
+          masks[WIDTH * level + position] = position % (2 << level) == (1 << level) - 1;
+        end
+      end
+    end
+    prefix_masks = masks;
+  endfunction
+
+  localparam logic [LEVELS*WIDTH-1:0] UPPER_HALVES = prefix_masks(1'b1);
+  localparam logic [LEVELS*WIDTH-1:0] SOURCES = prefix_masks(1'b0);
+
   function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] first, input logic [WIDTH-1:0] second);
     logic [WIDTH-1:0] half;
     logic [WIDTH-1:0] carry;
     logic [WIDTH-1:0] propagate;
-    int               source;
+    logic [WIDTH-1:0] carry_spread;
+    logic [WIDTH-1:0] propagate_spread;
 
     half = first ^ second;
     carry = first & second;
     propagate = half;
-    for (int level = 0; (1 << level) < WIDTH; level++) begin
-      for (int position = 0; position < WIDTH; position++) begin
-        if (position[level]) begin
-          source = ((position >> level) << level) - 1;
-          carry[position] = carry[position] | (propagate[position] & carry[source]);
-          propagate[position] = propagate[position] & propagate[source];
-        end
+    for (int level = 0; level < LEVELS; level++) begin
+      carry_spread = (carry & SOURCES[WIDTH * level +: WIDTH]) << 1;
+      propagate_spread = (propagate & SOURCES[WIDTH * level +: WIDTH]) << 1;
+      for (int step = 0; step < level; step++) begin
+        carry_spread |= carry_spread << (1 << step);
+        propagate_spread |= propagate_spread << (1 << step);
       end
+      carry |= propagate & carry_spread;
+      propagate &= propagate_spread | ~UPPER_HALVES[WIDTH * level +: WIDTH];
     end
     prefix_add = half ^ {carry[WIDTH-2:0], 1'b0};
   endfunction
