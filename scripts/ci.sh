@@ -140,6 +140,7 @@ step checks unit_clocking tests/unit_clocking.sh
 step checks unit_partition tests/unit_partition.sh
 step checks unit_eigensolver tests/unit_eigensolver.sh
 step checks unit_top tests/unit_top.sh
+step checks rtl_readers tests/rtl_readers.sh
 step checks benches_simulator tests/run_benches.sh --simulator-only
 step checks function_csi_partition signoff_function csi_partition
 step checks function_fils_csi signoff_function fils_csi
