@@ -175,19 +175,19 @@ The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at
      - Measured
    * - Static drop on ``VDD``, top
      - 2.0%
-     - 1.20% at grid bank 2 (run R32)
+     - 1.20% at grid bank 2 (run R33)
    * - Static drop on ``VSS``, top
      - 2.0%
-     - 1.29% at grid bank 2's clock buffer (run R32)
+     - 1.29% at grid bank 2's clock buffer (run R33)
    * - Static drop on ``VDDPLL``
      - 2%
-     - 0.03% (run R32)
+     - 0.03% (run R33)
    * - Static drop on ``VDD`` and ``VSS``, partition
      - 1.0%
-     - 0.75% and 0.72% (run R31)
+     - 0.75% and 0.72% (run R33)
    * - Power of the block
      - no limit
-     - 592.6 mW (run R32), each partition at 134.95 mW from its own sign-off run (R31)
+     - 592.6 mW (run R33), each partition at 134.95 mW from its own sign-off run (R33)
 
 Clocks
 ------
@@ -502,8 +502,8 @@ Estimates
 The kit's memory views (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_64x64``) are abstracts without layout, with a typical timing corner only. The following figures rest on them and are estimates.
 
 - The timing of paths into or out of a memory, at both levels and at all corners. These cells are derated by 10% each way to stand in for the missing corners, and any slack that such a path sets is an estimate.
-- The power of the block (592.6 mW in run R32) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
+- The power of the block (592.6 mW in run R33) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
 - The design rule and layout-versus-schematic checks, which stop at the abstracts of the memories and of the PLL.
 - The outline, because it is sized with the memories' abstracts.
 
-The estimates among the PLL figures are marked in the Fils-CSI PLL views document. Both levels have passed their whole sign-off runs (the partition in run R31, the top in run R32), but the block is not released, and ``signoff/pending`` lists the open items with their figures.
+The estimates among the PLL figures are marked in the Fils-CSI PLL views document. Both levels passed their whole sign-off runs together in one ``make signoff`` from an empty build folder (run R33, commit ``a7bf7d6``). The partition's multipliers were then rewritten for simulation speed with the same function (run R34), and views that ``make views`` builds from the current code have not yet been judged by a whole sign-off run. The block is not released, and ``signoff/pending`` lists the open items with their figures.

@@ -337,3 +337,23 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0
      - 46,025 cells; the partition budgets held by the flow after the tree, slew repaired after the routed hold repair, the partition's supply pins in pieces
+   * - R33
+     - a7bf7d6 (RTL 27f1785)
+     - partition and top
+     - GDS
+     - +12.4, +9.1
+     - 0, 0
+     - +2.6, +16.5
+     - 0
+     - 0, 0
+     - 159,914 and 46,025 cells; one make signoff from an empty build folder, the layouts of R31 and R32 rebuilt to the same figures, both levels signed off
+   * - R34
+     - step 1 of 2730859 (not in the history)
+     - partition and top
+     - GDS
+     - +8.7, +1.0
+     - 0, 0
+     - +5.2, +3.3
+     - 0
+     - 0, 0
+     - 153,763 and 46,053 cells; the multipliers with word-wide rows (CI rehearsal), no sign-off run
