@@ -43,9 +43,11 @@ clocks_level() {
 }
 
 # The command's verdict is its last line; only SIGNOFF PASS passes here.
-# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
+# applies the release bars, under which an open item fails
 signoff_level() {
-  signoff run "signoff/$1.toml" -j "$signoff_cores" --out "build/signoff/$1" ${SIGNOFF_RECORD:+--record} | tee "$logs/verdict_$1.txt"
+  signoff run "signoff/$1.toml" -j "$signoff_cores" --out "build/signoff/$1" ${SIGNOFF_RECORD:+--record} \
+    ${SIGNOFF_RELEASE:+--release} | tee "$logs/verdict_$1.txt"
   tail -n 1 "$logs/verdict_$1.txt" | grep -q '^SIGNOFF PASS'
 }
 
