@@ -63,7 +63,10 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree of LVT buffers, memories on the register tree, repair against the built tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# BUFx12f alone: with the smaller buffers in the list, one half of the tree ran through BUFx10s at
+# 34 to 37 ps a stage against 25 to 31, and its port registers ended 25.7 ps after their routed mean,
+# 32.1 ps from the earliest against the 30 allowed (run R35). The tree builder's estimate saw 16 ps.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # Clock slew at the registers, ps at the slow corner, where the tree is built. Without a
 # limit the dense register file saw 76 ps at the typical corner, against 60 (run R26);
 # 75 ps here, aimed at 60, gave 8 ps less slack lost in the tree (run R27).
