@@ -995,6 +995,107 @@ def check_ring_bit(case):
         raise SystemExit("short_occasion: bit 6 of the imaginary entries of partition 1 no longer reaches its report fields")
 
 
+# Partition 0's first multiplier forms the real coefficients d = (h R + 2^25) >> 26. Where Booth
+# digit 11 of R is -2 (R[23:21] = 100), the second part's row for that digit is ~(2a), whose bit 0
+# is always set, and without that bit the product is 2^22 lower. A coefficient one lower seldom
+# reaches a report field, so DIGIT_SEED draws an RB for subband 1 of partition 0 whose antennas
+# carry two orthogonal beam-space vectors of equal power beside two weak ones. The start vector
+# is then almost an eigenvector, the next vector magnifies a change in the first step's
+# coefficient, and the layers of the two near-equal eigenvalues turn with it.
+DIGIT_SEED = 1607
+DIGIT_AMPLITUDE = 5000
+DIGIT_WEAK = 0.03
+
+
+def beam_space_samples(beams, vectors):
+    """Samples whose antenna a carries vectors[a][4p + k] on beam beams[k] of polarization p."""
+    weights = [steering(4, beam) for beam in beams]
+    samples = []
+    for vector in vectors:
+        row = []
+        for port in range(32):
+            polarization, index = divmod(port, 16)
+            value = sum(vector[4 * polarization + k] * weights[k][index] for k in range(4))
+            row.append((clip16(value.real), clip16(value.imag)))
+        samples.append(row)
+    return samples
+
+
+def random_vector(rng, amplitude):
+    return [amplitude * rng.uniform(0.3, 1.0) * cmath.exp(2j * math.pi * rng.random()) for _ in range(8)]
+
+
+def orthogonal_partner(vector):
+    """The vector of equal norm that is orthogonal to `vector`: pairs (a, b) become (-conj(b), conj(a))."""
+    partner = []
+    for first, second in zip(vector[0::2], vector[1::2]):
+        partner += [-second.conjugate(), first.conjugate()]
+    return partner
+
+
+def digit_samples(rng, beams):
+    strong = random_vector(rng, DIGIT_AMPLITUDE)
+    weak = [random_vector(rng, DIGIT_AMPLITUDE * DIGIT_WEAK) for _ in range(2)]
+    return beam_space_samples(beams, [strong, orthogonal_partner(strong)] + weak)
+
+
+def occasion_selection(case):
+    """The grid's 4-group beams and the model's selection from the RBs sent so far."""
+    from model.beam_select import select
+    beams = [case.packets.int_to_beam(value) for value in case.model.grid[:64]]
+    return beams, select([partition.project(beams, 4) for partition in case.model.partitions], 4)
+
+
+def digit_lowered(matrix, rank):
+    """Layers of a subband with every real product h R 2^22 lower where Booth digit 11 of R is -2,
+    and the number of coefficients that this lowers."""
+    lanczos = importlib.import_module("lanczos")
+    from model.eigensolver import solve_subband
+    original = lanczos.slot
+    lowered = []
+
+    def slot(y, basis, inverse):
+        coefs, acc = original(y, basis, inverse)
+        coefs = list(coefs)
+        for k, (x, multiplier) in enumerate(zip(basis, inverse)):
+            if (multiplier >> 21) & 7 != 4:
+                continue
+            total = sum(lanczos.cmul_conj(y[c], x[c])[0] for c in range(lanczos.SIZE))
+            product = lanczos.round_up(total, lanczos.COEF_SHIFT) * multiplier + (1 << (lanczos.COEF_ROUND - 1))
+            value = (product - (1 << 22)) >> lanczos.COEF_ROUND
+            if value != coefs[k][0]:
+                lowered.append(k)
+                coefs[k] = (value, coefs[k][1])
+        acc = [(y[c][0] << lanczos.COEF_SHIFT, y[c][1] << lanczos.COEF_SHIFT) for c in range(lanczos.SIZE)]
+        for d, x in zip(coefs, basis):
+            acc = [(value[0] - lanczos.cmul(d, x[c])[0], value[1] - lanczos.cmul(d, x[c])[1])
+                   for c, value in enumerate(acc)]
+        return coefs, acc
+
+    lanczos.slot = slot
+    try:
+        layers = solve_subband(matrix, rank)
+    finally:
+        lanczos.slot = original
+    return layers, len(lowered)
+
+
+def check_multiplier_digit(case):
+    """Fails unless the lowered real products of partition 0's subband 1 change its report fields."""
+    from model.eigensolver import solve_subband
+    quantize = load("quantize")
+
+    def fields(layers):
+        return [quantize.pack_layer(quantize.quantize_layer(layer["coef"], layer["zero"])) for layer in layers]
+
+    beams, selection = occasion_selection(case)
+    matrix = case.model.partitions[0].reduce([beams[index] for index in selection["beams"]], 1)
+    lowered, count = digit_lowered(matrix, 1)
+    if fields(lowered) == fields(solve_subband(matrix, 1)):
+        raise SystemExit("short_occasion: lowering the real products where Booth digit 11 of R is -2 (%d of them) "
+                         "no longer changes the report fields of partition 0's subband 1" % count)
+
+
 def top_short_occasion(case):
     # The strong path leaks into the neighbouring beams of every other group
     channel = top_channel(case, [37, 42], [1.0, 0.3])
@@ -1004,6 +1105,11 @@ def top_short_occasion(case):
         case.rb(rb_index(subband), make_samples(case.rng, channel, noise=10.0))
     case.rb(rb_index(5, 3), make_samples(case.rng, channel, noise=10.0))
     case.rb(rb_index(10, 7), make_samples(case.rng, channel, noise=10.0))
+
+    # Subband 1 of partition 0 for the first multiplier's Booth digit 11
+    _, selection = occasion_selection(case)
+    case.rb(rb_index(1), digit_samples(random.Random(DIGIT_SEED), selection["beams"]))
+    check_multiplier_digit(case)
     case.end()
     # Reset the sample bus while the core projects
     for cycles in (1, 3, 12):
