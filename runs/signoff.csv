@@ -1,33 +1,33 @@
 name,figure,value
 csi_partition,bench_lanes,3
 csi_partition,bench_projection_cycles,176654
-csi_partition,cell_area_um2,24710.5
-csi_partition,core_area_um2,54534.3
-csi_partition,die_area_um2,55606.5
+csi_partition,cell_area_um2,24562.1
+csi_partition,core_area_um2,54246.9
+csi_partition,die_area_um2,55315.4
 csi_partition,excepted_endpoints,0
 csi_partition,exceptions,4
-csi_partition,hold_slack_ns,0.007131
+csi_partition,hold_slack_ns,0.005582
 csi_partition,period_ns,0.8138
-csi_partition,power_mw,134.952
+csi_partition,power_mw,135.475
 csi_partition,projection_lane_cycles,529962
-csi_partition,setup_slack_ns,0.019507
-csi_partition,synth_cells,136767
+csi_partition,setup_slack_ns,0.026596
+csi_partition,synth_cells,133838
 csi_partition,timed_endpoints,121650
-csi_partition,wire_length_um,1.14759e+06
+csi_partition,wire_length_um,1.11847e+06
 fils_csi,bench_cycles,279922
 fils_csi,bench_cycles_per_report,139961
 fils_csi,bench_input_beats,290
 fils_csi,bench_reports,2
-fils_csi,cell_area_um2,6452.79
+fils_csi,cell_area_um2,6246.09
 fils_csi,core_area_um2,293989
 fils_csi,die_area_um2,298981
 fils_csi,excepted_endpoints,1012
 fils_csi,exceptions,12
-fils_csi,hold_slack_ns,0.017379
+fils_csi,hold_slack_ns,0.016891
 fils_csi,max_delays_ns,7.4414
 fils_csi,period_ns,26.041
 fils_csi,power_mw,592.6
-fils_csi,setup_slack_ns,0.015671
+fils_csi,setup_slack_ns,0.022988
 fils_csi,synth_cells,28952
 fils_csi,timed_endpoints,37080
-fils_csi,wire_length_um,1.00015e+06
+fils_csi,wire_length_um,1.00418e+06
