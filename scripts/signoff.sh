@@ -43,8 +43,13 @@ clocks_level() {
 }
 
 # The command's verdict is its last line; only SIGNOFF PASS passes here.
-# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, and SIGNOFF_RELEASE=1
-# applies the release bars, under which an open item fails
+# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv. SIGNOFF_RELEASE=1 applies the
+# release bars, under which an open item fails and the figures must match runs/signoff.csv, so
+# the command takes the two only in runs of their own.
+if [ -n "${SIGNOFF_RECORD:-}" ] && [ -n "${SIGNOFF_RELEASE:-}" ]; then
+  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE go in separate runs, the record first"
+  exit 1
+fi
 signoff_level() {
   signoff run "signoff/$1.toml" -j "$signoff_cores" --out "build/signoff/$1" ${SIGNOFF_RECORD:+--record} \
     ${SIGNOFF_RELEASE:+--release} | tee "$logs/verdict_$1.txt"
