@@ -63,6 +63,8 @@ export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_R
+# Input port nets stay as buffered, out of repair's reach (place_finish.tcl)
+export KEEP_PORT_NETS = 1
 export TEST_MODE_HELD = 1
 export SCAN_CHAINS = core_clk:32-37 fe_clk:38 ref_clk:39
 export SCAN_CLOCK_SOURCES = core_clk=u_pll/clk_out fe_clk=fe_clk ref_clk=ref_clk

@@ -36,6 +36,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: [llength $buffered] ports buffered after port buffering: [join $buffered {, }]"
 
+# Keep repair off the input ports' nets, where the level asks for it
+# Setup repair on the top's reset path hung an AND gate on core_rst_n beside its port buffer, which
+# the sign-off's electrical check failed (run R35).
+set kept_ports 0
+foreach bterm [expr { [info exists ::env(KEEP_PORT_NETS)] && $::env(KEEP_PORT_NETS) ? [$block getBTerms] : {} }] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in { POWER GROUND } || $net eq "NULL" } { continue }
+  if { [$bterm getName] in $clock_sources || [llength [$net getITerms]] != 1 } { continue }
+  set load [[lindex [$net getITerms] 0] getInst]
+  if { ![string match BUF* [[$load getMaster] getName]] } { continue }
+  $net setDoNotTouch 1
+  incr kept_ports
+}
+puts "ports: $kept_ports input port nets kept from repair"
+
 # Repair the test_mode net as well
 # Where the flow's constraints hold test_mode at 0 (TEST_MODE_HELD), repair sees no transition on its cone,
 # and an inverter was left driving two far reset muxes at 325 ps of slew against 320.
