@@ -288,3 +288,13 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - low
      - The top's routed-layout repair runs the slew and load repair again after hold and setup (``ECO_REPAIR_AFTER_HOLD``), which resized or buffered the two cells.
      - The top's electrical check on R32: fails on the first layout, passes after the change
+   * - F18
+     - After the multipliers were rewritten with word-wide rows, the new netlist got a new clock tree, and the partition's port registers spread 32.1 ps at SS against 30 ps on the routed layout (R34), while the tree builder's estimate after the tree showed 16 ps. One half of the tree ran through BUFx10 buffers at 34 to 37 ps a stage, against 25 to 31 ps for BUFx12f at like loads, and the registers moved by the port register balancing went to leaves that the estimate put at the mean and the routed layout put 15 ps after it.
+     - medium
+     - The partition's tree is built of BUFx12f alone. The routed spread is 25.3 ps at SS and 13.7 ps at FF, with the register tree's whole skew at 31.1 ps.
+     - The partition's clock report (``make -f flow/flow.mk LEVEL=csi_partition clocks``) in CI and in the whole sign-off run R35
+   * - F19
+     - The top's mutant check on the rewritten RTL left two survivors that no test had been written for: bit 0 of the ``~double`` row of Booth digit 11 lost in the second part of ``u_partition0.u_lanczos.u_first``, which the top bench's channels never reached with a product near a rounding point, and bit 4 of ``propagate_spread`` stuck at 1 in a prefix adder of ``u_partition1.u_lane[0].u_mac`` (R34, CI).
+     - low
+     - ``short_occasion`` sends one more RB to partition 0, drawn with the model so that the fault lowers one coefficient of the first solve and moves the strongest coefficient of both layers. The second mutant changes no sum, since the stuck bit reaches only group propagates down to bit 0 that no carry reads, so the verification plan lists it among the mutants that no bench can catch.
+     - ``fils_csi_tb:short_occasion`` fails on a copy of the RTL with the first mutant, in Verilator and in the simulator; the top's mutant check in CI and in the release run R35

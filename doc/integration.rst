@@ -1,16 +1,16 @@
 Fils-CSI integration guide
 ==========================
 
-Fils-CSI is placed in the modem as one hard block, ``fils_csi``, in ASAP7. It takes channel estimates at its north edge, sends CSI reports from its east edge, carries the front end's sample bus from its west edge to its east edge and makes its 1.2288 GHz core clock from a 38.4 MHz reference with an on-die PLL. The ports, packets, report format and reset behaviour are in the Fils-CSI interface document, and the reasons behind the figures below are in the Fils-CSI specification. The figures of the layout come from run R27.
+Fils-CSI is placed in the modem as one hard block, ``fils_csi``, in ASAP7. It takes channel estimates at its north edge, sends CSI reports from its east edge, carries the front end's sample bus from its west edge to its east edge and makes its 1.2288 GHz core clock from a 38.4 MHz reference with an on-die PLL. The ports, packets, report format and reset behaviour are in the Fils-CSI interface document, and the reasons behind the figures below are in the Fils-CSI specification. The figures of the layout come from run R35.
 
-.. image:: ../runs/images/R27-top.png
+.. image:: ../runs/images/R35-top.png
    :width: 560
-   :alt: Routed top of run R27 with the four partitions in the quadrants, the centre strip and the bus strip between them, and the PLL at the south edge
+   :alt: Routed top of run R35 with the four partitions in the quadrants, the centre strip and the bus strip between them, and the PLL at the south edge
 
 Outline
 -------
 
-The die is 773.280 x 386.640 um, 2:1 with the long side east to west, and the core lies 2.16 um inside the die on all sides. Four copies of the hardened partition ``csi_partition``, 330.048 x 168.480 um each, fill the quadrants. Between them a centre strip 108.864 um wide (x = 332.208 to 441.072 um) runs from north to south, and a bus strip 45.360 um high (y = 170.640 to 216.000 um) runs from west to east. The top's logic, the beam grid, the report buffer and the PLL stand in the centre strip, and the sample bus crosses the die in the bus strip. The strips follow from the partition's outline, so a change of the partition moves the coordinates in this guide.
+The die is 773.280 x 386.640 um, 2:1 with the long side east to west, and the core lies 2.16 um inside the die on all sides. Four copies of the hardened partition ``csi_partition``, 328.320 x 168.480 um each, fill the quadrants. Between them a centre strip 112.320 um wide (x = 330.480 to 442.800 um) runs from north to south, and a bus strip 45.360 um high (y = 170.640 to 216.000 um) runs from west to east. The top's logic, the beam grid, the report buffer and the PLL stand in the centre strip, and the sample bus crosses the die in the bus strip. The strips follow from the partition's outline, so a change of the partition moves the coordinates in this guide.
 
 .. list-table:: Macros, lower-left corners in um
    :header-rows: 1
@@ -23,43 +23,43 @@ The die is 773.280 x 386.640 um, 2:1 with the long side east to west, and the co
      - Orientation
    * - ``u_partition0``
      - ``csi_partition``
-     - 330.048 x 168.480
+     - 328.320 x 168.480
      - 2.160, 216.000
      - R0
    * - ``u_partition1``
      - ``csi_partition``
-     - 330.048 x 168.480
-     - 441.072, 216.000
+     - 328.320 x 168.480
+     - 442.800, 216.000
      - MY
    * - ``u_partition2``
      - ``csi_partition``
-     - 330.048 x 168.480
+     - 328.320 x 168.480
      - 2.160, 2.184
      - MX
    * - ``u_partition3``
      - ``csi_partition``
-     - 330.048 x 168.480
-     - 441.072, 2.184
+     - 328.320 x 168.480
+     - 442.800, 2.184
      - R180
    * - ``u_beam_grid.u_bank0.u_macro``
      - ``fakeram_256x128``
      - 16.72 x 84
-     - 334.368, 300.480
+     - 332.640, 300.480
      - MY
    * - ``u_beam_grid.u_bank1.u_macro``
      - ``fakeram_256x128``
      - 16.72 x 84
-     - 362.016, 300.480
+     - 360.288, 300.480
      - R0
    * - ``u_beam_grid.u_bank2.u_macro``
      - ``fakeram_256x128``
      - 16.72 x 84
-     - 381.024, 300.480
+     - 379.296, 300.480
      - MY
    * - ``u_report_buffer.u_sram.u_macro``
      - ``fakeram_256x64``
      - 16.72 x 42
-     - 422.064, 126.480
+     - 423.792, 126.480
      - R0
    * - ``u_pll``
      - ``core_pll``
@@ -72,7 +72,7 @@ The PLL ring is the box from (358.348, 2.176) to (414.348, 58.212) um. It holds 
 Pins
 ----
 
-The partitions take M1 to M6 under themselves, so the signal pins stand only where an edge meets a strip. Pins are at least two tracks apart, and the buses (``chest_data``, ``csi_data``, ``sample_in_data``, ``sample_out_data``, ``scan_in`` and ``scan_out``) are in bit order. The counts are those of the routed top of run R27.
+The partitions take M1 to M6 under themselves, so the signal pins stand only where an edge meets a strip. Pins are at least two tracks apart, and the buses (``chest_data``, ``csi_data``, ``sample_in_data``, ``sample_out_data``, ``scan_in`` and ``scan_out``) are in bit order. The counts and places are those of the routed top of run R35.
 
 .. list-table::
    :header-rows: 1
@@ -84,29 +84,29 @@ The partitions take M1 to M6 under themselves, so the signal pins stand only whe
      - Layers
      - Place along the edge
    * - north
-     - ``chest_data`` (M5), ``chest_valid``, ``chest_first``, ``chest_last``, ``chest_ready`` (M7), ``clk_out_north`` (M5)
+     - ``chest_data`` (M5), ``chest_valid``, ``chest_first``, ``chest_last``, ``chest_ready``, ``clk_out_north`` (M7)
      - 517
-     - M5 513, M7 4
-     - x = 332.364 to 425.676 um
+     - M5 512, M7 5
+     - x = 374.508 to 423.564 um
    * - east
      - ``sample_out_data`` (M4), ``sample_out_valid``, ``csi_data``, ``csi_valid``, ``csi_last``, ``csi_ready``, ``clk_out_east`` (M6)
      - 581
      - M4 448, M6 133
-     - y = 172.560 to 215.628 um
+     - y = 172.432 to 215.916 um
    * - west
      - ``sample_in_data`` (M4), ``sample_in_valid``, ``fe_clk``, ``fe_rst_n`` (M6)
      - 451
      - M4 448, M6 3
      - y = 173.004 to 215.916 um
    * - south, west of the PLL
-     - ``pll_cfg_data``, ``pll_cfg_shift`` (M5), ``pll_cfg_load``, ``pll_lock`` (M7)
-     - 4
-     - M5 2, M7 2
-     - x = 358.416 to 358.572 um
+     - ``pll_cfg_data``, ``pll_cfg_shift``, ``test_mode`` (M5), ``pll_cfg_load``, ``pll_lock``, ``scan_en`` (M7)
+     - 6
+     - M5 3, M7 3
+     - x = 338.700 to 358.572 um
    * - south, east of the PLL
-     - ``scan_in[39:0]``, ``ref_clk``, ``ref_rst_n``, ``core_rst_n``, ``test_clk``, ``test_mode``, ``scan_en`` (M5), ``scan_out[39:0]`` (M7)
-     - 86
-     - M5 46, M7 40
+     - ``scan_in[39:0]``, ``ref_clk``, ``ref_rst_n``, ``core_rst_n``, ``test_clk`` (M5), ``scan_out[39:0]`` (M7)
+     - 84
+     - M5 44, M7 40
      - x = 414.732 to 419.728 um
 
 The supply pins are on M9 and are described below.
@@ -234,7 +234,7 @@ The three functional clocks ``core_clk``, ``fe_clk`` and ``ref_clk`` are asynchr
      - 5 ns
      - Replaces ``core_clk`` in test mode
 
-Every port budget counts from the mean clock arrival at the port registers of its clock. The clock trees of run R27 put that mean at the following delays from the clock's source.
+Every port budget counts from the mean clock arrival at the port registers of its clock. The clock trees of run R35 put that mean at the following delays from the clock's source.
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +244,14 @@ Every port budget counts from the mean clock arrival at the port registers of it
      - SS
      - FF
    * - ``core_clk``, from ``u_pll/clk_out``
-     - 572.5 ps
-     - 342.8 ps
+     - 498.3 ps
+     - 296.5 ps
    * - ``fe_clk``, from its pin
-     - 352.8 ps
-     - 225.6 ps
+     - 352.4 ps
+     - 226.9 ps
    * - ``ref_clk``, from its pin
-     - 73.1 ps
-     - 40.1 ps
+     - 78.2 ps
+     - 44.9 ps
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -398,7 +398,7 @@ Test mode and scan
      - Free
      - Held high by the tester
 
-In shift the tester drives ``test_clk``, ``fe_clk`` and ``ref_clk`` at 5 ns, and chains 38 and 39 shift on ``fe_clk`` and ``ref_clk``. The block has 40 chains, each from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those of run R27.
+In shift the tester drives ``test_clk``, ``fe_clk`` and ``ref_clk`` at 5 ns, and chains 38 and 39 shift on ``fe_clk`` and ``ref_clk``. The block has 40 chains, each from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those of runs R27 to R35, which are equal.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ Each partition's ports are registered inside it, and the top end of each link is
      - 0 to 1,600 ps
      - 0 to 1,600 ps
 
-In run R31 the partition's port registers are clocked 292.7 ps (SS), 220.5 ps (TT) and 180.1 ps (FF) after its ``core_clk`` pin on average, within 21.4 ps of each other. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R32 the worst link register is 14.9 ps from them at SS and 11.1 ps at FF. Against the routed top of run R32 every budget above holds, with 27.7 ps to spare at worst (``chan_data[66]`` of ``u_partition0``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
+In run R35 the partition's port registers are clocked 274.0 ps (SS) and 169.8 ps (FF) after its ``core_clk`` pin on average, within 25.3 ps of each other at SS and 13.7 ps at FF. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R35 the worst link register is 11.2 ps from them at SS and 21.4 ps at FF. Against the routed top of run R32 every budget above holds, with 27.7 ps to spare at worst (``chan_data[66]`` of ``u_partition0``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
 
 Views
 -----
