@@ -357,3 +357,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0, 0
      - 153,763 and 46,053 cells; the multipliers with word-wide rows (CI rehearsal), no sign-off run
+   * - R35
+     - 2327d1d (RTL 2730859)
+     - partition and top
+     - GDS
+     - +0.1, +2.5
+     - 0, 0
+     - +5.2, +18.0
+     - 0
+     - 0, 0
+     - 157,602 and 45,526 cells; the partition's tree of BUFx12f alone, the record of the new RTL, the partition's release run passing and the top's failing at one port
