@@ -298,3 +298,8 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - low
      - ``short_occasion`` sends one more RB to partition 0, drawn with the model so that the fault lowers one coefficient of the first solve and moves the strongest coefficient of both layers. The second mutant changes no sum, since the stuck bit reaches only group propagates down to bit 0 that no carry reads, so the verification plan lists it among the mutants that no bench can catch.
      - ``fils_csi_tb:short_occasion`` fails on a copy of the RTL with the first mutant, in Verilator and in the simulator; the top's mutant check in CI and in the release run R35
+   * - F20
+     - Setup repair on the routed top hung an AND gate on ``core_rst_n`` beside the port's own buffer, so that the port met logic with no buffer between, and the top's release run on R35 failed its electrical check at that port.
+     - low
+     - The top's flow sets the nets of its buffered input ports dont_touch once the ports are buffered (``KEEP_PORT_NETS``), so that repair leaves the port buffer as the port's only load. The partition's layout is unchanged to the byte.
+     - The top's electrical check in the release runs R35 (fails at ``core_rst_n``) and R36 (13 of 13)

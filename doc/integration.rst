@@ -1,11 +1,11 @@
 Fils-CSI integration guide
 ==========================
 
-Fils-CSI is placed in the modem as one hard block, ``fils_csi``, in ASAP7. It takes channel estimates at its north edge, sends CSI reports from its east edge, carries the front end's sample bus from its west edge to its east edge and makes its 1.2288 GHz core clock from a 38.4 MHz reference with an on-die PLL. The ports, packets, report format and reset behaviour are in the Fils-CSI interface document, and the reasons behind the figures below are in the Fils-CSI specification. The figures of the layout come from run R35.
+Fils-CSI is placed in the modem as one hard block, ``fils_csi``, in ASAP7. It takes channel estimates at its north edge, sends CSI reports from its east edge, carries the front end's sample bus from its west edge to its east edge and makes its 1.2288 GHz core clock from a 38.4 MHz reference with an on-die PLL. The ports, packets, report format and reset behaviour are in the Fils-CSI interface document, and the reasons behind the figures below are in the Fils-CSI specification. The figures of the layout come from run R35, on whose partition layout the release run R36 rebuilt the same layout, and from R36 for the top.
 
-.. image:: ../runs/images/R35-top.png
+.. image:: ../runs/images/R36-top.png
    :width: 560
-   :alt: Routed top of run R35 with the four partitions in the quadrants, the centre strip and the bus strip between them, and the PLL at the south edge
+   :alt: Routed top of run R36 with the four partitions in the quadrants, the centre strip and the bus strip between them, and the PLL at the south edge
 
 Outline
 -------
@@ -72,7 +72,7 @@ The PLL ring is the box from (358.348, 2.176) to (414.348, 58.212) um. It holds 
 Pins
 ----
 
-The partitions take M1 to M6 under themselves, so the signal pins stand only where an edge meets a strip. Pins are at least two tracks apart, and the buses (``chest_data``, ``csi_data``, ``sample_in_data``, ``sample_out_data``, ``scan_in`` and ``scan_out``) are in bit order. The counts and places are those of the routed top of run R35.
+The partitions take M1 to M6 under themselves, so the signal pins stand only where an edge meets a strip. Pins are at least two tracks apart, and the buses (``chest_data``, ``csi_data``, ``sample_in_data``, ``sample_out_data``, ``scan_in`` and ``scan_out``) are in bit order. The counts and places are those of the routed top of run R36, the same as in R35.
 
 .. list-table::
    :header-rows: 1
@@ -175,19 +175,19 @@ The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at
      - Measured
    * - Static drop on ``VDD``, top
      - 2.0%
-     - 1.20% at grid bank 2 (run R33)
+     - 1.32% at grid bank 0's clock buffer (run R36)
    * - Static drop on ``VSS``, top
      - 2.0%
-     - 1.29% at grid bank 2's clock buffer (run R33)
+     - 1.44% at a clock tree buffer near the centre strip, (397.7, 337.0) um (run R36)
    * - Static drop on ``VDDPLL``
      - 2%
-     - 0.03% (run R33)
+     - 0.03% (run R36)
    * - Static drop on ``VDD`` and ``VSS``, partition
      - 1.0%
-     - 0.75% and 0.72% (run R33)
+     - 0.76% and 0.73% (run R36)
    * - Power of the block
      - no limit
-     - 592.6 mW (run R33), each partition at 134.95 mW from its own sign-off run (R33)
+     - 594.2 mW (run R36), each partition at 135.5 mW from its own sign-off run (R36)
 
 Clocks
 ------
@@ -234,7 +234,7 @@ The three functional clocks ``core_clk``, ``fe_clk`` and ``ref_clk`` are asynchr
      - 5 ns
      - Replaces ``core_clk`` in test mode
 
-Every port budget counts from the mean clock arrival at the port registers of its clock. The clock trees of run R35 put that mean at the following delays from the clock's source.
+Every port budget counts from the mean clock arrival at the port registers of its clock. The clock trees of run R36 put that mean at the following delays from the clock's source.
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +244,14 @@ Every port budget counts from the mean clock arrival at the port registers of it
      - SS
      - FF
    * - ``core_clk``, from ``u_pll/clk_out``
-     - 498.3 ps
-     - 296.5 ps
+     - 500.0 ps
+     - 297.8 ps
    * - ``fe_clk``, from its pin
-     - 352.4 ps
-     - 226.9 ps
+     - 357.6 ps
+     - 230.4 ps
    * - ``ref_clk``, from its pin
-     - 78.2 ps
-     - 44.9 ps
+     - 77.7 ps
+     - 44.7 ps
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -398,7 +398,7 @@ Test mode and scan
      - Free
      - Held high by the tester
 
-In shift the tester drives ``test_clk``, ``fe_clk`` and ``ref_clk`` at 5 ns, and chains 38 and 39 shift on ``fe_clk`` and ``ref_clk``. The block has 40 chains, each from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those of runs R27 to R35, which are equal.
+In shift the tester drives ``test_clk``, ``fe_clk`` and ``ref_clk`` at 5 ns, and chains 38 and 39 shift on ``fe_clk`` and ``ref_clk``. The block has 40 chains, each from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those of runs R27 to R36, which are equal.
 
 .. list-table::
    :header-rows: 1
