@@ -461,7 +461,7 @@ Each partition's ports are registered inside it, and the top end of each link is
      - 0 to 1,600 ps
      - 0 to 1,600 ps
 
-In run R35 the partition's port registers are clocked 274.0 ps (SS) and 169.8 ps (FF) after its ``core_clk`` pin on average, within 25.3 ps of each other at SS and 13.7 ps at FF. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R35 the worst link register is 11.2 ps from them at SS and 21.4 ps at FF. Against the routed top of run R32 every budget above holds, with 27.7 ps to spare at worst (``chan_data[66]`` of ``u_partition0``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
+In runs R35 and R36 the partition's port registers are clocked 274.0 ps (SS) and 169.8 ps (FF) after its ``core_clk`` pin on average, within 25.3 ps of each other at SS and 13.7 ps at FF. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R36 the worst link register is 9.7 ps from them at SS and 20.7 ps at FF. Against the routed top of run R36, with its sign-off parasitics, every budget above holds, with 20.7 ps to spare at worst (``beam_index[5]`` of ``u_partition2``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
 
 Views
 -----
@@ -502,8 +502,8 @@ Estimates
 The kit's memory views (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_64x64``) are abstracts without layout, with a typical timing corner only. The following figures rest on them and are estimates.
 
 - The timing of paths into or out of a memory, at both levels and at all corners. These cells are derated by 10% each way to stand in for the missing corners, and any slack that such a path sets is an estimate.
-- The power of the block (592.6 mW in run R33) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
+- The power of the block (594.2 mW in run R36) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
 - The design rule and layout-versus-schematic checks, which stop at the abstracts of the memories and of the PLL.
 - The outline, because it is sized with the memories' abstracts.
 
-The estimates among the PLL figures are marked in the Fils-CSI PLL views document. Both levels passed their whole sign-off runs together in one ``make signoff`` from an empty build folder (run R33, commit ``a7bf7d6``). The partition's multipliers were then rewritten for simulation speed with the same function (run R34), and views that ``make views`` builds from the current code have not yet been judged by a whole sign-off run. The block is not released, and ``signoff/pending`` lists the open items with their figures.
+The estimates among the PLL figures are marked in the Fils-CSI PLL views document. Both levels passed ``signoff run --release`` together in one ``make signoff SIGNOFF_RELEASE=1`` (run R36, release 1.0, commit ``0658df0``), with the views written and read back, the flat timing and the budget table in the same run; no sign-off check is open. The views that ``make views`` builds from that commit are the ones that this run checked.

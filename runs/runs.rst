@@ -367,3 +367,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0, 0
      - 157,602 and 45,526 cells; the partition's tree of BUFx12f alone, the record of the new RTL, the partition's release run passing and the top's failing at one port
+   * - R36
+     - 0658df0 (RTL 2730859)
+     - partition and top
+     - GDS
+     - +0.1, +12.1
+     - 0, 0
+     - +5.2, +17.1
+     - 0
+     - 0, 0
+     - 157,602 and 45,604 cells; release 1.0: one make signoff with the release bars, both levels SIGNOFF PASS, flat timing and budgets met
