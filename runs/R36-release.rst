@@ -85,6 +85,11 @@ CI rehearsal
 
 A rehearsal of ``.ci/run`` on a clean clone of ``8143cbd`` (the code of ``0658df0``), with an empty ``HOME`` and no environment but ``PATH``, ran beside this run's flat timing from 18:08 to 18:35 UTC and ended ``31 passed, 0 failed``.
 
+PLL checks
+----------
+
+On the final top, the layout check (``scripts/check_layout.py``, make signoff step ``layout_check``, 17 passed, 0 failed) found no cell within 8 um of the PLL, no wire or via on M1 to M7 over the PLL and its ring but ``VDDPLL`` and ``VSS`` (the PLL's 13 signal nets leave through the M5 corridor), ``VDDPLL`` a net of the PLL's own pins alone, its 30 shapes touching no other net, and no ``VDD`` shape over the PLL or its ring. The top's release run fed ``VDDPLL`` from its two bumps on M9 and read 0.03% of drop at ``u_pll``, against 2%.
+
 Open after R36
 --------------
 
