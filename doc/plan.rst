@@ -52,6 +52,8 @@ The RTL is frozen at commit ``2e0e67e``. A later change to it needs a reason fro
    * - Top die
      - 773.280 x 386.640 um, exactly 2:1, long side east to west
 
+Since the multipliers were written in word-wide rows (run R34), the partition synthesizes to 133,838 cells, and its outline at 63% utilization is 328.320 x 168.480 um (55,315 um2, run R35), the outline of the release run R36. The top's die is unchanged.
+
 The top's outline follows from the partition's, two partitions and the vertical strip across and two partitions and the bus strip up, so a change of the partition's outline moves every figure of the top's floorplan.
 
 Normal operation
