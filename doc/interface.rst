@@ -187,9 +187,9 @@ The kinds:
 - **Rank** (length 0).
 - **End of occasion** (length 0). Starts the projection, selection, solve and report of the RBs taken since the previous end of occasion.
 
-After reset the subband map is start 0, code 4 (16 RBs a subband) and mask ``0xffff``, the rank is 1, the grid size is 16 groups, and the grid contents are undefined until loaded.
+After reset the subband map is start 0, code 4 (16 RBs a subband) and mask ``0xffff``, the rank bit is 1 (two layers), the grid size is 16 groups, and the grid contents are undefined until loaded.
 
-Errors. The following are errors: a header whose kind is unknown; a ``chest_last`` on a beat other than the one the length gives; a ``chest_first`` on a beat other than the one after a ``chest_last``; and the field errors above. After an error, and after a core reset, the ingress drops beats up to the next beat with ``chest_first``, which it takes as a header. Each error adds 1 to an 8-bit saturating count, which the next report carries and then clears. An RB that ends in an error adds nothing to the covariance, and the next good RB is accumulated normally.
+Errors. The following are errors: a header whose kind is unknown; a ``chest_last`` on a beat other than the one the length gives; a ``chest_first`` on a beat other than the one after a ``chest_last``; a beat without ``chest_first`` where a header is due; and the field errors above. After an error, and after a core reset, the ingress drops beats up to the next beat with ``chest_first``, which it takes as a header. Each error adds 1 to an 8-bit saturating count, which the next report carries and then clears. An RB that ends in an error adds nothing to the covariance, and the next good RB is accumulated normally.
 
 Output report
 -------------
@@ -212,6 +212,9 @@ A report has 17 beats. Beat 0 is the header, and beat ``1 + n`` carries subband 
    * - rank
      - 12
      - 0 one layer, 1 two layers
+   * - (zero)
+     - 15:13
+     -
    * - beams
      - 47:16
      - Selected beams ``s0`` to ``s3``, 8 bits each, ``s0`` in 23:16
@@ -245,7 +248,7 @@ A report has 17 beats. Beat 0 is the header, and beat ``1 + n`` carries subband 
      - 63:52
      -
 
-With rank 1 the layer-1 field is all zero. Coefficients 0 to 3 are the beams ``s0`` to ``s3`` on polarization 0 (ports 0 to 15), and 4 to 7 the same beams on polarization 1.
+With the rank bit 0 the layer-1 field is all zero. Coefficients 0 to 3 are the beams ``s0`` to ``s3`` on polarization 0 (ports 0 to 15), and 4 to 7 the same beams on polarization 1.
 
 Where requests meet
 -------------------
@@ -261,13 +264,13 @@ Where requests meet
 Resets
 ------
 
-- **Core reset alone** (``core_rst_n``). Clears every register of the core domain and both partitions' state, forces ``chest_ready`` and ``csi_valid`` and the handshake outputs of every partition link low at once without a clock, and returns the configuration to its reset values. A report in progress ends without ``csi_last``. The engine has the covariance banks cleared after the reset ends, and RB headers wait until all four partitions have taken the clear command. The grid contents are kept. The sample bus and the PLL are not affected.
+- **Core reset alone** (``core_rst_n``). Clears every register of the core domain and all four partitions' state, forces ``chest_ready`` and ``csi_valid`` and the handshake outputs of every partition link low at once without a clock, and returns the configuration to its reset values. A report in progress ends without ``csi_last``. The engine has the covariance banks cleared after the reset ends, and RB headers wait until all four partitions have taken the clear command. The grid contents are kept, and every grid-load beat taken before the reset is written. The sample bus and the PLL are not affected.
 - **Sample-bus reset alone** (``fe_rst_n``). Clears the valid bit of all three stations in the cycle after it is sampled low. A sample presented in the first cycle after ``fe_rst_n`` is sampled high is carried. The core and the PLL are not affected.
 - **Reference reset alone** (``ref_rst_n``). Returns the PLL settings to their defaults and restarts the PLL. The core domain is reset at once, as by ``core_rst_n``, and stays in reset until the PLL has relocked and lock has been stable. The sample bus is not affected.
 
 A reference reset, a taken PLL settings load and a loss of lock close the gate on ``core_clk``, so ``clk_out_north`` and ``clk_out_east`` stop low until lock has been stable again, about 44 ``ref_clk`` cycles (1.15 us) after the PLL restarts.
 
-No port accepts a transfer while the logic behind it is in reset. The first transfer after a reset ends may come in the first cycle after the reset is released inside the block.
+No port accepts a transfer while the logic behind it is in reset. After the core reset synchronizer's clear ends, ``core_rst_n_logic`` rises on the 3rd ``core_clk`` edge and ``chest_ready`` on the 4th, so the first ``chest_`` beat is taken on the 5th edge at the earliest. A partition's ``rst_n`` rises on the 2nd edge and its ``chan_ready`` on the 3rd, so a partition takes its first beat on the 4th edge at the earliest.
 
 Partition ports
 ---------------
@@ -329,11 +332,11 @@ Every partition port is registered inside the partition, and the top side of eac
    * - ``coef_data``
      - out
      - 128
-     - Four coefficients of a layer
+     - Four coefficients of a layer, 0 to 3 and then 4 to 7. Coefficient ``t`` of the beat is at bits ``32t+31:32t``, I in the low half.
    * - ``coef_exponent``, ``coef_subband``, ``coef_layer``, ``coef_last``, ``coef_zero``
      - out
      - 8, 2, 1, 1, 1
-     - Layer scale, local subband, layer, second beat of the layer, zero layer
+     - Layer scale, local subband, layer, second beat of the layer, zero layer. All but ``coef_last`` are the same on both beats of a layer.
    * - ``ctrl_valid``, ``ctrl_ready``
      - in, out
      - 1
@@ -341,7 +344,7 @@ Every partition port is registered inside the partition, and the top side of eac
    * - ``ctrl_command``, ``ctrl_groups``, ``ctrl_rank``
      - in
      - 2, 5, 1
-     - 0 clear, 1 project, 2 solve; grid size for project; rank for solve
+     - 0 clear, 1 project, 2 solve; grid size for project; ``ctrl_rank`` 1 asks a solve for two layers, 0 for one
    * - ``status_busy``, ``status_done``
      - out
      - 1
@@ -351,4 +354,4 @@ Every partition port is registered inside the partition, and the top side of eac
      - 1, 1, 8, 8
      - Scan
 
-A command is taken only between RBs, and ``chan_ready`` is low while a command runs. During a project command the partition takes ``16 x groups`` beams in index order and sends one ``power_`` result for each. During a solve it takes the four selected beams and sends, for each local subband in order, layer 0 and, with rank 2, layer 1, two beats each.
+A command is taken only between RBs, and ``chan_ready`` is low while a command runs. During a project command the partition takes ``16 x groups`` beams in index order and sends one ``power_`` result for each. During a solve it takes the four selected beams and sends, for each local subband in order, layer 0 and, with ``ctrl_rank`` 1, layer 1, two beats each.

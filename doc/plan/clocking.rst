@@ -125,7 +125,7 @@ Resets
      - On the 2nd ``ref_clk`` edge after ``ref_rst_n`` rises
      - ``pll_control`` (synchronous use) and the gate enable synchronizer
 
-The core reset synchronizer is cleared while any of these holds: ``core_rst_n`` is low, the reference reset synchronizer is in reset, or ``lock_stable`` is low. A partition takes ``core_rst_n_sync`` on its ``rst_n`` port, retimes it for its own logic and uses the port directly only to force its handshake outputs low.
+The core reset synchronizer is cleared while any of these holds: ``core_rst_n`` is low, the reference reset synchronizer is in reset, or ``lock_stable`` is low. A partition takes ``core_rst_n_sync`` on its ``rst_n`` port and uses it directly, as the synchronous reset of its logic and to force its handshake outputs low.
 
 Note that ``core_rst_n_logic`` is a flip-flop on the gated clock. If the core is reset while the gate is closed, the logic takes the reset on the first edges after the gate opens, and the synchronizer keeps ``core_rst_n_sync`` low for two of them.
 

@@ -69,7 +69,7 @@ The partition hands ``A`` to the eigensolver as 64 entries, ``k`` and ``l`` from
 Eigensolver output
 ~~~~~~~~~~~~~~~~~~
 
-For each local subband the solver gives one layer (rank 1) or two (rank 2). A layer is eight complex coefficients ``u[0]`` to ``u[7]`` with 16-bit I and Q, in the order of the reduced matrix (entries 0 to 3 are the selected beams on polarization 0, 4 to 7 the same beams on polarization 1), an 8-bit signed exponent, and a zero flag. The coefficients are scaled so that the largest of all ``|I|`` and ``|Q|`` lies between 2^13 and 2^15 - 1, and the exponent states that scale relative to a unit-norm vector (``u_true = u * 2^(exponent - 15)`` within rounding). A layer without a usable eigenvalue has the zero flag set, zero coefficients and a zero exponent. The eigensolver section states when an eigenvalue is usable.
+For each local subband the solver gives one layer (rank bit 0) or two (rank bit 1). A layer is eight complex coefficients ``u[0]`` to ``u[7]`` with 16-bit I and Q, in the order of the reduced matrix (entries 0 to 3 are the selected beams on polarization 0, 4 to 7 the same beams on polarization 1), an 8-bit signed exponent, and a zero flag. The coefficients are scaled so that the largest of all ``|I|`` and ``|Q|`` lies between 2^13 and 2^15 - 1, and the exponent states that scale relative to a unit-norm vector (``u_true = u * 2^(exponent - 15)`` within rounding). A layer without a usable eigenvalue has the zero flag set, zero coefficients and a zero exponent. The eigensolver section states when an eigenvalue is usable.
 
 Report quantization
 ~~~~~~~~~~~~~~~~~~~

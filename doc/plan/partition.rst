@@ -294,7 +294,7 @@ Commands
      - After 256 cycles
    * - 1 project
      - Projects ``16 x groups`` beams, as above. ``ctrl_groups`` above 16 counts as 16, and 0 ends the command at once.
-     - ``status_done`` two cycles after the last ``power_valid``
+     - ``status_done`` in the cycle after the last ``power_valid``
    * - 2 solve
      - Reduces and solves the four subbands, as above
      - When the solver has finished subband 3
@@ -302,12 +302,12 @@ Commands
      - Nothing
      - At once, with ``status_done`` but without ``status_busy``
 
-``status_busy`` is high from the cycle after the command starts until it ends, and ``status_done`` is high for one cycle at the end. A clear is taken only after the solve command has ended. The reduction is over somewhat earlier, before the last subband's solve, but the lanes and the pin rules do not let RBs in while the solver runs, so taking the clear earlier would only hide its 256 cycles.
+``status_busy`` is high from the cycle after the command starts until it ends, and ``status_done`` is high for one cycle at the end, in which ``status_busy`` is already low. A clear is taken only after the solve command has ended. The reduction is over somewhat earlier, before the last subband's solve, but the lanes and the pin rules do not let RBs in while the solver runs, so taking the clear earlier would only hide its 256 cycles.
 
 Port registers
 --------------
 
-Every input is registered at the pins, and every output comes from a register. The handshake outputs are ANDed with ``rst_n``, so they fall when the top asserts the core reset, without waiting for an edge.
+Every input is registered at the pins, and every output comes from a register. The handshake outputs (``chan_ready``, ``beam_ready``, ``ctrl_ready``, ``coef_valid``, ``power_valid``, ``status_busy`` and ``status_done``) are ANDed with ``rst_n``, so they fall when the top asserts the core reset, without waiting for an edge.
 
 .. list-table::
    :header-rows: 1

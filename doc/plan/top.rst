@@ -234,7 +234,7 @@ The ``sram_256x64`` holds seven report slots of 34 words. Slot ``n`` starts at w
 
 The slot closes when the header and 16 fields (32 for two layers) have been written. The single port is shared in a fixed order. A field from the quantizer always takes it, because the quantizer has no ready. The header waits for a cycle without a field, and reads for the output wait for a cycle without either.
 
-Closed slots are sent in order. For each beat the buffer reads the low word and, for a subband beat of a two-layer report, the high word, into a 128-bit beat register. The rank of the report is taken from the header word as it is read. When the output register ``u_csi_out`` is empty, the beat moves into it, and the next beat is read. ``u_csi_out`` drives ``csi_valid``, ``csi_data`` and ``csi_last`` (high on beat 16) straight from its registers and waits for ``csi_ready``. The floorplan holds it at the east edge, beside the ``csi_`` pins, because the memory and the rest of the buffer stand about 380 um away and the output budget leaves too little of the cycle for that wire. The output register adds one cycle to each beat but none between beats. A beat takes three to five cycles to prepare, so a report leaves in about 80 cycles when ``csi_ready`` stays high. A slot is free again once its last beat has moved into ``u_csi_out``. The engine opens a slot only while fewer than seven slots are filled or being filled.
+Closed slots are sent in order. For each beat the buffer reads the low word and, for a subband beat of a two-layer report, the high word, into a 128-bit beat register. The rank of the report is taken from the header word as it is read. When the output register ``u_csi_out`` is empty, the beat moves into it. ``u_csi_out`` drives ``csi_valid``, ``csi_data`` and ``csi_last`` (high on beat 16) straight from its registers and waits for ``csi_ready``. The floorplan holds it at the east edge, beside the ``csi_`` pins, because the memory and the rest of the buffer stand about 380 um away and the output budget leaves too little of the cycle for that wire. Because the next beat is read only after the current one has moved into ``u_csi_out``, the beats of a one-layer report leave four cycles apart when ``csi_ready`` is held high (64 cycles from the first beat to the last), and those of a two-layer report six cycles apart (96 cycles). A slot is free again once its last beat has moved into ``u_csi_out``. The engine opens a slot only while fewer than seven slots are filled or being filled.
 
 Link registers
 --------------

@@ -229,8 +229,9 @@ module report_buffer (
   assign beat_last = beat == 5'd16;
 
   // Pass the beat to the output register at the east edge
-  // The output register adds a cycle to every beat but none between beats,
-  // because the next read starts only after the beat has left beat_data.
+  // The next read starts only after the beat has moved into the output register,
+  // so with csi_ready high the beats leave four cycles apart, six for the subband
+  // beats of a two-layer report.
   report_output u_csi_out (
     .clk         (clk),
     .rst_n       (rst_n),
