@@ -120,8 +120,10 @@ set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}] 162
 set_false_path -hold -from [get_ports {core_rst_n ref_rst_n}]
 
 # Reference to core crossings
-# lock_stable enters the clock gate synchronizer and clears the core reset
-# synchronizer, and the synchronized reference reset clears both. Bound them
-# to one core_clk period and drop the hold check, as for any synchronizer input.
+# lock_stable, the synchronized reference reset and its delay stages enter the
+# clock gate synchronizer, the last delay stage clears it, and lock_stable and
+# the synchronized reference reset clear the core reset synchronizer. Bound
+# them to one core_clk period and drop the hold check, as for any synchronizer
+# input.
 set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk] 813.8
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]

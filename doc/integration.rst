@@ -341,7 +341,7 @@ You start the block as follows.
    * - 5
      - Release ``core_rst_n`` at any time. The core leaves reset on the 2nd and 3rd ``core_clk`` edges after both the release and stable lock.
 
-The time from the release of ``ref_rst_n`` to the core clock depends on the PLL's lock time. With the PLL's simulation model it is about 44 ``ref_clk`` cycles (1.15 us), and the Fils-CSI PLL views document derives it for another lock time.
+The time from the release of ``ref_rst_n`` to the core clock depends on the PLL's lock time. With the PLL's simulation model it is about 48 ``ref_clk`` cycles (1.25 us), and the Fils-CSI PLL views document derives it for another lock time.
 
 You change the PLL settings through a 10-bit word on ``ref_clk``. Shift it in on ``pll_cfg_data`` with ``pll_cfg_shift`` high, least significant bit first, and then raise ``pll_cfg_load`` for one cycle. The block refuses a divider of 0 or above 32 and keeps its settings. A taken load resets the core at once, stops the forwarded clocks and restarts the PLL, and the clocks return as in steps 3 and 4.
 

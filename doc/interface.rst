@@ -266,9 +266,9 @@ Resets
 
 - **Core reset alone** (``core_rst_n``). Clears every register of the core domain and all four partitions' state, forces ``chest_ready`` and ``csi_valid`` and the handshake outputs of every partition link low at once without a clock, and returns the configuration to its reset values. A report in progress ends without ``csi_last``. The engine has the covariance banks cleared after the reset ends, and RB headers wait until all four partitions have taken the clear command. The grid contents are kept, and every grid-load beat taken before the reset is written. The sample bus and the PLL are not affected.
 - **Sample-bus reset alone** (``fe_rst_n``). Clears the valid bit of all three stations in the cycle after it is sampled low. A sample presented in the first cycle after ``fe_rst_n`` is sampled high is carried. The core and the PLL are not affected.
-- **Reference reset alone** (``ref_rst_n``). Returns the PLL settings to their defaults and restarts the PLL. The core domain is reset at once, as by ``core_rst_n``, and stays in reset until the PLL has relocked and lock has been stable. The sample bus is not affected.
+- **Reference reset alone** (``ref_rst_n``). You can assert it at any time, without a clock. The core domain is reset at once, as by ``core_rst_n``. The gate on ``core_clk`` closes on the 2nd or 3rd rising edge of the PLL clock after ``ref_rst_n`` falls, while the PLL keeps its settings and its clock. On the 5th ``ref_clk`` edge after the fall the PLL settings return to their defaults and the PLL is held in reset. After ``ref_rst_n`` rises the PLL restarts and relocks. Once lock has been stable the gate opens and the core leaves reset. The sample bus is not affected.
 
-A reference reset, a taken PLL settings load and a loss of lock close the gate on ``core_clk``, so ``clk_out_north`` and ``clk_out_east`` stop low until lock has been stable again, about 44 ``ref_clk`` cycles (1.15 us) after the PLL restarts.
+A reference reset, a taken PLL settings load and a loss of lock close the gate on ``core_clk`` on a rising edge of the PLL clock, so ``clk_out_north`` and ``clk_out_east`` end with a whole pulse and stop low until lock has been stable again. After a reference reset they start again about 48 ``ref_clk`` cycles (1.25 us) after ``ref_rst_n`` rises, with the PLL's simulation model.
 
 No port accepts a transfer while the logic behind it is in reset. After the core reset synchronizer's clear ends, ``core_rst_n_logic`` rises on the 3rd ``core_clk`` edge and ``chest_ready`` on the 4th, so the first ``chest_`` beat is taken on the 5th edge at the earliest. A partition's ``rst_n`` rises on the 2nd edge and its ``chan_ready`` on the 3rd, so a partition takes its first beat on the 4th edge at the earliest.
 

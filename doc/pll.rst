@@ -185,7 +185,7 @@ The model serves both simulators and has the ports of the abstract without the s
 
 In the model ``lock`` rises on an edge of ``ref_clk``. The real ``lock`` is asynchronous, and the synchronizer takes either.
 
-The start-up time depends on the lock time. From the rise of ``ref_rst_n`` the core clock starts after 28 ``ref_clk`` cycles plus the PLL's lock time, that is 2 cycles for the reference reset synchronizer, 8 cycles of PLL reset, 2 cycles for the lock synchronizer and 16 cycles of stable lock. With the model's 16 cycles that is about 44 cycles (1.15 us), the figure that the Fils-CSI interface document quotes. The sequence itself is given in the specification (Clocks, resets and the PLL, Start-up).
+The start-up time depends on the lock time. From the rise of ``ref_rst_n`` the core clock starts after 32 ``ref_clk`` cycles plus the PLL's lock time, that is 6 cycles for the reference reset synchronizer and its delay stages, 8 cycles of PLL reset, 2 cycles for the lock synchronizer and 16 cycles of stable lock. With the model's 16 cycles that is about 48 cycles (1.25 us), the figure that the Fils-CSI interface document quotes. The sequence itself is given in the specification (Clocks, resets and the PLL, Start-up).
 
 Supply
 ------

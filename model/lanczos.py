@@ -21,7 +21,6 @@ COEF_ROUND = 26             # d = (h R + 2^25) >> 26 = h 2^30 / n
 # Breakdown, second pass and restart
 BREAKDOWN_BITS = 11         # w'' below 2^10 at the step's scale (16 bits under y's top)
 ABSOLUTE_BITS = 4           # or below 2^3 at the scale of A
-REPEAT_BITS = 8             # a w'' more than 8 bits under y gets a second Gram-Schmidt pass
 RESTART_BITS = 22           # one of any 8 unit vectors keeps a component of 2^22.5 against its 2^26
 REPEAT_Y_SHIFT = 11         # the second pass orthogonalizes x 2^11, at the scale of a restart's unit vector
 
@@ -231,11 +230,12 @@ def lanczos_run(A):
         if j == SIZE - 1:
             break
 
-        # Breakdown test and normalization, with a second pass for a w'' that has lost bits against y
+        # Test breakdown and normalize. One pass leaves w'' off the written vectors by about
+        # 2^-15 |y| / |w''|, so every w'' that lies below y gets a second pass.
         x, norm_shift, length = normalize(acc)
         broken = length < BREAKDOWN_BITS or length - gain < ABSOLUTE_BITS
         y_length = max(bit_length_ones(part) for v in y for part in v)
-        if not broken and length + REPEAT_BITS < y_length:
+        if not broken and length < y_length:
             repeats += 1
             x, second_shift, second = second_pass(x, basis, inverse)
             length = effective_length(length, second)

@@ -91,9 +91,17 @@ reason = "the partitions' rst_n pins force their output handshakes low without a
 [[crossing]]
 scheme = "reset"
 from = ["ref_rst_n"]
-to = ["u_clock_reset.u_ref_reset_sync.*", "u_clock_reset.u_gate_sync.*"]
+to = ["u_clock_reset.u_ref_reset_sync.*"]
 modes = ["func"]
-reason = "asserted at the pin without a clock, released by the reference reset synchronizer; its output also clears the clock gate synchronizer"
+reason = "asserted at the pin without a clock, released by the reference reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ref_rst_n"]
+to = ["u_clock_reset.u_gate_sync.*"]
+modes = ["func"]
+gated_by = ["*lock_stable*", "u_clock_reset.ref_delay"]
+reason = "through the reference reset synchronizer's output the pin drops the clock gate request, which the two-stage gate synchronizer takes on the selected clock, so the gate closes on a clock edge; the synchronizer's clear comes from ref_delay, not from the pin"
 
 [[crossing]]
 scheme = "other"
@@ -105,8 +113,22 @@ reason = "pll_control takes the synchronized reference reset as a synchronous re
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_reset.u_ref_reset_sync.*"]
-to = ["u_clock_reset.u_core_reset_sync.*", "u_clock_reset.u_gate_sync.*"]
-reason = "the synchronized reference reset clears the core reset synchronizer and the clock gate synchronizer without a core_clk edge"
+to = ["u_clock_reset.u_core_reset_sync.*"]
+reason = "the synchronized reference reset clears the core reset synchronizer without a core_clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_ref_reset_sync.*"]
+to = ["u_clock_reset.u_gate_sync.*"]
+gated_by = ["*lock_stable*", "u_clock_reset.ref_delay"]
+reason = "the synchronized reference reset drops the clock gate request at once, and the two-stage gate synchronizer takes it on the selected clock, so the gate closes on a clock edge before the PLL pins change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.ref_delay"]
+to = ["u_clock_reset.u_gate_sync.*"]
+gated_by = ["*lock_stable*", "u_clock_reset.u_ref_reset_sync.*", "u_clock_reset.ref_delay"]
+reason = "the reference reset delay holds the clock gate request low until pll_control has dropped lock_stable, through the same two stages; its last stage clears them on the 6th ref_clk edge of a reference reset, a cycle after the PLL reset pin has stopped the PLL clock, so the clear changes the enable only at power-up"
 
 [[crossing]]
 scheme = "reset"
@@ -118,7 +140,8 @@ reason = "lock supervision holds the core in reset through the core reset synchr
 scheme = "synchroniser"
 from = ["*lock_stable*"]
 to = ["u_clock_reset.u_gate_sync.*"]
-reason = "lock_stable opens the core clock gate through a two-stage synchronizer on the ungated core clock"
+gated_by = ["u_clock_reset.u_ref_reset_sync.*", "u_clock_reset.ref_delay"]
+reason = "lock_stable opens and closes the core clock gate through a two-stage synchronizer on the ungated core clock; a reference reset gates the same request"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,6 +16,8 @@ module csi_partition_tb;
   localparam logic [7:0] OP_ORTHO     = 8'h09;
   localparam logic [7:0] OP_LAYER     = 8'h0A;
   localparam logic [7:0] OP_PHASE     = 8'h0B;
+  localparam logic [7:0] OP_REFERENCE = 8'h0C;
+  localparam logic [7:0] OP_DIRECTION = 8'h0D;
 
   localparam int FLAG_STALL      = 0;
   localparam int FLAG_PARTIAL    = 1;
@@ -45,6 +47,9 @@ module csi_partition_tb;
 
   // Norm of a usable layer after its exponent is applied
   localparam real NORM_TOLERANCE = 0.01;
+
+  // Sine of the angle between a layer and its reference eigenvector
+  localparam real SINE_LIMIT = 1.0e-3;
 
   localparam int MISMATCH_LIMIT = 8;
 
@@ -172,6 +177,7 @@ module csi_partition_tb;
   int     coef_limit = 0;
   int     coef_got = 0;
   logic [140:0] coef_store [0:3][0:1][0:1];
+  logic [31:0]  reference_store [0:3][0:1][0:7];
   bit     coef_held = 1'b0;
   logic [140:0] coef_held_word;
 
@@ -399,6 +405,8 @@ module csi_partition_tb;
     end else if (largest < (1 << 13) || largest > (1 << 15) - 1) begin
       mismatch($sformatf("subband %0d layer %0d: largest coefficient component %0d outside 2^13 to 2^15-1 (exponent %0d)",
                          subband, layer, largest, $signed(second[135:128])));
+    end else if ($signed(second[135:128]) < -1 || $signed(second[135:128]) > 1) begin
+      mismatch($sformatf("subband %0d layer %0d: exponent %0d outside -1 to 1", subband, layer, $signed(second[135:128])));
     end else begin
       norm = 0.0;
       for (int k = 0; k < 8; k++) begin
@@ -668,6 +676,37 @@ module csi_partition_tb;
     end
   endtask
 
+  // A layer of the last solve lies along its reference eigenvector
+  task automatic check_direction(input int subband, input int layer);
+    real dot_i, dot_q, norm_u, norm_v, u_i, u_q, v_i, v_q, sine;
+    logic [140:0] word;
+    dot_i = 0.0;
+    dot_q = 0.0;
+    norm_u = 0.0;
+    norm_v = 0.0;
+    for (int k = 0; k < 8; k++) begin
+      word = coef_store[subband][layer][k / 4];
+      u_i = $itor($signed(word[32 * (k % 4) +: 16]));
+      u_q = $itor($signed(word[32 * (k % 4) + 16 +: 16]));
+      v_i = $itor($signed(reference_store[subband][layer][k][15:0]));
+      v_q = $itor($signed(reference_store[subband][layer][k][31:16]));
+      dot_i += v_i * u_i + v_q * u_q;
+      dot_q += v_i * u_q - v_q * u_i;
+      norm_u += u_i * u_i + u_q * u_q;
+      norm_v += v_i * v_i + v_q * v_q;
+    end
+    if (norm_u == 0.0 || norm_v == 0.0) begin
+      mismatch($sformatf("subband %0d layer %0d: no direction to compare", subband, layer));
+      return;
+    end
+    sine = (dot_i * dot_i + dot_q * dot_q) / (norm_u * norm_v);
+    sine = $sqrt(sine < 1.0 ? 1.0 - sine : 0.0);
+    $display("[%0d] subband %0d layer %0d: sine %e to its eigenvector", cycle, subband, layer, sine);
+    if (sine > SINE_LIMIT) begin
+      mismatch($sformatf("subband %0d layer %0d: sine %e to its eigenvector, above %e", subband, layer, sine, SINE_LIMIT));
+    end
+  endtask
+
   // Run the case
   initial begin
     logic [63:0] op;
@@ -767,6 +806,12 @@ module csi_partition_tb;
         end
         OP_LAYER: begin
           check_layer_kind(op[33:32], op[34], op[35]);
+        end
+        OP_REFERENCE: begin
+          reference_store[count[1:0]][count[2]][count[5:3]] = op[63:32];
+        end
+        OP_DIRECTION: begin
+          check_direction(op[33:32], op[34]);
         end
         default: begin
           fail($sformatf("unknown operation %h at %0d", code, index));

@@ -31,9 +31,10 @@ judge() {
 
 # Vectors from the model
 echo "== vectors"
-if python3 "$root/tests/cases/gen_unit_eigensolver.py" > "$build/gen.log" 2>&1; then
-  sed 's/^/  /' "$build/gen.log"
-else
+python3 "$root/tests/cases/gen_unit_eigensolver.py" > "$build/gen.log" 2>&1
+status=$?
+sed 's/^/  /' "$build/gen.log"
+if [ "$status" -ne 0 ]; then
   echo "  vector generation FAIL (see $build/gen.log)"
   failed=$((failed + 1))
 fi

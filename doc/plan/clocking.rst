@@ -31,7 +31,7 @@ The engine has three functional clocks, all asynchronous to each other. The core
 Core clock path
 ~~~~~~~~~~~~~~~
 
-``clock_reset`` builds ``core_clk`` in two steps. A clock mux selects ``test_clk`` when ``test_mode`` is high and the PLL output otherwise. An integrated clock gate, the lock gate, then passes the selected clock only while the PLL has been locked long enough. Its enable is ``lock_stable`` from ``pll_control``, synchronized by two flip-flops on the selected clock ahead of the gate, so the gate's latch always sees a settled enable and the gated clock can't glitch. The gate opens on the third rising edge of the selected clock after ``lock_stable`` rises, and closes after two more rising edges once it falls.
+``clock_reset`` builds ``core_clk`` in two steps. A clock mux selects ``test_clk`` when ``test_mode`` is high and the PLL output otherwise. An integrated clock gate, the lock gate, then passes the selected clock only while the PLL has been locked long enough. Its enable is ``lock_stable`` from ``pll_control``, held low during a reference reset and synchronized by two flip-flops on the selected clock ahead of the gate, so the gate's latch always sees a settled enable and the gated clock can't glitch. The gate opens on the third rising edge of the selected clock after ``lock_stable`` rises, and closes after two more rising edges once it falls. A reference reset closes the gate through the same synchronizer, as described under Reference reset below.
 
 The forwarded clocks ``clk_out_north`` and ``clk_out_east`` are taken after the lock gate through one clock buffer each, so they stop whenever the core is held by the gate. Each must leave its port within 30 ps of the mean arrival at its interface's port registers (Fils-CSI interface, Forwarded clocks). The tree builder hangs the clock buffer on a leaf like a register, which left the clocks 44 to 131 ps late (run R27), so after the tree the flow moves the buffer's input up the tree to the level at which the clock leaves nearest 15 ps after that mean, and adds delay cells where they bring it nearer.
 
@@ -49,7 +49,7 @@ The kit has no multiplexer cell, so the source mux is an AND-OR cell with an inv
      - Source mux (A1 is ``pll_clk``, B1 is ``test_clk``)
    * - ``u_gate_sync/g_reset.u_first``, ``.u_second``
      - ``DFFASRHQNx1``
-     - Gate enable synchronizer, cleared by the reference reset
+     - Gate enable synchronizer, cleared by ``ref_delay[5]``
    * - ``u_lock_gate/u_cell``
      - ``ICGx1``
      - Lock gate, GCLK is ``core_clk``
@@ -59,6 +59,9 @@ The kit has no multiplexer cell, so the source mux is an AND-OR cell with an inv
    * - ``u_ref_reset_sync/g_reset.u_first``, ``.u_second``
      - ``DFFASRHQNx1``
      - Reference reset synchronizer
+   * - ``ref_delay[5:0]``
+     - flip-flops
+     - Reference reset delay on ``ref_clk``
    * - ``u_core_reset_sync/g_reset.u_first``, ``.u_second``
      - ``DFFASRHQNx1``
      - Core reset synchronizer
@@ -121,9 +124,9 @@ Resets
      - On the 3rd ``core_clk`` edge after the clear ends
      - The synchronous reset of all top-level core logic
    * - ``ref_rst_n_sync``
-     - At once, without a clock
-     - On the 2nd ``ref_clk`` edge after ``ref_rst_n`` rises
-     - ``pll_control`` (synchronous use) and the gate enable synchronizer
+     - On the 4th ``ref_clk`` edge after ``ref_rst_n`` falls
+     - On the 6th ``ref_clk`` edge after ``ref_rst_n`` rises
+     - ``pll_control`` (synchronous use)
 
 The core reset synchronizer is cleared while any of these holds: ``core_rst_n`` is low, the reference reset synchronizer is in reset, or ``lock_stable`` is low. A partition takes ``core_rst_n_sync`` on its ``rst_n`` port and uses it directly, as the synchronous reset of its logic and to force its handshake outputs low.
 
@@ -132,7 +135,7 @@ Note that ``core_rst_n_logic`` is a flip-flop on the gated clock. If the core is
 What each reset does alone:
 
 - ``core_rst_n`` resets the core domain as described above. The clock keeps running. The PLL, its settings and the sample bus are not affected.
-- ``ref_rst_n`` resets the core domain at once and closes the lock gate at once by clearing the gate enable synchronizer. On the next ``ref_clk`` edge ``pll_control`` returns the settings and the shift register to their defaults, drops ``lock_stable`` and raises the PLL reset pin. The core stays in reset until the PLL has relocked and lock has been stable, as in the start-up sequence below. The sample bus is not affected.
+- ``ref_rst_n`` resets the core domain at once, closes the lock gate and restarts the PLL, as described under the reference reset below. The sample bus is not affected.
 - ``fe_rst_n`` clears the sample bus, as described under the sample stations. The core and the PLL are not affected.
 - A settings load that is taken resets the core domain at once and restarts the PLL, as described under the settings port.
 
@@ -148,7 +151,7 @@ The sequence below counts ``ref_clk`` edges and uses the PLL's simulation model,
    * - Step
      - Event
    * - 1
-     - ``ref_rst_n`` rises. ``ref_rst_n_sync`` rises on the 2nd ``ref_clk`` edge.
+     - ``ref_rst_n`` rises. ``ref_rst_n_sync`` rises on the 6th ``ref_clk`` edge.
    * - 2
      - The PLL reset pin stays high for 8 ``ref_clk`` cycles after ``ref_rst_n_sync`` rises, with the default settings on the other PLL pins.
    * - 3
@@ -158,7 +161,35 @@ The sequence below counts ``ref_clk`` edges and uses the PLL's simulation model,
    * - 5
      - The lock gate opens on the 3rd edge of the PLL clock. ``core_rst_n_sync`` rises on the 2nd ``core_clk`` edge and ``core_rst_n_logic`` on the 3rd.
 
-With the model, ``core_clk`` starts about 44 ``ref_clk`` cycles (1.15 us) after ``ref_rst_n`` rises. When lock falls, ``lock_stable`` falls on the 3rd ``ref_clk`` edge after it, which resets the core at once and closes the gate.
+With the model, ``core_clk`` starts about 48 ``ref_clk`` cycles (1.25 us) after ``ref_rst_n`` rises. When lock falls, ``lock_stable`` falls on the 3rd ``ref_clk`` edge after it, which resets the core at once and closes the gate.
+
+Reference reset
+~~~~~~~~~~~~~~~
+
+``ref_rst_n`` may fall at any time. The lock gate then closes on its own clock before any PLL pin changes, so the last pulse on ``core_clk`` and the forwarded clocks is whole. The sequence counts ``ref_clk`` edges from the fall of ``ref_rst_n``. If ``ref_rst_n`` falls just before an edge, the synchronizers can take it one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Event
+   * - 1
+     - ``ref_rst_n`` falls. The reference reset synchronizer is cleared at once, which clears the core reset synchronizer and drops the gate request. ``core_rst_n_sync`` falls without a clock, and ``core_rst_n_logic`` falls on the next ``core_clk`` edge.
+   * - 2
+     - The gate enable synchronizer takes the request on the selected clock. The gate passes its last pulse on the 2nd rising edge of that clock and then holds ``core_clk``, ``clk_out_north`` and ``clk_out_east`` low. In bypass that clock is ``ref_clk``, so this step ends on the 2nd ``ref_clk`` edge.
+   * - 3
+     - ``ref_rst_n_sync`` falls on the 4th ``ref_clk`` edge. Until the 5th edge the PLL pins keep their values and the PLL clock runs.
+   * - 4
+     - On the 5th edge ``pll_control`` returns the settings and the shift register to their defaults, drops ``lock_stable`` and raises the PLL reset pin, which stops the PLL clock.
+   * - 5
+     - On the 6th edge ``ref_delay[5]`` clears the gate enable synchronizer. If the core was running, the synchronizer already holds the gate closed from step 2. At power-up the clear closes the gate from an unknown state while no clock runs.
+   * - 6
+     - ``ref_rst_n`` rises. ``ref_rst_n_sync`` rises on the 6th ``ref_clk`` edge after it, and the PLL restarts, relocks and opens the gate as in steps 2 to 5 of the start-up.
+
+The sequence runs to its end even if ``ref_rst_n`` is low for less than four cycles, because ``ref_rst_n_sync`` is the reference reset synchronizer's output delayed by four ``ref_clk`` cycles. The gate request stays low until every stage of ``ref_delay`` is high again, so the gate can't reopen before ``pll_control`` has dropped ``lock_stable``.
+
+At power-up, if the selected clock runs before step 5, the gate enable synchronizer closes the gate on that clock as in step 2, and up to two whole pulses can pass first.
 
 PLL settings port
 ~~~~~~~~~~~~~~~~~

@@ -312,7 +312,7 @@ Exceptions
      - both pins clear their synchronizers without a clock, and the synchronizers retime the release; the cleared synchronizer forces the handshakes low through gates whose registers are all in reset, so nothing samples the assertion and two periods bound it
    * - top, ``func``
      - the same pair from ``ref_clk`` to ``core_clk``, bound 813.8 ps
-     - ``lock_stable`` enters the clock gate synchronizer, and ``lock_stable`` and the synchronized reference reset clear the core reset and clock gate synchronizers
+     - ``lock_stable``, the synchronized reference reset and its delay stages enter the clock gate synchronizer, the last delay stage clears it, and ``lock_stable`` and the synchronized reference reset clear the core reset synchronizer
    * - top, ``shift``
      - the same pair from ``ref_clk`` to ``core_clk``, bound 5000 ps
      - ``lock_stable`` still enters the synchronizers while shifting

@@ -25,7 +25,7 @@ You load the 64 entries of ``A`` on ``a_valid`` (``a_row``, ``a_col``, ``a_data`
      - One matrix product from ``2^14`` at the largest diagonal entry gives the first working vector.
    * - Lanczos steps
      - 8 x 40 to 31 x 40
-     - Second passes and restarts take 40-cycle slots of their own (see Breakdown and restart).
+     - Nearly every step takes a second pass, and every restart takes a slot of its own. Each is a 40-cycle slot (see Breakdown and restart).
    * - Tridiagonal solve
      - about 7,400 for layer 0, 6,300 for layer 1
      - Bisection takes most of it.
@@ -36,7 +36,7 @@ You load the 64 entries of ``A`` on ``a_valid`` (``a_row``, ``a_col``, ``a_data`
      - 2 beats a layer
      - Waits for ``coef_ready``.
 
-A subband takes about 15,500 cycles with two layers and 8,000 with one (measured on the unit bench's cases, 12,600 to 15,500 and 8,000). An all-zero ``A`` skips everything and sends zero layers at once.
+A subband takes about 15,700 cycles with two layers and 8,200 with one. On the cases of the unit bench (``lanczos_tb``, seed 1, in Verilator), with its random ``coef_ready``, two layers take 12,600 to 15,700 cycles and one layer 8,100 to 8,200. At LANES = 3, the partition's setting, the same cases take 14,600 to 17,400 and 9,500 to 9,800 cycles. The second passes of the steps take up to seven slots, which is 280 cycles at 8 lanes and 840 at 3 lanes, so the tridiagonal solve remains the larger part. An all-zero ``A`` skips everything and sends zero layers at once.
 
 Storage of A
 ------------
@@ -155,7 +155,7 @@ With fewer than eight lanes, every lane issue takes ``R = ceil(8 / LANES)`` cycl
 Reorthogonalization
 -------------------
 
-Each step removes from ``y`` its component along every vector written so far and along ``x_j``, in one classical Gram-Schmidt pass (the ``d_i`` above). The projection coefficient of a vector uses that vector's own ``R_i``, exact to about 2^-22. The 16-bit basis is orthogonal to about 2^-15. A single pass keeps the new vector orthogonal to about ``2^-15 |y| / |w''|``, so a ``w''`` far below ``y`` can be mostly residue of the pass itself. Such a ``w''`` gets a second pass, described below, which removes the residue and leaves only the part of ``w''`` that is really new. ``h`` must be rounded: a floored ``h`` biases every coefficient, and the 40 dB case then loses its second layer.
+Each step removes from ``y`` its component along every vector written so far and along ``x_j``, in one classical Gram-Schmidt pass (the ``d_i`` above). The projection coefficient of a vector uses that vector's own ``R_i``, exact to about 2^-22. The 16-bit basis is orthogonal to about 2^-15. A single pass keeps the new vector orthogonal to about ``2^-15 |y| / |w''|``, so any ``w''`` below ``y`` keeps more error along the written vectors than the 16-bit basis holds, and a ``w''`` far below ``y`` can be mostly residue of the pass itself. The next step's pass computes every coefficient as if the written vectors were orthogonal, so such an error grows from step to step, ``T`` no longer stands for ``A``, and a block that is used up no longer breaks down. Every ``w''`` that lies below ``y`` therefore gets a second pass, described below, which removes the residue and leaves the new vector orthogonal to the written ones to about 2^-15. A threshold of a few bits is not enough, because every vector that goes without a second pass passes its error on to the later steps. ``h`` must be rounded: a floored ``h`` biases every coefficient, and the 40 dB case then loses its second layer.
 
 Breakdown and restart
 ---------------------
@@ -165,7 +165,7 @@ The tests run on the update sums before anything is scaled, so they need no squa
 - ``L < 11``. ``w''`` has fallen 16 bits below the top of ``y``.
 - ``L - g < 4``. ``w''`` is below ``2^3`` at the scale of ``A`` (``Am x / 2^21``).
 
-A step that does not break down but has ``L < Ly - 8`` gets a second pass. The second pass is a slot of its own that orthogonalizes ``x 2^11`` (``x`` the normalized ``w''``) against the same vectors once more and normalizes the result again. Its sums have a bit length ``L2``, and the breakdown test is repeated with ``L + L2 - 26``, the bit length of the twice-orthogonalized ``w''`` at the scale of the first pass. The shift ``s`` in the step's scale becomes ``s1 + s2 - 11``, the two passes' normalization shifts less the 11 bits by which ``x`` was raised, so ``beta_j`` follows the vector that is written. A ``w''`` that was only Gram-Schmidt residue loses about 15 more bits in the second pass and breaks down. A ``w''`` with a real new direction keeps its length.
+A step that does not break down but has ``L < Ly`` gets a second pass. The solver compares ``L + 21 - g`` with the bit length of ``y_full``, which gives the same result. Only a ``w''`` whose largest component lies in the same octave as that of ``y`` goes without one, and it is then orthogonal to the written vectors to about 2^-14. The second pass is a slot of its own that orthogonalizes ``x 2^11`` (``x`` the normalized ``w''``) against the same vectors once more and normalizes the result again. Its sums have a bit length ``L2``, and the breakdown test is repeated with ``L + L2 - 26``, the bit length of the twice-orthogonalized ``w''`` at the scale of the first pass. The shift ``s`` in the step's scale becomes ``s1 + s2 - 11``, the two passes' normalization shifts less the 11 bits by which ``x`` was raised, so ``beta_j`` follows the vector that is written. A ``w''`` that was only Gram-Schmidt residue loses about 15 more bits in the second pass and breaks down. A ``w''`` with a real new direction keeps its length.
 
 On a breakdown, ``beta_j^2`` is set to 0. The next slot is a restart slot. It forces ``y = 2^26 e_k``, so its inner products give ``d_s = round(conj(x_s[k]) 2^11 R_s / 2^26)`` and its update sums hold ``e_k`` orthogonalized against every written vector. ``k`` starts at 0 for each subband and moves on by one for every restart slot. The restarted vector is taken when ``L >= 22``, and it always gets a second pass, after which ``L + L2 - 26 >= 22`` must still hold. Otherwise another restart slot follows with the next ``k``.
 
@@ -186,7 +186,7 @@ The threshold of 22 bits comes from this bound. At most 7 vectors are written at
      - Step 7 ends after ``alpha_7``
    * - Second pass of a step
      - 7
-     - Steps 0 to 6
+     - Steps 0 to 6, nearly always taken
    * - Restart
      - 8
      - Bound above
@@ -197,9 +197,9 @@ The threshold of 22 bits comes from this bound. At most 7 vectors are written at
      - 32
      - 1,280 cycles at 8 lanes
 
-The unit bench's cases take 9 to 24 slots. All eight basis vectors are always written, and a repeated eigenvalue shows up in a second block of ``T``.
+The unit bench's cases take 13 to 24 slots, apart from the all-zero matrix. All eight basis vectors are always written, and a repeated eigenvalue shows up in a second block of ``T``.
 
-The absolute floor was lowered from ``2^7`` to ``2^3`` because it cut real couplings. Over 150 matrices with a second eigenvalue at -40 dB and the rest at -60 dB, the second layer's largest sine error is 4.7e-02 with the floor at ``2^7`` and 3.0e-04 at ``2^5`` and at ``2^3``. No layer appeared where none should, at -60 dB noise or with none.
+The absolute floor was lowered from ``2^7`` to ``2^3`` because it cut real couplings. Over 150 matrices with a second eigenvalue at -40 dB and the rest at -60 dB, the second layer's largest sine error is 4.7e-02 with the floor at ``2^7`` and 3.5e-04 at ``2^3``. No layer appeared where none should, at -60 dB noise or with none.
 
 Tridiagonal solve
 -----------------
@@ -253,7 +253,7 @@ A layer is usable when its eigenvalue is large enough, as follows:
 - Layer 1 needs a usable layer 0 and ``lambda_2 >= 2^-14 lambda_1`` (-42 dB).
 - A layer whose unit scaling meets a zero vector is not usable either.
 
-A layer that is not usable is sent as a zero layer: zero coefficients, exponent 0 and ``coef_zero`` set. So is every layer of an all-zero ``A``. The -42 dB floor lies above the eigenvalues that the recursion makes from rounding alone, which stay below -60 dB of ``lambda_1``. A rank-2 request on a rank-1 channel therefore gets a zero second layer. Layer 1 is solved only after layer 0 has been sent, and not at all when layer 0 is a zero layer.
+A layer that is not usable is sent as a zero layer: zero coefficients, exponent 0 and ``coef_zero`` set. So is every layer of an all-zero ``A``. The -42 dB floor lies above the eigenvalues that the recursion makes from rounding alone, which stay below -60 dB of ``lambda_1``. A two-layer request on a rank-1 channel therefore gets a zero second layer. Layer 1 is solved only after layer 0 has been sent, and not at all when layer 0 is a zero layer.
 
 Ritz vectors and output
 -----------------------
@@ -265,64 +265,98 @@ A layer leaves in two beats from entries 0 to 3 of ``x``: coefficients 0 to 3, t
 Accuracy
 --------
 
-``tests/accuracy_eigensolver.py`` builds reduced matrices with given eigenvalues and random eigenvectors, at a peak component of ``2^44``. The unused eigenvalues sit at -60 dB. It compares the model's layers with numpy's ``eigh``. The error is the sine of the angle to the reference eigenvector. For the repeated eigenvalue it is the sine of the angle to the two-dimensional eigenspace. Each random row covers 25 matrices.
+``tests/accuracy_eigensolver.py`` builds reduced matrices with given eigenvalues and random eigenvectors, at a peak component of ``2^44``. The unused eigenvalues sit at -60 dB. It compares the model's layers with numpy's ``eigh``. The error is the sine of the angle to the reference eigenvector. For the repeated eigenvalue it is the sine of the angle to the two-dimensional eigenspace. The norm error is the distance of ``|u| 2^(exponent - 15)`` from one. Each row of given eigenvalues covers 25 matrices. The channel classes draw 300 matrices each from the model's channel: both polarizations uncoupled, coupled at -40 dB and at -60 dB, and a channel of rank 6 with spread eigenvalues.
 
-.. list-table:: Measured accuracy (median / largest)
+.. list-table:: Measured accuracy (median / largest), from ``tests/accuracy_eigensolver.py --rst``
    :header-rows: 1
-   :widths: 20 22 22 22 14
+   :widths: 20 18 18 18 12 14
 
    * - Case
      - Layer 1 sine error
      - Layer 2 sine error
      - Eigenvalue 2 error (of ``lambda_1``)
+     - Norm error (largest)
      - Zero layers
    * - Single path
      - 5.0e-05 / 7.2e-05
      - zero layer
      - -
+     - 2.1e-05
      - 0 / 25
-   * - Two paths (-3 dB)
+   * - Two paths
      - 3.0e-05 / 3.9e-05
      - 3.2e-05 / 4.5e-05
      - 7.8e-07 / 3.8e-06
+     - 2.2e-05
      - 0 / 0
    * - Rank 2, equal
      - 4.2e-05 / 7.1e-05
-     - 3.9e-05 / 6.7e-05
+     - 3.8e-05 / 6.0e-05
      - 6.3e-07 / 6.8e-06
+     - 2.2e-05
      - 0 / 0
    * - Ratio 20 dB
      - 3.0e-05 / 3.8e-05
      - 3.0e-05 / 4.2e-05
      - 3.2e-07 / 9.9e-07
+     - 2.2e-05
      - 0 / 0
    * - Ratio 30 dB
      - 3.0e-05 / 1.1e-04
      - 3.3e-05 / 7.1e-05
      - 3.7e-07 / 6.6e-07
+     - 2.2e-05
      - 0 / 0
    * - Ratio 40 dB
      - 3.9e-05 / 8.8e-05
      - 5.1e-05 / 1.8e-04
      - 4.0e-07 / 7.3e-07
+     - 1.8e-05
      - 0 / 0
-   * - Rank 1, ``v = (8, 1, 8, 2, 0, 0, 0, 0)``
+   * - Uncoupled polarizations
+     - 2.1e-05 / 3.2e-05
+     - 2.0e-05 / 3.8e-05
+     - 8.3e-07 / 1.2e-05
+     - 2.6e-05
+     - 0 / 0
+   * - Polarizations at -40 dB
+     - 3.3e-05 / 4.4e-05
+     - 3.5e-05 / 5.6e-05
+     - 5.8e-07 / 1.2e-05
+     - 2.3e-05
+     - 0 / 0
+   * - Polarizations at -60 dB
+     - 3.3e-05 / 5.9e-05
+     - 3.6e-05 / 5.7e-05
+     - 5.5e-07 / 4.3e-06
+     - 2.3e-05
+     - 0 / 0
+   * - Spread, rank 6
+     - 3.1e-05 / 4.3e-05
+     - 3.3e-05 / 9.2e-05
+     - 6.7e-07 / 5.1e-06
+     - 2.8e-05
+     - 0 / 0
+   * - Rank 1, 8 1 8 2
      - 1.4e-05
      - zero layer
      - -
+     - 1.1e-05
      - 0 / 1
-   * - Equal pair ``b1``, ``b2``
+   * - Equal, b1 b2
      - 2.3e-05
      - 3.8e-05
      - -
+     - 3.8e-06
      - 0 / 0
    * - Empty
      - zero layer
      - zero layer
      - -
+     - -
      - 1 / 1
 
-The floor near 4e-05 comes from the 16-bit output coefficients, and the eigenvalue errors from the bisection's final interval. The two fixed cases are compared with the span of their integer eigenvectors. The script fails when any error exceeds 0.02 or a zero layer appears where it should not, and the unit script runs it. Over 150 matrices at 40 dB the second layer's largest error is 3.0e-04. With a single Gram-Schmidt pass and the absolute floor at ``2^7`` it was 4.7e-02, from a coupling cut by that floor. A reciprocal of 24 bits or fewer gives spurious second layers on single paths.
+The floor near 4e-05 comes from the 16-bit output coefficients, and the eigenvalue errors from the bisection's final interval. The two fixed cases are compared with the span of their integer eigenvectors. The script fails when any sine error exceeds 1e-3, an exponent lies outside -1 to 1, a norm error exceeds its limit or a zero layer appears where it should not, and the unit script runs it. Over 150 matrices at 40 dB the second layer's largest error is 3.5e-04. With a single Gram-Schmidt pass and the absolute floor at ``2^7`` it was 4.7e-02, from a coupling cut by that floor. A reciprocal of 24 bits or fewer gives spurious second layers on single paths.
 
 Verification
 ------------
@@ -331,7 +365,7 @@ Verification
 
 - random positive semidefinite and indefinite matrices, at full scale and at 20 bits, with one and two layers
 - an all-zero matrix
-- rank 2 on a rank-1 matrix
+- two layers on a rank-1 matrix
 - ``diag(a, 0, 0, 0, a, 0, 0, 0)``, which must give two usable, orthogonal layers in the span of entries 0 and 4
 - one path 30 dB above the rest
 - eigenvalue ratios of 20 and 40 dB
@@ -340,7 +374,8 @@ Verification
 - ``2^39 (b1 b1^T + b2 b2^T)`` with ``b1 = (-2, -2, -1, 4, 1, 0, -8, -4)`` and ``b2 = (-5, -6, -3, 3, -1, 3, 4, 1)``, and two random complex pairs of equal eigenvalues. Both layers must lie in the pair's span and be orthogonal. Every breakdown of these cases gives a zero ``beta^2``.
 - a second eigenvalue at -40 dB whose coupling lies between the old and the new absolute floor
 - a start vector that rounds to ``-2^15`` and must saturate
+- three matrices whose basis loses orthogonality without a second pass on every ``w''`` below ``y``: polarizations uncoupled (two antennas on each), polarizations coupled at about -40 dB, and a channel of rank 6. Both layers must lie along the two leading eigenvectors, with an exponent of -1 to 1 and ``|u|`` within ``2^-10`` of one.
 
 The random rank-1 case, the two random pairs and the -40 dB coupling fail their checks with a single Gram-Schmidt pass and the absolute floor at ``2^7``. Over 400 random draws each, a single pass failed 3 single-polarization rank-1 channels (a spurious second layer) and 4 pairs of equal eigenvalues (a phantom first layer), and the design with the second pass fails none.
 
-The generator checks the special cases in the model before it writes them.
+The generator checks every layer of every case in the model against ``eigh`` (direction, exponent and norm), writes the vectors with the reference eigenvectors, and fails if a check fails, so the bench still runs. The bench checks the same direction, exponent and norm on the RTL's layers.

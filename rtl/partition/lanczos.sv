@@ -54,7 +54,6 @@ module lanczos #(
   // Breakdown, second pass and restart
   localparam int BREAKDOWN_BITS = 11;
   localparam int ABSOLUTE_BITS = 4;
-  localparam int REPEAT_BITS = 8;
   localparam int RESTART_BITS = 22;
   localparam int REPEAT_SCALE = 26;
   localparam int PACKED_TOP = 28;
@@ -1143,9 +1142,10 @@ module lanczos #(
   logic       ritz_read;
   logic [5:0] ritz_raddr;
 
-  // Breakdown: w'' 16 bits under the top of y, or under 2^7 at the scale of A. A second pass
-  // follows a taken restart and a step whose w'' has lost more than 8 bits against y, and its
-  // length counts at the scale of the first pass.
+  // Breakdown: w'' 16 bits under the top of y, or under 2^3 at the scale of A. A second pass
+  // follows a taken restart and every step whose w'' lies below y, because one pass leaves w''
+  // off the written vectors by about 2^-15 |y| / |w''|. Its length counts at the scale of the
+  // first pass.
   assign slot_other = slot_kind == SLOT_RESTART || slot_kind == SLOT_REPEAT;
 
   always_comb begin
@@ -1162,7 +1162,7 @@ module lanczos #(
     end
     repeat_now = !broken_now && (slot_kind == SLOT_RESTART
                                  || (slot_kind == SLOT_STEP
-                                     && 7'(length_now) + 7'(REPEAT_BITS + 21) < 7'(y_length) + 7'({gain, 2'b00})));
+                                     && 7'(length_now) + 7'd21 < 7'(y_length) + 7'({gain, 2'b00})));
     scale_now = 7'(8'sd6 - $signed({3'b000, gain, 2'b00}) + effective_length);
   end
 

@@ -16,11 +16,13 @@ module clock_reset (
   output logic clk_out_east
 );
 
-  logic source_clk;
-  logic gate_enable;
-  logic ref_sync_q;
-  logic core_clear_n;
-  logic core_sync_q;
+  logic       source_clk;
+  logic       gate_request;
+  logic       gate_enable;
+  logic       ref_sync_q;
+  logic [5:0] ref_delay;
+  logic       core_clear_n;
+  logic       core_sync_q;
 
   // Select the clock source
   clock_mux u_source_mux (
@@ -31,14 +33,19 @@ module clock_reset (
   );
 
   // Lock gate
-  // The enable synchronizer is cleared by the reference reset, so that the
-  // gate is shut from power-up and before the PLL pins are reset.
+  // A reference reset closes the gate through the synchronizer, as a loss of
+  // lock does, so the enable changes only just after a source edge. The
+  // request stays low until pll_control has dropped lock_stable. The
+  // synchronizer is cleared one ref_clk cycle after the PLL pins are reset,
+  // when the PLL clock has stopped, which matters at power-up alone.
+  assign gate_request = lock_stable && ref_sync_q && (&ref_delay);
+
   sync_cell #(
     .RESET_SYNC (1'b1)
   ) u_gate_sync (
     .clk     (source_clk),
-    .clear_n (ref_rst_n_sync),
-    .d       (lock_stable),
+    .clear_n (ref_delay[5]),
+    .d       (gate_request),
     .q       (gate_enable)
   );
 
@@ -70,6 +77,14 @@ module clock_reset (
     .q       (ref_sync_q)
   );
 
+  // Delay the PLL reset
+  // pll_control resets the PLL pins on the ref_clk edge after its reset falls.
+  // Delay that reset by four ref_clk cycles, so that the gate has closed on
+  // its own clock first, even in bypass where that clock is ref_clk.
+  always_ff @(posedge ref_clk) begin
+    ref_delay <= {ref_delay[4:0], ref_sync_q};
+  end
+
   // Core reset
   assign core_clear_n = core_rst_n && ref_sync_q && lock_stable;
 
@@ -85,7 +100,7 @@ module clock_reset (
   // Bypass the synchronizers in test mode
   // Scan capture then sees the reset pins alone, and a shifted lock_stable
   // can't reach the core logic.
-  assign ref_rst_n_sync  = test_mode ? ref_rst_n : ref_sync_q;
+  assign ref_rst_n_sync  = test_mode ? ref_rst_n : ref_delay[3];
   assign core_rst_n_sync = test_mode ? core_rst_n : core_sync_q;
 
   // Retime the logic reset

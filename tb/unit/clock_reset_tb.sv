@@ -28,6 +28,7 @@ module clock_reset_tb;
   logic clk_out_north;
   logic clk_out_east;
   int   pll_rises   = 0;
+  int   ref_rises   = 0;
   int   core_rises  = 0;
   int   north_rises = 0;
   int   east_rises  = 0;
@@ -75,6 +76,10 @@ module clock_reset_tb;
     pll_rises <= pll_rises + 1;
   end
 
+  always @(posedge ref_clk) begin
+    ref_rises <= ref_rises + 1;
+  end
+
   always @(posedge core_clk) begin
     core_rises <= core_rises + 1;
   end
@@ -105,6 +110,90 @@ module clock_reset_tb;
       $display("clock_reset_tb: short high pulse at %0t", $realtime);
     end
     core_fall_time = $realtime;
+  end
+
+  // Gate enable at the lock gate
+  wire gate_clk         = u_dut.u_lock_gate.clk;
+  wire gate_enable      = u_dut.u_lock_gate.enable;
+  wire gate_test_enable = u_dut.u_lock_gate.test_enable;
+
+  // Check each enable change against the selected clock
+  // The enable must change at the time of a rising edge of the selected clock
+  // (the bench has no cell delays), because a change between edges can cut a
+  // gated pulse in silicon. Changes while the source is stopped or the test
+  // enable holds the gate open are not sampled by the gate, so they are skipped.
+  localparam realtime CLOCK_TO_Q = 0.0;
+
+  realtime source_rise_time = -1.0;
+  int      enable_changes   = 0;
+  int      enable_misses    = 0;
+
+  always @(posedge gate_clk) begin
+    source_rise_time = $realtime;
+  end
+
+  task automatic check_enable_change(input realtime changed);
+    #0.001;
+    enable_changes++;
+    if (source_rise_time < 0.0 || changed - source_rise_time > CLOCK_TO_Q) begin
+      enable_misses++;
+      $display("clock_reset_tb: gate enable changed to %b at %0.3f ns, %0.0f ps after the last rising edge of the selected clock",
+               gate_enable, changed, (changed - source_rise_time) * 1000.0);
+    end
+  endtask
+
+  always @(gate_enable) begin
+    if (pll_run && gate_test_enable === 1'b0) begin
+      fork
+        check_enable_change($realtime);
+      join_none
+    end
+  end
+
+  // Measure every high pulse of the gated clocks after time zero
+  realtime core_high_start  = 0.0;
+  realtime north_high_start = 0.0;
+  realtime east_high_start  = 0.0;
+  int      high_pulses      = 0;
+  int      broken_pulses    = 0;
+
+  task automatic check_high_pulse(input realtime started, input string name);
+    realtime width;
+    realtime expected;
+    if (started > 0.0) begin
+      width = $realtime - started;
+      expected = test_mode ? TEST_HALF : PLL_HALF;
+      high_pulses++;
+      if (width < expected - 0.001 || width > expected + 0.001) begin
+        broken_pulses++;
+        $display("clock_reset_tb: %s high for %0.0f ps up to %0.3f ns, the selected clock for %0.0f ps",
+                 name, width * 1000.0, $realtime, expected * 1000.0);
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    core_high_start = $realtime;
+  end
+
+  always @(negedge core_clk) begin
+    check_high_pulse(core_high_start, "core_clk");
+  end
+
+  always @(posedge clk_out_north) begin
+    north_high_start = $realtime;
+  end
+
+  always @(negedge clk_out_north) begin
+    check_high_pulse(north_high_start, "clk_out_north");
+  end
+
+  always @(posedge clk_out_east) begin
+    east_high_start = $realtime;
+  end
+
+  always @(negedge clk_out_east) begin
+    check_high_pulse(east_high_start, "clk_out_east");
   end
 
   // Checks and helpers
@@ -161,7 +250,54 @@ module clock_reset_tb;
       #0.001;
       ref_edges++;
     end
-    check(ref_edges == 2, $sformatf("ref_rst_n_sync released on the 2nd ref_clk edge (got %0d)", ref_edges));
+    check(ref_edges == 6, $sformatf("ref_rst_n_sync released on the 6th ref_clk edge (got %0d)", ref_edges));
+  endtask
+
+  // Wait for relock after ref_rst_n_sync rises
+  // With the PLL model, pll_control raises lock_stable 42 ref_clk edges after
+  // that release, and expect_gate_opens takes the last of them.
+  task automatic wait_for_relock();
+    repeat (41) @(posedge ref_clk);
+  endtask
+
+  // Assert ref_rst_n now, then release it and relock as pll_control would
+  task automatic reference_reset(input string what);
+    int core_start;
+    int forwarded_start;
+    int ref_start;
+
+    ref_rst_n = 1'b0;
+    core_start = core_rises;
+    forwarded_start = north_rises + east_rises;
+    ref_start = ref_rises;
+    #0.001;
+    check(core_rst_n_sync === 1'b0, {what, ": core_rst_n_sync asserted at once"});
+
+    // Let the gate pass its last two pulses
+    pll_cycles(10);
+    check(core_rises - core_start == 2 && north_rises + east_rises - forwarded_start == 4,
+          $sformatf("%s: gate passes 2 more core_clk and forwarded pulses (got %0d)", what, core_rises - core_start));
+    check(core_clk === 1'b0 && clk_out_north === 1'b0 && clk_out_east === 1'b0,
+          {what, ": core_clk and the forwarded clocks stopped low"});
+
+    // Expect ref_rst_n_sync on the 4th reference edge
+    while (ref_rst_n_sync !== 1'b0 && ref_rises - ref_start < 10) begin
+      @(posedge ref_clk);
+      #0.001;
+    end
+    check(ref_rises - ref_start == 4,
+          $sformatf("%s: ref_rst_n_sync asserted on the 4th ref_clk edge (got %0d)", what, ref_rises - ref_start));
+
+    // Drop lock_stable on the next edge, as pll_control does
+    set_lock_stable(1'b0);
+
+    // Release after eight ref_clk cycles and relock
+    while (ref_rises - ref_start < 8) begin
+      @(posedge ref_clk);
+    end
+    release_ref_reset();
+    wait_for_relock();
+    expect_gate_opens(what);
   endtask
 
   // Watchdog
@@ -176,16 +312,21 @@ module clock_reset_tb;
   initial begin
     int start;
     int pll_start;
+    realtime ref_reset_delays [6];
+
+    ref_reset_delays = '{0.001, PLL_HALF / 2, PLL_HALF * 1.5,
+                         2 * PLL_HALF - 0.050, 2 * PLL_HALF - 0.010, 2 * PLL_HALF - 0.001};
 
     $display("clock_reset_tb: resets with every clock stopped");
     #1;
     ref_rst_n = 1'b0;
     core_rst_n = 1'b0;
     #0.001;
-    check(core_rst_n_sync === 1'b0 && ref_rst_n_sync === 1'b0, "resets asserted without a clock edge");
+    check(core_rst_n_sync === 1'b0, "core_rst_n_sync asserted without a clock edge");
 
     // Count from here, ignoring edges that a simulator may see at time zero
     pll_rises = 0;
+    ref_rises = 0;
     core_rises = 0;
     north_rises = 0;
     east_rises = 0;
@@ -194,16 +335,28 @@ module clock_reset_tb;
     pll_run = 1'b1;
     ref_run = 1'b1;
     pll_cycles(50);
-    check(core_rises == 0 && north_rises == 0 && east_rises == 0, "no core or forwarded clock edges before lock");
+    check(core_rises <= 2 && north_rises == core_rises && east_rises == core_rises,
+          $sformatf("at most 2 core_clk and forwarded pulses at power-up (got %0d)", core_rises));
+    start = core_rises;
+
+    // Hold the reference reset for eight ref_clk cycles
+    while (ref_rises < 8) begin
+      @(posedge ref_clk);
+    end
+    #0.001;
+    check(ref_rst_n_sync === 1'b0, "ref_rst_n_sync asserted with ref_clk running");
+    check(core_rises == start && north_rises == core_rises && east_rises == core_rises,
+          "no further core or forwarded clock edges before lock");
 
     $display("clock_reset_tb: reference reset release");
     release_ref_reset();
     #3.3;
     core_rst_n = 1'b1;
     pll_cycles(40);
-    check(core_rst_n_sync === 1'b0 && core_rises == 0, "core held and gated until lock_stable");
+    check(core_rst_n_sync === 1'b0 && core_rises == start, "core held and gated until lock_stable");
 
     $display("clock_reset_tb: lock stable");
+    wait_for_relock();
     expect_gate_opens("first lock");
     start = core_rises;
     pll_start = pll_rises;
@@ -245,19 +398,39 @@ module clock_reset_tb;
     $display("clock_reset_tb: reference reset while running");
     pll_cycles(20);
     #0.2;
-    ref_rst_n = 1'b0;
-    #0.001;
-    check(ref_rst_n_sync === 1'b0 && core_rst_n_sync === 1'b0, "ref_rst_n asserts both resets at once");
-    start = core_rises;
-    pll_cycles(20);
-    check(core_rises == start, $sformatf("ref_rst_n shuts the gate at once (%0d edges)", core_rises - start));
-    release_ref_reset();
-    start = pll_rises;
-    @(posedge core_clk);
-    #0.001;
-    check(pll_rises - start == 3, $sformatf("gate reopens on the 3rd source edge (got %0d)", pll_rises - start));
-    @(posedge core_rst_n_sync);
-    check(1'b1, "core reset released after the reference reset");
+    reference_reset("reference reset while running");
+
+    $display("clock_reset_tb: reference reset between source edges");
+    foreach (ref_reset_delays[phase]) begin
+      string   label;
+      realtime rise_time;
+      int      changes;
+      int      misses;
+      int      pulses;
+      int      broken;
+
+      // Assert ref_rst_n at the given delay after a rising edge
+      pll_cycles(5);
+      changes = enable_changes;
+      misses = enable_misses;
+      pulses = high_pulses;
+      broken = broken_pulses;
+      @(posedge pll_clk);
+      rise_time = $realtime;
+      #(ref_reset_delays[phase]);
+      label = $sformatf("ref_rst_n %0.0f ps after a pll_clk rise", ($realtime - rise_time) * 1000.0);
+      $display("clock_reset_tb: %s", label);
+      reference_reset(label);
+
+      // Count the enable changes and pulses of this reset
+      pll_cycles(5);
+      check(enable_changes - changes >= 2 && enable_misses == misses,
+            $sformatf("%s: gate enable changed only on rising edges of pll_clk (%0d changes, %0d between edges)",
+                      label, enable_changes - changes, enable_misses - misses));
+      check(high_pulses > pulses && broken_pulses == broken,
+            $sformatf("%s: every high pulse of core_clk, clk_out_north and clk_out_east whole (%0d pulses, %0d cut)",
+                      label, high_pulses - pulses, broken_pulses - broken));
+    end
 
     $display("clock_reset_tb: test mode");
     pll_cycles(10);
@@ -292,6 +465,12 @@ module clock_reset_tb;
     test_run = 1'b0;
     #10;
     check(runts == 0, $sformatf("no short core_clk pulses (got %0d)", runts));
+    check(enable_changes > 0 && enable_misses == 0,
+          $sformatf("gate enable changed only on rising edges of the selected clock over the bench (%0d changes, %0d between edges)",
+                    enable_changes, enable_misses));
+    check(high_pulses > 0 && broken_pulses == 0,
+          $sformatf("every high pulse of core_clk, clk_out_north and clk_out_east whole over the bench (%0d pulses, %0d cut)",
+                    high_pulses, broken_pulses));
     core_done = 1'b1;
   end
 

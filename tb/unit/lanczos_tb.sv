@@ -11,6 +11,10 @@ module lanczos_tb #(
   localparam int STEP_LIMIT = 40 * ((8 + LANES - 1) / LANES);
   localparam int CASE_TIMEOUT = 200000;
 
+  // Rule of the eigensolver output, as in the vector generator
+  localparam real SINE_LIMIT = 1.0e-3;
+  localparam real NORM_LIMIT = 1.0 / 1024.0;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -103,6 +107,8 @@ module lanczos_tb #(
   logic [95:0]  a_words [MAX_CASES * 64];
   logic [7:0]   case_words [MAX_CASES];
   logic [143:0] beat_words [MAX_BEATS];
+  logic [3:0]   check_words [MAX_CASES];
+  logic [63:0]  reference_words [MAX_CASES * 16];
 
   int cases;
   int passed;
@@ -147,6 +153,69 @@ module lanczos_tb #(
     end
   end
 
+  // Check a layer for unit norm, an exponent of -1 to 1 and the direction of the eigenvectors
+  // in its mask
+  function automatic bit rule_ok(input int number, input logic [143:0] first, input logic [143:0] second);
+    int layer;
+    int exponent;
+    logic [1:0] mask;
+    logic [127:0] data;
+    logic [63:0] word;
+    real u_i [8];
+    real u_q [8];
+    real norm;
+    real share;
+    real dot_i;
+    real dot_q;
+    real length;
+    real sine;
+    real reference_norm;
+    layer = second[138];
+    exponent = $signed(second[135:128]);
+    mask = 2'(check_words[number] >> (2 * layer));
+    if (second[140]) begin
+      return 1'b1;
+    end
+
+    // Coefficients at their exponent
+    norm = 0.0;
+    for (int k = 0; k < 8; k++) begin
+      data = k < 4 ? first[127:0] : second[127:0];
+      u_i[k] = $itor($signed(data[32 * (k % 4) +: 16]));
+      u_q[k] = $itor($signed(data[32 * (k % 4) + 16 +: 16]));
+      norm += u_i[k] * u_i[k] + u_q[k] * u_q[k];
+    end
+    length = norm;
+    norm = $sqrt(norm) * (2.0 ** (exponent - 15));
+
+    // Share of the layer inside the reference eigenspace
+    share = 0.0;
+    for (int j = 0; j < 2; j++) begin
+      if (mask[j]) begin
+        dot_i = 0.0;
+        dot_q = 0.0;
+        reference_norm = 0.0;
+        for (int k = 0; k < 8; k++) begin
+          word = reference_words[number * 16 + j * 8 + k];
+          dot_i += $itor($signed(word[31:0])) * u_i[k] + $itor($signed(word[63:32])) * u_q[k];
+          dot_q += $itor($signed(word[31:0])) * u_q[k] - $itor($signed(word[63:32])) * u_i[k];
+          reference_norm += $itor($signed(word[31:0])) ** 2 + $itor($signed(word[63:32])) ** 2;
+        end
+        share += (dot_i * dot_i + dot_q * dot_q) / (reference_norm * length);
+      end
+    end
+    sine = mask == 2'b00 ? 0.0 : $sqrt(share < 1.0 ? 1.0 - share : 0.0);
+    $display("case %0d layer %0d: norm %f, exponent %0d, sine %e to eigenvector mask %b", number, layer, norm, exponent,
+             sine, mask);
+
+    if (exponent < -1 || exponent > 1 || norm < 1.0 - NORM_LIMIT || norm > 1.0 + NORM_LIMIT || sine > SINE_LIMIT) begin
+      $display("FAIL case %0d layer %0d breaks the rule: norm %f (limit %f), exponent %0d (-1 to 1), sine %e (limit %e)",
+               number, layer, norm, NORM_LIMIT, exponent, sine, SINE_LIMIT);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic run_case(input int number);
     int beats;
     int expected_beats;
@@ -156,6 +225,7 @@ module lanczos_tb #(
     int waited;
     int start_cycle;
     logic [143:0] got;
+    logic [143:0] first;
     logic case_ok;
 
     case_ok = 1'b1;
@@ -204,6 +274,11 @@ module lanczos_tb #(
           $display("FAIL case %0d beat %0d: got %h expected %h", number, beats, got, beat_words[beat_index + beats]);
           case_ok = 1'b0;
         end
+        if (!got[139]) begin
+          first = got;
+        end else if (!rule_ok(number, first, got)) begin
+          case_ok = 1'b0;
+        end
         beats++;
       end
       @(negedge clk);
@@ -242,6 +317,8 @@ module lanczos_tb #(
     $readmemh({directory, "/a.hex"}, a_words);
     $readmemh({directory, "/cases.hex"}, case_words);
     $readmemh({directory, "/beats.hex"}, beat_words);
+    $readmemh({directory, "/checks.hex"}, check_words);
+    $readmemh({directory, "/reference.hex"}, reference_words);
 
     a_valid = 1'b0;
     a_row = '0;

@@ -31,6 +31,8 @@ P_WAIT_COEF = 0x08
 P_ORTHO = 0x09
 P_LAYER = 0x0A
 P_PHASE = 0x0B
+P_REFERENCE = 0x0C
+P_DIRECTION = 0x0D
 
 # Top bench operations
 T_END = 0x00
@@ -220,6 +222,7 @@ class PartitionCase:
         self.coef = []
         self.grid = None
         self.groups = None
+        self.broken = []
 
     def clear(self):
         self.ops.append(op_word(P_CTRL, value=CLEAR))
@@ -329,6 +332,13 @@ class PartitionCase:
         for subband, kind in enumerate(kinds):
             for layer, letter in enumerate(kind):
                 self.ops.append(op_word(P_LAYER, value=subband | (layer << 2) | (int(letter == "z") << 3)))
+
+    def direction(self, subband, layer, vector):
+        """Loads a reference eigenvector and checks the layer's direction against it."""
+        for entry, (real, imag) in enumerate(vector):
+            self.ops.append(op_word(P_REFERENCE, count=subband | (layer << 2) | (entry << 3),
+                                    value=(real & 0xFFFF) | ((imag & 0xFFFF) << 16)))
+        self.ops.append(op_word(P_DIRECTION, value=subband | (layer << 2)))
 
     def wait_done(self):
         self.ops.append(op_word(P_WAIT_DONE))
@@ -485,16 +495,88 @@ def partition_layers(case):
     case.ortho(1)
     case.ortho(2)
 
+    # Uncoupled polarizations, polarizations at -40 dB and a channel of rank 6, on beams 0 to 3
+    case.phase(2)
+    for subband, vectors in enumerate(EIGENSPACE_CHANNELS):
+        for first in range(0, len(vectors), 4):
+            antennas = vectors[first:first + 4]
+            antennas += [[(0, 0)] * 8] * (4 - len(antennas))
+            case.rb(subband, beam_space_samples(EIGENSPACE_BEAMS, [[complex(*g) for g in v] for v in antennas]))
+    selected = [case.grid[index] for index in EIGENSPACE_BEAMS]
+    matrices = [case.model.reduce(selected, subband) for subband in range(len(EIGENSPACE_CHANNELS))]
+    layers = solve_checked(case, ["uu", "uu", "uu", "zz"], EIGENSPACE_BEAMS)
+    for subband, matrix in enumerate(matrices):
+        case.ortho(subband)
+        found = [layer for layer in layers if layer["subband"] == subband]
+        for layer, vector in enumerate(eigenspace_rule(case, subband, matrix, found)):
+            case.direction(subband, layer, vector)
 
-def solve_checked(case, kinds):
+
+# Antenna vectors in beam space, entry 4p + k on beam k of polarization p, four antennas an RB.
+# Each antenna carries one eigenvector of a reduced matrix of the unit bench, scaled by the square
+# root of its eigenvalue, so the run's reduced matrices come close to its cases "uncoupled
+# polarizations", "polarizations at -40 dB" and "rank 6".
+EIGENSPACE_BEAMS = [0, 1, 2, 3]
+EIGENSPACE_CHANNELS = [
+    [
+        [(0, 0), (0, 0), (0, 0), (0, 0), (-15069, 0), (-458, -3747), (5756, 3483), (563, 314)],
+        [(-7405, 0), (-1708, -8716), (-6275, -1887), (5734, 4289), (0, 0), (0, 0), (0, 0), (0, 0)],
+        [(0, 0), (0, 0), (0, 0), (0, 0), (-660, 0), (707, -1791), (-1782, -1683), (-302, -148)],
+        [(-1367, 0), (787, -729), (1340, 1401), (-303, -548), (0, 0), (0, 0), (0, 0), (0, 0)],
+    ],
+    [
+        [(-13, 0), (-18, 2), (4, 5), (-6, -9), (-8217, 6971), (-4895, 5432), (5501, 2753), (-4691, -3344)],
+        [(-5773, 0), (-6492, 2446), (1706, 4379), (-1870, -968), (8, -10), (4, -5), (-5, 1), (4, 6)],
+        [(7, 0), (0, 3), (-5, 0), (-14, -5), (-862, 510), (-2639, -1034), (-157, -730), (352, 4011)],
+        [(-1427, 0), (-100, -254), (878, -407), (3943, 627), (-1, 3), (-8, 0), (-2, -3), (1, 12)],
+    ],
+    [
+        [(-6345, 0), (7249, 785), (-2074, -1467), (6812, 1237), (4933, -1119), (-4598, -6583), (-412, -43), (-2722, -4704)],
+        [(1852, 0), (1742, 2846), (-28, 283), (-2768, 4525), (525, -2733), (-3894, 1194), (795, 779), (-920, 1560)],
+        [(2036, 0), (-2294, -1521), (3138, -390), (2719, 1384), (1927, -1162), (-222, -2092), (-1087, 1208), (-120, 2099)],
+        [(1014, 0), (646, 149), (-356, -3148), (142, 197), (-1246, 1937), (321, 382), (-1227, 1665), (-3113, 326)],
+        [(-1438, 0), (-1446, -27), (915, -439), (214, 658), (276, 1856), (-1550, 798), (1152, -1370), (-541, 394)],
+        [(1127, 0), (-9, -430), (-401, -386), (66, 56), (313, 118), (-182, -87), (492, -700), (67, -675)],
+    ],
+]
+
+# Rule of the eigensolver output, as in the unit bench
+SINE_LIMIT = 1e-3
+NORM_LIMIT = 2.0 ** -10
+
+
+def eigenspace_rule(case, subband, matrix, layers):
+    """Checks the model's layers against numpy's eigh and returns the two leading eigenvectors
+    at 16 bits, largest component real and positive. A broken rule is kept for the end."""
+    reference = load("channel")
+    _, vectors = reference.reference_eigh(matrix)
+    found = []
+    for index, layer in enumerate(layers):
+        norm = math.sqrt(sum(i * i + q * q for i, q in layer["coef"])) * 2.0 ** (layer["exponent"] - 15)
+        sine = reference.vector_error(layer["coef"], vectors[:, index])
+        print("%s: subband %d layer %d: sine %.1e, norm %.6f, exponent %d"
+              % (case.name, subband, index, sine, norm, layer["exponent"]))
+        if layer["zero"] or sine > SINE_LIMIT or abs(norm - 1) > NORM_LIMIT or not -1 <= layer["exponent"] <= 1:
+            case.broken.append("subband %d layer %d: zero %s, sine %.2e, norm %.6f, exponent %d"
+                               % (subband, index, layer["zero"], sine, norm, layer["exponent"]))
+        vector = [complex(x) for x in vectors[:, index]]
+        peak = max(vector, key=abs)
+        vector = [x * abs(peak) / peak for x in vector]
+        top = max(max(abs(x.real), abs(x.imag)) for x in vector)
+        found.append([(round(x.real * 32767 / top), round(x.imag * 32767 / top)) for x in vector])
+    return found
+
+
+def solve_checked(case, kinds, selection=None):
     """A solve at rank 2 whose layers are checked before the clear."""
-    layers = case.solve(case.selection(4), 1)
+    layers = case.solve(case.selection(4) if selection is None else selection, 1)
     found = ["".join("z" if layer["zero"] else "u" for layer in layers if layer["subband"] == subband)
              for subband in range(4)]
     if found != kinds:
         raise SystemExit("%s: the model gives layers %s, the run expects %s" % (case.name, found, kinds))
     case.expect_layers(kinds)
     case.clear()
+    return layers
 
 
 # Rounding run
@@ -1307,6 +1389,7 @@ def main():
 
     lanes = read_lanes()
     print("LANES = %d (from rtl/partition/csi_partition.sv)" % lanes)
+    broken = []
 
     if args.bench in ("csi_partition", "all"):
         packets = load("packets")
@@ -1320,6 +1403,7 @@ def main():
             print("csi_partition %-16s %4d ops %5d chan %4d beams %4d powers %3d coef  %s"
                   % (name, len(case.ops), len(case.chan), len(case.beams), len(case.power),
                      len(case.coef), folder))
+            broken.extend("%s: %s" % (name, text) for text in case.broken)
 
     if args.bench in ("fils_csi", "all"):
         packets = load("packets")
@@ -1333,6 +1417,11 @@ def main():
             print("fils_csi      %-16s %4d ops %5d chest %4d csi  %s"
                   % (name, len(case.ops), len(case.chest), len(case.csi), folder))
 
+    # The cases are written first, so that the bench can still show the RTL's own layers
+    for text in broken:
+        print("FAIL rule of the eigensolver output, %s" % text)
+    return 1 if broken else 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -85,6 +85,52 @@ def saturated_start():
     return A
 
 
+# Reduced matrices as upper triangles, row r from entry (r, r)
+# One RB with two antennas on each polarization and no cross-polarization term
+UNCOUPLED_ROWS = [
+    [(135049634, 404), (27557473, -156097374), (106307183, -28724223), (-100146146, 73863743), (0, 0), (0, 0), (0, 0), (0, 0)],
+    [(190629963, 233), (64778629, 117637942), (-111988701, -100038221), (0, 0), (0, 0), (0, 0), (0, 0)],
+    [(111215470, -4516), (-107776459, 39068099), (0, 0), (0, 0), (0, 0), (0, 0)],
+    [(123068448, 3257), (0, 0), (0, 0), (0, 0), (0, 0)],
+    [(541894379, 519), (15319737, -137286213), (-203804361, 122352021), (-19721567, 11049965)],
+    [(42763400, 2935), (-33179318, -37137583), (-3297518, -3139035)],
+    [(122116081, 2778), (12198981, 939226)],
+    [(1261156, -1296)],
+]
+# Polarizations coupled at about -40 dB
+COUPLED_ROWS = [
+    [(122685380, 1762), (130502988, 47739079), (-38503870, 85686771), (17925450, -16292749), (193337, 118484), (120122, 164846), (-141026, 139038), (126148, -62742)],
+    [(167216255, 7502), (-1193500, 112182733), (31976646, -40937422), (310124, 204018), (225851, 191469), (-200637, 186756), (245127, -55422)],
+    [(79868146, -1029), (-14648928, -30154243), (-76260, -61497), (-757, -81365), (99849, -20016), (-19475, 25258)],
+    [(70689799, 196), (-54459, 307568), (-50671, 201696), (-184277, -99350), (115288, 148386)],
+    [(406246547, -734), (276957422, 28704829), (-91052151, 209023043), (58889597, -196133598)],
+    [(213362136, 808), (-37486158, 144289857), (-968041, -109730157)],
+    [(133194667, -1044), (-131800746, 20306587)],
+    [(171391148, 1485)],
+]
+# A channel of rank 6 with eigenvalues from 1 down to 0.012
+RANK_6_ROWS = [
+    [(984040365, -1184), (-842991904, 58480847), (327328251, -113911750), (-808788967, -50238732), (-522388999, 16939160), (449754675, -732613707), (-8888326, -132789926), (245490888, -678860177)],
+    [(1406056866, -413), (-450065207, 80190698), (939374418, -368152102), (458937769, 259150285), (-672357199, 519576776), (-12030778, 34479931), (-460079448, 593730563)],
+    [(526056161, -2962), (-139586134, -274447796), (-174631715, -72925160), (316244528, -41667437), (-110102755, 40121712), (216147387, -56965629)],
+    [(1619742030, -4108), (443746947, 257033545), (-499191431, 547301958), (-62729183, 26300492), (-234553198, 412951436)],
+    [(892304521, -642), (-325943559, 941188406), (-86622110, -9057804), (-198831234, 330302784)],
+    [(1674294760, -1776), (-93057610, 125552408), (846205113, 14053074)],
+    [(231163955, 1460), (154116532, -110308889)],
+    [(903689659, -1220)],
+]
+
+
+def from_upper(rows):
+    A = [[(0, 0)] * 8 for _ in range(8)]
+    for r, row in enumerate(rows):
+        for offset, (i, q) in enumerate(row):
+            A[r][r + offset] = (i, q)
+            if offset:
+                A[r + offset][r] = (i, -q)
+    return A
+
+
 C1_VECTOR = [8, 1, 8, 2, 0, 0, 0, 0]
 C2_VECTORS = [[-2, -2, -1, 4, 1, 0, -8, -4], [-5, -6, -3, 3, -1, 3, 4, 1]]
 
@@ -126,6 +172,62 @@ def check_special(name, A, layers, details, vectors=None):
         assert channel.vector_error(layers[1]['coef'], vectors[:, 1]) < 0.01
 
 
+# Rule of the eigensolver output: a unit vector along the eigenvector of its eigenvalue
+SINE_LIMIT = 1e-3           # about three times the largest error of the accuracy table
+NORM_LIMIT = 2.0 ** -10     # 16-bit rounding moves the norm by less than 2^-12
+REPEATED = 1e-6             # eigenvalues this close, relative to the first, share one eigenspace
+REFERENCE_TOP = 1 << 30
+
+
+def reference_words(vectors):
+    """Eigenvectors 0 and 1 as 32-bit I and Q, largest component real and positive."""
+    words = []
+    for k in range(2):
+        v = [complex(x) for x in vectors[:, k]]
+        peak = max(v, key=abs)
+        v = [x * abs(peak) / peak if peak else x for x in v]
+        top = max(max(abs(x.real), abs(x.imag)) for x in v) or 1.0
+        for x in v:
+            i = int(round(x.real * REFERENCE_TOP / top))
+            q = int(round(x.imag * REFERENCE_TOP / top))
+            words.append('%016x' % ((to_unsigned(q, 32) << 32) | to_unsigned(i, 32)))
+    return words
+
+
+def check_rule(A, layers):
+    """Norm, exponent and direction of each usable layer against numpy's eigh.
+
+    Returns the reference masks (bit j set where eigenvector j spans the layer's eigenspace), a
+    summary, the list of broken rules and the reference words of eigenvectors 0 and 1.
+    """
+    values, vectors = channel.reference_eigh(A)
+    masks = []
+    notes = []
+    broken = []
+    for k, layer in enumerate(layers):
+        if layer['zero']:
+            masks.append(0)
+            notes.append('zero')
+            continue
+        u = [complex(i, q) * 2.0 ** (layer['exponent'] - 15) for i, q in layer['coef']]
+        norm = math.sqrt(sum(abs(x) ** 2 for x in u))
+        if layer['exponent'] not in (-1, 0, 1):
+            broken.append('layer %d exponent %d' % (k, layer['exponent']))
+        if abs(norm - 1) > NORM_LIMIT:
+            broken.append('layer %d norm %.6f' % (k, norm))
+        group = [j for j in range(8) if abs(values[j] - values[k]) <= REPEATED * abs(values[0])]
+        if max(group) > 1:
+            masks.append(0)
+            notes.append('norm %.6f, direction not checked' % norm)
+            continue
+        sine = channel.subspace_error(layer['coef'], [vectors[:, j] for j in group])
+        if sine > SINE_LIMIT:
+            broken.append('layer %d sine %.2e to eigenvector %s' % (k, sine, ' and '.join(str(j) for j in group)))
+        masks.append(sum(1 << j for j in group))
+        notes.append('sine %.1e, norm %.6f' % (sine, norm))
+    return masks, ', '.join(notes), broken, reference_words(vectors)
+
+
 def main():
     cases = [
         ('random psd', channel.reduced_matrix([1, .6, .3, .2, .1, .05, .02, .01], 11)[0], 1),
@@ -146,6 +248,9 @@ def main():
         ('ratio 40 dB, weak coupling', channel.reduced_matrix([1, 1e-4, 1e-6, 1e-6, 1e-6, 1e-6, 1e-6, 1e-6],
                                                               5012)[0], 1),
         ('saturated start', saturated_start(), 1),
+        ('uncoupled polarizations', from_upper(UNCOUPLED_ROWS), 1),
+        ('polarizations at -40 dB', from_upper(COUPLED_ROWS), 1),
+        ('rank 6', from_upper(RANK_6_ROWS), 1),
     ]
     cases = [case if len(case) == 4 else case + (None,) for case in cases]
 
@@ -153,11 +258,18 @@ def main():
     a_lines = []
     case_lines = []
     beat_lines = []
+    check_lines = []
+    reference_lines = []
     names = []
+    broken = []
     for number, (name, A, rank, vectors) in enumerate(cases):
         subband = number % 4
         layers, details = solve_details(A, rank)
         check_special(name, A, layers, details, vectors)
+        masks, summary, rule, references = check_rule(A, layers)
+        broken.extend('%d %s: %s' % (number, name, text) for text in rule)
+        check_lines.append('%x' % sum(mask << (2 * k) for k, mask in enumerate(masks)))
+        reference_lines.extend(references)
         for row in spoil_lower(A, 100 + number):
             for i, q in row:
                 a_lines.append('%024x' % ((to_unsigned(q, 48) << 48) | to_unsigned(i, 48)))
@@ -176,10 +288,12 @@ def main():
         records = details['records'] if details else []
         restarts = sum(len(r['restarts']) for r in records) + (len(records[0]['start_restarts']) if records else 0)
         repeats = sum(r['repeats'] for r in records) + (records[0]['start_repeats'] if records else 0)
-        names.append('%d %s: rank %d, subband %d, %d beats, %d restarts, %d second passes' % (
-            number, name, rank + 1, subband, beats, restarts, repeats))
+        names.append('%d %s: rank %d, subband %d, %d beats, %d restarts, %d second passes, %s' % (
+            number, name, rank + 1, subband, beats, restarts, repeats, summary))
 
-    for file_name, lines in (('a.hex', a_lines), ('cases.hex', case_lines), ('beats.hex', beat_lines)):
+    # Write the vectors even when a rule is broken, so that the bench still runs them
+    for file_name, lines in (('a.hex', a_lines), ('cases.hex', case_lines), ('beats.hex', beat_lines),
+                             ('checks.hex', check_lines), ('reference.hex', reference_lines)):
         with open(os.path.join(OUT, file_name), 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
     with open(os.path.join(OUT, 'cases.txt'), 'w') as handle:
@@ -187,7 +301,10 @@ def main():
     print('gen_unit_eigensolver: %d cases, %d beats in %s' % (len(cases), len(beat_lines), OUT))
     for line in names:
         print('  ' + line)
+    for line in broken:
+        print('FAIL rule: ' + line)
+    return 1 if broken else 0
 
 
 if __name__ == '__main__':
-    main()
+    sys.exit(main())
