@@ -107,8 +107,8 @@ quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
   echo "coarse_cells: true"
   echo "clock: [$(quoted "${clocks[@]}")]"
   [ ${#clocks[@]} -gt 1 ] && echo "control_rule: off"
-  echo "constants: {scan_en: 0}"
-  echo "hints: ['$stages']"
+  echo "constants: {scan_en: 0, test_mode: 0}"
+  if [ -f "$stages/hints/hints.lec" ]; then echo "hints: ['$stages/hints']"; else echo "hints: ['$stages']"; fi
   echo "threads: $threads"
   echo "budget_wall_s: $budget"
   echo "report_json: 'report.json'"

@@ -29,6 +29,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -rebuild [env_or SYNTH_REBUILD "adders products chains"]
 
+# Gate every enabled register bank of 8 bits or more. The flow bars the
+# clock gates from its own repair, so synthesis frees the one it places.
+set clock_gate [env_or SYNTH_CLOCK_GATE_CELL]
+if { $clock_gate ne "" } {
+  unset_dont_use $clock_gate
+  set_clock_gating -cells $clock_gate -min_bits [env_or SYNTH_CLOCK_GATE_MIN_BITS 8] -not_behind_gates
+}
+
 # Read the sources
 set rtl_options {}
 foreach dir [env_or VERILOG_INCLUDE_DIRS] { lappend rtl_options -include $dir }
@@ -43,6 +51,9 @@ set synth_options {}
 set stages [env_or SYNTH_STAGES]
 if { $stages ne "" } { lappend synth_options -stages $stages }
 synthesize -effort [env_or SYNTH_EFFORT medium] {*}$synth_options
+
+# Write the equivalence hints that the inferred clock gates need
+if { $stages ne "" && $clock_gate ne "" } { write_hints $stages/hints }
 
 report_results > $reports/$design.results.txt
 report_cell_usage > $reports/$design.cells.txt
