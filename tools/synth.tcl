@@ -34,7 +34,10 @@ set_design_rules -same_polarity -rebuild [env_or SYNTH_REBUILD "adders products 
 set clock_gate [env_or SYNTH_CLOCK_GATE_CELL]
 if { $clock_gate ne "" } {
   unset_dont_use $clock_gate
-  set_clock_gating -cells $clock_gate -min_bits [env_or SYNTH_CLOCK_GATE_MIN_BITS 8] -not_behind_gates
+  set_clock_gating -cells $clock_gate -min_bits [env_or SYNTH_CLOCK_GATE_MIN_BITS 8]
+  # The registers behind the RTL's own gates get no second one
+  set except [env_or SYNTH_CLOCK_GATE_EXCEPT]
+  if { $except ne "" } { set_clock_gating -except $except }
 }
 
 # Read the sources
