@@ -18,6 +18,7 @@ cat > "$build/pll_control.f" <<EOF
 $root/views/core_pll.sv
 $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $root/rtl/common/sync_cell.sv
+$root/rtl/common/clock_gate.sv
 $root/rtl/top/pll_control.sv
 $root/tb/unit/pll_control_tb.sv
 EOF

@@ -54,7 +54,11 @@ vectors=$(cd "$vectors" && pwd)
 # The top bench runs the top's RTL with partition stand-ins
 sources() {
   case "$1" in
-    beam_select) echo rtl/top/beam_select.sv ;;
+    beam_select)
+      echo rtl/common/clock_gate.sv
+      echo rtl/top/beam_select.sv
+      echo "$CELLS"/asap7sc7p5t_SEQ_RVT_TT_220101.v
+      ;;
     report_quantize) echo rtl/top/report_quantize.sv ;;
     chest_ingress) echo rtl/top/chest_ingress.sv ;;
     top_datapath)

@@ -3,6 +3,7 @@
 module beam_select (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [4:0]       groups,
 
   // Power results of the four partitions
@@ -31,9 +32,14 @@ module beam_select (
   logic [7:0]                  total_index;
   logic [TOTAL_WIDTH-1:0]      total;
   logic [3:0]                  kept_valid;
+  // Each list entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][TOTAL_WIDTH-1:0] kept_total;
   logic [3:0][3:0]             kept_beam;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]                  above;
+  logic [3:0]                  kept_enable;
+  logic [3:0]                  kept_clk;
   logic                        group_start;
   logic                        group_end;
   logic                        rank_valid;
@@ -53,6 +59,9 @@ module beam_select (
   logic [SCORE_WIDTH-1:0]      best_score;
   logic [3:0]                  best_group;
   logic [3:0][3:0]             best_beam;
+  logic                        best_take;
+  logic                        best_enable;
+  logic                        best_clk;
 
   // Add the polarizations of each partition
   always_ff @(posedge clk) begin
@@ -127,13 +136,35 @@ module beam_select (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (total_valid) begin
-      if (above[0]) begin
-        kept_total[0] <= total;
-        kept_beam[0]  <= total_index[3:0];
-      end
-      for (int n = 1; n < 4; n++) begin
+  // Gate the list entries
+  // The entries keep their own enables too, because test_mode holds the gates
+  // open.
+  always_comb begin
+    kept_enable[0] = total_valid && above[0];
+    for (int n = 1; n < 4; n++) begin
+      kept_enable[n] = total_valid && (above[n - 1] || above[n]);
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_kept_gate
+    clock_gate u_kept_gate (
+      .clk         (clk),
+      .enable      (kept_enable[n]),
+      .test_enable (test_mode),
+      .gated_clk   (kept_clk[n])
+    );
+  end
+
+  always_ff @(posedge kept_clk[0]) begin
+    if (total_valid && above[0]) begin
+      kept_total[0] <= total;
+      kept_beam[0]  <= total_index[3:0];
+    end
+  end
+
+  for (genvar n = 1; n < 4; n++) begin : g_kept_entry
+    always_ff @(posedge kept_clk[n]) begin
+      if (total_valid) begin
         if (above[n - 1]) begin
           kept_total[n] <= kept_total[n - 1];
           kept_beam[n]  <= kept_beam[n - 1];
@@ -208,17 +239,29 @@ module beam_select (
     end
   end
 
+  // Gate the best group registers
+  // The gate also opens in reset, which clears the best score.
+  assign best_take   = score_valid && (!best_valid || score > best_score);
+  assign best_enable = !rst_n || best_take;
+
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_enable),
+    .test_enable (test_mode),
+    .gated_clk   (best_clk)
+  );
+
   // Reset the best score too, so that gate-level runs see no unknown choice
-  always_ff @(posedge clk) begin
+  always_ff @(posedge best_clk) begin
     if (!rst_n) begin
       best_score <= '0;
-    end else if (score_valid && (!best_valid || score > best_score)) begin
+    end else if (best_take) begin
       best_score <= score;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (score_valid && (!best_valid || score > best_score)) begin
+  always_ff @(posedge best_clk) begin
+    if (best_take) begin
       best_group <= score_group;
       best_beam  <= score_beam;
     end

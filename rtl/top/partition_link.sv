@@ -4,6 +4,7 @@ module partition_link (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         test_mode,
 
   // RB beats from the ingress
   input  logic         rb_load,
@@ -64,6 +65,7 @@ module partition_link (
   logic ctrl_valid_q;
   logic coef_ready_q;
   logic coef_take;
+  logic result_clk;
 
   // Hold the RB beat
   always_ff @(posedge clk) begin
@@ -123,7 +125,17 @@ module partition_link (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the power result registers
+  // The registers keep power_valid as their own enable too, because test_mode
+  // holds the gate open.
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (power_valid),
+    .test_enable (test_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (power_valid) begin
       result_index <= power_index;
       result_pol0  <= power_pol0;

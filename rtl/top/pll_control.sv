@@ -26,16 +26,34 @@ module pll_control (
   logic [9:0]               shift_word;
   logic [9:0]               settings;
   logic                     load_taken;
+  logic                     shift_enable;
+  logic                     shift_clk;
+  logic                     settings_enable;
+  logic                     settings_clk;
   logic [RESTART_WIDTH-1:0] restart_count;
   logic                     restarting;
   logic                     pins_frozen;
+  logic                     pins_enable;
+  logic                     pins_clk;
   logic                     bypass_q;
   logic                     lock_sync;
   logic                     lock_ok;
   logic [STABLE_WIDTH-1:0]  stable_count;
 
+  // Gate the shift register
+  // The gate also opens in a reference reset, which loads the defaults. Both
+  // banks keep their own enable, because test_mode holds the gates open.
+  assign shift_enable = !ref_rst_n || pll_cfg_shift;
+
+  clock_gate u_shift_gate (
+    .clk         (ref_clk),
+    .enable      (shift_enable),
+    .test_enable (test_mode),
+    .gated_clk   (shift_clk)
+  );
+
   // Shift register, LSB first
-  always_ff @(posedge ref_clk) begin
+  always_ff @(posedge shift_clk) begin
     if (!ref_rst_n) begin
       shift_word <= DEFAULT_SETTINGS;
     end else if (pll_cfg_shift) begin
@@ -46,7 +64,17 @@ module pll_control (
   // Refuse a divider of zero or above 32
   assign load_taken = pll_cfg_load && (shift_word[9:3] != 7'd0) && (shift_word[9:3] <= 7'd32);
 
-  always_ff @(posedge ref_clk) begin
+  // Gate the settings register
+  assign settings_enable = !ref_rst_n || load_taken;
+
+  clock_gate u_settings_gate (
+    .clk         (ref_clk),
+    .enable      (settings_enable),
+    .test_enable (test_mode),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!ref_rst_n) begin
       settings <= DEFAULT_SETTINGS;
     end else if (load_taken) begin
@@ -71,8 +99,18 @@ module pll_control (
   assign restarting  = restart_count != '0;
   assign pins_frozen = restart_count > RESTART_WIDTH'(RESTART_CYCLES);
 
+  // Gate the PLL pin registers
+  assign pins_enable = !ref_rst_n || !pins_frozen;
+
+  clock_gate u_pins_gate (
+    .clk         (ref_clk),
+    .enable      (pins_enable),
+    .test_enable (test_mode),
+    .gated_clk   (pins_clk)
+  );
+
   // PLL pin registers
-  always_ff @(posedge ref_clk) begin
+  always_ff @(posedge pins_clk) begin
     if (!ref_rst_n) begin
       pll_enable  <= DEFAULT_SETTINGS[0];
       pll_reset   <= 1'b1;

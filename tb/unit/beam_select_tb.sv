@@ -8,6 +8,7 @@ module beam_select_tb;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
+  logic             test_mode = 1'b0;
   logic [4:0]       groups;
   logic [3:0]       result_valid;
   logic [3:0][7:0]  result_index;

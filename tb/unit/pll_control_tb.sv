@@ -249,6 +249,16 @@ module pll_control_tb;
     ref_rst_n = 1'b1;
     expect_lock(32, "after reference reset");
 
+    // Load the shift register's reset word
+    $display("pll_control_tb: load without a shift after reset");
+    cfg_load = 1'b1;
+    cycles(1);
+    cfg_load = 1'b0;
+    check(lock_stable === 1'b0, "load taken");
+    wait_level(1'b0, 1'b0, 20, count);
+    check(count == 6, $sformatf("pll_lock falls 2 cycles after the PLL reset (got %0d)", count - 4));
+    expect_lock(32, "default word");
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
