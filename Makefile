@@ -45,6 +45,8 @@ checks: flow
 	tests/reset_xcheck.sh
 	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=csi_partition clocks
 	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=fils_csi clocks
+	python3 scripts/clock_gating.py build/csi_partition/final/csi_partition.v --top csi_partition
+	python3 scripts/clock_gating.py build/fils_csi/final/fils_csi.v --top fils_csi --source-gate 'u_clock_reset\.u_lock_gate\.'
 	scripts/flat_timing.sh
 
 # Partition port budgets against the routed top and its sign-off parasitics

@@ -43,7 +43,7 @@ First review
    * - L1
      - A ``ref_rst_n`` or a new divider stops or disturbs ``core_clk`` while the synchronously reset core keeps ``chest_ready`` and ``csi_valid`` high.
      - high
-     - Asynchronously asserted reset synchronizers, handshake outputs forced low without a clock, a glitch-free gate that opens after stable lock, a settings load that restarts the PLL under the core reset, and no divider above 32.
+     - Asynchronously asserted reset synchronizers, handshake outputs forced low without a clock, a glitch-free gate that opens after stable lock and closes on its own clock before any PLL pin changes, at a reference reset as at a settings load or a loss of lock (later finding F22), a settings load that restarts the PLL under the core reset, and no divider above 32.
      - ``fils_csi_tb:resets``, the clocking unit benches
    * - L2
      - A configuration packet that waits for the engine to be idle blocks the end-of-occasion packet behind it.
@@ -111,7 +111,7 @@ Second review
    * - S3
      - One eigenvalue 30 dB above the other seven: rounding error along ``u1`` grows by ``1/beta`` a step until ``v5`` holds it again, and layer 2 becomes a copy of layer 1.
      - high
-     - Every new vector is orthogonalized against all written vectors, from register copies, within the step.
+     - Every new vector is orthogonalized against all written vectors, from register copies, within the step, and again whenever it lies below ``y`` (later finding F21).
      - ``csi_partition_tb:layers`` (orthogonality checked without the model), the Lanczos unit bench at 20, 30 and 40 dB
    * - S4
      - The top's drop analysis has loads for its own SRAMs and the PLL but none for the partitions, whose SRAMs alone draw 84 mW.
@@ -146,7 +146,7 @@ The fixes of S2 and S3 change the eigensolver of the plan: the breakdown no long
    * - C2
      - Two equal eigenvalues, ``2^39 (b1 b1^T + b2 b2^T)``: at step 2 the residual is pure Gram-Schmidt noise 16 bits below ``y`` and passes the breakdown test, the basis collapses and layer 0 is a phantom. 2 to 6% of equal-eigenvalue channels fail.
      - high
-     - A second Gram-Schmidt pass when the residual has lost more than 8 bits against ``y``, also for a taken restart vector.
+     - A second Gram-Schmidt pass whenever the residual lies below ``y`` (later finding F21), and for every taken restart vector.
      - ``csi_partition_tb:layers``; the unit bench's equal-eigenvalue cases
    * - C3
      - The forwarded clocks can reach the east pins 150 ps after the ``csi_`` registers' clock, a hold failure at the encoder that a budget against the mean ``core_clk`` arrival can't see.
@@ -303,3 +303,18 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - low
      - The top's flow sets the nets of its buffered input ports dont_touch once the ports are buffered (``KEEP_PORT_NETS``), so that repair leaves the port buffer as the port's only load. The partition's layout is unchanged to the byte.
      - The top's electrical check in the release runs R35 (fails at ``core_rst_n``) and R36 (13 of 13)
+   * - F21
+     - The second Gram-Schmidt pass of C2 was given only to a residual that had lost more than 8 bits against ``y``, while one pass leaves it off the written vectors by about ``2^-15 |y| / |w''|``. On a channel with uncoupled polarizations the written vectors ended with pairwise cosines up to 1.00, the recursion did not break down when the first polarization's block was used up, and layer 1 was the eigenvector of the third eigenvalue. Polarizations coupled at -40 dB gave a layer 0 of norm 0.243 (exponent -3), and a channel of rank 6 a layer 1 at sine 0.916 to its eigenvector. This is a later finding on S3 and C2.
+     - high
+     - Every residual that lies below ``y`` gets the second pass, in the RTL and the model. A step takes at most seven more slots, within the 32 of the slot table, and each slot stays at 40 cycles at 8 lanes.
+     - The three matrices in the Lanczos unit bench, with direction, norm and exponent checked against ``eigh`` in the bench, and channels of the same kinds in ``csi_partition_tb:layers``. All fail on the earlier RTL. ``tests/accuracy_eigensolver.py`` with uncoupled, -40 dB and -60 dB polarizations and spread eigenvalues (failed 18, 4, 4 and 4 of 300 matrices before the change)
+   * - F22
+     - A reference reset cleared the lock gate's enable synchronizer asynchronously, so the enable could fall within the gate cell's setup window before a rising edge of the PLL clock and cut a pulse on ``core_clk`` and on both forwarded clocks.
+     - high
+     - A reference reset drops the gate request, and the synchronizer closes the gate on the selected clock, as at a loss of lock. The PLL pins are reset four ``ref_clk`` cycles later, through a delay chain on the synchronized reference reset, and the synchronizer is cleared only one cycle after that, when no clock runs.
+     - The clock unit bench's reference resets at six phases of the PLL clock, which check that the gate enable changes only at a rising edge of the selected clock and that every pulse on ``core_clk`` and the forwarded clocks is whole (fails on the earlier RTL); ``fils_csi_tb:resets``
+   * - F23
+     - The requirements ask for clock gating throughout, but the design had no clock gate apart from the lock gate, every enabled register held through a multiplexer, and the partition's ``test_mode`` input was read by nothing, which its sign-off configuration waived.
+     - medium
+     - Synthesis gates every register bank whose enable 8 bits or more share, and the flow ties every inferred gate's test enable to ``test_mode`` after the floorplan. The RTL gates the top's banks whose enables synthesis would leave with a multiplexer (12 gates for 759 bits: the links' power results, beam_select's best entry and list entries, and pll_control's shift register, settings and PLL pins). After the tree, memories hang only on leaves that no inferred gate drives, and port registers move only between leaves of their own gate.
+     - ``scripts/clock_gating.py`` on both routed netlists, with its cases in ``tests/cases/clock_gating``; the structure check of both levels without the ``test_mode`` waiver

@@ -83,6 +83,13 @@ routed_drc() {
   [ "$count" -eq 0 ]
 }
 
+# Clock gates of the routed level; the top's lock gate belongs to the clock source
+clock_gating_level() {
+  local source=()
+  [ "$1" = fils_csi ] && source=(--source-gate 'u_clock_reset\.u_lock_gate\.')
+  python3 scripts/clock_gating.py "build/$1/final/$1.v" --top "$1" "${source[@]}"
+}
+
 clocks_level() {
   make --no-print-directory -f flow/flow.mk LEVEL="$1" clocks NUM_CORES="$cores"
 }
@@ -111,6 +118,8 @@ early_level() {
   step layout layout_check python3 scripts/check_layout.py --build build
   step layout clocks_csi_partition clocks_level csi_partition
   step layout clocks_fils_csi clocks_level fils_csi
+  step layout clock_gating_csi_partition clock_gating_level csi_partition
+  step layout clock_gating_fils_csi clock_gating_level fils_csi
   step layout scan_shift tests/scan_shift.sh
   step layout reset_xcheck tests/reset_xcheck.sh
 ) &
@@ -136,6 +145,7 @@ coverage_job=$!
 step checks bank_schedule python3 tests/check_bank_schedule.py
 step checks floorplan_check_cases python3 tests/cases/floorplan/test_check_floorplan.py
 step checks layout_check_cases python3 tests/cases/layout/test_check_layout.py
+step checks clock_gating_cases python3 tests/cases/clock_gating/test_clock_gating.py
 step checks unit_clocking tests/unit_clocking.sh
 step checks unit_partition tests/unit_partition.sh
 step checks unit_eigensolver tests/unit_eigensolver.sh

@@ -38,6 +38,13 @@ equiv_level() {
   make --no-print-directory -f flow/flow.mk LEVEL="$1" equiv NUM_CORES="$cores"
 }
 
+# Clock gates of the routed level; the top's lock gate belongs to the clock source
+clock_gating_level() {
+  local source=()
+  [ "$1" = fils_csi ] && source=(--source-gate 'u_clock_reset\.u_lock_gate\.')
+  python3 scripts/clock_gating.py "build/$1/final/$1.v" --top "$1" "${source[@]}"
+}
+
 clocks_level() {
   make --no-print-directory -f flow/flow.mk LEVEL="$1" clocks NUM_CORES="$cores"
 }
@@ -71,6 +78,8 @@ run_step scan_shift tests/scan_shift.sh
 run_step reset_xcheck tests/reset_xcheck.sh
 run_step clocks_csi_partition clocks_level csi_partition
 run_step clocks_fils_csi clocks_level fils_csi
+run_step clock_gating_csi_partition clock_gating_level csi_partition
+run_step clock_gating_fils_csi clock_gating_level fils_csi
 run_step flat_timing scripts/flat_timing.sh
 run_step partition_budgets scripts/partition_budgets.sh
 

@@ -54,16 +54,16 @@ input_ns = [0.0, 1.600]
 output_ns = [0.0, 1.600]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps the flops for scan flops and ties the test enables of the clock gates that synthesis infers to test_mode after the floorplan, and stitches the chains after global placement"
 
 # Inputs that the partition takes for the interface's sake and does not read
 [[allow]]
 what = "unread_input"
-names = ["beam_index", "beam_selected", "test_mode"]
-reason = "the partition tells grid beams from selected ones by its command and takes beams in order, so the label that the top sends with each beam is not read; test_mode would steer clock gates and the partition has none"
+names = ["beam_index", "beam_selected"]
+reason = "the partition tells grid beams from selected ones by its command and takes beams in order, so the label that the top sends with each beam is not read"
 
 # The rtl check finds that the next states of the eigensolver sequencer's
 # instruction register and program counter differ from the RTL's for some start

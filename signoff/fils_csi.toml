@@ -144,7 +144,7 @@ gated_by = ["u_clock_reset.u_ref_reset_sync.*", "u_clock_reset.ref_delay"]
 reason = "lock_stable opens and closes the core clock gate through a two-stage synchronizer on the ungated core clock; a reference reset gates the same request"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps the flops for scan flops and ties the test enables of the clock gates that synthesis infers to test_mode after the floorplan, and stitches the chains after global placement"

@@ -313,7 +313,7 @@ The behavioural models in ``tb/models`` follow these rules. Use them in every si
 Clock trees
 ~~~~~~~~~~~
 
-The layout flow builds every tree with the router's tree builder, from LVT buffers (``BUFx4f`` to ``BUFx12f``), with skew bounded to 25 ps and no tree delayed to match another. Before the tree is built, the memories' clock pins are taken off the clock net. Afterwards each is hung on the nearest leaf of the register tree, so that a memory is clocked with the registers around it rather than on a macro tree of its own. The constraints are then read again with the tree built, so that every port budget counts from the mean arrival at the port registers, and setup and hold are repaired against the propagated clocks.
+The layout flow builds every tree with the router's tree builder, from LVT buffers (``BUFx4f`` to ``BUFx12f``), with skew bounded to 25 ps and no tree delayed to match another. Before the tree is built, the memories' clock pins are taken off the clock net. Afterwards each is hung on the nearest leaf of the register tree that hangs from its own clock with no inferred gate between, so that a memory is clocked with the registers around it rather than on a macro tree of its own. The constraints are then read again with the tree built, so that every port budget counts from the mean arrival at the port registers, and setup and hold are repaired against the propagated clocks.
 
 In the partition, ``core_clk`` enters at its pin on the east edge and drives 29,981 registers and the clock pins of nine memories (ten pins) through seven levels. The top's tree reaches each partition's ``core_clk`` pin early by the partition's own insertion delay, which the partition's timing view gives, so that the top's link registers at the partition pins are clocked with the partition's port registers. ``fe_clk`` runs from its west pin along the bus strip and is balanced over all three sample stations. ``ref_clk`` drives the PLL controller's registers beside the PLL.
 
@@ -353,6 +353,35 @@ In the partition, ``core_clk`` enters at its pin on the east edge and drives 29,
      - 1
 
 The figures come from ``flow/scripts/clock_report.tcl``, which ``make -f flow/flow.mk LEVEL=... clocks`` runs on the routed level one corner a session. It gives the mean of the early and late arrival, so derates are not counted as skew. It also holds each group of the top's link registers within 30 ps of the partition's port registers, from the partition pin's arrival plus the mean inside the partition. In R25 the link registers are 36 to 50 ps late on average at SS, and 72 ps at worst, so that check is open. The top's core tree is not yet the designed trunk, from the clock mux beside the PLL north to the centre and then four equal branches to the partition pins. The tree builder made it 25 levels deep.
+
+Clock gates
+~~~~~~~~~~~
+
+Every register bank of 8 bits or more that loads under an enable is clock-gated. Synthesis infers the gates, one ``ICGx2`` for each set of 8 registers or more that share an enable, and leaves smaller sets with their hold multiplexers. Where an enable comes too late for a gate or crosses a timing exception, synthesis keeps the multiplexer, so the RTL gates those banks itself through the ``clock_gate`` wrapper. The inferred gates come out of synthesis with their test enables tied low. After the floorplan the flow connects each of them to ``test_mode``, so every gate is open in the shift mode. The lock gate and the gates of the RTL take ``test_mode`` from the RTL.
+
+.. list-table:: Clock gates (run R37)
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Level
+     - Inferred gates
+     - Gates of the RTL
+     - Registers behind a bank's gate
+     - Registers
+   * - partition
+     - 1,397
+     - 0
+     - 16,230
+     - 29,981
+   * - top
+     - 436
+     - 13, the lock gate among them
+     - 5,826
+     - 7,643
+
+The tree builder balances the branches behind each gate against the rest of the tree, so a gate's clock pin arrives before its registers' pins by the gate's own delay and the buffers behind it, and a gate's enable has that much less of the cycle than a register's data input. After the tree, a memory's clock pin hangs only on a leaf of its own clock that no inferred gate drives, and a port register moves only to another leaf behind its own gate, so that the balancing steps never change which enable a register sees.
+
+``scripts/clock_gating.py`` checks each routed netlist. It finds the clock gate above every register, checks that every gate's test enable comes from ``test_mode`` through buffers alone, and finds, for each register that synthesis built with an enable and that no gate drives, the function of its data cone's inputs under which it keeps its value. Registers that keep their value under the same function form one bank, and the check fails on a bank of 8 registers or more free of gates.
 
 Simulation
 ~~~~~~~~~~

@@ -29,6 +29,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export VIEW_CORNERS = slow typical fast
 export SYNTH_LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_LEAK_PRICE = 0.04
+# Clock gates on every enabled register bank of 8 bits or more, their test
+# enables tied to test_mode after the floorplan (scan_swap.tcl)
+export SYNTH_CLOCK_GATE_CELL = ICGx2_ASAP7_75t_R
+export SYNTH_CLOCK_GATE_MIN_BITS = 8
 
 # Floorplan
 export CORE_UTILIZATION = 63
@@ -85,6 +89,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# Setup slack, ps, that an output port must have to take a hold delay cell
+export ECO_HOLD_SETUP_ROOM = 30
 export ECO_ROUNDS = 2
 export SETUP_SLACK_MARGIN = 0
 

@@ -38,6 +38,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                         $(FLOW_REPO)/views/core_pll_ff.lib $(PARTITION_VIEWS)/csi_partition_fast.lib
 export SYNTH_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(FLOW_REPO)/views/core_pll_ss.lib
 export SYNTH_LEAK_PRICE = 0.04
+# Clock gates on every enabled register bank of 8 bits or more, their test
+# enables tied to test_mode after the floorplan (scan_swap.tcl)
+export SYNTH_CLOCK_GATE_CELL = ICGx2_ASAP7_75t_R
+export SYNTH_CLOCK_GATE_MIN_BITS = 8
+# Banks that the RTL gates itself, because synthesis keeps a multiplexer for
+# an enable that is late or crosses a timing exception
+export SYNTH_CLOCK_GATE_EXCEPT = u_link*.result_* u_beam_select.best_* u_beam_select.kept_* \
+  u_pll_control.shift_word* u_pll_control.settings* u_pll_control.pll_* u_pll_control.bypass_q*
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
@@ -93,6 +101,8 @@ export PARTITION_LATENCY = $(PARTITION_VIEWS)/csi_partition_slow.latency
 export PARTITION_CLOCK_TOLERANCE = 28
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# Setup slack, ps, that an output port must have to take a hold delay cell
+export ECO_HOLD_SETUP_ROOM = 30
 export ECO_ROUNDS = 2
 export ECO_REPAIR_AFTER_HOLD = 1
 export SETUP_SLACK_MARGIN = 0

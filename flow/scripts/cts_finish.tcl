@@ -8,6 +8,31 @@ proc leaf_driver_of { net } {
   }
   return NULL
 }
+# The clock gate above a clock net, through the tree's buffers, or {} for none
+proc gate_above { net } {
+  while { $net ne "NULL" } {
+    set driver [leaf_driver_of $net]
+    if { $driver eq "NULL" } { return {} }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } { return [$driver getName] }
+    if { ![string match BUF* $master] && ![string match INV* $master] } { return {} }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Whether a clock net hangs from a root net through the tree's buffers alone
+proc hangs_from { net root } {
+  while { $net ne "NULL" } {
+    if { [$net getName] eq $root } { return 1 }
+    set driver [leaf_driver_of $net]
+    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Memories hang only on leaves of their own clock that no further gate drives
 set leaves {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]] } { continue }
@@ -26,6 +51,7 @@ foreach entry $::memory_clock_pins {
   set distance {}
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
+    if { ![hangs_from $net $root] } { continue }
     set here [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
     if { $distance eq {} || $here < $distance } {
       set best $net
@@ -125,12 +151,15 @@ if { [info exists ::env(PORT_REGISTER_TOLERANCE)] && $::env(PORT_REGISTER_TOLERA
     if { abs($offset) <= $tolerance } { continue }
     set iterm [sta::sta_to_db_pin $pin]
     set current [[$iterm getNet] getName]
+    set gate [gate_above [$iterm getNet]]
     lassign [[$iterm getInst] getLocation] x y
     # The nearest leaf, within the radius, whose registers arrive within the tolerance of the mean
     set best {}
     set best_distance {}
     dict for {leaf count} $leaf_count {
       if { $leaf eq $current || $count >= $::env(PORT_REGISTER_LEAF_LOAD) } { continue }
+      # A register keeps its clock gate
+      if { [gate_above [$block findNet $leaf]] ne $gate } { continue }
       set leaf_offset [expr { [dict get $leaf_sum $leaf] / $count - $port_mean }]
       if { abs($leaf_offset) > $tolerance / 2.0 } { continue }
       lassign [dict get $leaf_place $leaf] leaf_x leaf_y

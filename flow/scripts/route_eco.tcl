@@ -44,9 +44,49 @@ puts [format "eco: worst setup slack %.1f ps, hold %.1f ps before repair" $setup
 # The repair leaves hold misses at output ports whose last gate feeds the port
 # buffer straight (the reset-forced handshakes). Put a delay cell ahead of each
 # such port buffer, at most three a port, until the port meets hold with the
-# repair's margin.
+# repair's margin. A port whose setup slack can't pay for a delay cell gets its
+# port buffer and last gate moved to a slower threshold voltage instead, one
+# step at a time while its setup slack stays positive: in the partition, rst_n
+# reaches these ports through the same gate, and one delay cell for a 0.2 ps
+# hold miss took its setup to -21.9 ps.
+proc slower_master { master } {
+  foreach {faster slower} {_SL _R _R _L} {
+    if { [regsub "_ASAP7_75t${faster}\$" $master "_ASAP7_75t${slower}" name] } {
+      set twin [[ord::get_db] findMaster $name]
+      if { $twin ne "NULL" } { return $twin }
+    }
+  }
+  return NULL
+}
+proc slow_output_path { port } {
+  set swapped 0
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  set cells [list [get_cells -of_objects $driver]]
+  set inputs [get_pins -of_objects [lindex $cells 0] -filter "direction == input"]
+  if { [llength $inputs] == 1 } {
+    lappend cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]]
+  }
+  foreach cell $cells {
+    while { 1 } {
+      set inst [sta::sta_to_db_inst $cell]
+      set twin [slower_master [[$inst getMaster] getName]]
+      set hold [get_property [lindex [find_timing_paths -path_delay min -to $port] 0] slack]
+      if { $twin eq "NULL" || $hold >= $::env(ECO_HOLD_MARGIN) } { break }
+      set master [$inst getMaster]
+      $inst swapMaster $twin
+      set setup [get_property [lindex [find_timing_paths -path_delay max -to $port] 0] slack]
+      if { $setup < 0 } {
+        $inst swapMaster $master
+        break
+      }
+      incr swapped
+    }
+  }
+  return $swapped
+}
 proc mend_output_hold { } {
   set mended 0
+  set slowed 0
   for { set round 1 } { $round <= 3 } { incr round } {
     set ports {}
     foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100 -endpoint_path_count 1] {
@@ -57,6 +97,11 @@ proc mend_output_hold { } {
     if { ![llength $ports] } { break }
     foreach port $ports {
       set port_name [get_full_name $port]
+      set setup [find_timing_paths -path_delay max -to $port]
+      if { [llength $setup] && [get_property [lindex $setup 0] slack] < $::env(ECO_HOLD_SETUP_ROOM) } {
+        incr slowed [slow_output_path $port]
+        continue
+      }
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
       if { [llength $driver] != 1 } { error "eco: output $port_name has no single driver" }
       set buffer_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
@@ -68,7 +113,7 @@ proc mend_output_hold { } {
     }
     estimate_parasitics -placement
   }
-  puts "eco: $mended delay cells ahead of output port buffers for hold"
+  puts "eco: $mended delay cells ahead of output port buffers for hold, $slowed cells at a slower threshold voltage"
 }
 # One round: repair slew and load, then hold and setup, and route only what
 # changed. Output ports get their delay cells first, so that the hold repair

@@ -42,3 +42,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "scan: $swapped flops swapped for scan flops, $kept kept"
+
+# Open every inferred clock gate in test mode. Synthesis ties their test
+# enables low; the gate in clock_reset has its own from the RTL.
+set test_mode [$block findNet test_mode]
+if { $test_mode eq "NULL" } { error "scan: no net test_mode" }
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } { lappend gates $inst }
+}
+set tied 0
+set ties {}
+foreach inst $gates {
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if { $net eq "NULL" } { error "scan: clock gate [$inst getName] has no test enable net" }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]] } { continue }
+  $test_enable disconnect
+  $test_enable connect $test_mode
+  incr tied
+  if { [lsearch -exact $ties $net] < 0 } { lappend ties $net }
+}
+
+# Remove the tie cells left without a load
+foreach net $ties {
+  if { [llength [$net getITerms]] == 1 } {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan: [llength $gates] clock gates, $tied test enables tied to test_mode"
