@@ -26,13 +26,14 @@ fail() {
 # Read the level's settings from the flow
 mapfile -t settings < <(env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -s --no-print-directory \
   -f "$repo/flow/flow.mk" LEVEL="$level" BUILD_DIR="$build" \
-  --eval 'equiv-settings: ; @printf "%s\n" "$(DESIGN_NAME)" "$(DESIGN_JSON)" "$(strip $(SYNTH_BLACKBOXES))" "$(strip $(SYNTH_LIB_FILES))" "$(strip $(VERILOG_FILES))"' \
+  --eval 'equiv-settings: ; @printf "%s\n" "$(DESIGN_NAME)" "$(DESIGN_JSON)" "$(strip $(SYNTH_BLACKBOXES))" "$(strip $(SYNTH_LIB_FILES))" "$(strip $(VERILOG_FILES))" "$(strip $(EQUIV_CLOCK_CUT))"' \
   equiv-settings)
 design=${settings[0]}
 design_json=${settings[1]}
 read -r -a blackboxes <<< "${settings[2]}"
 read -r -a libraries <<< "${settings[3]}"
 read -r -a sources <<< "${settings[4]}"
+clock_cut=${settings[5]:-}
 [ "$design" = "$level" ] || fail "is not a level of the flow"
 [ -f "$stages/ladder.txt" ] || fail "has no stage data in $stages: synthesize with SYNTH_STAGES set"
 mapfile -t clocks < <(python3 -c 'import json, sys; [print(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]]' "$design_json")
@@ -92,6 +93,49 @@ found = sum(name in named for name in registers)
 print("equiv: %s %d of %d registers and clock gates named as in the RTL or synthesis" % (top, found, len(registers)))
 EOF
 
+# Cut the clock at a gate's output in both designs and their hints, where the level
+# names one (INSTANCE/PIN): the pin drives a new output, compared like any other,
+# and its net a new clock input. The checker takes the inferred clock gates behind
+# the top's lock gate as enables only so: behind the lock gate it left them as
+# unmatched storage and found no proof.
+hints=$stages
+[ -f "$stages/hints/hints.lec" ] && hints=$stages/hints
+if [ -n "$clock_cut" ]; then
+  rm -rf in/hints
+  cp -r "$hints" in/hints
+  hints=in/hints
+  clocks+=(cut_clock)
+  python3 - "$design" "$clock_cut" in/ref.v in/net.v in/hints/*.v <<'EOF' || fail "clock not cut at $clock_cut"
+import re
+import sys
+
+top, cut = sys.argv[1:3]
+instance, pin = cut.rsplit("/", 1)
+count = 0
+for path in sys.argv[3:]:
+    text = open(path).read()
+    cell = re.search(r"\\?%s\s*\((.*?)\);" % re.escape(instance), text, re.S)
+    if not cell:
+        continue
+    connection = re.search(r"\.%s\s*\(\s*([^()]*?)\s*\)" % pin, cell.group(1))
+    if not connection:
+        sys.exit("equiv: %s has no pin %s in %s" % (instance, pin, path))
+    net = connection.group(1)
+    text = text[:cell.start(1) + connection.start(1)] + "cut_probe" + text[cell.start(1) + connection.end(1):]
+    header = re.search(r"\bmodule\s+%s\s*\(" % re.escape(top), text)
+    text = text[:header.end()] + "cut_clock, cut_probe, " + text[header.end():]
+    body = text.index(");", header.end()) + 2
+    text = text[:body] + "\n  input cut_clock;\n  output cut_probe;\n" + text[body:]
+    end = text.index("endmodule", body)
+    text = text[:end] + "  assign %s = cut_clock;\n" % net + text[end:]
+    open(path, "w").write(text)
+    count += 1
+if count < 2:
+    sys.exit("equiv: %s found in %d of the designs" % (instance, count))
+print("equiv: %s clock cut at %s/%s in %d files" % (top, instance, pin, count))
+EOF
+fi
+
 # Write the job. golden_x: dont_care needs free registers, so they are compared
 # under mode replace and not paired by name.
 quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
@@ -108,7 +152,9 @@ quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
   echo "clock: [$(quoted "${clocks[@]}")]"
   [ ${#clocks[@]} -gt 1 ] && echo "control_rule: off"
   echo "constants: {scan_en: 0, test_mode: 0}"
-  if [ -f "$stages/hints/hints.lec" ]; then echo "hints: ['$stages/hints']"; else echo "hints: ['$stages']"; fi
+  echo "hints: ['$hints']"
+  # The hints' head names the keys that their job needs
+  [ -f "$hints/hints.lec" ] && sed -n 's/^# the job needs //p' "$hints/hints.lec"
   echo "threads: $threads"
   echo "budget_wall_s: $budget"
   echo "report_json: 'report.json'"
