@@ -1,19 +1,19 @@
 name,figure,value
 csi_partition,bench_lanes,3
 csi_partition,bench_projection_cycles,176654
-csi_partition,cell_area_um2,24562.1
-csi_partition,core_area_um2,54246.9
-csi_partition,die_area_um2,55315.4
+csi_partition,cell_area_um2,23552.2
+csi_partition,core_area_um2,51438.2
+csi_partition,die_area_um2,52478.7
 csi_partition,excepted_endpoints,0
 csi_partition,exceptions,4
-csi_partition,hold_slack_ns,0.005582
+csi_partition,hold_slack_ns,0.00139
 csi_partition,period_ns,0.8138
-csi_partition,power_mw,135.475
+csi_partition,power_mw,129.998
 csi_partition,projection_lane_cycles,529962
-csi_partition,setup_slack_ns,0.026596
-csi_partition,synth_cells,133838
-csi_partition,timed_endpoints,121650
-csi_partition,wire_length_um,1.11847e+06
+csi_partition,setup_slack_ns,0.018033
+csi_partition,synth_cells,117317
+csi_partition,timed_endpoints,124100
+csi_partition,wire_length_um,1.0646e+06
 fils_csi,bench_cycles,279922
 fils_csi,bench_cycles_per_report,139961
 fils_csi,bench_input_beats,290

@@ -96,14 +96,6 @@ modes = ["func"]
 reason = "asserted at the pin without a clock, released by the reference reset synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["ref_rst_n"]
-to = ["u_clock_reset.u_gate_sync.*"]
-modes = ["func"]
-gated_by = ["*lock_stable*", "u_clock_reset.ref_delay"]
-reason = "through the reference reset synchronizer's output the pin drops the clock gate request, which the two-stage gate synchronizer takes on the selected clock, so the gate closes on a clock edge; the synchronizer's clear comes from ref_delay, not from the pin"
-
-[[crossing]]
 scheme = "other"
 from = ["ref_rst_n"]
 to = ["u_pll_control.*"]
@@ -124,11 +116,17 @@ gated_by = ["*lock_stable*", "u_clock_reset.ref_delay"]
 reason = "the synchronized reference reset drops the clock gate request at once, and the two-stage gate synchronizer takes it on the selected clock, so the gate closes on a clock edge before the PLL pins change"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.ref_delay[5]"]
+to = ["u_clock_reset.u_gate_sync.*"]
+reason = "the last stage of the reference reset delay clears the clock gate synchronizer on the 6th ref_clk edge of a reference reset, a cycle after the PLL reset pin has stopped the PLL clock, so the clear acts while no clock runs and changes the enable only at power-up"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_reset.ref_delay"]
 to = ["u_clock_reset.u_gate_sync.*"]
 gated_by = ["*lock_stable*", "u_clock_reset.u_ref_reset_sync.*", "u_clock_reset.ref_delay"]
-reason = "the reference reset delay holds the clock gate request low until pll_control has dropped lock_stable, through the same two stages; its last stage clears them on the 6th ref_clk edge of a reference reset, a cycle after the PLL reset pin has stopped the PLL clock, so the clear changes the enable only at power-up"
+reason = "the reference reset delay holds the clock gate request low until pll_control has dropped lock_stable, through the same two stages"
 
 [[crossing]]
 scheme = "reset"

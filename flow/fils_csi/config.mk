@@ -44,6 +44,9 @@ export SYNTH_CLOCK_GATE_CELL = ICGx2_ASAP7_75t_R
 export SYNTH_CLOCK_GATE_MIN_BITS = 8
 # Banks that the RTL gates itself, because synthesis keeps a multiplexer for
 # an enable that is late or crosses a timing exception
+# The equivalence check cuts the core clock at the lock gate's output, so that
+# the inferred gates behind it stand on a clock input of their own
+export EQUIV_CLOCK_CUT = u_clock_reset.u_lock_gate.u_cell/GCLK
 export SYNTH_CLOCK_GATE_EXCEPT = u_link*.result_* u_beam_select.best_* u_beam_select.kept_* \
   u_pll_control.shift_word* u_pll_control.settings* u_pll_control.pll_* u_pll_control.bypass_q*
 
