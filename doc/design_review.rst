@@ -318,3 +318,8 @@ Work after the first sign-off runs raised the cases below. Each has the run or c
      - medium
      - Synthesis gates every register bank whose enable 8 bits or more share, and the flow ties every inferred gate's test enable to ``test_mode`` after the floorplan. The RTL gates the top's banks whose enables synthesis would leave with a multiplexer (12 gates for 759 bits: the links' power results, beam_select's best entry and list entries, and pll_control's shift register, settings and PLL pins). After the tree, memories hang only on leaves that no inferred gate drives, and port registers move only between leaves of their own gate.
      - ``scripts/clock_gating.py`` on both routed netlists, with its cases in ``tests/cases/clock_gating``; the structure check of both levels without the ``test_mode`` waiver
+   * - F24
+     - With inferred clock gates behind the lock gate, the equivalence check of the top ended without an answer on the synthesized and the routed netlist: it left the latches of the 436 gates as storage with no partner, on a clock that no input of the top carries. The partition, whose gates hang on its ``core_clk`` port, proved.
+     - low
+     - The top's equivalence job cuts both designs and their hints at the lock gate's output (``EQUIV_CLOCK_CUT``). The output drives a new port, compared like the others, and its net a new clock input. The job also takes the keys that the synthesis hints ask for.
+     - The top's equivalence step in CI and in R37: 3,350 compare points proved in 16 s; a cut that names no instance fails the step

@@ -1,16 +1,16 @@
 Fils-CSI integration guide
 ==========================
 
-Fils-CSI is placed in the modem as one hard block, ``fils_csi``, in ASAP7. It takes channel estimates at its north edge, sends CSI reports from its east edge, carries the front end's sample bus from its west edge to its east edge and makes its 1.2288 GHz core clock from a 38.4 MHz reference with an on-die PLL. The ports, packets, report format and reset behaviour are in the Fils-CSI interface document, and the reasons behind the figures below are in the Fils-CSI specification. The figures of the layout come from run R35, on whose partition layout the release run R36 rebuilt the same layout, and from R36 for the top.
+Fils-CSI is placed in the modem as one hard block, ``fils_csi``, in ASAP7. It takes channel estimates at its north edge, sends CSI reports from its east edge, carries the front end's sample bus from its west edge to its east edge and makes its 1.2288 GHz core clock from a 38.4 MHz reference with an on-die PLL. The ports, packets, report format and reset behaviour are in the Fils-CSI interface document, and the reasons behind the figures below are in the Fils-CSI specification. The figures of the layout come from run R37.
 
-.. image:: ../runs/images/R36-top.png
+.. image:: ../runs/images/R37-top.png
    :width: 560
-   :alt: Routed top of run R36 with the four partitions in the quadrants, the centre strip and the bus strip between them, and the PLL at the south edge
+   :alt: Routed top of run R37 with the four partitions in the quadrants, the centre strip and the bus strip between them, and the PLL at the south edge
 
 Outline
 -------
 
-The die is 773.280 x 386.640 um, 2:1 with the long side east to west, and the core lies 2.16 um inside the die on all sides. Four copies of the hardened partition ``csi_partition``, 328.320 x 168.480 um each, fill the quadrants. Between them a centre strip 112.320 um wide (x = 330.480 to 442.800 um) runs from north to south, and a bus strip 45.360 um high (y = 170.640 to 216.000 um) runs from west to east. The top's logic, the beam grid, the report buffer and the PLL stand in the centre strip, and the sample bus crosses the die in the bus strip. The strips follow from the partition's outline, so a change of the partition moves the coordinates in this guide.
+The die is 756.000 x 378.000 um, 2:1 with the long side east to west, and the core lies 2.16 um inside the die on all sides. Four copies of the hardened partition ``csi_partition``, 319.680 x 164.160 um each, fill the quadrants. Between them a centre strip 112.320 um wide (x = 321.840 to 434.160 um) runs from north to south, and a bus strip 45.360 um high (y = 166.320 to 211.680 um) runs from west to east. The top's logic, the beam grid, the report buffer and the PLL stand in the centre strip, and the sample bus crosses the die in the bus strip. The strips follow from the partition's outline, so a change of the partition moves the coordinates in this guide.
 
 .. list-table:: Macros, lower-left corners in um
    :header-rows: 1
@@ -23,56 +23,56 @@ The die is 773.280 x 386.640 um, 2:1 with the long side east to west, and the co
      - Orientation
    * - ``u_partition0``
      - ``csi_partition``
-     - 328.320 x 168.480
-     - 2.160, 216.000
+     - 319.680 x 164.160
+     - 2.160, 211.680
      - R0
    * - ``u_partition1``
      - ``csi_partition``
-     - 328.320 x 168.480
-     - 442.800, 216.000
+     - 319.680 x 164.160
+     - 434.160, 211.680
      - MY
    * - ``u_partition2``
      - ``csi_partition``
-     - 328.320 x 168.480
+     - 319.680 x 164.160
      - 2.160, 2.184
      - MX
    * - ``u_partition3``
      - ``csi_partition``
-     - 328.320 x 168.480
-     - 442.800, 2.184
+     - 319.680 x 164.160
+     - 434.160, 2.184
      - R180
    * - ``u_beam_grid.u_bank0.u_macro``
      - ``fakeram_256x128``
      - 16.72 x 84
-     - 332.640, 300.480
+     - 324.000, 291.840
      - MY
    * - ``u_beam_grid.u_bank1.u_macro``
      - ``fakeram_256x128``
      - 16.72 x 84
-     - 360.288, 300.480
+     - 351.648, 291.840
      - R0
    * - ``u_beam_grid.u_bank2.u_macro``
      - ``fakeram_256x128``
      - 16.72 x 84
-     - 379.296, 300.480
+     - 370.656, 291.840
      - MY
    * - ``u_report_buffer.u_sram.u_macro``
      - ``fakeram_256x64``
      - 16.72 x 42
-     - 423.792, 126.480
+     - 415.152, 122.160
      - R0
    * - ``u_pll``
      - ``core_pll``
      - 40 x 40
-     - 366.348, 10.176
+     - 357.708, 10.176
      - R0
 
-The PLL ring is the box from (358.348, 2.176) to (414.348, 58.212) um. It holds no cells and no signal wiring on M1 to M7 except the PLL pin wires, which come down on M5 through a corridor above the pin row (x = 373.976 to 399.040 um). The Fils-CSI PLL views document describes the PLL abstract.
+The PLL ring is the box from (349.708, 2.176) to (405.708, 58.212) um. It holds no cells and no signal wiring on M1 to M7 except the PLL pin wires, which come down on M5 through a corridor above the pin row (x = 365.336 to 390.400 um). The Fils-CSI PLL views document describes the PLL abstract.
 
 Pins
 ----
 
-The partitions take M1 to M6 under themselves, so the signal pins stand only where an edge meets a strip. Pins are at least two tracks apart, and the buses (``chest_data``, ``csi_data``, ``sample_in_data``, ``sample_out_data``, ``scan_in`` and ``scan_out``) are in bit order. The counts and places are those of the routed top of run R36, the same as in R35.
+The partitions take M1 to M6 under themselves, so the signal pins stand only where an edge meets a strip. Pins are at least two tracks apart, and the buses (``chest_data``, ``csi_data``, ``sample_in_data``, ``sample_out_data``, ``scan_in`` and ``scan_out``) are in bit order. The counts and places are those of the routed top of run R37.
 
 .. list-table::
    :header-rows: 1
@@ -84,30 +84,30 @@ The partitions take M1 to M6 under themselves, so the signal pins stand only whe
      - Layers
      - Place along the edge
    * - north
-     - ``chest_data`` (M5), ``chest_valid``, ``chest_first``, ``chest_last``, ``chest_ready``, ``clk_out_north`` (M7)
+     - ``chest_data``, ``clk_out_north`` (M5), ``chest_valid``, ``chest_first``, ``chest_last``, ``chest_ready`` (M7)
      - 517
-     - M5 512, M7 5
-     - x = 374.508 to 423.564 um
+     - M5 513, M7 4
+     - x = 322.092 to 418.956 um
    * - east
      - ``sample_out_data`` (M4), ``sample_out_valid``, ``csi_data``, ``csi_valid``, ``csi_last``, ``csi_ready``, ``clk_out_east`` (M6)
      - 581
      - M4 448, M6 133
-     - y = 172.432 to 215.916 um
+     - y = 166.800 to 210.636 um
    * - west
      - ``sample_in_data`` (M4), ``sample_in_valid``, ``fe_clk``, ``fe_rst_n`` (M6)
      - 451
      - M4 448, M6 3
-     - y = 173.004 to 215.916 um
+     - y = 167.724 to 210.636 um
    * - south, west of the PLL
-     - ``pll_cfg_data``, ``pll_cfg_shift``, ``test_mode`` (M5), ``pll_cfg_load``, ``pll_lock``, ``scan_en`` (M7)
-     - 6
-     - M5 3, M7 3
-     - x = 338.700 to 358.572 um
+     - ``pll_cfg_shift`` (M5), ``pll_cfg_data``, ``pll_cfg_load`` (M7)
+     - 3
+     - M5 1, M7 2
+     - x = 349.840 to 349.968 um
    * - south, east of the PLL
-     - ``scan_in[39:0]``, ``ref_clk``, ``ref_rst_n``, ``core_rst_n``, ``test_clk`` (M5), ``scan_out[39:0]`` (M7)
-     - 84
-     - M5 44, M7 40
-     - x = 414.732 to 419.728 um
+     - ``scan_in[39:0]``, ``ref_clk``, ``ref_rst_n``, ``core_rst_n``, ``test_clk``, ``test_mode``, ``scan_en``, ``pll_lock`` (M5), ``scan_out[39:0]`` (M7)
+     - 87
+     - M5 47, M7 40
+     - x = 406.032 to 411.024 um
 
 The supply pins are on M9 and are described below.
 
@@ -126,16 +126,16 @@ The block has three supplies. ``VDD`` and ``VSS`` feed the core from a bump arra
      - Place
    * - ``VDD``
      - 0.7 V (0.63 V at SS, 0.77 V at FF)
-     - 288
+     - 279
      - On the ``VDD`` straps of M9, 16 um of strap each, one every 43.2 um along a strap, staggered by half of that from strap to strap
    * - ``VSS``
      - 0 V
-     - 289
-     - 287 as for ``VDD``, on the ``VSS`` straps, and two over the PLL on its own ground straps, 4 x 16 um each, centred at (378.348, 31.776) and (398.348, 31.776) um
+     - 265
+     - 263 as for ``VDD``, on the ``VSS`` straps, and two over the PLL on its own ground straps, 4 x 16 um each, centred at (369.708, 31.776) and (389.708, 31.776) um
    * - ``VDDPLL``
      - 0.7 V
      - 2
-     - Over the PLL, 4 x 16 um each, centred at (368.348, 26.976) and (388.348, 26.976) um
+     - Over the PLL, 4 x 16 um each, centred at (359.708, 26.976) and (379.708, 26.976) um
 
 .. list-table:: Upper grid layers of the top
    :header-rows: 1
@@ -162,7 +162,7 @@ The block has three supplies. ``VDD`` and ``VSS`` feed the core from a bump arra
      - 20.0 um
      - Two ``VDDPLL`` and two ``VSS`` straps joined to the PLL's M8 pins
 
-Below M7 the top has rails on M1 and M2 and straps on M5 and M6 in the strips, and each partition has its own grid on M1, M2, M5 and M6. The ``VDD`` straps stop at the PLL ring on all layers. The two ``VSS`` straps over the PLL (x = 378.348 and 398.348 um) each carry a bump of their own, and are carried north across the ring on M9 and joined to the die's ``VSS`` grid on M8 at y = 58.160 um.
+Below M7 the top has rails on M1 and M2 and straps on M5 and M6 in the strips, and each partition has its own grid on M1, M2, M5 and M6. The ``VDD`` straps stop at the PLL ring on all layers. The two ``VSS`` straps over the PLL (x = 369.708 and 389.708 um) each carry a bump of their own, and are carried north across the ring on M9 and joined to the die's ``VSS`` grid on M8 at y = 58.160 um.
 
 The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at the top and 1% in a partition, and 2% on ``VDDPLL``. The drop analysis is static, with the bump pins as ideal sources. The partition's abstract gives each supply strap as pieces, one for each of the partition's own M5 straps of its net, so that an analysis that feeds each pin shape of a hardened block at its middle takes the partition's current along the straps, where its cells draw it. The pieces abut, so each strap is still one pin shape to a router. It takes the logic's switching activity from a bench run without cell delays, and it draws fixed loads at the macros, with the memories at one access per cycle. These are 2.5 mW for each ``fakeram_256x128``, 1.5 mW for the ``fakeram_256x64`` and 3 mW for the PLL at the top, and 1.0 mW for each ``fakeregfile_64x64`` in a partition.
 
@@ -184,7 +184,7 @@ The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at
      - 0.03% (run R36)
    * - Static drop on ``VDD`` and ``VSS``, partition
      - 1.0%
-     - 0.76% and 0.73% (run R36)
+     - 0.70% and 0.85% (run R37)
    * - Power of the block
      - no limit
      - 594.2 mW (run R36), each partition at 135.5 mW from its own sign-off run (R36)
@@ -234,7 +234,7 @@ The three functional clocks ``core_clk``, ``fe_clk`` and ``ref_clk`` are asynchr
      - 5 ns
      - Replaces ``core_clk`` in test mode
 
-Every port budget counts from the mean clock arrival at the port registers of its clock. The clock trees of run R36 put that mean at the following delays from the clock's source.
+Every port budget counts from the mean clock arrival at the port registers of its clock. The clock trees of run R37 put that mean at the following delays from the clock's source.
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +244,14 @@ Every port budget counts from the mean clock arrival at the port registers of it
      - SS
      - FF
    * - ``core_clk``, from ``u_pll/clk_out``
-     - 500.0 ps
-     - 297.8 ps
+     - 484.8 ps
+     - 287.1 ps
    * - ``fe_clk``, from its pin
-     - 357.6 ps
-     - 230.4 ps
+     - 349.8 ps
+     - 225.1 ps
    * - ``ref_clk``, from its pin
-     - 77.7 ps
-     - 44.7 ps
+     - 113.7 ps
+     - 62.5 ps
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -398,7 +398,7 @@ Test mode and scan
      - Free
      - Held high by the tester
 
-In shift the tester drives ``test_clk``, ``fe_clk`` and ``ref_clk`` at 5 ns, and chains 38 and 39 shift on ``fe_clk`` and ``ref_clk``. The block has 40 chains, each from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those of runs R27 to R36, which are equal.
+In shift the tester drives ``test_clk``, ``fe_clk`` and ``ref_clk`` at 5 ns, and chains 38 and 39 shift on ``fe_clk`` and ``ref_clk``. The block has 40 chains, each from ``scan_in[n]`` to ``scan_out[n]``. The lengths below are those of run R37.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,7 @@ In shift the tester drives ``test_clk``, ``fe_clk`` and ``ref_clk`` at 5 ns, and
    * - 39
      - The ``ref_clk`` registers of the PLL controller
      - ``ref_clk``
-     - 42
+     - 48
 
 The six reset and lock-gate synchronizer flops have no scan twin with an asynchronous clear and stay out of the chains. The kit's scan flops have only an inverting output, so a chain inverts when its stages and inverters together are odd in number. ``tests/scan_shift.sh`` prints the length and inversion of each chain of the netlist that you give it. Only shift is timed. No mode of the constraints times capture with ``test_mode`` high and ``scan_en`` low.
 
@@ -461,7 +461,7 @@ Each partition's ports are registered inside it, and the top end of each link is
      - 0 to 1,600 ps
      - 0 to 1,600 ps
 
-In runs R35 and R36 the partition's port registers are clocked 274.0 ps (SS) and 169.8 ps (FF) after its ``core_clk`` pin on average, within 25.3 ps of each other at SS and 13.7 ps at FF. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. In run R36 the worst link register is 9.7 ps from them at SS and 20.7 ps at FF. Against the routed top of run R36, with its sign-off parasitics, every budget above holds, with 20.7 ps to spare at worst (``beam_index[5]`` of ``u_partition2``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
+In run R37 the partition's port registers are clocked 288.4 ps (SS) and 178.5 ps (FF) after its ``core_clk`` pin on average, within 29.3 ps of each other at SS and 23.0 ps at FF. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. The worst link register is 23.8 ps from them at SS and 26.0 ps at FF. Against the routed top of run R36, with its sign-off parasitics, every budget above holds, with 20.7 ps to spare at worst (``beam_index[5]`` of ``u_partition2``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
 
 Views
 -----
@@ -506,4 +506,4 @@ The kit's memory views (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfil
 - The design rule and layout-versus-schematic checks, which stop at the abstracts of the memories and of the PLL.
 - The outline, because it is sized with the memories' abstracts.
 
-The estimates among the PLL figures are marked in the Fils-CSI PLL views document. Both levels passed ``signoff run --release`` together in one ``make signoff SIGNOFF_RELEASE=1`` (run R36, release 1.0, commit ``0658df0``), with the views written and read back, the flat timing and the budget table in the same run; no sign-off check is open. The views that ``make views`` builds from that commit are the ones that this run checked.
+The estimates among the PLL figures are marked in the Fils-CSI PLL views document. Both levels passed ``signoff run --release`` together in one ``make signoff SIGNOFF_RELEASE=1`` (run R36, release 1.0, commit ``0658df0``), with the views written and read back, the flat timing and the budget table in the same run; no sign-off check is open. The views of run R37 were written and read back with ``make views``. R37 is not a release, and the release checks have not been run on it.

@@ -52,7 +52,7 @@ The RTL is frozen at commit ``2e0e67e``. A later change to it needs a reason fro
    * - Top die
      - 773.280 x 386.640 um, exactly 2:1, long side east to west
 
-Since the multipliers were written in word-wide rows (run R34), the partition synthesizes to 133,838 cells, and its outline at 63% utilization is 328.320 x 168.480 um (55,315 um2, run R35), the outline of the release run R36. The top's die is unchanged.
+With the word-wide multiplier rows (run R34) and the clock gates that synthesis infers (run R37), the partition synthesizes to 117,317 standard cells, 20,825 um2 at scan-flop size. Its outline at 63% utilization is 319.680 x 164.160 um (52,479 um2), with a core of 317.520 x 162.000 um (62.8% filled), and the top's die is 756.000 x 378.000 um, still 2:1 (run R37).
 
 The top's outline follows from the partition's, two partitions and the vertical strip across and two partitions and the bus strip up, so a change of the partition's outline moves every figure of the top's floorplan.
 

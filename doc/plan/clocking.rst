@@ -317,7 +317,7 @@ The layout flow builds every tree with the router's tree builder, from LVT buffe
 
 In the partition, ``core_clk`` enters at its pin on the east edge and drives 29,981 registers and the clock pins of nine memories (ten pins) through seven levels. The top's tree reaches each partition's ``core_clk`` pin early by the partition's own insertion delay, which the partition's timing view gives, so that the top's link registers at the partition pins are clocked with the partition's port registers. ``fe_clk`` runs from its west pin along the bus strip and is balanced over all three sample stations. ``ref_clk`` drives the PLL controller's registers beside the PLL.
 
-.. list-table:: Clock insertion delay at SS after routing (run R25)
+.. list-table:: Clock insertion delay at SS after routing (run R37)
    :header-rows: 1
    :widths: 22 18 14 14 14 18
 
@@ -329,30 +329,30 @@ In the partition, ``core_clk`` enters at its pin on the east edge and drives 29,
      - Skew at port registers (ps)
    * - partition ``core_clk``
      - 29,981 registers
-     - 252
-     - 281
-     - 335
-     - 22
+     - 256.6
+     - 292.4
+     - 343.4
+     - 29.3
    * - top ``core_clk``
      - 6,245 registers
-     - 535
-     - 596
-     - 668
-     - 23
+     - 440.1
+     - 487.6
+     - 542.4
+     - 16.6
    * - top ``fe_clk``
      - 1,348 registers
-     - 327
-     - 353
-     - 380
-     - 4
+     - 322.3
+     - 350.4
+     - 378.5
+     - 6.7
    * - top ``ref_clk``
-     - 44 registers
-     - 74
-     - 81
-     - 88
-     - 1
+     - 50 registers
+     - 102.1
+     - 113.6
+     - 124.4
+     - 1.7
 
-The figures come from ``flow/scripts/clock_report.tcl``, which ``make -f flow/flow.mk LEVEL=... clocks`` runs on the routed level one corner a session. It gives the mean of the early and late arrival, so derates are not counted as skew. It also holds each group of the top's link registers within 30 ps of the partition's port registers, from the partition pin's arrival plus the mean inside the partition. In R25 the link registers are 36 to 50 ps late on average at SS, and 72 ps at worst, so that check is open. The top's core tree is not yet the designed trunk, from the clock mux beside the PLL north to the centre and then four equal branches to the partition pins. The tree builder made it 25 levels deep.
+The figures come from ``flow/scripts/clock_report.tcl``, which ``make -f flow/flow.mk LEVEL=... clocks`` runs on the routed level one corner a session. It gives the mean of the early and late arrival, so derates are not counted as skew. It also holds each group of the top's link registers within 30 ps of the partition's port registers, from the partition pin's arrival plus the mean inside the partition. In R37 the link registers are 10.0 to 19.3 ps early on average at SS, and 23.8 ps from the partition's port registers at worst, so that check passes. The top's core tree reaches each partition pin through the source mux, the lock gate and four buffers, and the registers behind the lock gate through 15 to 18 cells.
 
 Clock gates
 ~~~~~~~~~~~

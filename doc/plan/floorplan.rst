@@ -10,30 +10,35 @@ The partition's core holds its standard cells and its nine memories at 63% utili
 
 .. list-table:: Partition outline
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Quantity
      - Planned, 72,000 cells
      - First full synthesis, 263,064 cells
+     - Run R37, 117,317 cells
      - Rule
    * - Standard cells, scan size
      - 10,300 um2
      - 37,885 um2
+     - 20,825 um2
      - 0.143 um2 a cell in the plan's column
    * - Memories
+     - 11,470 um2
      - 11,470 um2
      - 11,470 um2
      - eight 16.72 x 84 um and one 8.36 x 28 um
    * - Core
      - 262.3 x 131.8 um
      - 395.3 x 198.7 um
+     - 316.4 x 162.0 um
      - (cells + memories) / 0.63, width = 2 x height
    * - Die
      - 266.112 x 133.92 um
      - 397.44 x 200.88 um
+     - 319.68 x 164.16 um
      - core + 2 x 1.08 um, rounded up to 1.728 x 2.16 um
 
-The first full synthesis at eight lanes came out at 3.7 times the planned cell count, so the outline will shrink once ``LANES`` is chosen. The flow computes it from the netlist of each run, and ``outline:`` in the floorplan log gives the figures.
+The first full synthesis at eight lanes came out at 3.7 times the planned cell count. In run R37, at three lanes and with the clock gates that synthesis infers, the cells and memories take 32,295 um2, so the core needs 51,262 um2. Its height of 160.1 um and the margins round up to a die height of 164.16 um (76 x 2.16 um), and the core width of 51,262 / 162.0 = 316.4 um and the margins round up to a die width of 319.68 um (185 x 1.728 um). The rounded core of 317.52 x 162.0 um is 62.8% filled. The flow computes the outline from the netlist of each run, and ``outline:`` in the floorplan log gives the figures.
 
 Partition macros
 ~~~~~~~~~~~~~~~~
@@ -95,18 +100,18 @@ Top die
 
    * - Dimension
      - Rule
-   * - Die width
-     - 2 x (partition width + 2.16 um) + 88.128 um
    * - Die height
-     - 2 x (partition height + 2.16 um) + 45.36 um
+     - 2 x (partition height + 2.16 um) + horizontal strip
+   * - Die width
+     - 2 x die height
    * - Vertical strip
-     - 88 um, rounded up to 88.128 um (51 x 1.728 um)
+     - die width - 2 x (partition width + 2.16 um), rounded up to a multiple of 1.728 um. The flow stops if it is under 88 um.
    * - Horizontal strip
-     - 44 um, rounded up to 45.36 um (21 x 2.16 um)
+     - 44 um, rounded up to 45.36 um (21 x 2.16 um), and half of what the rounding of the vertical strip adds to the width
    * - Outer margin
      - 2.16 um
 
-At the planned partition size the die is 624.7 x 317.5 um. With the first full synthesis it is 887.3 x 451.4 um.
+At the planned partition size the die is 635.0 x 317.5 um. With the first full synthesis it is 902.9 x 451.4 um. With the partition of run R37 (319.68 x 164.16 um) the die is 756.000 x 378.000 um, with a vertical strip of 112.32 um (65 x 1.728 um) and a horizontal strip of 45.36 um.
 
 .. list-table:: Partitions
    :header-rows: 1
@@ -161,7 +166,7 @@ Once the macros are placed, the flow puts the sample stations and the top ends o
      - ``u_report_buffer.u_csi_out``
      - across the bus strip, just west of station 3, at the ``csi_`` pins
 
-A station region spans the bus strip less the partitions' 2 um halo and a 2.16 um channel on each side. A link region starts a halo and a channel away from its partition's edge and spans the link pins' height, but no more than 43.2 um from the bus strip, which is where the pin registers were planned. Where a memory or its halo and channel lies in the band, that part of the band is moved past it. The report buffer stands in front of ``u_partition3``'s pins, so that partition's registers stand west of it, about 31 um from their pins.
+A station region spans the bus strip less the partitions' 2 um halo and a 2.16 um channel on each side. A link region starts a halo and a channel away from its partition's edge and spans the link pins' height, but no more than 43.2 um from the bus strip, which is where the pin registers were planned. Where a memory or its halo and channel lies in the band, that part of the band is moved past it. The report buffer stands in front of ``u_partition3``'s pins, so that partition's registers stand west of it, about 34 um from their pins.
 
 Clock and repair buffers are not added to any region, and they are placed outside. The channels along the partitions and beside the memories are left for them. The 8.64 um at the die edge hold the port buffers of the bus and of the ``csi_`` ports. With 4.32 um there, ``csi_valid`` missed its budget by 31 ps at placement. Regions hold cells only, so wires and the clock tree cross them freely.
 
