@@ -36,6 +36,14 @@ set_false_path -from [get_clocks ref_clk] -through $scan_enable -to [get_clocks 
 set_input_delay {*}$core -max [expr { 370 + 45 }] $chest_in
 set_input_delay {*}$core -max [expr { 300 + 45 }] [get_ports csi_ready]
 
+# Scan input hold margin
+# Flat timing counts the core_clk scan inputs from the mean arrival over all
+# registers, the partitions' included. In the shift mode of run R37 that mean
+# lay 1.5 ps before the top's own, and a chain's first register that the top's
+# sign-off passed at +1.3 ps of hold missed by 0.1 ps flat. The flow repairs
+# these inputs' hold against an arrival 10 ps earlier than their budget.
+set_input_delay {*}$core -min -10 $core_scan_in
+
 # Partition budgets
 # Once the tree is built, the flow holds the top's link paths to the partitions'
 # port budgets. The hand-off timing views are written one corner a session and
