@@ -175,19 +175,19 @@ The requirements allow 3% of static drop on ``VDD`` and ``VSS``, shared as 2% at
      - Measured
    * - Static drop on ``VDD``, top
      - 2.0%
-     - 1.32% at grid bank 0's clock buffer (run R36)
+     - 1.19% at grid bank 2 (run R37)
    * - Static drop on ``VSS``, top
      - 2.0%
-     - 1.44% at a clock tree buffer near the centre strip, (397.7, 337.0) um (run R36)
+     - 1.25% at a cell near the north edge of the centre strip, (388.8, 375.3) um (run R37)
    * - Static drop on ``VDDPLL``
      - 2%
-     - 0.03% (run R36)
+     - 0.03% (run R37)
    * - Static drop on ``VDD`` and ``VSS``, partition
      - 1.0%
      - 0.70% and 0.85% (run R37)
    * - Power of the block
      - no limit
-     - 594.2 mW (run R36), each partition at 135.5 mW from its own sign-off run (R36)
+     - 564.1 mW (run R37), each partition at 130.0 mW from its own sign-off run (R37)
 
 Clocks
 ------
@@ -244,11 +244,11 @@ Every port budget counts from the mean clock arrival at the port registers of it
      - SS
      - FF
    * - ``core_clk``, from ``u_pll/clk_out``
-     - 484.8 ps
-     - 287.1 ps
+     - 484.3 ps
+     - 286.4 ps
    * - ``fe_clk``, from its pin
-     - 349.8 ps
-     - 225.1 ps
+     - 350.9 ps
+     - 225.9 ps
    * - ``ref_clk``, from its pin
      - 113.7 ps
      - 62.5 ps
@@ -461,7 +461,7 @@ Each partition's ports are registered inside it, and the top end of each link is
      - 0 to 1,600 ps
      - 0 to 1,600 ps
 
-In run R37 the partition's port registers are clocked 288.4 ps (SS) and 178.5 ps (FF) after its ``core_clk`` pin on average, within 29.3 ps of each other at SS and 23.0 ps at FF. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. The worst link register is 23.8 ps from them at SS and 26.0 ps at FF. Against the routed top of run R36, with its sign-off parasitics, every budget above holds, with 20.7 ps to spare at worst (``beam_index[5]`` of ``u_partition2``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
+In run R37 the partition's port registers are clocked 288.4 ps (SS) and 178.5 ps (FF) after its ``core_clk`` pin on average, within 29.3 ps of each other at SS and 23.0 ps at FF. The top delays each partition's clock pin until its link registers arrive with those port registers, within 30 ps. The worst link register is 24.0 ps from them at SS and 26.6 ps at FF. Against the routed top of run R37, with its sign-off parasitics, every budget above holds, with 21.6 ps to spare at worst (``chan_data[118]`` of ``u_partition0``, hold at FF). The top's layout flow holds its link paths to these budgets: once the clock tree is built, it times each partition output as leaving at the latest time that its budget allows and each input against the earliest required time of its budget. If you reroute the top, keep that in your flow, because the partition's timing views alone let a top path take more of the cycle than the partition was closed to.
 
 Views
 -----
@@ -502,8 +502,8 @@ Estimates
 The kit's memory views (``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_64x64``) are abstracts without layout, with a typical timing corner only. The following figures rest on them and are estimates.
 
 - The timing of paths into or out of a memory, at both levels and at all corners. These cells are derated by 10% each way to stand in for the missing corners, and any slack that such a path sets is an estimate.
-- The power of the block (594.2 mW in run R36) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
+- The power of the block (564.1 mW in run R37) and the static drop on ``VDD`` and ``VSS``, because the memories draw only the fixed loads above and what their typical views state.
 - The design rule and layout-versus-schematic checks, which stop at the abstracts of the memories and of the PLL.
 - The outline, because it is sized with the memories' abstracts.
 
-The estimates among the PLL figures are marked in the Fils-CSI PLL views document. Both levels passed ``signoff run --release`` together in one ``make signoff SIGNOFF_RELEASE=1`` (run R36, release 1.0, commit ``0658df0``), with the views written and read back, the flat timing and the budget table in the same run; no sign-off check is open. The views of run R37 were written and read back with ``make views``. R37 is not a release, and the release checks have not been run on it.
+The estimates among the PLL figures are marked in the Fils-CSI PLL views document. In run R37 both levels passed ``signoff run --record``, and the views were written and read back with ``make views``, beside the flat timing and the budget table. R37 is not a release: the release bars have not been run on it. The last release is 1.0 (run R36, commit ``0658df0``), on the design before clock gating.

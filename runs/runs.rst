@@ -377,3 +377,13 @@ Every run of the layout flow that decided something is listed here, failed ones 
      - 0
      - 0, 0
      - 157,602 and 45,604 cells; release 1.0: one make signoff with the release bars, both levels SIGNOFF PASS, flat timing and budgets met
+   * - R37
+     - ac828e6 (partition 5300b42)
+     - partition and top
+     - GDS
+     - +8.5, +26.2
+     - 0, 0
+     - +0.6, +4.1
+     - 0
+     - 0, 0
+     - 146,370 and 38,968 cells; clock gating, the eigensolver's second pass for every w'' below y, the lock gate closing on its own clock; both levels SIGNOFF PASS with --record, flat timing and budgets met, no release run

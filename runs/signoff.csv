@@ -14,20 +14,20 @@ csi_partition,setup_slack_ns,0.018033
 csi_partition,synth_cells,117317
 csi_partition,timed_endpoints,124100
 csi_partition,wire_length_um,1.0646e+06
-fils_csi,bench_cycles,279922
-fils_csi,bench_cycles_per_report,139961
+fils_csi,bench_cycles,286865
+fils_csi,bench_cycles_per_report,143432
 fils_csi,bench_input_beats,290
 fils_csi,bench_reports,2
-fils_csi,cell_area_um2,6246.09
-fils_csi,core_area_um2,293989
-fils_csi,die_area_um2,298981
-fils_csi,excepted_endpoints,1012
+fils_csi,cell_area_um2,5670.02
+fils_csi,core_area_um2,280888
+fils_csi,die_area_um2,285768
+fils_csi,excepted_endpoints,1026
 fils_csi,exceptions,12
-fils_csi,hold_slack_ns,0.016891
+fils_csi,hold_slack_ns,0.01214
 fils_csi,max_delays_ns,7.4414
 fils_csi,period_ns,26.041
-fils_csi,power_mw,592.6
-fils_csi,setup_slack_ns,0.022988
-fils_csi,synth_cells,28952
-fils_csi,timed_endpoints,37080
-fils_csi,wire_length_um,1.00418e+06
+fils_csi,power_mw,564.13
+fils_csi,setup_slack_ns,0.031365
+fils_csi,synth_cells,22984
+fils_csi,timed_endpoints,37996
+fils_csi,wire_length_um,943356

@@ -335,24 +335,24 @@ In the partition, ``core_clk`` enters at its pin on the east edge and drives 29,
      - 29.3
    * - top ``core_clk``
      - 6,245 registers
-     - 440.1
-     - 487.6
-     - 542.4
-     - 16.6
+     - 439.2
+     - 486.8
+     - 541.6
+     - 16.5
    * - top ``fe_clk``
      - 1,348 registers
-     - 322.3
-     - 350.4
-     - 378.5
+     - 323.3
+     - 351.5
+     - 379.7
      - 6.7
    * - top ``ref_clk``
      - 50 registers
      - 102.1
-     - 113.6
+     - 113.7
      - 124.4
-     - 1.7
+     - 1.6
 
-The figures come from ``flow/scripts/clock_report.tcl``, which ``make -f flow/flow.mk LEVEL=... clocks`` runs on the routed level one corner a session. It gives the mean of the early and late arrival, so derates are not counted as skew. It also holds each group of the top's link registers within 30 ps of the partition's port registers, from the partition pin's arrival plus the mean inside the partition. In R37 the link registers are 10.0 to 19.3 ps early on average at SS, and 23.8 ps from the partition's port registers at worst, so that check passes. The top's core tree reaches each partition pin through the source mux, the lock gate and four buffers, and the registers behind the lock gate through 15 to 18 cells.
+The figures come from ``flow/scripts/clock_report.tcl``, which ``make -f flow/flow.mk LEVEL=... clocks`` runs on the routed level one corner a session. It gives the mean of the early and late arrival, so derates are not counted as skew. It also holds each group of the top's link registers within 30 ps of the partition's port registers, from the partition pin's arrival plus the mean inside the partition. In R37 the link registers are 9.3 to 19.5 ps early on average at SS, and 24.0 ps from the partition's port registers at worst, so that check passes. The top's core tree reaches each partition pin through the source mux, the lock gate and four buffers, and the registers behind the lock gate through 15 to 18 cells.
 
 Clock gates
 ~~~~~~~~~~~
